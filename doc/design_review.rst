@@ -1,0 +1,214 @@
+Akure-MCE design review
+=======================
+
+Before any design work, the plan was given, with the customer's requirements
+and nothing else, to independent readers who had no part in writing it. Each
+worked concrete cases through the plan step by step (area and pins against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards), recomputed its budgets and reported only
+faults that it could show with a failing case. The plan was fixed after the
+first reading (R1 to R16). A second reading of the fixed plan found six more
+cases (S1 to S6), all of which held, and their fixes are part of the
+specification. The last column names the bench run or sign-off run that checks
+each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - A write fails its guard in sector 6 after taking a table entry and
+       sequence 10 at its first beat. It is never sent, so the peer rejects
+       sequence 11 and every later record of that volume, the entry never gets
+       an ack and blocks every overlapping write, and 64 bad writes stop the
+       intake.
+     - serious
+     - Store and forward. The descriptor waits in an 8-place queue, and only a
+       complete good write takes an entry, a ring slot and a sequence, in
+       arrival order. A bad write gets its error ack and nothing else.
+     - ``test=errors``, pipeline Murphi model with a guard failure
+   * - R2
+     - With 72 entries and every write on queue 0, full rate needs 72 open
+       writes but the queue's ring holds 64, so the intake reaches 0.89 beats
+       per cycle.
+     - serious
+     - ``OWT_ENTRIES`` is capped at 64, and the ring slot is taken at insert.
+     - ``test=workload``, one queue, acks at 64 x ``OWT_ENTRIES`` cycles
+   * - R3
+     - A core reset alone with 10 beats in flight loses or double-counts
+       credits, restarts the count of our records in the peer's log at 0 while
+       the peer holds 900, drops our log of the peer's records without telling
+       the peer, and lets old acks hit reused entries.
+     - serious
+     - A core reset is a link-down event. Ports stay closed while both
+       scoreboards clear, credits start at 0 and the switch port grants its
+       pool again, LINK_RESET goes first and acks carry an epoch. The receiver
+       of LINK_RESET zeroes its count, unsets its expected sequences and raises
+       an event.
+     - ``test=core_reset``, ``test=axi_reset``, message Murphi model
+   * - R4
+     - Replay stalls at record 10 and a RETIRE of 500 arrives, so the replay
+       resumes over 490 freed records. New LOGs wrap into freed places and
+       replay out of order, a RETIRE beyond the occupancy makes the ring look
+       nearly full, and a second trigger restarts the walk.
+     - serious
+     - Replay starts on a rising trigger and ignores triggers while it runs.
+       RETIRE moves the replay pointer to at least the new oldest record. A
+       RETIRE beyond the occupancy is dropped and counted. (The plan's rule
+       for a LOG during replay was replaced by S3.)
+     - ``test=replay``, message Murphi model
+   * - R5
+     - ``scan_en`` switches a group between its delayed and undelayed clock
+       while one of them is high, which gives the group a runt or extra edge,
+       so its chains shift one bit more than the others.
+     - serious
+     - The select of each group changes only while both clock inputs are low
+       (made exact by S6).
+     - stagger unit simulation sweeping the ``scan_en`` edge over the period,
+       shift and capture timing
+   * - R6
+     - AXI registers on ``clk`` with 850 ps of input delay on ``aclk`` are
+       captured 851 ps after launch, so inputs miss setup by about 48 ps with
+       no logic and outputs by about 115 ps. A register write seen on two
+       ``clk`` edges sends two RETIREs.
+     - serious
+     - The AXI slave and its port registers run on ``aclk``. Side effects reach
+       ``clk`` once, on the edge aligned with ``aclk``, found from an ``aclk``
+       toggle flop.
+     - ``signoff run --only timing`` (func, SS, ``s_axi_*``), ``test=registers``
+   * - R7
+     - In shift, functional port registers spread over four groups sit up to
+       805 ps from the mean clock arrival at SS, input hold fails by about
+       390 ps at FF, and SRAM inputs fed from another group miss their 50 ps
+       hold by up to three steps.
+     - serious
+     - Group 0 holds every port register and every chain's head and tail,
+       lockup latches lead into later groups, each SRAM shares a group with
+       its input registers, and the functional D checks between groups are
+       removed exactly in shift.
+     - ``signoff run --only timing`` (shift, FF hold, clocks at SS) on the
+       first placed and routed databases, ``test=scan_shift``
+   * - R8
+     - Row segments in the channels between facing SRAMs and at the ends of
+       the staging row are closed at both ends, so stock tap insertion can
+       leave cells beyond the 30 um tap rule.
+     - serious
+     - A script puts a tap cell in every row segment, and the floorplan check
+       in CI counts segments without one.
+     - ``signoff run --early`` on the first placed database, CI floorplan check
+   * - R9
+     - The plan's 720 ps of usable path time is optimistic for scan flops at
+       SS.
+     - minor
+     - The specification derives the usable time per flop threshold voltage
+       (640 ps between RVT scan flops, 676 ps between LVT ones), and the RTL
+       is pipelined for 640 ps.
+     - ``signoff run --only timing`` on the first placed database, insert path
+       at SS
+   * - R10
+     - Sign-off adds the per-SRAM power setting on top of the kit Liberty's
+       own 3.3 mW, so a naive 4 mW setting counts 7.3 mW, and for the 256x64
+       the Liberty alone already exceeds 2.5 mW.
+     - minor
+     - The setting adds only what the Liberty lacks (0.71 mW per 256x128,
+       none per 256x64), and the Liberty figure stands for the 256x64.
+     - ``signoff run --only power`` on the first routed database, SRAM rows of
+       ``power/instances.tsv``
+   * - R11
+     - A youngest-overlap field keeps the index of an entry that has retired,
+       and after the entry is reused it names a younger write.
+     - minor
+     - The field has a valid bit, cleared with the entry's column.
+     - ``test=ordering`` (A, B overlapping A, A retires, C reuses A's entry,
+       assertion on B's field)
+   * - R12
+     - A single-port scoreboard cannot read and write in one cycle, so one
+       read-modify-write per cycle is impossible.
+     - minor
+     - One read-modify-write per two cycles per SRAM, with a write-back
+       register and bypass, and at most one insert every two cycles.
+     - wrapper assertion, ``test=ordering`` (burst to two volumes of one word)
+   * - R13
+     - An ACK that names only the entry index, arriving twice, marks a write
+       that has since reused the entry.
+     - minor
+     - An ACK carries index, sequence and epoch, and a mismatch is dropped and
+       counted.
+     - ``test=errors`` (duplicate ACK after reuse)
+   * - R14
+     - A RETIRE sent as its own link cycle takes that cycle from data, so
+       sustained retires cost up to 1.5% of full rate.
+     - minor
+     - RETIRE, LINK_RESET and HELD ride on the sideband of a data beat other
+       than a write's first, and go alone only between writes.
+     - ``test=workload`` with retires at the rate the peer's log needs
+   * - R15
+     - Counting the ack time from the send rather than the first beat adds the
+       store-and-forward time of each write, and full rate then appears to
+       fail.
+     - no fault
+     - None needed. The specification fixes the reference at the first beat
+       accepted and derives the margin. The bench also reports the longest ack
+       time from the send at which full rate holds.
+     - ``test=workload``
+   * - R16
+     - Setting ``OWT_ENTRIES`` to come nearest 82,000 cells could lower it for
+       no functional reason.
+     - not adopted
+     - The requirements tie the entry count to the first synthesis within 32
+       to 72. That rule is kept, with the cap of 64 from R2.
+     - first synthesis run record
+   * - S1
+     - The epoch returned to its reset value after a core reset. A late ack for
+       write W1 (entry 0, volume 3, sequence 0) then matched W2, which reused
+       entry 0 and sequence 0, and W2 was acked to the host before it was
+       persistent on the peer.
+     - serious
+     - The epoch is cleared only by ``por_n`` and advanced at the end of every
+       core reset.
+     - ``test=core_reset`` (late ACK after the reset)
+   * - S2
+     - After a core reset the engine counts 0 of its records in the peer's
+       log while the peer still holds 1,000, so the 25th new write overflows
+       the peer's log and a later replay misses a write.
+     - serious
+     - The peer answers LINK_RESET with HELD and the number of records it
+       holds, and the reset engine sends no WRITE until its link is up.
+     - ``test=core_reset``, message Murphi model
+   * - S3
+     - A LOG dropped during replay leaves an acknowledged write in no log, and
+       a later RETIRE of two records frees a record that was never retired.
+     - serious
+     - A LOG during replay is appended as at any other time, and the replay
+       runs on to the current tail.
+     - ``test=replay``
+   * - S4
+     - The peer's reset loses the acks of our open writes, and since only an
+       ack frees an entry, the table fills and the intake stops for good.
+     - serious
+     - On LINK_RESET every open write whose header has left ends with status
+       3 and frees its entry, and a late ack for it is dropped.
+     - ``test=core_reset`` (peer reset with our writes open)
+   * - S5
+     - After one engine resets it expects sequence 0 on a volume whose next
+       record from the peer is 57, so it rejects every later record of that
+       volume.
+     - serious
+     - After a core reset or a received LINK_RESET every expected peer
+       sequence is unset, and the first record of each volume sets it.
+     - ``test=core_reset`` (volume written before and after the peer's reset)
+   * - S6
+     - ``scan_en`` is lowered with the clock stopped low after the last shift
+       pulse. A select retimed on a falling edge changes only after the
+       capture pulse, so capture is staggered, and the first shift pulse
+       after capture clocks every group at once.
+     - serious
+     - Each select is held by a latch that is transparent only while both the
+       undelayed and the group's delayed clock are low.
+     - stagger unit simulation (shift, capture, shift with ``scan_en``
+       changed while the clock is stopped low), ``test=scan_shift``
