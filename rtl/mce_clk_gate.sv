@@ -1,0 +1,18 @@
+// Clock gate on the kit's integrated clock-gating cell
+
+module mce_clk_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gclk
+);
+
+  (* keep, dont_touch = "true" *)
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(test_enable),
+    .GCLK(gclk)
+  );
+
+endmodule

@@ -1,0 +1,200 @@
+// Clocks and resets for the whole block. In functional mode each group clock
+// is clk, or aclk for the AXI group. In scan_mode it is scan_clk, staggered by
+// g delay steps for group g while shifting and undelayed in capture. Resets are
+// synchronized here and leave as synchronous active-high levels, together with
+// the epoch, core_ready and the synchronized failover start.
+
+// Seven HB4 cells make a stagger step of at least 280 ps at the fast corner
+// (570 to 740 ps at the slow one), above the 250 ps that shift timing needs.
+module mce_clk_rst #(
+  parameter int STEP_CELLS = 7,
+  parameter int SKEW_CELLS = 2
+) (
+  input  logic       clk,
+  input  logic       aclk,
+  input  logic       scan_clk,
+  input  logic       scan_mode,
+  input  logic       scan_en,
+  input  logic       rst_n,
+  input  logic       por_n,
+  input  logic       aresetn,
+  input  logic       failover_req,
+  input  logic       local_sb_ready,
+  input  logic       peer_sb_ready,
+  output logic [3:0] core_clk,
+  output logic       axi_clk,
+  output logic       core_rst,
+  output logic       axi_rst,
+  output logic       core_ready,
+  output logic [7:0] epoch,
+  output logic       failover_start
+);
+
+  // Stagger steps
+  logic [3:0] step_clk;
+  logic [3:0] step_clk_late;
+  logic       scan_clk_late;
+  logic [3:0] select_hold;
+  logic [3:0] stagger_select;
+  logic [3:0] test_clk;
+
+  assign step_clk[0] = scan_clk;
+
+  for (genvar g = 1; g < 4; g++) begin : g_step
+    mce_delay_line #(
+      .CELLS(STEP_CELLS)
+    ) u_step (
+      .clk_in(step_clk[g-1]),
+      .clk_out(step_clk[g])
+    );
+  end
+
+  // The mux inputs run a little behind the latch enables, so a select that
+  // slips through just before the latch closes still settles before either
+  // clock edge reaches the mux.
+  mce_delay_line #(
+    .CELLS(SKEW_CELLS)
+  ) u_late_scan (
+    .clk_in(scan_clk),
+    .clk_out(scan_clk_late)
+  );
+
+  assign step_clk_late[0] = scan_clk_late;
+
+  for (genvar g = 1; g < 4; g++) begin : g_late
+    mce_delay_line #(
+      .CELLS(SKEW_CELLS)
+    ) u_late (
+      .clk_in(step_clk[g]),
+      .clk_out(step_clk_late[g])
+    );
+  end
+
+  // Group clocks
+  for (genvar g = 0; g < 4; g++) begin : g_group
+    // select latch open only while every input of the group's mux is low
+    (* keep, dont_touch = "true" *)
+    OR4x2_ASAP7_75t_R u_hold (
+      .A(scan_clk),
+      .B(scan_clk_late),
+      .C(step_clk[g]),
+      .D(step_clk_late[g]),
+      .Y(select_hold[g])
+    );
+
+    (* keep, dont_touch = "true" *)
+    DLLx1_ASAP7_75t_R u_select (
+      .CLK(select_hold[g]),
+      .D(scan_en),
+      .Q(stagger_select[g])
+    );
+
+    mce_clk_mux u_stagger_mux (
+      .clk0(scan_clk_late),
+      .clk1(step_clk_late[g]),
+      .select(stagger_select[g]),
+      .clk_out(test_clk[g])
+    );
+
+    mce_clk_mux u_mode_mux (
+      .clk0(clk),
+      .clk1(test_clk[g]),
+      .select(scan_mode),
+      .clk_out(core_clk[g])
+    );
+  end
+
+  mce_clk_mux u_axi_mode_mux (
+    .clk0(aclk),
+    .clk1(test_clk[0]),
+    .select(scan_mode),
+    .clk_out(axi_clk)
+  );
+
+  // Reset synchronizers
+  logic rst_n_sync;
+  logic por_n_sync;
+  logic aresetn_sync;
+  logic core_rst_reg;
+  logic por_rst_reg;
+  logic axi_rst_reg;
+  logic por_rst;
+
+  mce_sync u_rst_sync (
+    .clk(core_clk[0]),
+    .rst(1'b0),
+    .d(rst_n),
+    .q(rst_n_sync)
+  );
+
+  mce_sync u_por_sync (
+    .clk(core_clk[0]),
+    .rst(1'b0),
+    .d(por_n),
+    .q(por_n_sync)
+  );
+
+  mce_sync u_aresetn_sync (
+    .clk(axi_clk),
+    .rst(1'b0),
+    .d(aresetn),
+    .q(aresetn_sync)
+  );
+
+  always_ff @(posedge core_clk[0]) begin
+    core_rst_reg <= ~rst_n_sync | ~por_n_sync;
+    por_rst_reg <= ~por_n_sync;
+  end
+
+  always_ff @(posedge axi_clk) begin
+    axi_rst_reg <= ~aresetn_sync;
+  end
+
+  // In scan_mode the pins drive the resets directly, so the tester controls them.
+  assign core_rst = scan_mode ? ~(rst_n & por_n) : core_rst_reg;
+  assign por_rst = scan_mode ? ~por_n : por_rst_reg;
+  assign axi_rst = scan_mode ? ~aresetn : axi_rst_reg;
+
+  // Epoch
+  logic core_rst_prev;
+
+  always_ff @(posedge core_clk[0]) begin
+    core_rst_prev <= core_rst;
+    if (por_rst) begin
+      epoch <= '0;
+    end else if (core_rst_prev && !core_rst) begin
+      epoch <= epoch + 8'd1;
+    end
+  end
+
+  // Ready after the scoreboard clear
+  always_ff @(posedge core_clk[0]) begin
+    if (core_rst) begin
+      core_ready <= 1'b0;
+    end else if (local_sb_ready && peer_sb_ready) begin
+      core_ready <= 1'b1;
+    end
+  end
+
+  // Failover start
+  logic failover_sync;
+  logic failover_prev;
+
+  mce_sync u_failover_sync (
+    .clk(core_clk[0]),
+    .rst(1'b0),
+    .d(failover_req),
+    .q(failover_sync)
+  );
+
+  // A level already high when the reset ends is not an edge.
+  always_ff @(posedge core_clk[0]) begin
+    failover_prev <= failover_sync;
+    if (core_rst) begin
+      failover_start <= 1'b0;
+    end else begin
+      failover_start <= failover_sync && !failover_prev;
+    end
+  end
+
+endmodule

@@ -1,0 +1,380 @@
+// Ack retire and host ack port.
+// An ACK's sequence is looked up in the cycle it arrives and the entry state is checked in the next, where
+// a matching entry with no open older overlap is released at once; we read its ring slot in that cycle on
+// the guess that it will be. Entries released later (acked earlier, now unblocked) and the entries ended by
+// a peer LINK_RESET come from priority encoders, one release per cycle. Error acks from the intake bypass
+// the table and join at the host ack buffer.
+module mce_retire #(
+  parameter int OWT_ENTRIES = 64
+) (
+  input  logic                              clk,
+  input  logic                              rst,
+  input  logic [7:0]                        epoch,
+
+  // acks from receive
+  input  logic                              ack_valid,
+  input  logic [5:0]                        ack_entry,
+  input  logic [7:0]                        ack_epoch,
+  input  logic [23:0]                       ack_seq,
+  input  logic                              peer_reset,
+
+  // entry state
+  input  logic [OWT_ENTRIES-1:0]            entry_valid,
+  input  logic [OWT_ENTRIES-1:0]            entry_sent,
+  input  logic [OWT_ENTRIES-1:0]            entry_acked,
+  input  logic [OWT_ENTRIES-1:0]            entry_clear,
+  input  logic [OWT_ENTRIES-1:0][23:0]      entry_seq,
+  input  logic [OWT_ENTRIES-1:0][2:0]       entry_queue,
+  input  logic [OWT_ENTRIES-1:0][5:0]       entry_ring_slot,
+  input  logic                              sent_valid,
+  input  logic [5:0]                        sent_entry,
+
+  // table updates
+  output logic                              ack_mark_valid,
+  output logic [5:0]                        ack_mark_entry,
+  output logic                              abort_start,
+  output logic                              free_valid,
+  output logic [5:0]                        free_entry,
+
+  // descriptor ring
+  output logic                              ring_rd_valid,
+  output logic [2:0]                        ring_rd_queue,
+  output logic [5:0]                        ring_rd_slot,
+  input  logic                              ring_rd_ready,
+  input  logic [127:0]                      ring_rd_data,
+  output logic                              ring_free_valid,
+  output logic [2:0]                        ring_free_queue,
+  output logic [5:0]                        ring_free_slot,
+
+  // error acks from intake
+  input  logic                              err_valid,
+  output logic                              err_ready,
+  input  logic [15:0]                       err_tag,
+  input  logic [2:0]                        err_queue,
+  input  logic [1:0]                        err_status,
+
+  // host ack port
+  output logic                              host_ack_valid,
+  input  logic                              host_ack_ready,
+  output logic [15:0]                       host_ack_tag,
+  output logic [2:0]                        host_ack_queue,
+  output logic [1:0]                        host_ack_status,
+
+  // events
+  output logic                              ack_drop,
+  output logic                              write_aborted
+);
+
+  localparam int N = OWT_ENTRIES;
+  localparam int IW = $clog2(N);
+  localparam int DEPTH = 4;
+
+  // ack register
+  logic        ack_q_valid;
+  logic [5:0]  ack_q_entry;
+  logic        ack_q_epoch_ok;
+  logic [23:0] ack_q_difference;
+  logic [IW-1:0] ack_in_index;
+  logic [IW-1:0] ack_index;
+  logic        ack_in_range;
+  logic        ack_hit;
+  logic        fast_ok;
+
+  // candidates
+  logic [N-1:0] abort_pending_q;
+  logic [N-1:0] releasable;
+  logic [N-1:0] abort_ready;
+  logic [N-1:0] release_onehot;
+  logic [N-1:0] slow_onehot;
+  logic [N-1:0] abort_onehot;
+  logic [N-1:0] leaving;
+  logic [N-1:0] sent_onehot;
+  logic         slow_found;
+  logic [5:0]   slow_index;
+  logic         slow_q_valid;
+  logic [5:0]   slow_q_index;
+  logic         abort_found;
+  logic [5:0]   abort_index;
+  logic         abort_q_valid;
+  logic [5:0]   abort_q_index;
+  logic         peer_reset_q;
+
+  // release choice
+  logic         room;
+  logic         err_take;
+  logic         use_abort;
+  logic         use_slow;
+  logic         use_fast;
+  logic         release_now;
+  logic [5:0]   candidate;
+  logic [IW-1:0] candidate_index;
+
+  // release pipeline
+  logic         rel_q_valid;
+  logic [5:0]   rel_q_entry;
+  logic [2:0]   rel_q_queue;
+  logic [5:0]   rel_q_ring_slot;
+  logic         rel_q_abort;
+  logic         out_q_valid;
+  logic         out_q_abort;
+
+  // host ack buffer and port registers
+  logic [DEPTH-1:0][20:0] buffer_q;
+  logic [2:0]   buffer_count_q;
+  logic [1:0]   buffer_head_q;
+  logic [1:0]   buffer_tail_q;
+  logic         new_valid;
+  logic [20:0]  new_ack;
+  logic         skid_ready;
+  logic         to_port_valid;
+  logic [20:0]  to_port;
+  logic         from_buffer;
+  logic         into_buffer;
+  logic         port_load;
+  logic         skid_q_valid;
+  logic [20:0]  skid_q;
+  logic [20:0]  port_q;
+  logic [3:0]   obligations;
+
+  // ack check, first cycle: look up the entry's sequence
+  assign ack_in_index = ack_entry[IW-1:0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack_q_valid <= 1'b0;
+    end else begin
+      ack_q_valid <= ack_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ack_valid) begin
+      ack_q_entry <= ack_entry;
+      ack_q_difference <= entry_seq[ack_in_index] ^ ack_seq;
+      ack_q_epoch_ok <= ack_epoch == epoch;
+    end
+  end
+
+  // second cycle: entry state and the release decision
+  assign ack_index = ack_q_entry[IW-1:0];
+  assign ack_in_range = {1'b0, ack_q_entry} < 7'(N);
+  assign ack_hit = ack_q_valid & ack_in_range & entry_valid[ack_index] & entry_sent[ack_index] &
+                   (ack_q_difference == 24'd0) & ack_q_epoch_ok;
+
+  assign ack_mark_valid = ack_hit;
+  assign ack_mark_entry = ack_q_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ack_drop <= 1'b0;
+    end else begin
+      ack_drop <= ack_q_valid & ~ack_hit;
+    end
+  end
+
+  // link reset: every sent entry is ended
+  for (genvar i = 0; i < N; i++) begin : g_sent
+    assign sent_onehot[i] = sent_valid & (sent_entry == 6'(i));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      peer_reset_q <= 1'b0;
+    end else begin
+      peer_reset_q <= peer_reset;
+    end
+  end
+
+  assign abort_start = peer_reset_q;
+
+  assign leaving = abort_onehot | release_onehot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      abort_pending_q <= '0;
+    end else if (peer_reset_q) begin
+      abort_pending_q <= (abort_pending_q | (entry_valid & (entry_sent | sent_onehot))) & ~leaving;
+    end else begin
+      abort_pending_q <= abort_pending_q & ~leaving;
+    end
+  end
+
+  // candidates for the next cycle
+  for (genvar i = 0; i < N; i++) begin : g_candidates
+    assign release_onehot[i] = rel_q_valid & (rel_q_entry == 6'(i));
+    assign slow_onehot[i] = use_slow & (slow_q_index == 6'(i));
+    assign abort_onehot[i] = use_abort & (abort_q_index == 6'(i));
+  end
+
+  assign releasable = entry_valid & entry_acked & entry_clear & ~abort_pending_q & ~release_onehot & ~slow_onehot;
+  assign abort_ready = abort_pending_q & entry_valid & ~release_onehot & ~abort_onehot;
+
+  always_comb begin
+    slow_found = 1'b0;
+    slow_index = 6'd0;
+    abort_found = 1'b0;
+    abort_index = 6'd0;
+    for (int i = N - 1; i >= 0; i--) begin
+      if (releasable[i]) begin
+        slow_found = 1'b1;
+        slow_index = 6'(i);
+      end
+      if (abort_ready[i]) begin
+        abort_found = 1'b1;
+        abort_index = 6'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slow_q_valid <= 1'b0;
+      abort_q_valid <= 1'b0;
+    end else begin
+      slow_q_valid <= slow_found;
+      abort_q_valid <= abort_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slow_q_index <= slow_index;
+    abort_q_index <= abort_index;
+  end
+
+  // release choice: abort, then released by a column clear, then the fresh ack
+  assign obligations = {1'b0, buffer_count_q} + {3'd0, rel_q_valid} + {3'd0, out_q_valid};
+  assign err_take = err_valid & ~out_q_valid & (obligations < 4'(DEPTH));
+  assign room = (obligations + {3'd0, err_take}) < 4'(DEPTH);
+  assign err_ready = err_take;
+
+  assign use_abort = abort_q_valid & room & ring_rd_ready;
+  assign use_slow = ~abort_q_valid & slow_q_valid & room & ring_rd_ready;
+  assign fast_ok = ack_hit & ~entry_acked[ack_index] & entry_clear[ack_index] & ~abort_pending_q[ack_index];
+  assign use_fast = ~abort_q_valid & ~slow_q_valid & fast_ok & room & ring_rd_ready;
+  assign release_now = use_abort | use_slow | use_fast;
+
+  always_comb begin
+    if (abort_q_valid) begin
+      candidate = abort_q_index;
+    end else if (slow_q_valid) begin
+      candidate = slow_q_index;
+    end else begin
+      candidate = ack_q_entry;
+    end
+  end
+
+  assign candidate_index = candidate[IW-1:0];
+
+  // The ring is read for the candidate before the release is decided, to save a cycle on the ack path.
+  assign ring_rd_valid = abort_q_valid | slow_q_valid | ack_q_valid;
+  assign ring_rd_queue = entry_queue[candidate_index];
+  assign ring_rd_slot = entry_ring_slot[candidate_index];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rel_q_valid <= 1'b0;
+      out_q_valid <= 1'b0;
+      write_aborted <= 1'b0;
+    end else begin
+      rel_q_valid <= release_now;
+      out_q_valid <= rel_q_valid;
+      write_aborted <= rel_q_valid & rel_q_abort;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_now) begin
+      rel_q_entry <= candidate;
+      rel_q_queue <= ring_rd_queue;
+      rel_q_ring_slot <= ring_rd_slot;
+      rel_q_abort <= use_abort;
+    end
+    out_q_abort <= rel_q_abort;
+  end
+
+  // free entry and ring slot
+  assign free_valid = rel_q_valid;
+  assign free_entry = rel_q_entry;
+  assign ring_free_valid = rel_q_valid;
+  assign ring_free_queue = rel_q_queue;
+  assign ring_free_slot = rel_q_ring_slot;
+
+  // host ack assembly
+  always_comb begin
+    if (out_q_valid) begin
+      new_valid = 1'b1;
+      new_ack = {ring_rd_data[15:0], ring_rd_data[18:16], out_q_abort ? 2'd3 : 2'd0};
+    end else begin
+      new_valid = err_take;
+      new_ack = {err_tag, err_queue, err_status};
+    end
+  end
+
+  // buffer with bypass into the port registers
+  assign skid_ready = ~skid_q_valid;
+  assign from_buffer = (buffer_count_q != 3'd0) & skid_ready;
+  assign to_port_valid = (buffer_count_q != 3'd0) | new_valid;
+  assign to_port = (buffer_count_q != 3'd0) ? buffer_q[buffer_head_q] : new_ack;
+  assign into_buffer = new_valid & ((buffer_count_q != 3'd0) | ~skid_ready);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_count_q <= 3'd0;
+      buffer_head_q <= 2'd0;
+      buffer_tail_q <= 2'd0;
+    end else begin
+      buffer_count_q <= buffer_count_q + {2'd0, into_buffer} - {2'd0, from_buffer};
+      if (from_buffer) begin
+        buffer_head_q <= buffer_head_q + 2'd1;
+      end
+      if (into_buffer) begin
+        buffer_tail_q <= buffer_tail_q + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (into_buffer) begin
+      buffer_q[buffer_tail_q] <= new_ack;
+    end
+  end
+
+  // Port registers with a skid register. host_ack_ready reaches only these two registers; everything
+  // upstream sees the registered skid state.
+  assign port_load = ~host_ack_valid | host_ack_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      host_ack_valid <= 1'b0;
+      skid_q_valid <= 1'b0;
+    end else if (port_load) begin
+      host_ack_valid <= skid_q_valid | (to_port_valid & skid_ready);
+      skid_q_valid <= 1'b0;
+    end else begin
+      skid_q_valid <= skid_q_valid | (to_port_valid & skid_ready);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_load) begin
+      port_q <= skid_q_valid ? skid_q : to_port;
+    end else if (skid_ready) begin
+      skid_q <= to_port;
+    end
+  end
+
+  assign host_ack_tag = port_q[20:5];
+  assign host_ack_queue = port_q[4:2];
+  assign host_ack_status = port_q[1:0];
+
+  logic unused_ring_bits;
+
+  assign unused_ring_bits = ^ring_rd_data[127:19];
+
+  // checks
+  a_buffer_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    buffer_count_q <= 3'(DEPTH));
+  a_release_has_ring: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    release_now |-> ring_rd_valid && ring_rd_ready);
+
+endmodule

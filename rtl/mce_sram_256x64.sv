@@ -1,0 +1,26 @@
+// 256 x 64 single-port SRAM wrapper
+module mce_sram_256x64 (
+  input  logic         clk,
+  input  logic         scan_mode,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [63:0]  wdata,
+  output logic [63:0]  rdata
+);
+
+  logic macro_ce;
+
+  // no access in test mode
+  assign macro_ce = ce & ~scan_mode;
+
+  fakeram_256x64 u_macro (
+    .rd_out  (rdata),
+    .addr_in (addr),
+    .we_in   (we),
+    .wd_in   (wdata),
+    .clk     (clk),
+    .ce_in   (macro_ce)
+  );
+
+endmodule
