@@ -1,0 +1,2400 @@
+// Bench environment of akure_mce: port models, reference checks and tests
+`timescale 1ns/1ps
+
+interface akure_mce_bus;
+  logic clk;
+  logic aclk;
+  longint cyc;
+  logic scan_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic por_n = 1'b0;
+  logic aresetn = 1'b0;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+  logic host_in_valid = 1'b0;
+  logic host_in_ready;
+  logic [511:0] host_in_data = '0;
+  logic host_in_first = 1'b0;
+  logic host_in_last = 1'b0;
+  logic [127:0] host_in_desc = '0;
+  logic [63:0] host_in_pi = '0;
+  logic host_ack_valid;
+  logic host_ack_ready = 1'b0;
+  logic [15:0] host_ack_tag;
+  logic [2:0] host_ack_queue;
+  logic [1:0] host_ack_status;
+  logic cache_wr_valid;
+  logic cache_wr_ready = 1'b0;
+  logic [23:0] cache_wr_addr;
+  logic [511:0] cache_wr_data;
+  logic link_tx_valid;
+  logic [511:0] link_tx_data;
+  logic [127:0] link_tx_side;
+  logic link_tx_credit = 1'b0;
+  logic link_rx_valid = 1'b0;
+  logic [127:0] link_rx_msg = '0;
+  logic link_rx_credit;
+  logic replay_valid;
+  logic replay_ready = 1'b0;
+  logic [127:0] replay_desc;
+  logic failover_req = 1'b0;
+  logic failover_active;
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr = '0;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr = '0;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic [575:0] pass_in = '0;
+  logic [575:0] pass_out;
+endinterface
+
+package akure_mce_tb_env;
+  import akure_mce_tb_pkg::*;
+
+  class mce_env;
+
+    virtual akure_mce_bus vif;
+
+    function new(virtual akure_mce_bus vif);
+      this.vif = vif;
+    endfunction
+
+    // Run settings
+    string test_name = "workload";
+    int unsigned seed = 1;
+    bit trace = 1'b0;
+    real period_ns = 0.851;
+
+    // Clocks
+    longint now = 1;
+
+
+    // Failure reporting
+    int errors = 0;
+
+    function automatic void fail(string msg);
+      errors++;
+      $display("BENCH FAIL cycle %0d: %s", now, msg);
+      if (errors >= 40) begin
+        $display("BENCH FAIL too many errors");
+        $finish;
+      end
+    endfunction
+
+    function automatic void note(string msg);
+      $display("NOTE cycle %0d: %s", now, msg);
+    endfunction
+
+    task automatic finish_run();
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL %0d errors in test %s", errors, test_name);
+      $finish;
+    endtask
+
+    task automatic watchdog();
+      real limit_us;
+      limit_us = 150.0;
+      void'($value$plusargs("watchdog_us=%f", limit_us));
+      #(limit_us * 1000.0);
+      fail($sformatf("watchdog: test %s still running after %0.1f us", test_name, limit_us));
+      finish_run();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Bench state
+
+    bit checks_on = 1'b0;
+
+    // Reset tracking (cycles of the edge that first sees the new level)
+    longint core_fall = -1;
+    longint core_rise = -1;
+    longint axi_fall = -1;
+    longint axi_rise = -1;
+
+    // Writes
+    int unsigned next_id = 1;
+    host_write all_writes [int];
+    host_write by_tag [int];
+    host_write host_q [$];
+    host_write host_cur;
+    bit host_busy = 1'b0;
+    int host_beat;
+    bit host_hold_valid;
+    bit host_pause = 1'b0;
+    int host_valid_pct = 100;
+    host_write open_good [$];
+    host_write tx_expect [$];
+    host_write tx_cur;
+    bit tx_busy = 1'b0;
+    int tx_beat;
+    host_write amb_w;
+    bit amb_valid = 1'b0;
+    int amb_beat;
+    host_write cache_q [$];
+    host_write cache_cur;
+    bit cache_busy = 1'b0;
+    int cache_beat;
+    int entry_id [64];
+    host_write held_acks [$];
+    int lseq [512];
+    int staged;
+    longint beats_accepted = 0;
+    int writes_sent = 0;
+    int hacks_ok = 0;
+    int hacks_total = 0;
+    int status3_seen = 0;
+    int max_send_delay = 0;
+
+    // Ready patterns and the switch
+    int cache_ready_pct = 100;
+    int hack_ready_pct = 100;
+    int replay_ready_pct = 100;
+    bit cache_stall = 1'b0;
+    bit hack_stall = 1'b0;
+    int credit_lo = 2;
+    int credit_hi = 8;
+    bit credit_hold = 1'b0;
+    longint credit_due [$];
+    longint credits_given = 0;
+    longint link_cycles = 0;
+    ack_mode_e ack_mode = ACK_RANDOM;
+    int ack_lo = 10;
+    int ack_hi = 60;
+    int ack_fixed = 64 * OWT_ENTRIES;
+
+    // Link epoch, sequence and peer-log bookkeeping
+    int epoch = -1;
+    int epoch_por = -1;
+    bit held_seen = 1'b0;
+    bit expect_link_reset = 1'b0;
+    int peer_log = 0;
+    int peer_holds_override = -1;
+    int retire_expect [$];
+    int held_expect [$];
+    int retires_sent = 0;
+    longint last_peer_reset = -1;
+
+    // Receive side (the peer's messages to us)
+    typedef struct {
+      logic [127:0] msg;
+      longint due;
+    } rx_item_t;
+    rx_item_t rxq [$];
+    int peer_credits = 0;
+    bit rx_hold = 1'b0;
+    // The peer may send as soon as it holds a credit; by default it waits for the whole grant after a reset
+    bit peer_waits_grant = 1'b1;
+    bit peer_granted = 1'b0;
+
+    // Our log of the peer's records
+    logic [127:0] mlog [longint];
+    longint mlog_base = 0;
+    longint mlog_tail = 0;
+    int pexp [512];
+    longint last_log_sent = -1000;
+    longint base_change_cycle [$];
+    longint base_change_old [$];
+
+    // Replay
+    bit rp_active = 1'b0;
+    longint rp_last;
+    int rp_count = 0;
+    int replayed_exp = 0;
+    bit failover_prev = 1'b0;
+    bit failover_seen = 1'b0;
+
+    // Registers
+    int cnt_exp [NUM_COUNTERS];
+    int cnt_seen [NUM_COUNTERS];
+    int reftag_slack = 0;
+    bit ev_peer_reset = 1'b0;
+    bit ev_replay_done = 1'b0;
+    bit intake_en = 1'b1;
+
+    // AXI master
+    typedef struct {
+      bit write;
+      logic [11:0] addr;
+      logic [31:0] data;
+      int id;
+    } axi_req_t;
+    axi_req_t axi_q [$];
+    axi_req_t axi_cur;
+    bit axi_busy = 1'b0;
+    bit aw_pend, w_pend, ar_pend, aw_done, w_done, ar_done;
+    int axi_next_id = 1;
+    logic [31:0] axi_rdata [int];
+    logic [1:0] axi_resp [int];
+    bit axi_aborted [int];
+    int bready_pct = 100;
+    int rready_pct = 100;
+    int axi_w_skew = 0;
+    int axi_w_delay = -1;
+    int w_skew_left;
+    longint last_axi_handover = -1;
+
+    // Pass-through history
+    logic [575:0] pass_d1 = '0;
+    logic [575:0] pass_d2 = '0;
+    bit pass_bad = 1'b0;
+
+    // Workload measurement
+    longint win_start = -1;
+    longint win_end = -1;
+    longint win_beats = 0;
+
+    // --------------------------------------------------------------------------
+    // Helpers
+
+    function automatic bit pct(int p);
+      return $urandom_range(99) < p;
+    endfunction
+
+    function automatic logic [575:0] random_pass();
+      logic [575:0] v;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 18; i++)
+        v[32*i +: 32] = $urandom;
+      return v;
+    endfunction
+
+    function automatic bit mapped(logic [11:0] addr);
+      case (addr)
+        REG_ID, REG_CONTROL, REG_STATUS, REG_EVENTS, REG_COMMAND, REG_RETIRE,
+        REG_GUARD_ERRORS, REG_REFTAG_ERRORS, REG_ACK_DROPS, REG_LOG_DROPS, REG_RETIRE_ERRORS, REG_ABORTS,
+        REG_PEER_LOG, REG_LOG_COUNT, REG_OPEN_WRITES, REG_EPOCH, REG_REPLAYED,
+        REG_OWT_SELECT, REG_OWT_ENTRY:
+          return 1'b1;
+        default:
+          return 1'b0;
+      endcase
+    endfunction
+
+    function automatic bit core_closed();
+      if (!vif.rst_n && core_fall >= 0 && now - core_fall > CORE_GRACE)
+        return 1'b1;
+      if (vif.rst_n && core_rise >= 0 && now - core_rise <= CLEAR_CYCLES)
+        return 1'b1;
+      return 1'b0;
+    endfunction
+
+    function automatic bit axi_closed();
+      return !vif.aresetn && axi_fall >= 0 && now - axi_fall > AXI_GRACE;
+    endfunction
+
+    function automatic host_write new_write(int volume, longint lba, int sectors, int queue = -1,
+                                            fault_e fault = FAULT_NONE, int fault_arg = -1);
+      host_write w;
+      w = new(next_id);
+      next_id++;
+      w.tag = 16'(w.id);
+      w.queue = (queue < 0) ? 3'($urandom_range(7)) : 3'(queue);
+      w.sectors_m1 = 3'(sectors - 1);
+      w.volume = 9'(volume);
+      w.lba = 48'(lba);
+      w.cache_addr = 24'($urandom);
+      w.fault = fault;
+      if (fault == FAULT_GUARD || fault == FAULT_REFTAG || fault == FAULT_BOTH)
+        w.fault_sector = (fault_arg < 0) ? $urandom_range(sectors - 1) : fault_arg;
+      else
+        w.fault_sector = fault_arg;
+      w.prepare();
+      all_writes[w.id] = w;
+      return w;
+    endfunction
+
+    function automatic void send(host_write w);
+      host_q.push_back(w);
+    endfunction
+
+    function automatic host_write random_write(int vol_lo, int vol_hi, longint lba_span, int max_sectors, int fault_pct);
+      fault_e f;
+      int s;
+      int arg;
+      s = $urandom_range(max_sectors, 1);
+      f = FAULT_NONE;
+      arg = -1;
+      if (pct(fault_pct)) begin
+        case ($urandom_range(4))
+          0: f = FAULT_GUARD;
+          1: f = FAULT_REFTAG;
+          2: f = FAULT_BOTH;
+          3: begin
+            f = FAULT_SHORT;
+            arg = $urandom_range(8 * s - 1, 1);
+          end
+          default: begin
+            f = FAULT_LONG;
+            arg = $urandom_range(8 * s + 12, 8 * s + 1);
+          end
+        endcase
+      end
+      return new_write($urandom_range(vol_hi, vol_lo), $urandom_range(32'(lba_span - 1), 0), s, -1, f, arg);
+    endfunction
+
+    function automatic void rx_push(logic [127:0] msg, longint due = -1);
+      rx_item_t item;
+      item.msg = msg;
+      item.due = (due < 0) ? now : due;
+      rxq.push_back(item);
+    endfunction
+
+    function automatic void schedule_ack(host_write w);
+      if (w.hold_ack || ack_mode == ACK_HOLD) begin
+        held_acks.push_back(w);
+        return;
+      end
+      if (ack_mode == ACK_FROM_FIRST)
+        rx_push(make_ack(w.entry, w.epoch, w.seq), w.first_cycle + ack_fixed);
+      else
+        rx_push(make_ack(w.entry, w.epoch, w.seq), now + $urandom_range(ack_hi, ack_lo));
+    endfunction
+
+    function automatic void release_ack(host_write w, int delay = 0);
+      int found [$];
+      found = held_acks.find_first_index(x) with (x == w);
+      if (found.size() > 0)
+        held_acks.delete(found[0]);
+      w.hold_ack = 1'b0;
+      rx_push(make_ack(w.entry, w.epoch, w.seq), now + delay);
+    endfunction
+
+    function automatic void release_all_acks();
+      while (held_acks.size() > 0) begin
+        host_write w;
+        w = held_acks.pop_front();
+        w.hold_ack = 1'b0;
+        rx_push(make_ack(w.entry, w.epoch, w.seq), now + $urandom_range(ack_hi, ack_lo));
+      end
+    endfunction
+
+    function automatic void remove_open(host_write w);
+      int found [$];
+      found = open_good.find_first_index(x) with (x == w);
+      if (found.size() > 0)
+        open_good.delete(found[0]);
+    endfunction
+
+    function automatic void note_base_change(longint old_base);
+      base_change_cycle.push_back(now);
+      base_change_old.push_back(old_base);
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // Model updates on events seen at the ports
+
+    function automatic void write_done(host_write w);
+      w.done_cycle = now;
+      w.state = W_DONE;
+      if (w.good()) begin
+        w.seq = 24'(lseq[w.volume]);
+        lseq[w.volume]++;
+        foreach (open_good[i])
+          if (open_good[i].volume == w.volume &&
+              ranges_overlap(open_good[i].lba, open_good[i].sectors(), w.lba, w.sectors()))
+            w.older.push_back(int'(open_good[i].id));
+        open_good.push_back(w);
+        tx_expect.push_back(w);
+        cache_q.push_back(w);
+      end else begin
+        staged--;
+        if (w.status == 1)
+          cnt_exp[CNT_GUARD]++;
+        else
+          cnt_exp[CNT_REFTAG]++;
+        if (w.fault == FAULT_BOTH)
+          reftag_slack++;
+      end
+    endfunction
+
+    function automatic void host_ack_seen(logic [15:0] tag, logic [2:0] queue, logic [1:0] status);
+      host_write w;
+      hacks_total++;
+      if (!by_tag.exists(int'(tag))) begin
+        fail($sformatf("host ack for tag %0d, which has no open write (lost at a core reset, acked already or never sent)", tag));
+        return;
+      end
+      w = by_tag[int'(tag)];
+      if (queue != w.queue)
+        fail($sformatf("host ack tag %0d: queue %0d, expected %0d", tag, queue, w.queue));
+      case (w.state)
+        W_QUEUED, W_INTAKE:
+          fail($sformatf("host ack tag %0d before its last beat was accepted", tag));
+        W_DONE: begin
+          if (w.good())
+            fail($sformatf("host ack tag %0d status %0d for a good write never sent", tag, status));
+          else if (status != 2'(w.status))
+            fail($sformatf("host ack tag %0d status %0d, expected %0d (%s in sector %0d)",
+                           tag, status, w.status, w.fault.name(), w.fault_sector));
+        end
+        W_SENT: begin
+          if (status == 0)
+            fail($sformatf("host ack tag %0d OK before its remote ACK", tag));
+          else
+            fail($sformatf("host ack tag %0d status %0d for a sent write with no link reset", tag, status));
+        end
+        W_RACKED: begin
+          if (status != 0)
+            fail($sformatf("host ack tag %0d status %0d, expected 0", tag, status));
+        end
+        W_ABORT_DUE: begin
+          if (status != 3)
+            fail($sformatf("host ack tag %0d status %0d, expected 3 (sent before the peer's LINK_RESET)", tag, status));
+        end
+        W_RACK_OR_ABORT: begin
+          if (status != 0 && status != 3)
+            fail($sformatf("host ack tag %0d status %0d, expected 0 or 3", tag, status));
+        end
+        default:
+          fail($sformatf("host ack tag %0d in state %s", tag, w.state.name()));
+      endcase
+      if (status == 0 && w.good()) begin
+        if (w.rack_cycle < 0 || w.rack_cycle >= now)
+          fail($sformatf("host ack tag %0d OK without its remote ACK", tag));
+        foreach (w.older[i]) begin
+          host_write o;
+          o = all_writes[w.older[i]];
+          if (!(o.rack_cycle >= 0 && o.rack_cycle < now) && !(o.state == W_HACKED && o.ack_status == 3))
+            fail($sformatf("host ack tag %0d OK before the remote ACK of older overlapping write tag %0d", tag, o.tag));
+        end
+        hacks_ok++;
+      end
+      if (status == 3)
+        status3_seen++;
+      w.ack_status = int'(status);
+      w.hack_cycle = now;
+      w.state = W_HACKED;
+      by_tag.delete(int'(tag));
+      if (w.good())
+        remove_open(w);
+      if (w.entry >= 0 && entry_id[w.entry] == int'(w.id))
+        entry_id[w.entry] = 0;
+    endfunction
+
+    function automatic void header_seen(logic [127:0] side, logic [511:0] data);
+      host_write w;
+      int e;
+      e = int'(side[123:118]);
+      if (tx_busy)
+        fail($sformatf("WRITE header while write tag %0d still has %0d beats to send", tx_cur.tag, tx_cur.beats - tx_beat));
+      if (!held_seen)
+        fail("WRITE sent before HELD arrived");
+      if (tx_expect.size() == 0) begin
+        fail($sformatf("unexpected WRITE header %h", side));
+        return;
+      end
+      w = tx_expect.pop_front();
+      if (epoch < 0) begin
+        if (side[117:110] > 8'd1)
+          fail($sformatf("first epoch after power-on is %0d", side[117:110]));
+        epoch = int'(side[117:110]);
+        epoch_por = epoch;
+      end
+      if (side[85:77] != w.volume || side[76:29] != w.lba || side[28:26] != w.sectors_m1 ||
+          side[25:2] != w.cache_addr || side[1:0] != 2'b00)
+        fail($sformatf("WRITE header %h does not carry write tag %0d (volume %0d lba %0h sectors %0d cache %0h)",
+                       side, w.tag, w.volume, w.lba, w.sectors(), w.cache_addr));
+      if (side[117:110] != 8'(epoch))
+        fail($sformatf("WRITE tag %0d epoch %0d, expected %0d", w.tag, side[117:110], epoch));
+      if (side[109:86] != w.seq)
+        fail($sformatf("WRITE tag %0d volume %0d sequence %0d, expected %0d", w.tag, w.volume, side[109:86], w.seq));
+      if (e >= OWT_ENTRIES)
+        fail($sformatf("WRITE tag %0d entry %0d beyond the table", w.tag, e));
+      else if (entry_id[e] != 0 && all_writes[entry_id[e]].state == W_SENT)
+        fail($sformatf("WRITE tag %0d takes entry %0d, still open for tag %0d", w.tag, e, all_writes[entry_id[e]].tag));
+      peer_log++;
+      if (peer_log > PEER_LOG_MAX)
+        fail($sformatf("WRITE tag %0d takes the peer-log count to %0d", w.tag, peer_log));
+      w.entry = e;
+      w.epoch = side[117:110];
+      w.send_cycle = now;
+      w.state = W_SENT;
+      entry_id[e] = int'(w.id);
+      writes_sent++;
+      if (int'(now - w.first_cycle) > max_send_delay)
+        max_send_delay = int'(now - w.first_cycle);
+      tx_cur = w;
+      tx_busy = 1'b1;
+      tx_beat = 0;
+    endfunction
+
+    function automatic void data_beat(logic [511:0] data);
+      if (data != beat_data(tx_cur.id, tx_beat))
+        fail($sformatf("link beat %0d of write tag %0d carries wrong data", tx_beat, tx_cur.tag));
+      tx_beat++;
+      if (tx_beat == tx_cur.beats) begin
+        tx_cur.last_send_cycle = now;
+        staged--;
+        schedule_ack(tx_cur);
+        tx_cur = null;
+        tx_busy = 1'b0;
+      end
+    endfunction
+
+    function automatic void message_sent(logic [127:0] side);
+      case (side[127:124])
+        MSG_RETIRE: begin
+          int n;
+          n = int'(side[10:0]);
+          if (retire_expect.size() == 0)
+            fail($sformatf("RETIRE(%0d) sent with no command pending", n));
+          else if (retire_expect[0] != n)
+            fail($sformatf("RETIRE(%0d) sent, the command asked for %0d", n, retire_expect[0]));
+          if (retire_expect.size() > 0)
+            void'(retire_expect.pop_front());
+          if (side[123:11] != '0)
+            fail($sformatf("RETIRE message %h has bits set outside its count", side));
+          peer_log -= n;
+          retires_sent++;
+          if (peer_log < 0)
+            fail($sformatf("RETIRE(%0d) takes the peer-log count below zero", n));
+        end
+        MSG_LINK_RESET: begin
+          if (!expect_link_reset)
+            fail("LINK_RESET sent with no core reset before it");
+          if (side[123:0] != '0)
+            fail($sformatf("LINK_RESET message %h has fields set", side));
+          expect_link_reset = 1'b0;
+          rx_push(make_count_msg(MSG_HELD, (peer_holds_override >= 0) ? peer_holds_override : peer_log), now + 4);
+        end
+        MSG_HELD: begin
+          if (held_expect.size() == 0)
+            fail($sformatf("HELD(%0d) sent with no LINK_RESET from the peer", side[10:0]));
+          else begin
+            if (int'(side[10:0]) != held_expect[0])
+              fail($sformatf("HELD(%0d) sent, the log holds %0d", side[10:0], held_expect[0]));
+            void'(held_expect.pop_front());
+          end
+          if (side[123:11] != '0)
+            fail($sformatf("HELD message %h has bits set outside its count", side));
+        end
+        default:
+          fail($sformatf("link_tx side type %0d", side[127:124]));
+      endcase
+    endfunction
+
+    function automatic void link_cycle(logic [127:0] side, logic [511:0] data);
+      logic [3:0] kind;
+      kind = side[127:124];
+      if (vif.rst_n) begin
+        link_cycles++;
+        if (link_cycles > credits_given)
+          fail($sformatf("link cycle %0d sent with %0d credits given", link_cycles, credits_given));
+        credit_due.push_back(now + $urandom_range(credit_hi, credit_lo));
+      end
+      if (expect_link_reset && kind != MSG_LINK_RESET)
+        fail($sformatf("first link cycle after core reset has type %0d, expected LINK_RESET", kind));
+      case (kind)
+        MSG_WRITE: begin
+          header_seen(side, data);
+          amb_valid = 1'b0;
+          if (tx_busy)
+            data_beat(data);
+        end
+        MSG_NONE: begin
+          if (tx_busy && amb_valid && amb_w.id == tx_cur.id && tx_beat > 0 && data == beat_data(tx_cur.id, tx_beat - 1)) begin
+            amb_valid = 1'b0;
+          end else if (!tx_busy && amb_valid && data == beat_data(amb_w.id, amb_beat)) begin
+            amb_valid = 1'b0;
+          end else if (!tx_busy) begin
+            fail("link data beat with no write being sent");
+          end else begin
+            amb_valid = 1'b0;
+            data_beat(data);
+          end
+        end
+        MSG_RETIRE, MSG_LINK_RESET, MSG_HELD: begin
+          if (tx_busy && tx_beat > 0 && data == beat_data(tx_cur.id, tx_beat)) begin
+            amb_w = tx_cur;
+            amb_valid = 1'b1;
+            amb_beat = tx_beat;
+            data_beat(data);
+          end
+          message_sent(side);
+        end
+        default:
+          fail($sformatf("link_tx side type %0d", kind));
+      endcase
+    endfunction
+
+    function automatic void cache_write(logic [23:0] addr, logic [511:0] data);
+      if (!cache_busy) begin
+        if (cache_q.size() == 0) begin
+          fail($sformatf("unexpected cache write at %h", addr));
+          return;
+        end
+        cache_cur = cache_q.pop_front();
+        cache_busy = 1'b1;
+        cache_beat = 0;
+      end
+      if (addr != cache_cur.cache_addr + 24'(cache_beat))
+        fail($sformatf("cache write beat %0d of tag %0d at %h, expected %h", cache_beat, cache_cur.tag, addr,
+                       cache_cur.cache_addr + 24'(cache_beat)));
+      if (data != beat_data(cache_cur.id, cache_beat))
+        fail($sformatf("cache write beat %0d of tag %0d carries wrong data", cache_beat, cache_cur.tag));
+      cache_beat++;
+      cache_cur.beats_cached = cache_beat;
+      if (cache_beat == cache_cur.beats) begin
+        cache_cur = null;
+        cache_busy = 1'b0;
+      end
+    endfunction
+
+    function automatic void replay_trigger();
+      if (rp_active)
+        return;
+      rp_active = 1'b1;
+      rp_last = mlog_base - 1;
+      rp_count = 0;
+      failover_seen = 1'b0;
+    endfunction
+
+    function automatic void replay_seen(logic [127:0] desc);
+      longint cand [$];
+      longint found;
+      if (!rp_active) begin
+        fail($sformatf("replay descriptor %h with no replay running", desc));
+        return;
+      end
+      cand.push_back((rp_last + 1 > mlog_base) ? rp_last + 1 : mlog_base);
+      while (base_change_cycle.size() > 0 && now - base_change_cycle[0] > 16) begin
+        void'(base_change_cycle.pop_front());
+        void'(base_change_old.pop_front());
+      end
+      foreach (base_change_old[i])
+        cand.push_back((rp_last + 1 > base_change_old[i]) ? rp_last + 1 : base_change_old[i]);
+      found = -1;
+      foreach (cand[i])
+        if (cand[i] < mlog_tail && mlog.exists(cand[i]) && mlog[cand[i]] == desc)
+          if (found < 0 || cand[i] < found)
+            found = cand[i];
+      if (found < 0) begin
+        longint want;
+        want = cand[0];
+        if (want < mlog_tail)
+          fail($sformatf("replay descriptor %h, expected record %0d %h", desc, want, mlog[want]));
+        else
+          fail($sformatf("replay descriptor %h past the log tail", desc));
+        return;
+      end
+      rp_last = found;
+      rp_count++;
+    endfunction
+
+    function automatic void replay_end();
+      if (!rp_active)
+        return;
+      if (((rp_last + 1 > mlog_base) ? rp_last + 1 : mlog_base) < mlog_tail && now - last_log_sent > 40)
+        fail($sformatf("replay ended at record %0d, the log tail is %0d", rp_last + 1, mlog_tail));
+      rp_active = 1'b0;
+      replayed_exp = rp_count;
+      ev_replay_done = 1'b1;
+    endfunction
+
+    function automatic void log_received(logic [127:0] msg);
+      int v;
+      int s;
+      v = int'(msg[85:77]);
+      s = int'(msg[109:86]);
+      last_log_sent = now;
+      if (mlog_tail - mlog_base >= PEER_LOG_MAX) begin
+        cnt_exp[CNT_LOG]++;
+        pexp[v] = -2;
+      end else if (pexp[v] == -2) begin
+        fail($sformatf("bench: LOG to volume %0d after a drop at full log", v));
+      end else if (pexp[v] == -1 || pexp[v] == s) begin
+        mlog[mlog_tail] = msg;
+        mlog_tail++;
+        pexp[v] = (s + 1) % (1 << 24);
+      end else begin
+        cnt_exp[CNT_LOG]++;
+      end
+    endfunction
+
+    function automatic void peer_reset_received();
+      held_expect.push_back(int'(mlog_tail - mlog_base));
+      peer_log = 0;
+      for (int v = 0; v < 512; v++)
+        pexp[v] = -1;
+      foreach (open_good[i]) begin
+        if (open_good[i].state == W_SENT) begin
+          open_good[i].state = W_ABORT_DUE;
+          if (entry_id[open_good[i].entry] == int'(open_good[i].id))
+            entry_id[open_good[i].entry] = 0;
+        end else if (open_good[i].state == W_RACKED) begin
+          open_good[i].state = W_RACK_OR_ABORT;
+        end
+      end
+      ev_peer_reset = 1'b1;
+      last_peer_reset = now;
+    endfunction
+
+    function automatic void rx_delivered(logic [127:0] msg);
+      case (msg[127:124])
+        MSG_ACK: begin
+          host_write w;
+          int e;
+          e = int'(msg[123:118]);
+          if (entry_id[e] != 0 && all_writes[entry_id[e]].state == W_SENT &&
+              all_writes[entry_id[e]].seq == msg[109:86] && all_writes[entry_id[e]].epoch == msg[117:110]) begin
+            w = all_writes[entry_id[e]];
+            w.state = W_RACKED;
+            w.rack_cycle = now;
+            entry_id[e] = 0;
+          end else begin
+            cnt_exp[CNT_ACK]++;
+          end
+        end
+        MSG_LOG:
+          log_received(msg);
+        MSG_RETIRE: begin
+          int n;
+          n = int'(msg[10:0]);
+          if (n == 0 || n > mlog_tail - mlog_base) begin
+            cnt_exp[CNT_RETIRE]++;
+          end else begin
+            note_base_change(mlog_base);
+            mlog_base += n;
+          end
+        end
+        MSG_LINK_RESET:
+          peer_reset_received();
+        MSG_HELD: begin
+          peer_log = int'(msg[10:0]);
+          held_seen = 1'b1;
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // Side effects of a register write once the slave has both halves
+    function automatic void axi_write_effect(logic [11:0] addr, logic [31:0] data);
+      last_axi_handover = now;
+      case (addr)
+        REG_CONTROL:
+          intake_en = data[0];
+        REG_EVENTS: begin
+          if (data[0])
+            ev_peer_reset = 1'b0;
+          if (data[1])
+            ev_replay_done = 1'b0;
+        end
+        REG_COMMAND:
+          if (data[0])
+            replay_trigger();
+        REG_RETIRE: begin
+          int n;
+          int pending;
+          n = int'(data[10:0]);
+          pending = 0;
+          foreach (retire_expect[i])
+            pending += retire_expect[i];
+          if (n == 0 || n > peer_log - pending)
+            cnt_exp[CNT_RETIRE]++;
+          else
+            retire_expect.push_back(n);
+        end
+        default: ;
+      endcase
+    endfunction
+
+    function automatic void axi_read_effect(logic [11:0] addr, logic [31:0] data);
+      case (addr)
+        REG_GUARD_ERRORS:  cnt_seen[CNT_GUARD]  += int'(data[15:0]);
+        REG_REFTAG_ERRORS: cnt_seen[CNT_REFTAG] += int'(data[15:0]);
+        REG_ACK_DROPS:     cnt_seen[CNT_ACK]    += int'(data[15:0]);
+        REG_LOG_DROPS:     cnt_seen[CNT_LOG]    += int'(data[15:0]);
+        REG_RETIRE_ERRORS: cnt_seen[CNT_RETIRE] += int'(data[15:0]);
+        REG_ABORTS:        cnt_seen[CNT_ABORT]  += int'(data[15:0]);
+        default: ;
+      endcase
+    endfunction
+
+    // Everything a core reset clears in the models, once the reset has reached the ports
+    function automatic void model_core_reset(bit power_on);
+      foreach (by_tag[t])
+        by_tag[t].state = W_LOST;
+      by_tag.delete();
+      if (host_busy)
+        host_cur.state = W_LOST;
+      host_cur = null;
+      host_busy = 1'b0;
+      host_hold_valid = 1'b0;
+      open_good.delete();
+      tx_expect.delete();
+      cache_q.delete();
+      tx_cur = null;
+      tx_busy = 1'b0;
+      amb_valid = 1'b0;
+      cache_cur = null;
+      cache_busy = 1'b0;
+      /*verilator unroll_disable*/
+      for (int e = 0; e < 64; e++)
+        entry_id[e] = 0;
+      held_acks.delete();
+      for (int v = 0; v < 512; v++) begin
+        lseq[v] = 0;
+        pexp[v] = -1;
+      end
+      staged = 0;
+      mlog_base = mlog_tail;
+      base_change_cycle.delete();
+      base_change_old.delete();
+      rp_active = 1'b0;
+      replayed_exp = 0;
+      held_seen = 1'b0;
+      expect_link_reset = 1'b1;
+      retire_expect.delete();
+      held_expect.delete();
+      credit_due.delete();
+      credits_given = 0;
+      link_cycles = 0;
+      peer_credits = 0;
+      peer_granted = 1'b0;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < NUM_COUNTERS; k++) begin
+        cnt_exp[k] = 0;
+        cnt_seen[k] = 0;
+      end
+      reftag_slack = 0;
+      status3_seen = 0;
+      ev_peer_reset = 1'b0;
+      ev_replay_done = 1'b0;
+      intake_en = 1'b1;
+      // Stale acks stay in flight, the peer's other messages are lost with the link
+      for (int i = rxq.size() - 1; i >= 0; i--)
+        if (rxq[i].msg[127:124] != MSG_ACK)
+          rxq.delete(i);
+      if (power_on) begin
+        epoch = epoch_por;
+      end else if (epoch >= 0) begin
+        epoch = (epoch + 1) % 256;
+      end
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // Port models, one step per clk cycle. Outputs are read at the falling edge,
+    // where they are stable, and inputs are set for the next rising edge.
+
+    task automatic tick();
+      now = vif.cyc + 1;
+      if (checks_on) begin
+        check_quiet_ports();
+        host_ack_port();
+        link_tx_port();
+        cache_port();
+        replay_port();
+        switch_credits();
+        rx_port();
+        host_port();
+        pass_port();
+      end else begin
+        vif.host_in_valid = 1'b0;
+        vif.link_rx_valid = 1'b0;
+        vif.link_tx_credit = 1'b0;
+      end
+      if (vif.aclk == 1'b0)
+        axi_port();
+    endtask
+
+    task automatic check_quiet_ports();
+      if (core_closed()) begin
+        if (vif.host_in_ready)
+          fail("host_in_ready high while the core is in reset or clearing");
+        if (vif.link_tx_valid)
+          fail("link_tx_valid high while the core is in reset or clearing");
+        if (vif.link_rx_credit)
+          fail("link_rx_credit pulse while the core is in reset or clearing");
+        if (vif.cache_wr_valid)
+          fail("cache_wr_valid high while the core is in reset or clearing");
+        if (vif.host_ack_valid)
+          fail("host_ack_valid high while the core is in reset or clearing");
+        if (vif.replay_valid)
+          fail("replay_valid high while the core is in reset or clearing");
+        if (vif.s_axi_awready || vif.s_axi_arready)
+          fail("AXI awready/arready high while the core is in reset or clearing");
+      end
+      if (!vif.rst_n && now - core_fall > CORE_GRACE && vif.failover_active)
+        fail("failover_active high during core reset");
+      if (axi_closed()) begin
+        if (vif.s_axi_awready || vif.s_axi_wready || vif.s_axi_arready)
+          fail("AXI ready high during AXI reset");
+        if (vif.s_axi_bvalid || vif.s_axi_rvalid)
+          fail("AXI response valid during AXI reset");
+      end
+      if (staged > STAGING + 1)
+        fail($sformatf("%0d writes hold staging slots", staged));
+    endtask
+
+    task automatic host_ack_port();
+      logic ready;
+      ready = !hack_stall && pct(hack_ready_pct);
+      vif.host_ack_ready = ready;
+      if (vif.host_ack_valid && ready) begin
+        if (trace)
+          $display("TRACE %0d HACK %0d %0d %0d", now, vif.host_ack_tag, vif.host_ack_queue, vif.host_ack_status);
+        host_ack_seen(vif.host_ack_tag, vif.host_ack_queue, vif.host_ack_status);
+      end
+    endtask
+
+    task automatic link_tx_port();
+      if (vif.link_tx_valid) begin
+        if (trace)
+          $display("TRACE %0d LTX %h %h", now, vif.link_tx_side, vif.link_tx_data);
+        link_cycle(vif.link_tx_side, vif.link_tx_data);
+      end
+    endtask
+
+    task automatic cache_port();
+      logic ready;
+      ready = !cache_stall && pct(cache_ready_pct);
+      vif.cache_wr_ready = ready;
+      if (vif.cache_wr_valid && ready) begin
+        if (trace)
+          $display("TRACE %0d CWR %0d %h", now, vif.cache_wr_addr, vif.cache_wr_data);
+        cache_write(vif.cache_wr_addr, vif.cache_wr_data);
+      end
+    endtask
+
+    task automatic replay_port();
+      logic ready;
+      ready = pct(replay_ready_pct);
+      vif.replay_ready = ready;
+      if (vif.replay_valid && ready) begin
+        if (trace)
+          $display("TRACE %0d RPL %h", now, vif.replay_desc);
+        if (!vif.failover_active && !failover_prev)
+          fail("replay descriptor while failover_active is low");
+        replay_seen(vif.replay_desc);
+      end
+      if (vif.failover_active)
+        failover_seen = 1'b1;
+      if (failover_prev && !vif.failover_active)
+        replay_end();
+      failover_prev = vif.failover_active;
+    endtask
+
+    task automatic switch_credits();
+      logic pulse;
+      pulse = 1'b0;
+      if (vif.rst_n && !credit_hold && credit_due.size() > 0 && credit_due[0] <= now) begin
+        void'(credit_due.pop_front());
+        pulse = 1'b1;
+        credits_given++;
+        if (trace)
+          $display("TRACE %0d LCRED", now);
+      end
+      vif.link_tx_credit = pulse;
+    endtask
+
+    task automatic rx_port();
+      logic send;
+      int found [$];
+      rx_item_t next;
+      send = 1'b0;
+      if (vif.link_rx_credit && vif.rst_n) begin
+        peer_credits++;
+        if (trace)
+          $display("TRACE %0d LRXCRED", now);
+        if (peer_credits > RX_CREDITS)
+          fail($sformatf("the peer holds %0d receive credits", peer_credits));
+        if (peer_credits == RX_CREDITS)
+          peer_granted = 1'b1;
+      end
+      if (vif.rst_n && !rx_hold && peer_credits > 0 && (peer_granted || !peer_waits_grant)) begin
+        found = rxq.find_first_index(x) with (x.due <= now);
+        if (found.size() > 0) begin
+          next = rxq[found[0]];
+          rxq.delete(found[0]);
+          send = 1'b1;
+          vif.link_rx_msg = next.msg;
+          if (trace)
+            $display("TRACE %0d LRX %h", now, next.msg);
+          rx_delivered(next.msg);
+          peer_credits--;
+        end
+      end
+      vif.link_rx_valid = send;
+    endtask
+
+    task automatic host_port();
+      logic [127:0] desc;
+      bit drive;
+      drive = 1'b0;
+      if (vif.rst_n) begin
+        if (!host_busy && !host_pause && host_q.size() > 0) begin
+          host_cur = host_q.pop_front();
+          host_busy = 1'b1;
+          host_beat = 0;
+          host_hold_valid = 1'b0;
+        end
+        if (host_busy)
+          drive = host_hold_valid || pct(host_valid_pct);
+      end
+      vif.host_in_valid = drive;
+      if (drive) begin
+        host_hold_valid = 1'b1;
+        desc = (host_beat == 0) ? host_cur.desc() : {4{32'hDEC0DE00 ^ 32'(host_beat)}};
+        vif.host_in_first = (host_beat == 0);
+        vif.host_in_last = (host_beat == host_cur.beats - 1);
+        vif.host_in_desc = desc;
+        vif.host_in_pi = host_cur.beat_pi(host_beat);
+        vif.host_in_data = beat_data(host_cur.id, host_beat);
+        if (vif.host_in_ready)
+          host_beat_taken(desc);
+      end
+    endtask
+
+    function automatic void host_beat_taken(logic [127:0] desc);
+      if (trace)
+        $display("TRACE %0d HIN %0d %0d %h %h %h", now, host_beat == 0, host_beat == host_cur.beats - 1, desc,
+                 host_cur.beat_pi(host_beat), beat_data(host_cur.id, host_beat));
+      host_hold_valid = 1'b0;
+      beats_accepted++;
+      if (now >= win_start && now < win_end)
+        win_beats++;
+      if (host_beat == 0) begin
+        host_cur.first_cycle = now;
+        host_cur.state = W_INTAKE;
+        by_tag[int'(host_cur.tag)] = host_cur;
+        staged++;
+      end
+      host_beat++;
+      if (host_beat == host_cur.beats) begin
+        write_done(host_cur);
+        host_cur = null;
+        host_busy = 1'b0;
+      end
+    endfunction
+
+    task automatic pass_port();
+      logic [575:0] v;
+      if (vif.rst_n && core_rise >= 0 && now - core_rise > CORE_GRACE + 2 && !vif.scan_mode) begin
+        if (vif.pass_out != pass_d2) begin
+          if (!pass_bad)
+            fail($sformatf("pass_out differs from pass_in two cycles before (low word %h, expected %h)",
+                           vif.pass_out[31:0], pass_d2[31:0]));
+          pass_bad = 1'b1;
+        end else if (pass_bad) begin
+          note("pass_out follows pass_in again");
+          pass_bad = 1'b0;
+        end
+      end else if (!vif.rst_n && now - core_fall > CORE_GRACE) begin
+        if (vif.pass_out != '0)
+          fail("pass_out not cleared during core reset");
+      end
+      v = random_pass();
+      vif.pass_in = v;
+      pass_d2 = pass_d1;
+      pass_d1 = v;
+    endtask
+
+    task automatic axi_port();
+      if (!vif.aresetn) begin
+        vif.s_axi_awvalid = 1'b0;
+        vif.s_axi_wvalid = 1'b0;
+        vif.s_axi_arvalid = 1'b0;
+        vif.s_axi_bready = 1'b0;
+        vif.s_axi_rready = 1'b0;
+        return;
+      end
+      if (!axi_busy && axi_q.size() > 0) begin
+        axi_cur = axi_q.pop_front();
+        axi_busy = 1'b1;
+        aw_done = 1'b0;
+        w_done = 1'b0;
+        ar_done = 1'b0;
+        if (axi_cur.write) begin
+          aw_pend = 1'b1;
+          w_pend = 1'b0;
+          w_skew_left = (axi_w_delay >= 0) ? axi_w_delay : (axi_w_skew > 0) ? $urandom_range(axi_w_skew) : 0;
+        end else begin
+          ar_pend = 1'b1;
+        end
+      end
+      if (axi_busy && axi_cur.write && !w_done && !w_pend) begin
+        if (w_skew_left == 0)
+          w_pend = 1'b1;
+        else
+          w_skew_left--;
+      end
+      vif.s_axi_awvalid = aw_pend;
+      vif.s_axi_awaddr = axi_cur.addr;
+      vif.s_axi_wvalid = w_pend;
+      vif.s_axi_wdata = axi_cur.data;
+      vif.s_axi_wstrb = 4'hF;
+      vif.s_axi_arvalid = ar_pend;
+      vif.s_axi_araddr = axi_cur.addr;
+      if (aw_pend && vif.s_axi_awready) begin
+        aw_pend = 1'b0;
+        aw_done = 1'b1;
+      end
+      if (w_pend && vif.s_axi_wready) begin
+        w_pend = 1'b0;
+        w_done = 1'b1;
+      end
+      if (axi_busy && axi_cur.write && aw_done && w_done && !ar_done) begin
+        ar_done = 1'b1;
+        if (mapped(axi_cur.addr))
+          axi_write_effect(axi_cur.addr, axi_cur.data);
+      end
+      if (ar_pend && vif.s_axi_arready) begin
+        ar_pend = 1'b0;
+        ar_done = 1'b1;
+      end
+      begin
+        logic bready;
+        logic rready;
+        bready = pct(bready_pct);
+        rready = pct(rready_pct);
+        vif.s_axi_bready = bready;
+        vif.s_axi_rready = rready;
+        if (vif.s_axi_bvalid && bready) begin
+          if (!(axi_busy && axi_cur.write && aw_done && w_done)) begin
+            fail("AXI write response with no write outstanding");
+          end else begin
+            if (trace)
+              $display("TRACE %0d AXW %0d %0d %0d", now, axi_cur.addr, axi_cur.data, vif.s_axi_bresp);
+            if (vif.s_axi_bresp != (mapped(axi_cur.addr) ? RESP_OKAY : RESP_SLVERR))
+              fail($sformatf("AXI write to %03h answered %0d", axi_cur.addr, vif.s_axi_bresp));
+            axi_resp[axi_cur.id] = vif.s_axi_bresp;
+            axi_busy = 1'b0;
+          end
+        end
+        if (vif.s_axi_rvalid && rready) begin
+          if (!(axi_busy && !axi_cur.write && ar_done)) begin
+            fail("AXI read data with no read outstanding");
+          end else begin
+            if (trace)
+              $display("TRACE %0d AXR %0d %0d %0d", now, axi_cur.addr, vif.s_axi_rdata, vif.s_axi_rresp);
+            if (vif.s_axi_rresp != (mapped(axi_cur.addr) ? RESP_OKAY : RESP_SLVERR))
+              fail($sformatf("AXI read of %03h answered %0d", axi_cur.addr, vif.s_axi_rresp));
+            if (vif.s_axi_rresp == RESP_OKAY)
+              axi_read_effect(axi_cur.addr, vif.s_axi_rdata);
+            axi_rdata[axi_cur.id] = vif.s_axi_rdata;
+            axi_resp[axi_cur.id] = vif.s_axi_rresp;
+            axi_busy = 1'b0;
+          end
+        end
+      end
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Test program helpers
+
+    task automatic wait_cycles(int n);
+      repeat (n) @(negedge vif.clk);
+    endtask
+
+    function automatic int axi_push(bit write, logic [11:0] addr, logic [31:0] data);
+      axi_req_t r;
+      r.write = write;
+      r.addr = addr;
+      r.data = data;
+      r.id = axi_next_id;
+      axi_next_id++;
+      axi_q.push_back(r);
+      return r.id;
+    endfunction
+
+    task automatic axi_wait(int id, int timeout = 6000);
+      int n;
+      n = 0;
+      while (!axi_resp.exists(id) && !axi_aborted.exists(id)) begin
+        @(negedge vif.clk);
+        n++;
+        if (n > timeout) begin
+          fail($sformatf("AXI access %0d got no response in %0d cycles", id, timeout));
+          axi_aborted[id] = 1'b1;
+          return;
+        end
+      end
+    endtask
+
+    task automatic axi_write(logic [11:0] addr, logic [31:0] data);
+      int id;
+      id = axi_push(1'b1, addr, data);
+      axi_wait(id);
+    endtask
+
+    task automatic axi_read(logic [11:0] addr, output logic [31:0] data);
+      int id;
+      id = axi_push(1'b0, addr, '0);
+      axi_wait(id);
+      data = axi_rdata.exists(id) ? axi_rdata[id] : 32'hDEAD_BEEF;
+    endtask
+
+    task automatic expect_reg(logic [11:0] addr, logic [31:0] value, logic [31:0] mask = '1, string what = "");
+      logic [31:0] data;
+      axi_read(addr, data);
+      if ((data & mask) != (value & mask))
+        fail($sformatf("register %03h %s reads %h, expected %h (mask %h)", addr, what, data, value, mask));
+    endtask
+
+    task automatic wait_until_sent(host_write w, int timeout = 3000);
+      int n;
+      n = 0;
+      while (w.state == W_QUEUED || w.state == W_INTAKE || w.state == W_DONE) begin
+        @(negedge vif.clk);
+        n++;
+        if (n > timeout) begin
+          fail($sformatf("write tag %0d not sent within %0d cycles (state %s)", w.tag, timeout, w.state.name()));
+          return;
+        end
+      end
+    endtask
+
+    task automatic wait_hacked(host_write w, int timeout = 3000);
+      int n;
+      n = 0;
+      while (w.state != W_HACKED) begin
+        @(negedge vif.clk);
+        n++;
+        if (n > timeout) begin
+          fail($sformatf("write tag %0d got no host ack within %0d cycles (state %s)", w.tag, timeout, w.state.name()));
+          return;
+        end
+      end
+    endtask
+
+    function automatic bit idle();
+      return host_q.size() == 0 && !host_busy && by_tag.size() == 0 && rxq.size() == 0 &&
+             tx_expect.size() == 0 && !tx_busy && cache_q.size() == 0 && !cache_busy &&
+             retire_expect.size() == 0 && held_expect.size() == 0 && held_acks.size() == 0;
+    endfunction
+
+    task automatic wait_idle(int timeout = 20000, string what = "");
+      int n;
+      n = 0;
+      while (!idle()) begin
+        @(negedge vif.clk);
+        n++;
+        if (n > timeout) begin
+          fail($sformatf("not idle after %0d cycles %s: host queue %0d, open %0d, rx %0d, to send %0d, to cache %0d, retires %0d, held acks %0d",
+                         timeout, what, host_q.size(), by_tag.size(), rxq.size(), tx_expect.size(), cache_q.size(),
+                         retire_expect.size(), held_acks.size()));
+          foreach (by_tag[t])
+            note($sformatf("open tag %0d state %s entry %0d", t, by_tag[t].state.name(), by_tag[t].entry));
+          return;
+        end
+      end
+      wait_cycles(12);
+    endtask
+
+    task automatic wait_link_up(int timeout = 2000);
+      int n;
+      n = 0;
+      while (!held_seen) begin
+        @(negedge vif.clk);
+        n++;
+        if (n > timeout) begin
+          fail("no HELD after the engine's LINK_RESET");
+          return;
+        end
+      end
+    endtask
+
+    // Read every error counter and compare the running totals
+    task automatic read_counters();
+      logic [31:0] d;
+      logic [11:0] addr [NUM_COUNTERS] = '{REG_GUARD_ERRORS, REG_REFTAG_ERRORS, REG_ACK_DROPS, REG_LOG_DROPS,
+                                           REG_RETIRE_ERRORS, REG_ABORTS};
+      /*verilator unroll_disable*/
+      for (int k = 0; k < NUM_COUNTERS; k++)
+        axi_read(addr[k], d);
+    endtask
+
+    task automatic check_counters(string where);
+      string names [NUM_COUNTERS] = '{"GUARD_ERRORS", "REFTAG_ERRORS", "ACK_DROPS", "LOG_DROPS", "RETIRE_ERRORS", "ABORTS"};
+      read_counters();
+      /*verilator unroll_disable*/
+      for (int k = 0; k < NUM_COUNTERS; k++) begin
+        int want;
+        int slack;
+        want = (k == CNT_ABORT) ? status3_seen : cnt_exp[k];
+        slack = (k == CNT_REFTAG) ? reftag_slack : 0;
+        if (cnt_seen[k] < want || cnt_seen[k] > want + slack)
+          fail($sformatf("%s: %s totals %0d, expected %0d%s", where, names[k], cnt_seen[k], want,
+                         slack > 0 ? $sformatf(" to %0d", want + slack) : ""));
+      end
+    endtask
+
+    task automatic check_state(string where);
+      expect_reg(REG_OPEN_WRITES, 0, 32'h7F, {where, " OPEN_WRITES"});
+      expect_reg(REG_PEER_LOG, 32'(peer_log), 32'h7FF, {where, " PEER_LOG_COUNT"});
+      expect_reg(REG_LOG_COUNT, 32'(mlog_tail - mlog_base), 32'h7FF, {where, " LOG_COUNT"});
+      expect_reg(REG_STATUS, 32'h3, 32'hF, {where, " STATUS"});
+      expect_reg(REG_EVENTS, {30'd0, ev_replay_done, ev_peer_reset}, 32'h3, {where, " EVENTS"});
+      if (epoch >= 0)
+        expect_reg(REG_EPOCH, 32'(epoch), 32'hFF, {where, " EPOCH"});
+      check_counters(where);
+    endtask
+
+    task automatic final_checks();
+      host_pause = 1'b0;
+      release_all_acks();
+      wait_idle(40000, "at the end");
+      check_state("end");
+      if (retire_expect.size() != 0)
+        fail($sformatf("%0d RETIRE commands never sent", retire_expect.size()));
+      finish_run();
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Resets
+
+    task automatic trace_reset(string which, logic level);
+      if (trace)
+        $display("TRACE %0d RST %s %0d", vif.cyc + 1, which, level);
+    endtask
+
+    function automatic void grant_link_credits();
+      /*verilator unroll_disable*/
+      for (int i = 0; i < LINK_POOL; i++)
+        credit_due.push_back(now + 10);
+    endfunction
+
+    task automatic power_on(int hold = 24);
+      @(negedge vif.clk);
+      #0.1;
+      vif.por_n = 1'b0;
+      vif.rst_n = 1'b0;
+      vif.aresetn = 1'b0;
+      trace_reset("por", 1'b0);
+      trace_reset("core", 1'b0);
+      trace_reset("axi", 1'b0);
+      core_fall = vif.cyc + 1;
+      axi_fall = vif.cyc + 1;
+      axi_busy = 1'b0;
+      axi_q.delete();
+      aw_pend = 1'b0;
+      w_pend = 1'b0;
+      ar_pend = 1'b0;
+      wait_cycles(CORE_GRACE + 1);
+      model_core_reset(1'b1);
+      wait_cycles(hold);
+      #0.1;
+      vif.por_n = 1'b1;
+      vif.rst_n = 1'b1;
+      vif.aresetn = 1'b1;
+      trace_reset("por", 1'b1);
+      trace_reset("core", 1'b1);
+      trace_reset("axi", 1'b1);
+      core_rise = vif.cyc + 1;
+      axi_rise = vif.cyc + 1;
+      grant_link_credits();
+      checks_on = 1'b1;
+    endtask
+
+    task automatic core_reset(int hold = 20);
+      @(negedge vif.clk);
+      #0.1;
+      vif.rst_n = 1'b0;
+      trace_reset("core", 1'b0);
+      core_fall = vif.cyc + 1;
+      wait_cycles(CORE_GRACE + 1);
+      model_core_reset(1'b0);
+      wait_cycles(hold);
+      #0.1;
+      vif.rst_n = 1'b1;
+      trace_reset("core", 1'b1);
+      core_rise = vif.cyc + 1;
+      grant_link_credits();
+    endtask
+
+    // Takes the AXI reset down now; returns at its rising edge
+    task automatic axi_reset(int hold = 20);
+      @(negedge vif.clk);
+      #0.1;
+      vif.aresetn = 1'b0;
+      trace_reset("axi", 1'b0);
+      axi_fall = vif.cyc + 1;
+      if (axi_busy) begin
+        if (!(axi_cur.write && aw_done && w_done))
+          note($sformatf("AXI access to %03h cut by the AXI reset before its handover", axi_cur.addr));
+        axi_aborted[axi_cur.id] = 1'b1;
+      end
+      axi_busy = 1'b0;
+      aw_pend = 1'b0;
+      w_pend = 1'b0;
+      ar_pend = 1'b0;
+      wait_cycles(hold);
+      @(negedge vif.clk);
+      if (vif.aclk != 1'b0)
+        @(negedge vif.clk);
+      #0.1;
+      vif.aresetn = 1'b1;
+      trace_reset("axi", 1'b1);
+      axi_rise = vif.cyc + 1;
+    endtask
+
+    task automatic set_failover(logic level);
+      #0.37;
+      vif.failover_req = level;
+      if (trace)
+        $display("TRACE %0d FOV %0d", vif.cyc + 1, level);
+      if (level)
+        replay_trigger();
+    endtask
+
+    task automatic peer_link_reset();
+      // The link is quiet first, so every write is clearly before or after it
+      host_pause = 1'b1;
+      while (host_busy || tx_expect.size() > 0 || tx_busy)
+        @(negedge vif.clk);
+      wait_cycles(4);
+      rx_push(make_count_msg(MSG_LINK_RESET, 0));
+      while (held_expect.size() == 0)
+        @(negedge vif.clk);
+      while (held_expect.size() > 0)
+        @(negedge vif.clk);
+      host_pause = 1'b0;
+    endtask
+
+    task automatic send_logs(int n, int vol_lo, int vol_hi);
+      for (int i = 0; i < n; i++) begin
+        int v;
+        int s;
+        v = $urandom_range(vol_hi, vol_lo);
+        s = (pexp[v] < 0) ? $urandom_range(1000) : pexp[v];
+        peer_log_record(v, s);
+      end
+    endtask
+
+    // The sequence used for a volume follows what the bench has pushed, not only what was delivered
+    int log_next [512];
+    bit log_next_set [512];
+
+    function automatic void peer_log_record(int v, int s);
+      logic [127:0] m;
+      m = make_record(MSG_LOG, $urandom_range(63), 8'($urandom), 24'(s), 9'(v), {16'($urandom), 32'($urandom)},
+                      3'($urandom), 24'($urandom));
+      rx_push(m);
+    endfunction
+
+    function automatic void peer_log_next(int v);
+      if (!log_next_set[v]) begin
+        log_next[v] = $urandom_range(5000);
+        log_next_set[v] = 1'b1;
+      end
+      peer_log_record(v, log_next[v]);
+      log_next[v]++;
+    endfunction
+
+    function automatic void forget_log_sequences();
+      for (int v = 0; v < 512; v++)
+        log_next_set[v] = 1'b0;
+    endfunction
+
+    task automatic wait_rx_drained(int timeout = 20000);
+      int n;
+      n = 0;
+      while (rxq.size() > 0) begin
+        @(negedge vif.clk);
+        n++;
+        if (n > timeout) begin
+          fail("peer messages not taken");
+          return;
+        end
+      end
+      wait_cycles(20);
+    endtask
+
+    task automatic wait_replay_done(int timeout = 20000);
+      logic [31:0] d;
+      int n;
+      n = 0;
+      while (rp_active) begin
+        @(negedge vif.clk);
+        n++;
+        // An empty log may give no vif.failover_active pulse at all
+        if (n % 200 == 0 && !failover_seen && mlog_tail == mlog_base) begin
+          axi_read(REG_EVENTS, d);
+          if (d[1] && rp_active)
+            replay_end();
+        end
+        if (n > timeout) begin
+          fail("replay did not end");
+          rp_active = 1'b0;
+          return;
+        end
+      end
+      wait_cycles(8);
+    endtask
+
+    task automatic read_owt(int entry, output logic [31:0] d);
+      axi_write(REG_OWT_SELECT, 32'(entry));
+      wait_cycles(4);
+      axi_read(REG_OWT_ENTRY, d);
+    endtask
+
+    // Writes to the given volume, acks held, until one lands on the entry
+    task automatic take_entry(int entry, int volume, longint lba, output host_write got, output bit found);
+      found = 1'b0;
+      for (int i = 0; i < OWT_ENTRIES; i++) begin
+        host_write w;
+        w = new_write(volume, lba + 16 * i, 1);
+        w.hold_ack = 1'b1;
+        send(w);
+        wait_until_sent(w);
+        if (w.entry == entry) begin
+          got = w;
+          found = 1'b1;
+          return;
+        end
+      end
+      fail($sformatf("no write reused entry %0d within %0d writes", entry, OWT_ENTRIES));
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Tests
+
+    task automatic test_workload();
+      int retired;
+      longint first_ack;
+      host_write w;
+      ack_mode = ACK_FROM_FIRST;
+      ack_fixed = 64 * OWT_ENTRIES;
+      credit_lo = 3;
+      credit_hi = 3;
+      for (int i = 0; i < 230; i++) begin
+        w = new_write(i % 64, 48'h1000 + 64 * i, 8, 0);
+        send(w);
+      end
+      power_on();
+      wait_link_up();
+      retired = 0;
+      while (hacks_ok == 0) begin
+        @(negedge vif.clk);
+        if (now > 20000) begin
+          fail("no host ack in the workload");
+          finish_run();
+        end
+      end
+      first_ack = now;
+      win_start = first_ack + 64;
+      win_end = win_start + 8192;
+      fork
+        while (now < win_end + 6000) begin
+          @(negedge vif.clk);
+          if (hacks_ok - retired >= 32) begin
+            axi_write(REG_RETIRE, 32);
+            retired += 32;
+          end
+        end
+      join_none
+      while (now < win_start)
+        @(negedge vif.clk);
+      $display("FIGURE workload_start_ns %0.3f", $realtime);
+      while (now < win_end)
+        @(negedge vif.clk);
+      $display("FIGURE workload_end_ns %0.3f", $realtime);
+      $display("FIGURE intake_beats_per_cycle %0.4f", real'(win_beats) / real'(win_end - win_start));
+      if (win_beats != win_end - win_start)
+        fail($sformatf("intake took %0d beats in %0d cycles", win_beats, win_end - win_start));
+      $display("FIGURE ack_from_send_max_cycles %0d", 64 * OWT_ENTRIES - max_send_delay);
+      note($sformatf("ack_from_send_max_cycles derived: full rate held with every ack %0d cycles after the first beat; the header left at most %0d cycles after the first beat, so %0d - %0d",
+                     64 * OWT_ENTRIES, max_send_delay, 64 * OWT_ENTRIES, max_send_delay));
+      wait_idle(12000, "after the workload");
+      wait_cycles(200);
+      $display("FIGURE cycles %0d", now);
+      final_checks();
+    endtask
+
+    task automatic test_scan_shift();
+      power_on();
+      wait_link_up();
+      for (int i = 0; i < 6; i++)
+        send(random_write(0, 7, 64, 8, 0));
+      wait_idle(6000, "before scan");
+      checks_on = 1'b0;
+      wait_cycles(4);
+      #0.2;
+      vif.scan_mode = 1'b1;
+      #1.0;
+      vif.scan_en = 1'b1;
+      #1.0;
+      $display("FIGURE shift_start_ns %0.3f", $realtime);
+      for (int i = 0; i < 300; i++) begin
+        #5.0 vif.scan_clk = 1'b1;
+        #5.0 vif.scan_clk = 1'b0;
+        vif.scan_in = 16'($urandom);
+      end
+      $display("FIGURE shift_end_ns %0.3f", $realtime);
+      // Shift, capture, shift with scan_en moved while scan_clk rests low
+      #3.0;
+      vif.scan_en = 1'b0;
+      #3.0;
+      vif.scan_clk = 1'b1;
+      #5.0;
+      vif.scan_clk = 1'b0;
+      #3.0;
+      vif.scan_en = 1'b1;
+      #3.0;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 4; i++) begin
+        vif.scan_in = 16'($urandom);
+        #5.0 vif.scan_clk = 1'b1;
+        #5.0 vif.scan_clk = 1'b0;
+      end
+      #3.0;
+      vif.scan_en = 1'b0;
+      #3.0;
+      vif.scan_mode = 1'b0;
+      vif.scan_in = '0;
+      power_on();
+      wait_link_up();
+      ack_mode = ACK_RANDOM;
+      for (int i = 0; i < 40; i++)
+        send(random_write(0, 15, 256, 8, 15));
+      final_checks();
+    endtask
+
+    task automatic test_ordering();
+      bit reused;
+      host_write a;
+      host_write b;
+      host_write c;
+      host_write d;
+      host_write e;
+      host_write iso [4];
+      logic [31:0] r;
+      power_on();
+      wait_link_up();
+
+      // Ack to host ack latency, one write at a time
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 4; i++) begin
+        iso[i] = new_write(100 + i, 1000 * i, 1 + i);
+        iso[i].hold_ack = 1'b1;
+        send(iso[i]);
+        wait_until_sent(iso[i]);
+        wait_cycles(80);
+        release_ack(iso[i]);
+        wait_hacked(iso[i], 200);
+        if (iso[i].hack_cycle - iso[i].rack_cycle > 6)
+          fail($sformatf("ACK at edge %0d reached the host at edge %0d", iso[i].rack_cycle, iso[i].hack_cycle));
+      end
+
+      // Youngest-overlap field across an entry reuse
+      a = new_write(10, 100, 4);
+      a.hold_ack = 1'b1;
+      b = new_write(10, 102, 4);
+      b.hold_ack = 1'b1;
+      send(a);
+      send(b);
+      wait_until_sent(b);
+      wait_cycles(10);
+      read_owt(b.entry, r);
+      if (r[0] != 1'b1 || r[1] != 1'b1 || r[2] != 1'b0 || r[3] != 1'b1 || int'(r[9:4]) != a.entry || r[24:16] != 9'd10)
+        fail($sformatf("OWT_ENTRY of B (entry %0d) reads %h, expected valid, sent, youngest %0d, volume 10", b.entry, r, a.entry));
+      read_owt(a.entry, r);
+      if (r[0] != 1'b1 || r[3] != 1'b0)
+        fail($sformatf("OWT_ENTRY of A (entry %0d) reads %h, expected valid with no youngest", a.entry, r));
+      // B's ack first: B must wait for A
+      release_ack(b);
+      wait_cycles(60);
+      if (b.state == W_HACKED)
+        fail("B was acked before the ACK of A, which it overlaps");
+      read_owt(b.entry, r);
+      if (r[2] != 1'b1)
+        fail($sformatf("OWT_ENTRY of B reads %h after its ACK, expected acked", r));
+      c = new_write(10, 103, 1);
+      c.hold_ack = 1'b1;
+      send(c);
+      wait_until_sent(c);
+      release_ack(a);
+      wait_hacked(a, 300);
+      wait_hacked(b, 300);
+      // Now C alone, then D overlapping C; C retires and E reuses C's entry
+      d = new_write(10, 103, 2);
+      d.hold_ack = 1'b1;
+      send(d);
+      wait_until_sent(d);
+      wait_cycles(10);
+      read_owt(d.entry, r);
+      if (r[3] != 1'b1 || int'(r[9:4]) != c.entry)
+        fail($sformatf("OWT_ENTRY of D reads %h, expected youngest %0d", r, c.entry));
+      release_ack(c);
+      wait_hacked(c, 300);
+      take_entry(c.entry, 11, 5000, e, reused);
+      wait_cycles(10);
+      read_owt(d.entry, r);
+      if (r[0] != 1'b1 || r[3] != 1'b0)
+        fail($sformatf("OWT_ENTRY of D reads %h after C left and entry %0d was reused, expected no youngest", r, c.entry));
+      release_all_acks();
+      wait_idle(6000, "after the youngest-field test");
+
+      // Duplicate ACK after the entry is reused
+      a = new_write(20, 0, 1);
+      send(a);
+      wait_hacked(a, 2000);
+      take_entry(a.entry, 20, 5000, b, reused);
+      if (reused) begin
+        rx_push(make_ack(a.entry, a.epoch, a.seq));
+        wait_cycles(80);
+        if (b.state == W_HACKED)
+          fail("a duplicate ACK for the entry's previous write released the new one");
+      end
+      release_all_acks();
+      wait_idle(6000, "after the duplicate-ack test");
+
+      // Two volumes of one scoreboard word, back to back
+      for (int i = 0; i < 48; i++)
+        send(new_write(6 + (i % 2), 16 * i, 1));
+      wait_idle(8000, "after the shared-word burst");
+
+      // Overlapping writes with acks out of order
+      ack_lo = 5;
+      ack_hi = 400;
+      for (int i = 0; i < 160; i++)
+        send(random_write(30, 32, 40, 8, 0));
+      wait_idle(40000, "after the overlap run");
+
+      // A full table
+      ack_mode = ACK_HOLD;
+      for (int i = 0; i < OWT_ENTRIES; i++)
+        send(new_write(200 + (i % 100), 100 * i, 1));
+      // These wait for entries, so their inserts go back to back once the acks come
+      for (int i = 0; i < STAGING; i++)
+        send(new_write(6 + (i % 2), 4096 + 16 * i, 1));
+      wait_cycles(1500);
+      if (held_ack_count() != OWT_ENTRIES)
+        fail($sformatf("%0d writes sent with every ack held, the table has %0d entries", held_ack_count(), OWT_ENTRIES));
+      expect_reg(REG_STATUS, 32'h8, 32'h8, "TABLE_FULL");
+      expect_reg(REG_OPEN_WRITES, OWT_ENTRIES, 32'h7F, "with a full table");
+      ack_mode = ACK_RANDOM;
+      ack_lo = 5;
+      ack_hi = 200;
+      release_all_acks();
+      wait_idle(10000, "after the full table");
+      expect_reg(REG_STATUS, 32'h0, 32'h8, "TABLE_FULL after the table drained");
+      final_checks();
+    endtask
+
+    function automatic int held_ack_count();
+      return held_acks.size();
+    endfunction
+
+    task automatic test_errors();
+      host_write g0;
+      host_write bad;
+      host_write g1;
+      power_on();
+      wait_link_up();
+
+      // Guard error in sector 3 of a 64-beat write, then an overlapping good write
+      g0 = new_write(30, 1000, 8, 2);
+      send(g0);
+      bad = new_write(30, 1000, 8, 2, FAULT_GUARD, 3);
+      send(bad);
+      g1 = new_write(30, 1004, 4, 2);
+      send(g1);
+      wait_hacked(g1, 3000);
+      if (bad.ack_status != 1)
+        fail($sformatf("bad write acked with %0d", bad.ack_status));
+
+      // Two tables' worth of bad writes, then full rate
+      for (int i = 0; i < 2 * OWT_ENTRIES; i++) begin
+        fault_e f;
+        int arg;
+        int s;
+        s = 1 + (i % 8);
+        arg = -1;
+        case (i % 6)
+          0: f = FAULT_GUARD;
+          1: f = FAULT_REFTAG;
+          2: f = FAULT_BOTH;
+          3: begin
+            f = FAULT_SHORT;
+            arg = 8 * s - 1 - (i % 7);
+            if (arg < 1)
+              arg = 1;
+          end
+          4: begin
+            f = FAULT_LONG;
+            arg = 8 * s + 1 + (i % 9);
+          end
+          default: f = FAULT_GUARD;
+        endcase
+        send(new_write(30, 1000 + (i % 3), s, -1, f, arg));
+      end
+      // Length errors at the edges: one beat short of a sector, a 64-beat write running on
+      send(new_write(31, 0, 1, -1, FAULT_SHORT, 7));
+      send(new_write(31, 0, 2, -1, FAULT_LONG, 24));
+      send(new_write(31, 0, 8, -1, FAULT_LONG, 80));
+      send(new_write(31, 0, 8, -1, FAULT_SHORT, 56));
+      ack_lo = 20;
+      ack_hi = 120;
+      for (int i = 0; i < 40; i++)
+        send(new_write(30, 1000 + 8 * i, 8));
+      wait_idle(20000, "after the bad writes");
+      check_counters("after the bad writes");
+
+      // Mixed traffic
+      for (int i = 0; i < 120; i++)
+        send(random_write(40, 47, 200, 8, 30));
+      final_checks();
+    endtask
+
+    task automatic test_core_reset();
+      host_write w1;
+      host_write w2;
+      int sent_before;
+      int id;
+      logic [31:0] d;
+      // This run's peer answers as soon as it holds a credit
+      peer_waits_grant = 1'b0;
+      power_on();
+      wait_link_up();
+      ack_lo = 100;
+      ack_hi = 600;
+
+      // Reset in mid traffic with credits, acks and peer-log records outstanding
+      for (int i = 0; i < 60; i++)
+        send(random_write(0, 31, 512, 8, 10));
+      send_logs(20, 60, 63);
+      wait_cycles(1200);
+      if (epoch < 0)
+        fail("no write sent before the core reset");
+      core_reset(20);
+      // Accesses in the first cycle after the reset
+      for (int i = 0; i < 20; i++)
+        send(random_write(0, 31, 512, 8, 10));
+      id = axi_push(1'b0, REG_STATUS, '0);
+      axi_wait(id, 3000);
+      if (axi_rdata.exists(id) && axi_rdata[id][0] != 1'b1)
+        fail($sformatf("STATUS read right after the core reset returned %h before the clear ended", axi_rdata[id]));
+      wait_idle(20000, "after the first core reset");
+      check_state("after the first core reset");
+
+      // Epoch: a late ACK from before the reset must not release the write that reuses entry and sequence
+      w1 = new_write(400, 0, 1);
+      w1.hold_ack = 1'b1;
+      send(w1);
+      wait_until_sent(w1);
+      core_reset(10);
+      w2 = new_write(400, 0, 1);
+      w2.hold_ack = 1'b1;
+      send(w2);
+      wait_until_sent(w2);
+      if (w2.entry != w1.entry || w2.seq != w1.seq)
+        note($sformatf("W2 took entry %0d sequence %0d, W1 had entry %0d sequence %0d", w2.entry, w2.seq, w1.entry, w1.seq));
+      rx_push(make_ack(w1.entry, w1.epoch, w1.seq));
+      wait_cycles(100);
+      if (w2.state == W_HACKED)
+        fail("the ACK of a write from before the core reset released the new write");
+      release_ack(w2);
+      wait_idle(4000, "after the epoch test");
+      check_state("after the epoch test");
+
+      // The peer still holds 1000 of our records: only 24 writes may go
+      peer_holds_override = 1000;
+      core_reset(10);
+      sent_before = writes_sent;
+      for (int i = 0; i < 30; i++)
+        send(new_write(401, 8 * i, 1));
+      wait_cycles(2500);
+      if (writes_sent - sent_before != PEER_LOG_MAX - 1000)
+        fail($sformatf("%0d writes sent with the peer holding 1000 records", writes_sent - sent_before));
+      expect_reg(REG_PEER_LOG, PEER_LOG_MAX, 32'h7FF, "with the peer's log full");
+      axi_write(REG_RETIRE, 2000);
+      axi_write(REG_RETIRE, 0);
+      axi_write(REG_RETIRE, 100);
+      wait_idle(4000, "after the RETIRE");
+      peer_holds_override = -1;
+      axi_write(REG_RETIRE, 32'(peer_log));
+      wait_cycles(100);
+      check_state("after the peer-log limit");
+
+      // Power-on reset returns the epoch; a core reset moves it on
+      power_on();
+      wait_link_up();
+      for (int i = 0; i < 5; i++)
+        send(random_write(0, 3, 64, 4, 0));
+      wait_idle(4000, "after the power-on reset");
+      expect_reg(REG_EPOCH, 32'(epoch_por), 32'hFF, "after power-on");
+      core_reset(8);
+      for (int i = 0; i < 5; i++)
+        send(random_write(0, 3, 64, 4, 0));
+      wait_idle(4000, "after the last core reset");
+      expect_reg(REG_EPOCH, 32'((epoch_por + 1) % 256), 32'hFF, "after power-on and one core reset");
+      final_checks();
+    endtask
+
+    task automatic test_axi_reset();
+      int id;
+      logic [31:0] d;
+      int retires_before;
+      power_on();
+      wait_link_up();
+      ack_lo = 20;
+      ack_hi = 300;
+      for (int i = 0; i < 150; i++)
+        send(random_write(0, 63, 4096, 8, 10));
+      axi_write(REG_OWT_SELECT, 32'h2A);
+      axi_write(REG_CONTROL, 32'h1);
+      wait_cycles(600);
+
+      // Reset while a read is on its way, then an access in the first cycle after
+      id = axi_push(1'b0, REG_ID, '0);
+      wait_cycles(1);
+      axi_reset(30);
+      id = axi_push(1'b0, REG_ID, '0);
+      axi_wait(id, 200);
+      if (!axi_rdata.exists(id) || axi_rdata[id] != ID_VALUE)
+        fail("ID read in the first cycle after the AXI reset");
+      expect_reg(REG_OWT_SELECT, 32'h2A, 32'h3F, "after the AXI reset");
+      expect_reg(REG_CONTROL, 32'h1, 32'h1, "after the AXI reset");
+
+      // A RETIRE handed over just before the reset goes exactly once
+      while (peer_log < 4)
+        @(negedge vif.clk);
+      retires_before = retires_sent;
+      id = axi_push(1'b1, REG_RETIRE, 32'd2);
+      while (!(axi_busy && axi_cur.id == id && aw_done && w_done))
+        @(negedge vif.clk);
+      axi_reset(16);
+      wait_cycles(200);
+      if (retires_sent - retires_before != 1)
+        fail($sformatf("%0d RETIREs sent for one command cut by the AXI reset", retires_sent - retires_before));
+
+      // Reset with a write half handed over: no effect
+      axi_w_delay = 40;
+      id = axi_push(1'b1, REG_OWT_SELECT, 32'h15);
+      while (!(axi_busy && axi_cur.id == id && aw_done))
+        @(negedge vif.clk);
+      axi_reset(12);
+      axi_w_delay = -1;
+      wait_cycles(4);
+      axi_read(REG_OWT_SELECT, d);
+      if (d[5:0] != 6'h2A)
+        fail($sformatf("OWT_SELECT reads %h after a write cut between its address and data", d));
+
+      // Core registers and counters kept across the AXI reset
+      for (int i = 0; i < 20; i++)
+        send(random_write(0, 7, 128, 4, 40));
+      wait_cycles(400);
+      axi_reset(24);
+      axi_w_skew = 6;
+      bready_pct = 60;
+      rready_pct = 60;
+      final_checks();
+    endtask
+
+    task automatic test_replay();
+      host_write w;
+      power_on();
+      wait_link_up();
+      replay_ready_pct = 30;
+
+      // A log to replay, with two volumes that share a scoreboard word
+      for (int i = 0; i < 40; i++)
+        peer_log_next(8 + (i % 2));
+      for (int i = 0; i < 40; i++)
+        peer_log_next(20 + $urandom_range(9));
+      wait_rx_drained();
+      expect_reg(REG_LOG_COUNT, 32'(mlog_tail - mlog_base), 32'h7FF, "after the LOG burst");
+      // Sequence faults
+      peer_log_record(8, log_next[8] + 3);
+      peer_log_record(9, log_next[9] - 1);
+      wait_rx_drained();
+      check_counters("after the LOG faults");
+
+      // Replay by vif.failover_req, with LOGs, a RETIRE and a second trigger during it
+      @(negedge vif.clk);
+      set_failover(1'b1);
+      wait_cycles(60);
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 10; i++)
+        peer_log_next(8 + (i % 2));
+      rx_push(make_count_msg(MSG_RETIRE, 30));
+      wait_cycles(10);
+      axi_write(REG_COMMAND, 32'h1);
+      set_failover(1'b0);
+      wait_cycles(20);
+      set_failover(1'b1);
+      wait_replay_done();
+      expect_reg(REG_REPLAYED, 32'(replayed_exp), 32'h7FF, "after the first replay");
+      expect_reg(REG_EVENTS, 32'h2, 32'h2, "REPLAY_DONE");
+      axi_write(REG_EVENTS, 32'h2);
+      ev_replay_done = 1'b0;
+      expect_reg(REG_EVENTS, 32'h0, 32'h2, "REPLAY_DONE after its clear");
+      set_failover(1'b0);
+
+      // A RETIRE frees exactly the oldest records; the next replay starts at the new oldest
+      rx_push(make_count_msg(MSG_RETIRE, 5));
+      wait_rx_drained();
+      replay_ready_pct = 100;
+      axi_write(REG_COMMAND, 32'h1);
+      wait_replay_done();
+      expect_reg(REG_REPLAYED, 32'(replayed_exp), 32'h7FF, "after the second replay");
+      expect_reg(REG_STATUS, 32'h0, 32'h4, "REPLAY_ACTIVE after the replay");
+
+      // Retire faults from the peer
+      rx_push(make_count_msg(MSG_RETIRE, 0));
+      rx_push(make_count_msg(MSG_RETIRE, int'(mlog_tail - mlog_base) + 1));
+      wait_rx_drained();
+
+      // Fill the log, one more is dropped, then free it all
+      replay_ready_pct = 50;
+      while (mlog_tail - mlog_base + rxq.size() < PEER_LOG_MAX) begin
+        peer_log_next(100 + $urandom_range(50));
+        if (rxq.size() > 32)
+          wait_cycles(16);
+      end
+      wait_rx_drained();
+      expect_reg(REG_LOG_COUNT, PEER_LOG_MAX, 32'h7FF, "with the log full");
+      peer_log_record(300, 7);
+      wait_rx_drained();
+      // Host writes meanwhile
+      for (int i = 0; i < 20; i++)
+        send(random_write(0, 7, 64, 4, 10));
+      axi_write(REG_COMMAND, 32'h1);
+      wait_cycles(300);
+      rx_push(make_count_msg(MSG_RETIRE, 600));
+      for (int i = 0; i < 20; i++)
+        peer_log_next(100 + $urandom_range(50));
+      wait_replay_done(40000);
+      wait_rx_drained();
+      rx_push(make_count_msg(MSG_RETIRE, int'(mlog_tail - mlog_base)));
+      wait_rx_drained();
+      expect_reg(REG_LOG_COUNT, 0, 32'h7FF, "after freeing the log");
+      // Empty replay
+      axi_write(REG_COMMAND, 32'h1);
+      wait_replay_done();
+      expect_reg(REG_REPLAYED, 0, 32'h7FF, "after an empty replay");
+      final_checks();
+    endtask
+
+    task automatic test_peer_reset();
+      host_write held [$];
+      host_write w;
+      int sent_before;
+      logic [31:0] d;
+      power_on();
+      wait_link_up();
+
+      // The peer holds 1020 records after our reset: 4 writes go and the rest wait
+      peer_holds_override = 1020;
+      core_reset(10);
+      wait_link_up();
+      peer_holds_override = -1;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 10; i++) begin
+        w = new_write(50 + i, 64 * i, 2);
+        w.hold_ack = 1'b1;
+        send(w);
+        held.push_back(w);
+      end
+      wait_cycles(1500);
+      if (writes_sent != PEER_LOG_MAX - 1020)
+        fail($sformatf("%0d writes sent with 4 places in the peer's log", writes_sent));
+      // Records of the peer before its reset
+      for (int i = 0; i < 5; i++)
+        peer_log_next(70);
+      wait_rx_drained();
+
+      // LINK_RESET from the peer: the sent writes end with status 3, the waiting ones go on
+      rx_push(make_count_msg(MSG_LINK_RESET, 0));
+      // The first LOG of a volume after it is taken whatever its sequence
+      forget_log_sequences();
+      peer_log_next(70);
+      peer_log_next(70);
+      peer_log_record(70, 3);
+      wait_rx_drained();
+      wait_cycles(300);
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 4; i++)
+        if (held[i].state != W_HACKED || held[i].ack_status != 3)
+          fail($sformatf("write tag %0d sent before the peer's LINK_RESET: state %s status %0d", held[i].tag,
+                         held[i].state.name(), held[i].ack_status));
+      // Their late ACKs are dropped
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 4; i++)
+        rx_push(make_ack(held[i].entry, held[i].epoch, held[i].seq));
+      for (int i = 4; i < 10; i++)
+        wait_until_sent(held[i], 3000);
+      expect_reg(REG_EVENTS, 32'h1, 32'h1, "PEER_RESET");
+      axi_write(REG_EVENTS, 32'h0);
+      expect_reg(REG_EVENTS, 32'h1, 32'h1, "PEER_RESET after writing 0");
+      axi_write(REG_EVENTS, 32'h1);
+      ev_peer_reset = 1'b0;
+      expect_reg(REG_EVENTS, 32'h0, 32'h1, "PEER_RESET after its clear");
+      expect_reg(REG_PEER_LOG, 6, 32'h7FF, "after the peer's LINK_RESET");
+      release_all_acks();
+      wait_idle(6000, "after the peer's LINK_RESET");
+      check_state("after the peer's LINK_RESET");
+
+      // Again in traffic, the link quiet at the moment it arrives
+      ack_lo = 200;
+      ack_hi = 900;
+      for (int i = 0; i < 50; i++)
+        send(random_write(0, 15, 256, 8, 10));
+      wait_cycles(1500);
+      peer_link_reset();
+      forget_log_sequences();
+      for (int i = 0; i < 30; i++)
+        peer_log_next(80 + (i % 3));
+      for (int i = 0; i < 30; i++)
+        send(random_write(0, 15, 256, 8, 10));
+      final_checks();
+    endtask
+
+    task automatic test_backpressure();
+      int started;
+      power_on();
+      wait_link_up();
+      ack_lo = 10;
+      ack_hi = 300;
+
+      // Credit starvation
+      for (int i = 0; i < 40; i++)
+        send(random_write(0, 31, 1024, 8, 0));
+      wait_cycles(200);
+      credit_hold = 1'b1;
+      wait_cycles(1500);
+      credit_hold = 1'b0;
+      wait_idle(12000, "after credit starvation");
+
+      // Full staging behind a stalled cache port
+      cache_stall = 1'b1;
+      started = 0;
+      for (int i = 0; i < 12; i++)
+        send(new_write(40, 64 * i, 8));
+      wait_cycles(1500);
+      foreach (all_writes[k])
+        if (all_writes[k].volume == 40 && all_writes[k].state != W_QUEUED)
+          started++;
+      if (started != STAGING)
+        fail($sformatf("%0d writes taken with the cache port stalled, staging has %0d slots", started, STAGING));
+      cache_stall = 1'b0;
+      wait_idle(12000, "after the cache stall");
+
+      // Host acks held back
+      hack_stall = 1'b1;
+      ack_lo = 10;
+      ack_hi = 60;
+      for (int i = 0; i < 40; i++)
+        send(random_write(0, 3, 64, 2, 20));
+      wait_cycles(1500);
+      hack_stall = 1'b0;
+      wait_idle(12000, "after the host-ack stall");
+
+      // Everything random
+      cache_ready_pct = 40;
+      hack_ready_pct = 40;
+      host_valid_pct = 70;
+      credit_lo = 1;
+      credit_hi = 40;
+      for (int i = 0; i < 120; i++)
+        send(random_write(0, 15, 300, 8, 15));
+      final_checks();
+    endtask
+
+    task automatic test_registers();
+      logic [11:0] unmapped [10] = '{12'h018, 12'h01C, 12'h038, 12'h03C, 12'h054, 12'h05C, 12'h068, 12'h100, 12'h800, 12'hFFC};
+      host_write w2;
+      logic [31:0] d;
+      host_write w;
+      int id;
+      int retires_before;
+      power_on();
+      wait_link_up();
+      expect_reg(REG_ID, ID_VALUE, '1, "ID");
+      expect_reg(REG_CONTROL, 32'h1, 32'h1, "CONTROL at reset");
+      check_state("after power-on");
+      expect_reg(REG_REPLAYED, 0, 32'h7FF, "REPLAYED at reset");
+      axi_write(REG_ID, 32'h0);
+      expect_reg(REG_ID, ID_VALUE, '1, "ID after a write");
+      axi_write(REG_OWT_SELECT, 32'hFFFF_FFFF);
+      expect_reg(REG_OWT_SELECT, 32'h3F, 32'h3F, "OWT_SELECT");
+      axi_write(REG_OWT_SELECT, 32'h5);
+      expect_reg(REG_OWT_SELECT, 32'h5, 32'h3F, "OWT_SELECT");
+      expect_reg(REG_OWT_ENTRY, 32'h0, 32'h7, "a free entry");
+      foreach (unmapped[i]) begin
+        axi_read(unmapped[i], d);
+        axi_write(unmapped[i], 32'hFFFF_FFFF);
+      end
+      expect_reg(REG_CONTROL, 32'h1, 32'h1, "CONTROL after unmapped writes");
+      check_counters("after unmapped accesses");
+
+      // INTAKE_EN holds new writes back
+      axi_write(REG_CONTROL, 32'h0);
+      wait_cycles(8);
+      w = new_write(5, 0, 2);
+      send(w);
+      wait_cycles(300);
+      if (w.state != W_QUEUED)
+        fail("a write was taken with INTAKE_EN at 0");
+      axi_write(REG_CONTROL, 32'h1);
+      wait_hacked(w, 2000);
+      // Cleared during a long write: that write finishes, the next waits
+      host_valid_pct = 20;
+      w = new_write(5, 100, 8);
+      send(w);
+      w2 = new_write(5, 200, 1);
+      send(w2);
+      while (w.state == W_QUEUED)
+        @(negedge vif.clk);
+      axi_write(REG_CONTROL, 32'h0);
+      wait_cycles(600);
+      if (w.state == W_INTAKE || w.state == W_QUEUED)
+        fail("the write under way when INTAKE_EN fell was not finished");
+      if (w2.state != W_QUEUED)
+        fail("a new write was taken with INTAKE_EN at 0");
+      host_valid_pct = 100;
+      axi_write(REG_CONTROL, 32'h1);
+      wait_idle(4000, "after INTAKE_EN");
+
+      // Commands and clear-on-read counters in mid traffic
+      ack_lo = 30;
+      ack_hi = 300;
+      for (int i = 0; i < 100; i++)
+        send(random_write(0, 31, 400, 8, 25));
+      wait_cycles(800);
+      retires_before = retires_sent;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 10; i++) begin
+        axi_write(REG_RETIRE, 32'(1 + (i % 3)));
+        axi_read(REG_GUARD_ERRORS, d);
+        axi_read(REG_REFTAG_ERRORS, d);
+        wait_cycles($urandom_range(40));
+      end
+      axi_write(REG_RETIRE, 32'h0);
+      axi_write(REG_RETIRE, 32'd2047);
+      axi_write(REG_COMMAND, 32'h1);
+      wait_replay_done();
+      expect_reg(REG_EVENTS, 32'h2, 32'h2, "REPLAY_DONE after an empty replay");
+      axi_write(REG_EVENTS, 32'h2);
+      ev_replay_done = 1'b0;
+      axi_write(REG_COMMAND, 32'h0);
+      wait_idle(20000, "after the register traffic");
+      if (retires_sent - retires_before != 10)
+        fail($sformatf("%0d RETIREs sent for 10 commands", retires_sent - retires_before));
+      check_state("after the register traffic");
+      expect_reg(REG_GUARD_ERRORS, 0, 32'hFFFF, "GUARD_ERRORS read twice");
+
+      // PEER_RESET event
+      peer_link_reset();
+      expect_reg(REG_EVENTS, 32'h1, 32'h3, "PEER_RESET");
+      axi_write(REG_EVENTS, 32'h1);
+      ev_peer_reset = 1'b0;
+      expect_reg(REG_EVENTS, 32'h0, 32'h3, "EVENTS after the clear");
+      final_checks();
+    endtask
+
+    task automatic test_random();
+      int events;
+      power_on();
+      wait_link_up();
+      ack_lo = $urandom_range(20, 5);
+      ack_hi = $urandom_range(900, 100);
+      cache_ready_pct = $urandom_range(100, 50);
+      hack_ready_pct = $urandom_range(100, 50);
+      replay_ready_pct = $urandom_range(100, 30);
+      host_valid_pct = $urandom_range(100, 60);
+      credit_lo = 1;
+      credit_hi = $urandom_range(30, 4);
+      axi_w_skew = 3;
+      for (int round = 0; round < 6; round++) begin
+        for (int i = 0; i < 40; i++)
+          send(random_write(0, 24, 256, 8, 15));
+        for (int i = 0; i < 20; i++)
+          peer_log_next(300 + $urandom_range(20));
+        wait_cycles($urandom_range(1200, 300));
+        case ($urandom_range(5))
+          0: begin
+            if (mlog_tail - mlog_base > 10)
+              rx_push(make_count_msg(MSG_RETIRE, $urandom_range(10, 1)));
+          end
+          1: begin
+            axi_write(REG_COMMAND, 32'h1);
+          end
+          2: begin
+            if (peer_log > 8)
+              axi_write(REG_RETIRE, $urandom_range(8, 1));
+          end
+          3: begin
+            wait_rx_drained();
+            peer_link_reset();
+            forget_log_sequences();
+          end
+          4: begin
+            axi_reset($urandom_range(30, 4));
+          end
+          default: begin
+            wait_rx_drained();
+            core_reset($urandom_range(30, 4));
+            forget_log_sequences();
+          end
+        endcase
+        read_counters();
+      end
+      wait_replay_done(40000);
+      final_checks();
+    endtask
+
+    // --------------------------------------------------------------------------
+
+    task automatic main();
+      crc_init();
+      if (!$value$plusargs("period_ns=%f", period_ns))
+        period_ns = 0.851;
+      void'($value$plusargs("test=%s", test_name));
+      void'($value$plusargs("seed=%d", seed));
+      trace = $test$plusargs("trace");
+      void'($urandom(seed));
+      for (int v = 0; v < 512; v++) begin
+        pexp[v] = -1;
+        lseq[v] = 0;
+      end
+      // Reference check of the CRC: "123456789" gives D0DB
+      begin
+        logic [15:0] c;
+        c = 16'h0000;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 9; i++)
+          c = crc_byte(c, 8'h31 + 8'(i));
+        if (c != 16'hD0DB)
+          fail($sformatf("bench CRC16 T10-DIF of 123456789 is %h", c));
+      end
+      $display("test %s seed %0d period %0.3f ns OWT_ENTRIES %0d", test_name, seed, period_ns, OWT_ENTRIES);
+      case (test_name)
+        "workload":     test_workload();
+        "scan_shift":   test_scan_shift();
+        "ordering":     test_ordering();
+        "errors":       test_errors();
+        "core_reset":   test_core_reset();
+        "axi_reset":    test_axi_reset();
+        "replay":       test_replay();
+        "peer_reset":   test_peer_reset();
+        "backpressure": test_backpressure();
+        "registers":    test_registers();
+        "random":       test_random();
+        default: begin
+          fail($sformatf("unknown test %s", test_name));
+          finish_run();
+        end
+      endcase
+    endtask
+
+  endclass
+
+endpackage
