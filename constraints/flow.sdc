@@ -1,0 +1,78 @@
+# Akure-MCE layout constraints: functional clocks with scan_en free (ps, fF)
+
+# Clocks
+create_clock -name clk -period 851 [get_ports clk]
+
+# The chip's clock generator divides clk by two and aligns the rising edges
+# at our pins, so aclk is declared a generated clock on its own port and its
+# paths to and from clk are timed as synchronous.
+create_generated_clock -name aclk -source [get_ports clk] -divide_by 2 [get_ports aclk]
+
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -cell_delay -net_delay -early 0.95
+set_timing_derate -cell_delay -net_delay -late 1.05
+
+# The SRAMs have a typical view only, so their own delays get twice the
+# derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x*]
+
+# Test controls
+# The group clock muxes pass clk and aclk. scan_en is left free so that the
+# scan paths are timed at the core clock and get hold repair, and so that it
+# gets its own buffer tree.
+set_case_analysis 0 [get_ports scan_mode]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3 [all_outputs]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+
+proc port_budget {edge ports delay} {
+    set inputs [get_ports $ports -filter "direction == input"]
+    set outputs [get_ports $ports -filter "direction == output"]
+    if {[llength $inputs]} {
+        set_input_delay {*}$edge -max $delay $inputs
+        set_input_delay {*}$edge -min 0 $inputs
+    }
+    if {[llength $outputs]} {
+        set_output_delay {*}$edge -max $delay $outputs
+        set_output_delay {*}$edge -min 0 $outputs
+    }
+}
+
+set core_edge [at_mean_arrival clk]
+set axi_edge [at_mean_arrival aclk]
+
+# Host intake and host ack, west
+port_budget $core_edge {host_in_* host_ack_*} 340
+
+# Pass-through, west in and east out
+port_budget $core_edge {pass_in* pass_out*} 300
+
+# Cache write port, east
+port_budget $core_edge {cache_wr_*} 380
+
+# Replay descriptors and replay status, east and south, held to the cache port's budget
+port_budget $core_edge {replay_* failover_active} 380
+
+# Link transmit and receive, north
+port_budget $core_edge {link_tx_* link_rx_*} 465
+
+# AXI4-Lite, south
+port_budget $axi_edge {s_axi_*} 850
+
+# Asynchronous inputs
+# Each of these goes straight into a two-flop synchronizer, so the path is
+# bounded to one core period and no hold check applies.
+set async_inputs [get_ports {rst_n por_n aresetn failover_req}]
+set_max_delay -ignore_clock_latency -from $async_inputs 851
+set_false_path -hold -from $async_inputs
+
+# Scan ports, timed at the core clock here
+port_budget $core_edge {scan_en scan_in* scan_out*} 300

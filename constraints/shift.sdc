@@ -1,0 +1,65 @@
+# Akure-MCE scan shift mode (ps, fF)
+
+# Clocks
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -cell_delay -net_delay -early 0.95
+set_timing_derate -cell_delay -net_delay -late 1.05
+
+# The SRAMs have a typical view only, so their own delays get twice the
+# derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x*]
+
+# Test controls
+# Shift: every group clock mux passes its test clock and every scan flop
+# captures SI.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# The stagger select latches hold the delayed test clock for groups 1 to 3
+# while scan_en is high; the latches are transparent only while the clocks
+# are low, so the value is taken as fixed for the whole mode.
+set_case_analysis 1 [get_pins {u_clk_rst.g_group*.u_select/Q}]
+
+# The scan flop's D pin has setup and hold checks conditioned on SE low and
+# one without a condition. With the default arcs off, scan_en = 1 removes
+# every functional D check, so paths between stagger groups are timed only
+# where SI captures them.
+set ::sta_cond_default_arcs_enabled 0
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3 [all_outputs]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+
+proc port_budget {edge ports delay} {
+    set inputs [get_ports $ports -filter "direction == input"]
+    set outputs [get_ports $ports -filter "direction == output"]
+    if {[llength $inputs]} {
+        set_input_delay {*}$edge -max $delay $inputs
+        set_input_delay {*}$edge -min 0 $inputs
+    }
+    if {[llength $outputs]} {
+        set_output_delay {*}$edge -max $delay $outputs
+        set_output_delay {*}$edge -min 0 $outputs
+    }
+}
+
+set test_edge [at_mean_arrival scan_clk]
+
+# Scan chains, south
+port_budget $test_edge {scan_in* scan_out*} 4000
+
+# Functional ports, driven and strobed by the tester
+port_budget $test_edge {host_in_* host_ack_* pass_in* pass_out* cache_wr_* replay_* failover_active link_tx_* link_rx_* s_axi_*} 4000
+
+# Resets and failover request
+# In the test modes the resets bypass their synchronizers and the tester
+# drives them, like failover_req, in step with scan_clk.
+port_budget $test_edge {rst_n por_n aresetn failover_req} 4000
