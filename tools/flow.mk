@@ -1,0 +1,104 @@
+# Synthesis (gatesyn), layout (laypnr under OpenROAD-flow-scripts), pictures and checks of akure_mce
+# Include from the project's Makefile; every target runs from the project's root.
+
+PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+BUILD_DIR ?= $(PROJECT_DIR)/build/flow
+SYNTH_DIR = $(BUILD_DIR)/synth
+THREADS ?= 8
+TIME = /usr/bin/time -v
+
+# Synthesis
+RTL_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+NETLIST = $(SYNTH_DIR)/akure_mce.v
+
+.PHONY: synth
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL_FILES) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/constraints/func.sdc
+	mkdir -p $(SYNTH_DIR)
+	$(TIME) gatesyn tools/synth.tcl $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+
+# Layout
+# The flow's own synthesis is skipped: its netlist and SDC are ours, and make
+# is told they are current so that it starts at the database. make then no
+# longer sees them change, so the database is rebuilt here when they do.
+LAYPNR ?= $(shell command -v laypnr)
+RESULTS = $(BUILD_DIR)/results/asap7/akure_mce/base
+ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+	WORK_HOME=$(BUILD_DIR) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+	SYNTH_DIR=$(SYNTH_DIR) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+.PHONY: layout-netlist floorplan place
+layout-netlist: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_synth.odb: $(NETLIST) $(PROJECT_DIR)/constraints/flow.sdc
+	mkdir -p $(RESULTS)
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(PROJECT_DIR)/constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
+	rm -f $@
+	$(ORFS) synth
+
+floorplan: layout-netlist
+	$(TIME) $(ORFS) floorplan
+
+place: floorplan
+	$(TIME) $(ORFS) place
+
+# Placed design as DEF, for sign-off and the pictures
+PLACED_DEF = $(BUILD_DIR)/akure_mce_placed.def
+
+.PHONY: placed-def
+placed-def:
+	DEF_OUT=$(PLACED_DEF) ODB_IN=$(RESULTS)/3_place.odb laypnr -exit $(PROJECT_DIR)/flow/write_def.tcl
+
+# Early sign-off on the placed design
+.PHONY: early
+early: placed-def
+	signoff run signoff/akure_mce.toml -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD_DIR)/early
+
+# Picture of the placed design
+.PHONY: picture
+picture: placed-def
+	DEF_IN=$(PLACED_DEF) IMAGE_OUT=$(BUILD_DIR)/akure_mce_placed.png \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(PROJECT_DIR)/flow/picture.tcl
+
+# Equivalence of the placed netlist with the RTL
+# The checker refuses paths through links and inputs in its own folder, so
+# it runs in the build folder's real path with its inputs one folder below.
+# The scan outputs come off both sides: the RTL ties them low and the chains
+# drive them once stitched.
+EQ_DIR = $(realpath $(BUILD_DIR))/eqcheck
+EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(firstword $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))) \
+	$(foreach view,fakeram_256x128 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(view).lib)
+EQ_ODB ?= $(RESULTS)/3_place.odb
+
+.PHONY: eqcheck
+eqcheck:
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top akure_mce $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
+		--remove-port scan_out --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
+	ODB_IN=$(EQ_ODB) VERILOG_OUT=$(EQ_DIR)/in/net_full.v laypnr -exit $(PROJECT_DIR)/flow/write_netlist.tcl
+	python3 $(PROJECT_DIR)/scripts/drop_output.py scan_out $(EQ_DIR)/in/net_full.v $(EQ_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	sed "s|LIBERTY_FILES|$(foreach lib,$(EQ_LIBS),'$(lib)',)|; s|,\]|]|" $(PROJECT_DIR)/tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(TIME) eqcheck --config job.yaml
+
+# Reports on the placed database: timing at each corner, static IR at the
+# planned power, congestion by a trial global route
+PLANNED_MW ?= 140
+
+.PHONY: placed-timing ir-estimate congestion
+placed-timing:
+	ODB_IN=$(RESULTS)/3_place.odb SDC_IN=$(PROJECT_DIR)/constraints/func.sdc CORNER_ROLE=slow \
+		laypnr -exit $(PROJECT_DIR)/flow/report_timing.tcl > $(BUILD_DIR)/timing_place_func_ss.txt
+	ODB_IN=$(RESULTS)/3_place.odb SDC_IN=$(PROJECT_DIR)/constraints/func.sdc CORNER_ROLE=fast \
+		laypnr -exit $(PROJECT_DIR)/flow/report_timing.tcl > $(BUILD_DIR)/timing_place_func_ff.txt
+
+ir-estimate:
+	mkdir -p $(BUILD_DIR)/ir
+	ODB_IN=$(RESULTS)/3_place.odb SDC_IN=$(PROJECT_DIR)/constraints/func.sdc PLANNED_MW=$(PLANNED_MW) \
+		OUT_DIR=$(BUILD_DIR)/ir laypnr -exit $(PROJECT_DIR)/flow/ir_estimate.tcl > $(BUILD_DIR)/ir/ir_estimate.log
+
+congestion:
+	ODB_IN=$(RESULTS)/3_place.odb REPORT_OUT=$(BUILD_DIR)/congestion.rpt \
+		laypnr -threads $(THREADS) -exit $(PROJECT_DIR)/flow/congestion.tcl > $(BUILD_DIR)/congestion.log
