@@ -1,0 +1,46 @@
+# Akure-MCE build
+#
+# Every result is rebuilt from the committed files into build/. The tools'
+# own commands live in the make includes under tools/.
+
+SHELL := /bin/bash
+export PROJECT_DIR := $(CURDIR)
+
+include tools/flow.mk
+include tools/sim.mk
+
+.PHONY: all lint test model model-check check-floorplan signoff-quick signoff ci
+
+all: place
+
+# Reference model and its trace checker
+test:
+	python3 -m pytest -q model/ scripts/
+
+# Protocol models, outside CI
+model:
+	bash murphi/run.sh
+
+# The bench's trace against the reference model
+model-check: bench-trace
+	@status=0; for log in $(BENCH_DIR)/*.log; do \
+		case $$log in *build.log) continue;; esac; \
+		echo "== $$log"; python3 model/check_trace.py $$log | tail -1 || status=1; \
+	done; exit $$status
+
+# Floorplan and scan targets on the placed design
+check-floorplan: placed-def
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk
+
+# Function checks of the sign-off command, both configurations
+signoff-quick:
+	signoff run signoff/akure_mce.toml --only lock,design,bench --out build/signoff/quick_func
+	signoff run signoff/akure_mce_shift.toml --only lock,design,bench --out build/signoff/quick_shift
+
+# The whole sign-off of both configurations
+signoff: place
+	signoff run signoff/akure_mce.toml
+	signoff run signoff/akure_mce_shift.toml
+
+ci:
+	bash .ci/run
