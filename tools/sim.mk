@@ -12,11 +12,14 @@ KIT_VERILOG  ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 BENCH_SOURCES := tb/akure_mce_tb_pkg.sv tb/akure_mce_tb_env.sv tb/akure_mce_tb.sv
 
-# Design files from the design record when it exists
-DESIGN_SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/akure_mce.json'))['files']))" 2>/dev/null)
+# Design files and runs from the design record, which lists the RTL only, and
+# the behavioural models of the two SRAM macros
+DESIGN_RECORD ?= designs/akure_mce.json
+DESIGN_SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_RECORD)'))['files']))")
 ifeq ($(strip $(DESIGN_SOURCES)),)
-DESIGN_SOURCES := $(sort $(wildcard rtl/*.sv)) tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+$(error no design files read from $(DESIGN_RECORD))
 endif
+MACRO_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
 
 # Kit cells: combinational ones from the kit, the clock gate and latch from our
 # zero-delay models, since the kit's sequential models need timing-check delays
@@ -27,15 +30,18 @@ KIT_CELLS := tb/kit_cell_models.v \
 	-v $(KIT_VERILOG)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 # One entry per run, separated by |
-BENCH_RUNS := +test=workload|+test=scan_shift|+test=ordering|+test=errors|+test=core_reset|+test=axi_reset|+test=replay|+test=peer_reset|+test=backpressure|+test=registers|+test=random +seed=1|+test=random +seed=2
+BENCH_RUNS := $(shell python3 -c "import json; print('|'.join(json.load(open('$(DESIGN_RECORD)'))['bench']['plusargs']))")
+ifeq ($(strip $(BENCH_RUNS)),)
+$(error no bench runs read from $(DESIGN_RECORD))
+endif
 
 BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
-$(BENCH_BIN): $(BENCH_SOURCES) $(DESIGN_SOURCES) tb/kit_cell_models.v
+$(BENCH_BIN): $(BENCH_SOURCES) $(DESIGN_SOURCES) $(MACRO_MODELS) tb/kit_cell_models.v
 	@mkdir -p $(BENCH_DIR)
 	$(POPPY) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style \
 		--top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj --build-jobs $(SIM_THREADS) \
-		$(BENCH_SOURCES) $(DESIGN_SOURCES) $(KIT_CELLS) > $(BENCH_DIR)/build.log 2>&1 \
+		$(BENCH_SOURCES) $(DESIGN_SOURCES) $(MACRO_MODELS) $(KIT_CELLS) > $(BENCH_DIR)/build.log 2>&1 \
 		|| { tail -20 $(BENCH_DIR)/build.log; exit 1; }
 
 # Runs from the project root, like the sign-off command, with the clock period last
