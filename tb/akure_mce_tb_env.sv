@@ -143,9 +143,6 @@ package akure_mce_tb_env;
     host_write tx_cur;
     bit tx_busy = 1'b0;
     int tx_beat;
-    host_write amb_w;
-    bit amb_valid = 1'b0;
-    int amb_beat;
     host_write cache_q [$];
     host_write cache_cur;
     bit cache_busy = 1'b0;
@@ -179,14 +176,24 @@ package akure_mce_tb_env;
     int ack_fixed = 64 * OWT_ENTRIES;
 
     // Link epoch, sequence and peer-log bookkeeping
+    // The power-on reset also asserts the core reset, so the epoch is 1 after it
     int epoch = -1;
-    int epoch_por = -1;
+    int epoch_por = 1;
+    // Our LINK_RESET tag, the peer's last tag, and whether the peer's first HELD carries a wrong tag
+    int our_tag = -1;
+    int peer_tag = 0;
+    int last_peer_tag = -1;
+    bit held_wrong_first = 1'b0;
+    bit peer_reset_in_link_down = 1'b0;
+    int link_reset_resends = 0;
+    longint peer_reset_taken = -1;
     bit held_seen = 1'b0;
     bit expect_link_reset = 1'b0;
     int peer_log = 0;
     int peer_holds_override = -1;
     int retire_expect [$];
     int held_expect [$];
+    int held_tag_expect [$];
     int retires_sent = 0;
     longint last_peer_reset = -1;
 
@@ -197,9 +204,18 @@ package akure_mce_tb_env;
     } rx_item_t;
     rx_item_t rxq [$];
     int peer_credits = 0;
+    // Messages sent to the engine and not yet taken. The engine returns one
+    // credit per message taken, in order, so every credit after the first
+    // eight marks the oldest of these as taken.
+    typedef struct {
+      logic [3:0] kind;
+      bit moved_base;
+    } rx_sent_t;
+    rx_sent_t rx_inflight [$];
+    longint rx_credits_back = 0;
     bit rx_hold = 1'b0;
-    // The peer may send as soon as it holds a credit; by default it waits for the whole grant after a reset
-    bit peer_waits_grant = 1'b1;
+    // The peer may send as soon as it holds a credit, or wait for the whole grant after a reset
+    bit peer_waits_grant = 1'b0;
     bit peer_granted = 1'b0;
 
     // Our log of the peer's records
@@ -207,8 +223,10 @@ package akure_mce_tb_env;
     longint mlog_base = 0;
     longint mlog_tail = 0;
     int pexp [512];
-    longint last_log_sent = -1000;
-    longint base_change_cycle [$];
+    longint last_log_taken = -1000;
+    // Log starts before each RETIRE from the peer, kept until 16 cycles after
+    // the engine took that RETIRE (-1 while it waits in the engine's queue)
+    longint base_change_until [$];
     longint base_change_old [$];
 
     // Replay
@@ -218,6 +236,9 @@ package akure_mce_tb_env;
     int replayed_exp = 0;
     bit failover_prev = 1'b0;
     bit failover_seen = 1'b0;
+    bit rp_showing = 1'b0;
+    logic [127:0] rp_show_desc;
+    longint rp_show_index;
 
     // Registers
     int cnt_exp [NUM_COUNTERS];
@@ -391,9 +412,52 @@ package akure_mce_tb_env;
         open_good.delete(found[0]);
     endfunction
 
+    function automatic logic [127:0] make_held(int count, int tag);
+      logic [127:0] m;
+      m = make_count_msg(MSG_HELD, count);
+      m[117:110] = 8'(tag);
+      return m;
+    endfunction
+
+    // The peer's LINK_RESET carries the peer's own tag, a new one each time
+    function automatic logic [127:0] make_link_reset();
+      logic [127:0] m;
+      peer_tag = (peer_tag + 1) % 256;
+      m = make_count_msg(MSG_LINK_RESET, 0);
+      m[117:110] = 8'(peer_tag);
+      return m;
+    endfunction
+
     function automatic void note_base_change(longint old_base);
-      base_change_cycle.push_back(now);
+      base_change_until.push_back(-1);
       base_change_old.push_back(old_base);
+    endfunction
+
+    // The engine took the oldest message sent to it
+    function automatic void rx_taken();
+      rx_sent_t item;
+      if (rx_inflight.size() == 0) begin
+        fail("link_rx_credit returned with no message outstanding");
+        return;
+      end
+      item = rx_inflight.pop_front();
+      if (item.kind == MSG_LOG)
+        last_log_taken = now;
+      if (item.kind == MSG_LINK_RESET && held_expect.size() > 0)
+        peer_reset_taken = now;
+      if (item.moved_base) begin
+        int found [$];
+        found = base_change_until.find_first_index(x) with (x < 0);
+        if (found.size() > 0)
+          base_change_until[found[0]] = now + 16;
+      end
+    endfunction
+
+    function automatic bit log_in_flight();
+      foreach (rx_inflight[i])
+        if (rx_inflight[i].kind == MSG_LOG)
+          return 1'b1;
+      return 1'b0;
     endfunction
 
     // --------------------------------------------------------------------------
@@ -500,12 +564,8 @@ package akure_mce_tb_env;
         return;
       end
       w = tx_expect.pop_front();
-      if (epoch < 0) begin
-        if (side[117:110] > 8'd1)
-          fail($sformatf("first epoch after power-on is %0d", side[117:110]));
-        epoch = int'(side[117:110]);
-        epoch_por = epoch;
-      end
+      if (held_expect.size() > 0 && peer_reset_taken >= 0 && now - peer_reset_taken > 4)
+        fail($sformatf("WRITE tag %0d sent while the HELD reply to the peer's LINK_RESET is pending", w.tag));
       if (side[85:77] != w.volume || side[76:29] != w.lba || side[28:26] != w.sectors_m1 ||
           side[25:2] != w.cache_addr || side[1:0] != 2'b00)
         fail($sformatf("WRITE header %h does not carry write tag %0d (volume %0d lba %0h sectors %0d cache %0h)",
@@ -552,10 +612,26 @@ package akure_mce_tb_env;
         MSG_RETIRE: begin
           int n;
           n = int'(side[10:0]);
-          if (retire_expect.size() == 0)
+          if (retire_expect.size() == 0) begin
             fail($sformatf("RETIRE(%0d) sent with no command pending", n));
-          else if (retire_expect[0] != n)
-            fail($sformatf("RETIRE(%0d) sent, the command asked for %0d", n, retire_expect[0]));
+          end else if (retire_expect[0] != n) begin
+            int sum;
+            int k;
+            sum = 0;
+            k = 0;
+            while (k < retire_expect.size() && sum < n) begin
+              sum += retire_expect[k];
+              k++;
+            end
+            // Several commands merged into one message take all of them off the list
+            if (sum == n && k > 1) begin
+              fail($sformatf("RETIRE(%0d) sent for %0d commands, each must go as its own RETIRE", n, k));
+              repeat (k - 1)
+                void'(retire_expect.pop_front());
+            end else begin
+              fail($sformatf("RETIRE(%0d) sent, the command asked for %0d", n, retire_expect[0]));
+            end
+          end
           if (retire_expect.size() > 0)
             void'(retire_expect.pop_front());
           if (side[123:11] != '0)
@@ -566,12 +642,38 @@ package akure_mce_tb_env;
             fail($sformatf("RETIRE(%0d) takes the peer-log count below zero", n));
         end
         MSG_LINK_RESET: begin
-          if (!expect_link_reset)
+          int count;
+          if (!expect_link_reset && link_reset_resends == 0)
             fail("LINK_RESET sent with no core reset before it");
-          if (side[123:0] != '0)
-            fail($sformatf("LINK_RESET message %h has fields set", side));
+          else if (!expect_link_reset) begin
+            link_reset_resends--;
+            if (int'(side[117:110]) != our_tag)
+              fail($sformatf("LINK_RESET sent again with tag %0d, the first had %0d", side[117:110], our_tag));
+          end else begin
+            if (int'(side[117:110]) != epoch)
+              fail($sformatf("LINK_RESET tag %0d, the epoch is %0d", side[117:110], epoch));
+            our_tag = int'(side[117:110]);
+          end
+          if (side[123:118] != '0 || side[109:0] != '0)
+            fail($sformatf("LINK_RESET message %h has fields set beside its tag", side));
           expect_link_reset = 1'b0;
-          rx_push(make_count_msg(MSG_HELD, (peer_holds_override >= 0) ? peer_holds_override : peer_log), now + 4);
+          count = (peer_holds_override >= 0) ? peer_holds_override : peer_log;
+          if (peer_reset_in_link_down && our_tag == int'(side[117:110]) && link_reset_resends == 0 &&
+              !held_seen && held_expect.size() == 0) begin
+            // The peer resets too, before its HELD for our LINK_RESET
+            peer_reset_in_link_down = 1'b0;
+            rx_push(make_link_reset(), now + 2);
+            rx_push(make_held(count, our_tag), now + 150);
+          end else if (held_wrong_first) begin
+            // A HELD with a wrong tag, a LOG and a RETIRE while the link is down, then the right HELD
+            held_wrong_first = 1'b0;
+            rx_push(make_held(0, our_tag ^ 8'h80), now + 4);
+            peer_log_next(500);
+            rx_push(make_count_msg(MSG_RETIRE, 1));
+            rx_push(make_held(count, our_tag), now + 200);
+          end else begin
+            rx_push(make_held(count, our_tag), now + 4);
+          end
         end
         MSG_HELD: begin
           if (held_expect.size() == 0)
@@ -579,10 +681,15 @@ package akure_mce_tb_env;
           else begin
             if (int'(side[10:0]) != held_expect[0])
               fail($sformatf("HELD(%0d) sent, the log holds %0d", side[10:0], held_expect[0]));
+            if (int'(side[117:110]) != held_tag_expect[0])
+              fail($sformatf("HELD tag %0d, the peer's LINK_RESET had %0d", side[117:110], held_tag_expect[0]));
             void'(held_expect.pop_front());
+            void'(held_tag_expect.pop_front());
+            if (held_expect.size() == 0)
+              peer_reset_taken = -1;
           end
-          if (side[123:11] != '0)
-            fail($sformatf("HELD message %h has bits set outside its count", side));
+          if (side[123:118] != '0 || side[109:11] != '0)
+            fail($sformatf("HELD message %h has bits set outside its tag and count", side));
         end
         default:
           fail($sformatf("link_tx side type %0d", side[127:124]));
@@ -600,32 +707,26 @@ package akure_mce_tb_env;
       end
       if (expect_link_reset && kind != MSG_LINK_RESET)
         fail($sformatf("first link cycle after core reset has type %0d, expected LINK_RESET", kind));
+      // The switch counts every link cycle after a header as that write's next
+      // beat, so inside a write a message must ride on the next beat
       case (kind)
         MSG_WRITE: begin
           header_seen(side, data);
-          amb_valid = 1'b0;
           if (tx_busy)
             data_beat(data);
         end
         MSG_NONE: begin
-          if (tx_busy && amb_valid && amb_w.id == tx_cur.id && tx_beat > 0 && data == beat_data(tx_cur.id, tx_beat - 1)) begin
-            amb_valid = 1'b0;
-          end else if (!tx_busy && amb_valid && data == beat_data(amb_w.id, amb_beat)) begin
-            amb_valid = 1'b0;
-          end else if (!tx_busy) begin
+          if (!tx_busy)
             fail("link data beat with no write being sent");
-          end else begin
-            amb_valid = 1'b0;
+          else
             data_beat(data);
-          end
         end
         MSG_RETIRE, MSG_LINK_RESET, MSG_HELD: begin
-          if (tx_busy && tx_beat > 0 && data == beat_data(tx_cur.id, tx_beat)) begin
-            amb_w = tx_cur;
-            amb_valid = 1'b1;
-            amb_beat = tx_beat;
+          if (tx_busy && data != beat_data(tx_cur.id, tx_beat))
+            fail($sformatf("message type %0d sent alone between beats %0d and %0d of write tag %0d",
+                           kind, tx_beat - 1, tx_beat, tx_cur.tag));
+          else if (tx_busy)
             data_beat(data);
-          end
           message_sent(side);
         end
         default:
@@ -665,16 +766,16 @@ package akure_mce_tb_env;
       failover_seen = 1'b0;
     endfunction
 
-    function automatic void replay_seen(logic [127:0] desc);
+    // Record index of a descriptor as it is first presented, -1 if wrong. The
+    // next record follows the last one taken, or the oldest record if a
+    // RETIRE freed past it. A RETIRE still in the engine's queue, or taken in
+    // the last 16 cycles, may not have moved the replay yet.
+    function automatic longint replay_match(logic [127:0] desc);
       longint cand [$];
       longint found;
-      if (!rp_active) begin
-        fail($sformatf("replay descriptor %h with no replay running", desc));
-        return;
-      end
       cand.push_back((rp_last + 1 > mlog_base) ? rp_last + 1 : mlog_base);
-      while (base_change_cycle.size() > 0 && now - base_change_cycle[0] > 16) begin
-        void'(base_change_cycle.pop_front());
+      while (base_change_until.size() > 0 && base_change_until[0] >= 0 && now > base_change_until[0]) begin
+        void'(base_change_until.pop_front());
         void'(base_change_old.pop_front());
       end
       foreach (base_change_old[i])
@@ -686,21 +787,37 @@ package akure_mce_tb_env;
             found = cand[i];
       if (found < 0) begin
         longint want;
+        longint at;
         want = cand[0];
+        at = -1;
+        foreach (mlog[k])
+          if (mlog[k] == desc && at < 0)
+            at = k;
         if (want < mlog_tail)
-          fail($sformatf("replay descriptor %h, expected record %0d %h", desc, want, mlog[want]));
+          fail($sformatf("replay descriptor %h (record %0d), expected record %0d %h; the oldest is %0d",
+                         desc, at, want, mlog[want], mlog_base));
         else
-          fail($sformatf("replay descriptor %h past the log tail", desc));
+          fail($sformatf("replay descriptor %h (record %0d) past the log tail %0d", desc, at, mlog_tail));
+      end
+      return found;
+    endfunction
+
+    function automatic void replay_taken(longint index);
+      if (!rp_active) begin
+        fail($sformatf("replay descriptor %h with no replay running", rp_show_desc));
         return;
       end
-      rp_last = found;
+      if (index < 0)
+        return;
+      rp_last = index;
       rp_count++;
     endfunction
 
     function automatic void replay_end();
       if (!rp_active)
         return;
-      if (((rp_last + 1 > mlog_base) ? rp_last + 1 : mlog_base) < mlog_tail && now - last_log_sent > 40)
+      if (((rp_last + 1 > mlog_base) ? rp_last + 1 : mlog_base) < mlog_tail && now - last_log_taken > 40 &&
+          !log_in_flight())
         fail($sformatf("replay ended at record %0d, the log tail is %0d", rp_last + 1, mlog_tail));
       rp_active = 1'b0;
       replayed_exp = rp_count;
@@ -712,7 +829,6 @@ package akure_mce_tb_env;
       int s;
       v = int'(msg[85:77]);
       s = int'(msg[109:86]);
-      last_log_sent = now;
       if (mlog_tail - mlog_base >= PEER_LOG_MAX) begin
         cnt_exp[CNT_LOG]++;
         pexp[v] = -2;
@@ -727,8 +843,23 @@ package akure_mce_tb_env;
       end
     endfunction
 
-    function automatic void peer_reset_received();
+    function automatic void advance_epoch();
+      if (epoch >= 0)
+        epoch = (epoch + 1) % 256;
+    endfunction
+
+    // A LINK_RESET that comes while a HELD reply is pending replaces that
+    // reply, and one with a new tag while our link is down makes us send our
+    // own LINK_RESET again
+    function automatic void peer_reset_received(int tag);
+      if (!held_seen && tag != last_peer_tag)
+        link_reset_resends++;
+      last_peer_tag = tag;
+      held_expect.delete();
+      held_tag_expect.delete();
       held_expect.push_back(int'(mlog_tail - mlog_base));
+      held_tag_expect.push_back(tag);
+      advance_epoch();
       peer_log = 0;
       for (int v = 0; v < 512; v++)
         pexp[v] = -1;
@@ -762,11 +893,14 @@ package akure_mce_tb_env;
           end
         end
         MSG_LOG:
-          log_received(msg);
+          if (!held_seen)
+            cnt_exp[CNT_LOG]++;
+          else
+            log_received(msg);
         MSG_RETIRE: begin
           int n;
           n = int'(msg[10:0]);
-          if (n == 0 || n > mlog_tail - mlog_base) begin
+          if (!held_seen || n == 0 || n > mlog_tail - mlog_base) begin
             cnt_exp[CNT_RETIRE]++;
           end else begin
             note_base_change(mlog_base);
@@ -774,10 +908,12 @@ package akure_mce_tb_env;
           end
         end
         MSG_LINK_RESET:
-          peer_reset_received();
+          peer_reset_received(int'(msg[117:110]));
         MSG_HELD: begin
-          peer_log = int'(msg[10:0]);
-          held_seen = 1'b1;
+          if (!held_seen && int'(msg[117:110]) == our_tag) begin
+            peer_log = int'(msg[10:0]);
+            held_seen = 1'b1;
+          end
         end
         default: ;
       endcase
@@ -841,7 +977,6 @@ package akure_mce_tb_env;
       cache_q.delete();
       tx_cur = null;
       tx_busy = 1'b0;
-      amb_valid = 1'b0;
       cache_cur = null;
       cache_busy = 1'b0;
       /*verilator unroll_disable*/
@@ -854,14 +989,21 @@ package akure_mce_tb_env;
       end
       staged = 0;
       mlog_base = mlog_tail;
-      base_change_cycle.delete();
+      base_change_until.delete();
       base_change_old.delete();
+      rx_inflight.delete();
+      rx_credits_back = 0;
+      rp_showing = 1'b0;
       rp_active = 1'b0;
       replayed_exp = 0;
       held_seen = 1'b0;
       expect_link_reset = 1'b1;
       retire_expect.delete();
       held_expect.delete();
+      held_tag_expect.delete();
+      link_reset_resends = 0;
+      last_peer_tag = -1;
+      peer_reset_taken = -1;
       credit_due.delete();
       credits_given = 0;
       link_cycles = 0;
@@ -883,8 +1025,8 @@ package akure_mce_tb_env;
           rxq.delete(i);
       if (power_on) begin
         epoch = epoch_por;
-      end else if (epoch >= 0) begin
-        epoch = (epoch + 1) % 256;
+      end else begin
+        advance_epoch();
       end
     endfunction
 
@@ -948,7 +1090,7 @@ package akure_mce_tb_env;
       vif.host_ack_ready = ready;
       if (vif.host_ack_valid && ready) begin
         if (trace)
-          $display("TRACE %0d HACK %0d %0d %0d", now, vif.host_ack_tag, vif.host_ack_queue, vif.host_ack_status);
+          $display("TRACE %0d HACK %h %h %h", now, vif.host_ack_tag, vif.host_ack_queue, vif.host_ack_status);
         host_ack_seen(vif.host_ack_tag, vif.host_ack_queue, vif.host_ack_status);
       end
     endtask
@@ -967,7 +1109,7 @@ package akure_mce_tb_env;
       vif.cache_wr_ready = ready;
       if (vif.cache_wr_valid && ready) begin
         if (trace)
-          $display("TRACE %0d CWR %0d %h", now, vif.cache_wr_addr, vif.cache_wr_data);
+          $display("TRACE %0d CWR %h %h", now, vif.cache_wr_addr, vif.cache_wr_data);
         cache_write(vif.cache_wr_addr, vif.cache_wr_data);
       end
     endtask
@@ -976,12 +1118,27 @@ package akure_mce_tb_env;
       logic ready;
       ready = pct(replay_ready_pct);
       vif.replay_ready = ready;
-      if (vif.replay_valid && ready) begin
-        if (trace)
-          $display("TRACE %0d RPL %h", now, vif.replay_desc);
-        if (!vif.failover_active && !failover_prev)
-          fail("replay descriptor while failover_active is low");
-        replay_seen(vif.replay_desc);
+      if (!vif.rst_n)
+        rp_showing = 1'b0;
+      if (vif.replay_valid) begin
+        if (rp_showing && vif.replay_desc != rp_show_desc)
+          fail($sformatf("replay_desc changed from %h to %h before replay_ready took it", rp_show_desc, vif.replay_desc));
+        if (!rp_showing) begin
+          rp_showing = 1'b1;
+          rp_show_desc = vif.replay_desc;
+          rp_show_index = rp_active ? replay_match(vif.replay_desc) : -1;
+        end
+        if (ready) begin
+          if (trace)
+            $display("TRACE %0d RPL %h", now, vif.replay_desc);
+          if (!vif.failover_active && !failover_prev)
+            fail("replay descriptor while failover_active is low");
+          replay_taken(rp_show_index);
+          rp_showing = 1'b0;
+        end
+      end else if (rp_showing && vif.rst_n) begin
+        fail($sformatf("replay_valid fell before replay_ready took descriptor %h", rp_show_desc));
+        rp_showing = 1'b0;
       end
       if (vif.failover_active)
         failover_seen = 1'b1;
@@ -1004,12 +1161,16 @@ package akure_mce_tb_env;
     endtask
 
     task automatic rx_port();
-      logic send;
       int found [$];
       rx_item_t next;
-      send = 1'b0;
+      rx_sent_t sent;
+      longint base_before;
+      vif.link_rx_valid = 1'b0;
       if (vif.link_rx_credit && vif.rst_n) begin
         peer_credits++;
+        rx_credits_back++;
+        if (rx_credits_back > RX_CREDITS)
+          rx_taken();
         if (trace)
           $display("TRACE %0d LRXCRED", now);
         if (peer_credits > RX_CREDITS)
@@ -1022,15 +1183,18 @@ package akure_mce_tb_env;
         if (found.size() > 0) begin
           next = rxq[found[0]];
           rxq.delete(found[0]);
-          send = 1'b1;
+          vif.link_rx_valid = 1'b1;
           vif.link_rx_msg = next.msg;
           if (trace)
             $display("TRACE %0d LRX %h", now, next.msg);
+          sent.kind = next.msg[127:124];
+          base_before = mlog_base;
           rx_delivered(next.msg);
+          sent.moved_base = mlog_base != base_before;
+          rx_inflight.push_back(sent);
           peer_credits--;
         end
       end
-      vif.link_rx_valid = send;
     endtask
 
     task automatic host_port();
@@ -1149,8 +1313,14 @@ package akure_mce_tb_env;
         w_pend = 1'b0;
         w_done = 1'b1;
       end
+      // The write's trace line goes out at the handover, where it acts, and
+      // carries the response the slave owes. An AXI reset may still cut the
+      // B handshake, and the bench checks the real response when it comes.
       if (axi_busy && axi_cur.write && aw_done && w_done && !ar_done) begin
         ar_done = 1'b1;
+        if (trace)
+          $display("TRACE %0d AXW %h %h %h", now, axi_cur.addr, axi_cur.data,
+                   mapped(axi_cur.addr) ? RESP_OKAY : RESP_SLVERR);
         if (mapped(axi_cur.addr))
           axi_write_effect(axi_cur.addr, axi_cur.data);
       end
@@ -1169,8 +1339,6 @@ package akure_mce_tb_env;
           if (!(axi_busy && axi_cur.write && aw_done && w_done)) begin
             fail("AXI write response with no write outstanding");
           end else begin
-            if (trace)
-              $display("TRACE %0d AXW %0d %0d %0d", now, axi_cur.addr, axi_cur.data, vif.s_axi_bresp);
             if (vif.s_axi_bresp != (mapped(axi_cur.addr) ? RESP_OKAY : RESP_SLVERR))
               fail($sformatf("AXI write to %03h answered %0d", axi_cur.addr, vif.s_axi_bresp));
             axi_resp[axi_cur.id] = vif.s_axi_bresp;
@@ -1182,7 +1350,7 @@ package akure_mce_tb_env;
             fail("AXI read data with no read outstanding");
           end else begin
             if (trace)
-              $display("TRACE %0d AXR %0d %0d %0d", now, axi_cur.addr, vif.s_axi_rdata, vif.s_axi_rresp);
+              $display("TRACE %0d AXR %h %h %h", now, axi_cur.addr, vif.s_axi_rdata, vif.s_axi_rresp);
             if (vif.s_axi_rresp != (mapped(axi_cur.addr) ? RESP_OKAY : RESP_SLVERR))
               fail($sformatf("AXI read of %03h answered %0d", axi_cur.addr, vif.s_axi_rresp));
             if (vif.s_axi_rresp == RESP_OKAY)
@@ -1274,7 +1442,7 @@ package akure_mce_tb_env;
     endtask
 
     function automatic bit idle();
-      return host_q.size() == 0 && !host_busy && by_tag.size() == 0 && rxq.size() == 0 &&
+      return host_q.size() == 0 && !host_busy && by_tag.size() == 0 && rxq.size() == 0 && rx_inflight.size() == 0 &&
              tx_expect.size() == 0 && !tx_busy && cache_q.size() == 0 && !cache_busy &&
              retire_expect.size() == 0 && held_expect.size() == 0 && held_acks.size() == 0;
     endfunction
@@ -1459,7 +1627,7 @@ package akure_mce_tb_env;
       while (host_busy || tx_expect.size() > 0 || tx_busy)
         @(negedge vif.clk);
       wait_cycles(4);
-      rx_push(make_count_msg(MSG_LINK_RESET, 0));
+      rx_push(make_link_reset());
       while (held_expect.size() == 0)
         @(negedge vif.clk);
       while (held_expect.size() > 0)
@@ -1505,7 +1673,7 @@ package akure_mce_tb_env;
     task automatic wait_rx_drained(int timeout = 20000);
       int n;
       n = 0;
-      while (rxq.size() > 0) begin
+      while (rxq.size() > 0 || rx_inflight.size() > 0) begin
         @(negedge vif.clk);
         n++;
         if (n > timeout) begin
@@ -1560,6 +1728,30 @@ package akure_mce_tb_env;
         end
       end
       fail($sformatf("no write reused entry %0d within %0d writes", entry, OWT_ENTRIES));
+    endtask
+
+    // Single-sector writes with acks held, each on a volume not written since
+    // the last core reset (so with sequence 0), until one lands on the entry
+    task automatic take_fresh_entry(int entry, int first_volume, output host_write got, output bit found);
+      int volume;
+      found = 1'b0;
+      volume = first_volume;
+      for (int i = 0; i < OWT_ENTRIES; i++) begin
+        host_write w;
+        while (lseq[volume] != 0)
+          volume++;
+        w = new_write(volume, 0, 1);
+        w.hold_ack = 1'b1;
+        send(w);
+        wait_until_sent(w);
+        if (w.entry == entry) begin
+          got = w;
+          found = 1'b1;
+          return;
+        end
+        volume++;
+      end
+      fail($sformatf("no fresh-volume write reused entry %0d within %0d writes", entry, OWT_ENTRIES));
     endtask
 
     // --------------------------------------------------------------------------
@@ -1859,8 +2051,6 @@ package akure_mce_tb_env;
       int sent_before;
       int id;
       logic [31:0] d;
-      // This run's peer answers as soon as it holds a credit
-      peer_waits_grant = 1'b0;
       power_on();
       wait_link_up();
       ack_lo = 100;
@@ -1871,7 +2061,7 @@ package akure_mce_tb_env;
         send(random_write(0, 31, 512, 8, 10));
       send_logs(20, 60, 63);
       wait_cycles(1200);
-      if (epoch < 0)
+      if (writes_sent == 0)
         fail("no write sent before the core reset");
       core_reset(20);
       // Accesses in the first cycle after the reset
@@ -1883,6 +2073,16 @@ package akure_mce_tb_env;
         fail($sformatf("STATUS read right after the core reset returned %h before the clear ended", axi_rdata[id]));
       wait_idle(20000, "after the first core reset");
       check_state("after the first core reset");
+
+      // The peer's first HELD after our reset carries a wrong tag and is
+      // ignored, and a LOG and a RETIRE before the right one are dropped
+      held_wrong_first = 1'b1;
+      core_reset(10);
+      for (int i = 0; i < 3; i++)
+        send(new_write(402, 8 * i, 1));
+      wait_link_up();
+      wait_idle(4000, "after a HELD with a wrong tag");
+      check_state("after a HELD with a wrong tag");
 
       // Epoch: a late ACK from before the reset must not release the write that reuses entry and sequence
       w1 = new_write(400, 0, 1);
@@ -1941,6 +2141,7 @@ package akure_mce_tb_env;
     task automatic test_axi_reset();
       int id;
       logic [31:0] d;
+      bit handed;
       int retires_before;
       power_on();
       wait_link_up();
@@ -1975,17 +2176,24 @@ package akure_mce_tb_env;
       if (retires_sent - retires_before != 1)
         fail($sformatf("%0d RETIREs sent for one command cut by the AXI reset", retires_sent - retires_before));
 
-      // Reset with a write half handed over: no effect
+      // Reset while the write data lags its address. The write acts only if
+      // both halves were taken before the reset, and a slave may take the
+      // address alone or wait for both, so the expected value follows the ports.
       axi_w_delay = 40;
       id = axi_push(1'b1, REG_OWT_SELECT, 32'h15);
-      while (!(axi_busy && axi_cur.id == id && aw_done))
+      while (!(axi_busy && axi_cur.id == id && (aw_done || w_pend)))
         @(negedge vif.clk);
+      wait_cycles(6);
+      handed = axi_busy && axi_cur.id == id && aw_done && w_done;
+      if (!handed && aw_done)
+        note("the slave took the address alone before the AXI reset");
       axi_reset(12);
       axi_w_delay = -1;
       wait_cycles(4);
       axi_read(REG_OWT_SELECT, d);
-      if (d[5:0] != 6'h2A)
-        fail($sformatf("OWT_SELECT reads %h after a write cut between its address and data", d));
+      if (d[5:0] != (handed ? 6'h15 : 6'h2A))
+        fail($sformatf("OWT_SELECT reads %h after a write %s handed over before the AXI reset", d,
+                       handed ? "" : "not"));
 
       // Core registers and counters kept across the AXI reset
       for (int i = 0; i < 20; i++)
@@ -2000,6 +2208,8 @@ package akure_mce_tb_env;
 
     task automatic test_replay();
       host_write w;
+      longint base_before;
+      int n;
       power_on();
       wait_link_up();
       replay_ready_pct = 30;
@@ -2047,6 +2257,29 @@ package akure_mce_tb_env;
       expect_reg(REG_REPLAYED, 32'(replayed_exp), 32'h7FF, "after the second replay");
       expect_reg(REG_STATUS, 32'h0, 32'h4, "REPLAY_ACTIVE after the replay");
 
+      // A descriptor waiting for replay_ready stays valid and unchanged while
+      // a RETIRE frees its record, and the replay then goes on from the new oldest
+      replay_ready_pct = 0;
+      base_before = mlog_base;
+      axi_write(REG_COMMAND, 32'h1);
+      n = 0;
+      while (!rp_showing && n < 2000) begin
+        @(negedge vif.clk);
+        n++;
+      end
+      if (!rp_showing)
+        fail("no replay descriptor presented");
+      else if (rp_show_index != base_before)
+        fail($sformatf("replay started at record %0d, the oldest is %0d", rp_show_index, base_before));
+      rx_push(make_count_msg(MSG_RETIRE, 4));
+      wait_rx_drained();
+      wait_cycles(40);
+      if (!rp_showing || !vif.replay_valid)
+        fail("the replay descriptor was withdrawn when a RETIRE freed its record");
+      replay_ready_pct = 100;
+      wait_replay_done();
+      expect_reg(REG_REPLAYED, 32'(replayed_exp), 32'h7FF, "after a replay with a freed descriptor");
+
       // Retire faults from the peer
       rx_push(make_count_msg(MSG_RETIRE, 0));
       rx_push(make_count_msg(MSG_RETIRE, int'(mlog_tail - mlog_base) + 1));
@@ -2086,16 +2319,53 @@ package akure_mce_tb_env;
     task automatic test_peer_reset();
       host_write held [$];
       host_write w;
+      host_write a;
+      host_write b;
+      bit reused;
+      int n;
       int sent_before;
       logic [31:0] d;
       power_on();
       wait_link_up();
+
+      // Write A, aborted by the peer's LINK_RESET, leaves a late ACK behind.
+      // Write B on another volume takes A's entry with the same sequence 0,
+      // and only the epoch, advanced by the LINK_RESET, tells the two apart.
+      a = new_write(1, 0, 1);
+      a.hold_ack = 1'b1;
+      send(a);
+      wait_until_sent(a);
+      while (a.last_send_cycle < 0)
+        @(negedge vif.clk);
+      wait_cycles(4);
+      rx_push(make_link_reset());
+      wait_hacked(a, 2000);
+      if (a.ack_status != 3)
+        fail($sformatf("write A, sent before the peer's LINK_RESET, acked with status %0d", a.ack_status));
+      while (held_expect.size() > 0)
+        @(negedge vif.clk);
+      take_fresh_entry(a.entry, 2, b, reused);
+      if (reused) begin
+        if (b.seq != a.seq || b.epoch == a.epoch)
+          fail($sformatf("write B took sequence %0d epoch %0d, write A had sequence %0d epoch %0d",
+                         b.seq, b.epoch, a.seq, a.epoch));
+        rx_push(make_ack(a.entry, a.epoch, a.seq));
+        wait_rx_drained();
+        wait_cycles(60);
+        if (b.state == W_HACKED)
+          fail("the late ACK of write A, aborted by the peer's LINK_RESET, released write B in its entry");
+        check_counters("after the late ACK of an aborted write");
+      end
+      release_all_acks();
+      wait_idle(6000, "after the late ACK of an aborted write");
+      check_state("after the late ACK of an aborted write");
 
       // The peer holds 1020 records after our reset: 4 writes go and the rest wait
       peer_holds_override = 1020;
       core_reset(10);
       wait_link_up();
       peer_holds_override = -1;
+      sent_before = writes_sent;
       /*verilator unroll_disable*/
       for (int i = 0; i < 10; i++) begin
         w = new_write(50 + i, 64 * i, 2);
@@ -2104,15 +2374,15 @@ package akure_mce_tb_env;
         held.push_back(w);
       end
       wait_cycles(1500);
-      if (writes_sent != PEER_LOG_MAX - 1020)
-        fail($sformatf("%0d writes sent with 4 places in the peer's log", writes_sent));
+      if (writes_sent - sent_before != PEER_LOG_MAX - 1020)
+        fail($sformatf("%0d writes sent with 4 places in the peer's log", writes_sent - sent_before));
       // Records of the peer before its reset
       for (int i = 0; i < 5; i++)
         peer_log_next(70);
       wait_rx_drained();
 
       // LINK_RESET from the peer: the sent writes end with status 3, the waiting ones go on
-      rx_push(make_count_msg(MSG_LINK_RESET, 0));
+      rx_push(make_link_reset());
       // The first LOG of a volume after it is taken whatever its sequence
       forget_log_sequences();
       peer_log_next(70);
@@ -2142,6 +2412,27 @@ package akure_mce_tb_env;
       wait_idle(6000, "after the peer's LINK_RESET");
       check_state("after the peer's LINK_RESET");
 
+      // The peer's LINK_RESET, with a new tag, arrives while our link is still
+      // down after our own reset. Our LINK_RESET goes again with its tag,
+      // ahead of the HELD reply, and writes wait for our HELD.
+      peer_reset_in_link_down = 1'b1;
+      core_reset(10);
+      for (int i = 0; i < 3; i++)
+        send(new_write(403, 8 * i, 1));
+      wait_link_up();
+      n = 0;
+      while ((held_expect.size() > 0 || link_reset_resends > 0) && n < 2000) begin
+        @(negedge vif.clk);
+        n++;
+      end
+      if (link_reset_resends > 0)
+        fail("our LINK_RESET was not sent again after the peer's LINK_RESET during our link-down");
+      wait_idle(4000, "after a peer LINK_RESET during our link-down");
+      expect_reg(REG_EVENTS, 32'h1, 32'h1, "PEER_RESET after a peer LINK_RESET during our link-down");
+      axi_write(REG_EVENTS, 32'h1);
+      ev_peer_reset = 1'b0;
+      check_state("after a peer LINK_RESET during our link-down");
+
       // Again in traffic, the link quiet at the moment it arrives
       ack_lo = 200;
       ack_hi = 900;
@@ -2169,7 +2460,13 @@ package akure_mce_tb_env;
         send(random_write(0, 31, 1024, 8, 0));
       wait_cycles(200);
       credit_hold = 1'b1;
-      wait_cycles(1500);
+      wait_cycles(200);
+      // Each RETIRE command is its own RETIRE message, also when several wait for credits
+      if (peer_log < 4)
+        fail("bench: no records in the peer's log to retire");
+      axi_write(REG_RETIRE, 1);
+      axi_write(REG_RETIRE, 2);
+      wait_cycles(1300);
       credit_hold = 1'b0;
       wait_idle(12000, "after credit starvation");
 
@@ -2186,6 +2483,21 @@ package akure_mce_tb_env;
         fail($sformatf("%0d writes taken with the cache port stalled, staging has %0d slots", started, STAGING));
       cache_stall = 1'b0;
       wait_idle(12000, "after the cache stall");
+
+      // RETIRE commands while long writes crawl behind a slow cache port. A
+      // message inside a write must ride on the write's next beat.
+      cache_ready_pct = 30;
+      for (int i = 0; i < 4; i++) begin
+        host_write w;
+        w = new_write(41, 64 * i, 8);
+        send(w);
+        wait_until_sent(w);
+        if (peer_log < 2)
+          fail("bench: no records in the peer's log to retire");
+        axi_write(REG_RETIRE, 1);
+      end
+      wait_idle(12000, "after the RETIREs inside slow writes");
+      cache_ready_pct = 100;
 
       // Host acks held back
       hack_stall = 1'b1;
@@ -2302,6 +2614,7 @@ package akure_mce_tb_env;
 
     task automatic test_random();
       int events;
+      peer_waits_grant = 1'($urandom_range(1));
       power_on();
       wait_link_up();
       ack_lo = $urandom_range(20, 5);

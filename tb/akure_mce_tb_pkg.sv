@@ -3,7 +3,7 @@
 package akure_mce_tb_pkg;
 
   // Must match the design's default
-  localparam int OWT_ENTRIES = 64;
+  localparam int OWT_ENTRIES = 42;
 
   localparam int LINK_POOL    = 16;
   localparam int RX_CREDITS   = 8;
