@@ -88,6 +88,6 @@ reason = "outside pins, each into its own two-flop synchronizer"
 # Feed points on the M9 straps under each bump, from scripts/bump_sources.py
 # on the placed DEF.
 [power]
-# 12 VDD and 12 VSS bumps on a die of 202.014 x 320.760 um
-sources.VDD = [["M9", 23.807, 35.38], ["M9", 19.407, 35.38], ["M9", 23.807, 135.38], ["M9", 19.407, 135.38], ["M9", 23.807, 235.38], ["M9", 19.407, 235.38], ["M9", 73.807, 85.38], ["M9", 69.407, 85.38], ["M9", 73.807, 185.38], ["M9", 69.407, 185.38], ["M9", 73.807, 285.38], ["M9", 69.407, 285.38], ["M9", 123.807, 35.38], ["M9", 119.407, 35.38], ["M9", 123.807, 135.38], ["M9", 119.407, 135.38], ["M9", 123.807, 235.38], ["M9", 119.407, 235.38], ["M9", 173.807, 85.38], ["M9", 169.407, 85.38], ["M9", 173.807, 185.38], ["M9", 169.407, 185.38], ["M9", 173.807, 285.38], ["M9", 169.407, 285.38]]
-sources.VSS = [["M9", 28.207, 85.38], ["M9", 32.607, 85.38], ["M9", 28.207, 185.38], ["M9", 32.607, 185.38], ["M9", 28.207, 285.38], ["M9", 32.607, 285.38], ["M9", 78.207, 35.38], ["M9", 82.607, 35.38], ["M9", 78.207, 135.38], ["M9", 82.607, 135.38], ["M9", 78.207, 235.38], ["M9", 82.607, 235.38], ["M9", 128.207, 85.38], ["M9", 132.607, 85.38], ["M9", 128.207, 185.38], ["M9", 132.607, 185.38], ["M9", 128.207, 285.38], ["M9", 132.607, 285.38], ["M9", 178.207, 35.38], ["M9", 182.607, 35.38], ["M9", 178.207, 135.38], ["M9", 182.607, 135.38], ["M9", 178.207, 235.38], ["M9", 182.607, 235.38]]
+# 12 VDD and 12 VSS bumps on a die of 203.634 x 323.460 um
+sources.VDD = [["M9", 24.617, 36.73], ["M9", 20.217, 36.73], ["M9", 24.617, 136.73], ["M9", 20.217, 136.73], ["M9", 24.617, 236.73], ["M9", 20.217, 236.73], ["M9", 74.617, 86.73], ["M9", 70.217, 86.73], ["M9", 74.617, 186.73], ["M9", 70.217, 186.73], ["M9", 74.617, 286.73], ["M9", 70.217, 286.73], ["M9", 124.617, 36.73], ["M9", 120.217, 36.73], ["M9", 124.617, 136.73], ["M9", 120.217, 136.73], ["M9", 124.617, 236.73], ["M9", 120.217, 236.73], ["M9", 174.617, 86.73], ["M9", 170.217, 86.73], ["M9", 174.617, 186.73], ["M9", 170.217, 186.73], ["M9", 174.617, 286.73], ["M9", 170.217, 286.73]]
+sources.VSS = [["M9", 29.017, 86.73], ["M9", 33.417, 86.73], ["M9", 29.017, 186.73], ["M9", 33.417, 186.73], ["M9", 29.017, 286.73], ["M9", 33.417, 286.73], ["M9", 79.017, 36.73], ["M9", 83.417, 36.73], ["M9", 79.017, 136.73], ["M9", 83.417, 136.73], ["M9", 79.017, 236.73], ["M9", 83.417, 236.73], ["M9", 129.017, 86.73], ["M9", 133.417, 86.73], ["M9", 129.017, 186.73], ["M9", 133.417, 186.73], ["M9", 129.017, 286.73], ["M9", 133.417, 286.73], ["M9", 179.017, 36.73], ["M9", 183.417, 36.73], ["M9", 179.017, 136.73], ["M9", 183.417, 136.73], ["M9", 179.017, 236.73], ["M9", 183.417, 236.73]]

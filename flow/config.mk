@@ -1,0 +1,71 @@
+# Akure-MCE layout settings for OpenROAD-flow-scripts
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+FLOW_DIR := $(PROJECT_DIR)/flow
+SYNTH_DIR ?= $(PROJECT_DIR)/build/flow/synth
+
+export PLATFORM = asap7
+export DESIGN_NAME = akure_mce
+export DESIGN_NICKNAME = akure_mce
+
+# Netlist and constraints
+# The netlist comes from our own synthesis run. The layout times the
+# functional clocks with scan_en left free, so that the scan paths get hold
+# repair; the sign-off modes hold it by case analysis.
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_NETLIST_FILES = $(SYNTH_DIR)/akure_mce.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+export LAYOUT_SDC = $(SDC_FILE)
+
+# Cells and corners
+# LVT comes first, so flops, clock buffers, taps and fill are LVT: the plan's
+# 690 ps of usable cycle assumes LVT flops. RVT and SLVT are there for the
+# resizer, and SLVT must stay under a quarter of the cells.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+SRAM_VIEWS = fakeram_256x128 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach view,$(SRAM_VIEWS),$(PLATFORM_DIR)/lef/$(view).lef)
+export ADDITIONAL_LIBS = $(foreach view,$(SRAM_VIEWS),$(PLATFORM_DIR)/lib/NLDM/$(view).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform sets its own list after this file, so override it: DFFHQx4
+# and the other flops without a scan twin must never come back in repair.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN*
+export DONT_USE_CELLS
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/io.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export UTILIZATION_TARGET = 0.64
+export ASPECT_TARGET = 1.6
+export MACRO_HALO = 1.0
+
+# Pins
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree and repair
+# Port budgets follow the built tree, so timing repair waits for the SDC to
+# be read again after the tree (POST_CTS_TCL).
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+export SKIP_REPORT_METRICS = 1
