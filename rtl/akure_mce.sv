@@ -1,7 +1,7 @@
 // Akure-MCE mirrored write-cache commit engine, top level
 
 module akure_mce #(
-  parameter int OWT_ENTRIES = 64
+  parameter int OWT_ENTRIES = 42
 ) (
   // clocks, resets, test
   input  logic         clk,
@@ -95,6 +95,7 @@ module akure_mce #(
   logic       failover_start;
   logic       local_sb_ready;
   logic       peer_sb_ready;
+  logic       link_reset_taken;
 
   mce_clk_rst u_clk_rst (
     .clk(clk),
@@ -108,6 +109,7 @@ module akure_mce #(
     .failover_req(failover_req),
     .local_sb_ready(local_sb_ready),
     .peer_sb_ready(peer_sb_ready),
+    .link_reset_taken(link_reset_taken),
     .core_clk(core_clk),
     .axi_clk(axi_clk),
     .core_rst(core_rst),
@@ -207,6 +209,9 @@ module akure_mce #(
   logic                              reply_valid;
   logic [10:0]                       reply_count;
   logic                              reply_taken;
+  logic [7:0]                        held_tag;
+  logic [7:0]                        reply_tag;
+  logic                              resend_link_reset;
   logic                              retire_cmd_valid;
   logic [10:0]                       retire_cmd_count;
   logic                              retire_refused;
@@ -229,6 +234,7 @@ module akure_mce #(
   logic [127:0]                      log_append_data;
   logic                              log_free_valid;
   logic [10:0]                       log_free_count;
+  logic [10:0]                       log_free_head;
   logic [10:0]                       log_head;
   logic [10:0]                       log_tail;
   logic [10:0]                       log_occupancy;
@@ -428,6 +434,7 @@ module akure_mce #(
   mce_tx u_tx (
     .clk(core_clk[0]),
     .rst(core_rst),
+    .scan_en(scan_en),
     .core_ready(core_ready),
     .epoch(epoch),
     .ins_valid(ins_valid),
@@ -455,9 +462,12 @@ module akure_mce #(
     .peer_reset(peer_reset),
     .held_valid(held_valid),
     .held_count(held_count),
+    .held_tag(held_tag),
     .reply_valid(reply_valid),
     .reply_count(reply_count),
+    .reply_tag(reply_tag),
     .reply_taken(reply_taken),
+    .resend_link_reset(resend_link_reset),
     .retire_cmd_valid(retire_cmd_valid),
     .retire_cmd_count(retire_cmd_count),
     .retire_refused(retire_refused),
@@ -494,11 +504,16 @@ module akure_mce #(
     .ack_epoch(ack_epoch),
     .ack_seq(ack_seq),
     .peer_reset(peer_reset),
+    .link_reset_taken(link_reset_taken),
+    .link_up(link_up),
     .held_valid(held_valid),
     .held_count(held_count),
+    .held_tag(held_tag),
     .reply_valid(reply_valid),
     .reply_count(reply_count),
+    .reply_tag(reply_tag),
     .reply_taken(reply_taken),
+    .resend_link_reset(resend_link_reset),
     .sb_ready(peer_sb_ready),
     .sb_clear(peer_clear),
     .sb_req_valid(peer_req_valid),
@@ -512,6 +527,7 @@ module akure_mce #(
     .log_append_data(log_append_data),
     .log_free_valid(log_free_valid),
     .log_free_count(log_free_count),
+    .log_free_head(log_free_head),
     .log_drop(log_drop),
     .retire_error(retire_error)
   );
@@ -523,7 +539,7 @@ module akure_mce #(
     .append_valid(log_append_valid),
     .append_data(log_append_data),
     .free_valid(log_free_valid),
-    .free_count(log_free_count),
+    .free_head(log_free_head),
     .head(log_head),
     .tail(log_tail),
     .occupancy(log_occupancy),

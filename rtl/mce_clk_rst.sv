@@ -1,8 +1,9 @@
 // Clocks and resets for the whole block. In functional mode each group clock
 // is clk, or aclk for the AXI group. In scan_mode it is scan_clk, staggered by
 // g delay steps for group g while shifting and undelayed in capture. Resets are
-// synchronized here and leave as synchronous active-high levels, together with
-// the epoch, core_ready and the synchronized failover start.
+// synchronized here and leave as active-high levels that every unit uses as a
+// synchronous reset, together with the epoch, core_ready and the synchronized
+// failover start.
 
 // Seven HB4 cells make a stagger step of at least 280 ps at the fast corner
 // (570 to 740 ps at the slow one), above the 250 ps that shift timing needs.
@@ -21,6 +22,7 @@ module mce_clk_rst #(
   input  logic       failover_req,
   input  logic       local_sb_ready,
   input  logic       peer_sb_ready,
+  input  logic       link_reset_taken,
   output logic [3:0] core_clk,
   output logic       axi_clk,
   output logic       core_rst,
@@ -150,19 +152,32 @@ module mce_clk_rst #(
     axi_rst_reg <= ~aresetn_sync;
   end
 
-  // In scan_mode the pins drive the resets directly, so the tester controls them.
-  assign core_rst = scan_mode ? ~(rst_n & por_n) : core_rst_reg;
-  assign por_rst = scan_mode ? ~por_n : por_rst_reg;
-  assign axi_rst = scan_mode ? ~aresetn : axi_rst_reg;
+  // The core and power-on pins assert their resets at once and the
+  // synchronizers release them, so every register that a reset selects is
+  // known from the first edge after power-up while the synchronizers still
+  // hold x. aresetn alone takes the synchronized way in, because an AXI access
+  // handed over just before it must still reach the core. In scan_mode the
+  // pins alone drive the resets, so the tester controls them.
+  assign core_rst = ~(rst_n & por_n) | (~scan_mode & core_rst_reg);
+  assign por_rst = ~por_n | (~scan_mode & por_rst_reg);
+  assign axi_rst = ~por_n | (scan_mode ? ~aresetn : axi_rst_reg);
 
-  // Epoch
+  // Epoch, one step at the end of each core reset and one per LINK_RESET taken
+  // from the peer
   logic core_rst_prev;
 
   always_ff @(posedge core_clk[0]) begin
-    core_rst_prev <= core_rst;
+    if (por_rst) begin
+      core_rst_prev <= 1'b1;
+    end else begin
+      core_rst_prev <= core_rst;
+    end
+  end
+
+  always_ff @(posedge core_clk[0]) begin
     if (por_rst) begin
       epoch <= '0;
-    end else if (core_rst_prev && !core_rst) begin
+    end else if ((core_rst_prev && !core_rst) || link_reset_taken) begin
       epoch <= epoch + 8'd1;
     end
   end

@@ -186,11 +186,34 @@ module mce_csr (
     end
   end
 
+  // The address is decoded here on aclk, so the core side sees one flag per
+  // register it changes.
+  logic [11:0] post_addr;
+  logic        request_control;
+  logic        request_events;
+  logic        request_command;
+  logic        request_retire;
+  logic        request_owt_select;
+  logic [5:0]  request_clear;
+
+  assign post_addr = request_write ? aw_addr : ar_addr;
+
   always_ff @(posedge aclk) begin
     if (axi_state == AXI_POST) begin
-      request_addr <= request_write ? aw_addr : ar_addr;
+      request_addr <= post_addr;
       request_data <= w_data;
       request_strb <= w_strb;
+      request_control <= request_write && (post_addr == ADDR_CONTROL);
+      request_events <= request_write && (post_addr == ADDR_EVENTS);
+      request_command <= request_write && (post_addr == ADDR_COMMAND);
+      request_retire <= request_write && (post_addr == ADDR_RETIRE);
+      request_owt_select <= request_write && (post_addr == ADDR_OWT_SELECT);
+      request_clear[0] <= !request_write && (post_addr == ADDR_GUARD_ERRORS);
+      request_clear[1] <= !request_write && (post_addr == ADDR_REFTAG_ERRORS);
+      request_clear[2] <= !request_write && (post_addr == ADDR_ACK_DROPS);
+      request_clear[3] <= !request_write && (post_addr == ADDR_LOG_DROPS);
+      request_clear[4] <= !request_write && (post_addr == ADDR_RETIRE_ERRORS);
+      request_clear[5] <= !request_write && (post_addr == ADDR_ABORTS);
     end
   end
 
@@ -232,16 +255,16 @@ module mce_csr (
 
   // Phase, high in the clk cycle that ends on an aclk rising edge
   logic toggle_seen;
-  logic toggle_prev;
   logic edge_aligned;
   logic act;
 
+  // The phase is formed a cycle early, from the toggle and its first sample,
+  // so that it comes straight from a flop.
   always_ff @(posedge clk) begin
     toggle_seen <= aclk_toggle;
-    toggle_prev <= toggle_seen;
+    edge_aligned <= aclk_toggle ^ toggle_seen;
   end
 
-  assign edge_aligned = toggle_seen ^ toggle_prev;
   assign act = request && edge_aligned;
 
   always_ff @(posedge clk) begin
@@ -254,8 +277,6 @@ module mce_csr (
 
   // Decode
   logic        mapped;
-  logic        write_act;
-  logic        read_act;
   logic [10:0] write_value;
 
   always_comb begin
@@ -267,9 +288,6 @@ module mce_csr (
       default: mapped = 1'b0;
     endcase
   end
-
-  assign write_act = act && request_write && mapped;
-  assign read_act = act && !request_write && mapped;
 
   assign write_value = request_data & {{3{request_strb[1]}}, {8{request_strb[0]}}};
 
@@ -284,24 +302,24 @@ module mce_csr (
       replay_command <= 1'b0;
       retire_cmd_valid <= 1'b0;
     end else begin
-      if (write_act && (request_addr == ADDR_CONTROL) && request_strb[0]) begin
+      if (act && request_control && request_strb[0]) begin
         intake_enable <= request_data[0];
       end
-      if (write_act && (request_addr == ADDR_OWT_SELECT) && request_strb[0]) begin
+      if (act && request_owt_select && request_strb[0]) begin
         owt_select <= request_data[5:0];
       end
-      if (write_act && (request_addr == ADDR_EVENTS)) begin
+      if (act && request_events) begin
         events <= (events & ~write_value[1:0]) | {replay_done, peer_reset};
       end else begin
         events <= events | {replay_done, peer_reset};
       end
-      replay_command <= write_act && (request_addr == ADDR_COMMAND) && write_value[0];
-      retire_cmd_valid <= write_act && (request_addr == ADDR_RETIRE) && (request_strb != 2'b00);
+      replay_command <= act && request_command && write_value[0];
+      retire_cmd_valid <= act && request_retire && (request_strb != 2'b00);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_act && (request_addr == ADDR_RETIRE)) begin
+    if (act && request_retire) begin
       retire_cmd_count <= write_value[10:0];
     end
   end
@@ -311,34 +329,44 @@ module mce_csr (
 
   logic [COUNTERS-1:0][15:0] counter;
   logic [COUNTERS-1:0][1:0]  counter_step;
-  logic [COUNTERS-1:0][11:0] counter_addr;
 
-  assign counter_step[0] = {1'b0, guard_error};
-  assign counter_step[1] = {1'b0, reftag_error};
-  assign counter_step[2] = {1'b0, ack_drop};
-  assign counter_step[3] = {1'b0, log_drop};
-  assign counter_step[4] = {1'b0, retire_error} + {1'b0, retire_refused};
-  assign counter_step[5] = {1'b0, write_aborted};
+  // The event pulses are registered here first, so the counts lag by a cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      counter_step <= '0;
+    end else begin
+      counter_step[0] <= {1'b0, guard_error};
+      counter_step[1] <= {1'b0, reftag_error};
+      counter_step[2] <= {1'b0, ack_drop};
+      counter_step[3] <= {1'b0, log_drop};
+      counter_step[4] <= {retire_error && retire_refused, retire_error != retire_refused};
+      counter_step[5] <= {1'b0, write_aborted};
+    end
+  end
 
-  assign counter_addr[0] = ADDR_GUARD_ERRORS;
-  assign counter_addr[1] = ADDR_REFTAG_ERRORS;
-  assign counter_addr[2] = ADDR_ACK_DROPS;
-  assign counter_addr[3] = ADDR_LOG_DROPS;
-  assign counter_addr[4] = ADDR_RETIRE_ERRORS;
-  assign counter_addr[5] = ADDR_ABORTS;
-
+  // The step is added to the low four bits alone and their carry picks the
+  // upper bits, incremented beside it, and the clear picks at the end, so
+  // neither the access nor the step waits for a long carry chain.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
-    logic [15:0] base;
-    logic [16:0] sum;
+    logic [4:0]  low_sum;
+    logic [12:0] high_plus_one;
+    logic [11:0] high_sum;
+    logic        full;
 
-    assign base = (read_act && (request_addr == counter_addr[i])) ? 16'd0 : counter[i];
-    assign sum = {1'b0, base} + {15'd0, counter_step[i]};
+    assign low_sum = {1'b0, counter[i][3:0]} + {3'd0, counter_step[i]};
+    assign high_plus_one = {1'b0, counter[i][15:4]} + 13'd1;
+    assign high_sum = low_sum[4] ? high_plus_one[11:0] : counter[i][15:4];
+    assign full = low_sum[4] && high_plus_one[12];
 
     always_ff @(posedge clk) begin
       if (rst) begin
         counter[i] <= '0;
+      end else if (act && request_clear[i]) begin
+        counter[i] <= {14'd0, counter_step[i]};
+      end else if (full) begin
+        counter[i] <= 16'hFFFF;
       end else begin
-        counter[i] <= sum[16] ? 16'hFFFF : sum[15:0];
+        counter[i] <= {high_sum, low_sum[3:0]};
       end
     end
   end

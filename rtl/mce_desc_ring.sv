@@ -32,6 +32,21 @@ module mce_desc_ring (
   input  logic [5:0]       free_slot
 );
 
+  // lowest clear bit, by a tree of two-way choices; 0 when every bit is set
+  function automatic logic [5:0] lowest_clear(input logic [63:0] bits);
+    logic [63:0] any;
+    logic [63:0][5:0] index;
+    any = ~bits;
+    index = '0;
+    for (int level = 0; level < 6; level++) begin
+      for (int g = 0; g < (32 >> level); g++) begin
+        index[g] = any[2 * g] ? index[2 * g] : (index[2 * g + 1] | 6'(1 << level));
+        any[g] = any[2 * g] | any[2 * g + 1];
+      end
+    end
+    return any[0] ? index[0] : 6'd0;
+  endfunction
+
   logic [7:0][63:0] used_q;
   logic [7:0][5:0]  lowest_next;
   logic             read_go;
@@ -47,14 +62,7 @@ module mce_desc_ring (
     assign take = (alloc_valid && alloc_queue == 3'(q)) ? (64'd1 << lowest[q]) : 64'd0;
     assign give = (free_valid && free_queue == 3'(q)) ? (64'd1 << free_slot) : 64'd0;
 
-    always_comb begin
-      lowest_next[q] = 6'd0;
-      for (int i = 63; i >= 0; i--) begin
-        if (!used_q[q][i]) begin
-          lowest_next[q] = 6'(i);
-        end
-      end
-    end
+    assign lowest_next[q] = lowest_clear(used_q[q]);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -74,9 +82,14 @@ module mce_desc_ring (
   assign read_go = rd_valid & rd_ready;
 
   always_ff @(posedge clk) begin
-    read_q[0] <= read_go & ~rd_queue[2];
-    read_q[1] <= read_go & rd_queue[2];
-    capture_half_q <= rd_queue[2];
+    if (rst) begin
+      read_q <= 2'd0;
+      capture_half_q <= 1'b0;
+    end else begin
+      read_q[0] <= read_go & ~rd_queue[2];
+      read_q[1] <= read_go & rd_queue[2];
+      capture_half_q <= rd_queue[2];
+    end
   end
 
   for (genvar h = 0; h < 2; h++) begin : g_half
@@ -112,7 +125,11 @@ module mce_desc_ring (
   logic capture_select_q;
 
   always_ff @(posedge clk) begin
-    capture_select_q <= capture_half_q;
+    if (rst) begin
+      capture_select_q <= 1'b0;
+    end else begin
+      capture_select_q <= capture_half_q;
+    end
   end
 
   assign rd_data = captured_q[capture_select_q];

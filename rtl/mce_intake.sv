@@ -1,6 +1,6 @@
 // Host write intake.
-// Beats go from the port registers into a staging slot, and each beat's CRC16 is formed from four 128-bit
-// lane partials in the next cycle and folded into the sector's running guard in the cycle after. Once the
+// Beats go from the port registers into a staging slot, and each beat's CRC16 is formed from eight 64-bit
+// partials in the next cycle and folded into the sector's running guard in the cycle after. Once the
 // last beat's guard is compared, a good write joins the waiting queue in arrival order and a bad one waits
 // for its error ack, which frees its slot. host_in_ready is registered, so we keep a free slot for a write
 // that may start with the next beat.
@@ -142,8 +142,8 @@ module mce_intake (
   logic         c1_length_bad;
   logic [2:0]   c1_slot;
   logic [15:0]  c1_guard;
-  logic [3:0][15:0] c1_part;
-  logic [3:0][15:0] lane_part;
+  logic [7:0][15:0] c1_part;
+  logic [7:0][15:0] lane_part;
   logic [15:0]  beat_crc;
   logic [15:0]  shifted;
   logic         c2_valid;
@@ -287,35 +287,42 @@ module mce_intake (
     end
   end
 
-  // lane partial CRCs
-  for (genvar l = 0; l < 4; l++) begin : g_lane
+  // partial CRCs of 64-bit pieces
+  for (genvar l = 0; l < 8; l++) begin : g_lane
     for (genvar j = 0; j < 16; j++) begin : g_bit
-      assign lane_part[l][j] = ^(in_data_q[128 * l +: 128] & BEAT_MASK[j][128 * l +: 128]);
+      assign lane_part[l][j] = ^(in_data_q[64 * l +: 64] & BEAT_MASK[j][64 * l +: 64]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       c1_valid <= 1'b0;
+      c1_crc <= 1'b0;
+      c1_start <= 1'b0;
+      c1_check <= 1'b0;
+      c1_last <= 1'b0;
+      c1_ref_bad <= 1'b0;
+      c1_length_bad <= 1'b0;
     end else begin
       c1_valid <= beat & (in_range | in_last_q);
+      c1_crc <= beat & in_range;
+      c1_start <= sector_start;
+      c1_check <= in_range & sector_end;
+      c1_last <= in_last_q;
+      c1_ref_bad <= ref_bad;
+      c1_length_bad <= length_bad | (in_last_q & ~in_range);
     end
   end
 
   always_ff @(posedge clk) begin
     c1_part <= lane_part;
-    c1_crc <= beat & in_range;
-    c1_start <= sector_start;
-    c1_check <= in_range & sector_end;
-    c1_last <= in_last_q;
-    c1_ref_bad <= ref_bad;
-    c1_length_bad <= length_bad | (in_last_q & ~in_range);
     c1_slot <= slot;
     c1_guard <= in_pi_q[63:48];
   end
 
   // sector accumulate
-  assign beat_crc = c1_part[0] ^ c1_part[1] ^ c1_part[2] ^ c1_part[3];
+  assign beat_crc = c1_part[0] ^ c1_part[1] ^ c1_part[2] ^ c1_part[3] ^ c1_part[4] ^ c1_part[5] ^ c1_part[6] ^
+                    c1_part[7];
 
   for (genvar j = 0; j < 16; j++) begin : g_shift
     assign shifted[j] = ^(crc_q & SHIFT_MASK[j]);
@@ -330,16 +337,20 @@ module mce_intake (
   always_ff @(posedge clk) begin
     if (rst) begin
       c2_valid <= 1'b0;
+      c2_check <= 1'b0;
+      c2_last <= 1'b0;
+      c2_ref_bad <= 1'b0;
+      c2_length_bad <= 1'b0;
     end else begin
       c2_valid <= c1_valid;
+      c2_check <= c1_check & c1_crc;
+      c2_last <= c1_last;
+      c2_ref_bad <= c1_ref_bad;
+      c2_length_bad <= c1_length_bad;
     end
   end
 
   always_ff @(posedge clk) begin
-    c2_check <= c1_check & c1_crc;
-    c2_last <= c1_last;
-    c2_ref_bad <= c1_ref_bad;
-    c2_length_bad <= c1_length_bad;
     c2_slot <= c1_slot;
     c2_guard <= c1_guard;
   end

@@ -13,7 +13,7 @@ module mce_mlog (
   input  logic         append_valid,
   input  logic [127:0] append_data,
   input  logic         free_valid,
-  input  logic [10:0]  free_count,
+  input  logic [10:0]  free_head,
 
   // ring state
   output logic [10:0]  head,
@@ -38,7 +38,7 @@ module mce_mlog (
         tail <= tail + 11'd1;
       end
       if (free_valid) begin
-        head <= head + free_count;
+        head <= free_head;
       end
     end
   end

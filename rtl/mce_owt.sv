@@ -1,9 +1,10 @@
 // Open-write table.
 // A good write leaves the waiting queue with its volume's next sequence and a ring slot, and three cycles
 // later lands in a free entry with the vector of open older entries whose block range it overlaps and the
-// youngest of them. We run the range compare in the cycle before the insert, from four copies of the new
-// write's registers, one per quarter of the table, since inserts are at least two cycles apart and no other
-// insert can land in between. A free clears the entry's column in every match vector and any youngest
+// youngest of them. The range compare takes the two cycles before the insert: halves of each 48-bit compare
+// are registered per entry in the first, from four copies of the new write (one per quarter of the table),
+// and combined in the second. The write that lands during the first cycle is compared from its pipeline
+// registers instead of its entry. A free clears the entry's column in every match vector and any youngest
 // field naming it.
 module mce_owt #(
   parameter int OWT_ENTRIES = 64
@@ -80,21 +81,26 @@ module mce_owt #(
   logic [7:0]  inflight;
   logic        room;
 
-  // stage 1: popped write
+  // stage 1: popped write, one copy of its range per quarter
   logic         p1_valid;
   logic [127:0] p1_desc;
   logic [2:0]   p1_slot;
   logic [5:0]   p1_ring_slot;
-  logic [47:0]  p1_lba_last;
+  logic [47:0]  wq_lba_last;
+  logic [3:0][8:0]  p1_volume;
+  logic [3:0][47:0] p1_first;
+  logic [3:0][47:0] p1_last;
+  logic [N-1:0][6:0] part_q;
+  logic [6:0]   landing_part;
 
-  // stage 2: new write, one copy per quarter
+  // stage 2: new write
   logic         nw_valid;
   logic [127:0] nw_desc;
   logic [2:0]   nw_slot;
   logic [5:0]   nw_ring_slot;
-  logic [3:0][8:0]  nw_volume;
-  logic [3:0][47:0] nw_first;
-  logic [3:0][47:0] nw_last;
+  logic [8:0]   nw_volume;
+  logic [47:0]  nw_first;
+  logic [47:0]  nw_last;
 
   // stage 3: overlap vector, insert
   logic         cm_valid;
@@ -161,45 +167,71 @@ module mce_owt #(
   end
 
   // stage 1
+  // Stage 1 registers load every cycle, since they are read only in the cycle after an issue.
+  assign wq_lba_last = wq_desc[79:32] + {45'd0, wq_desc[21:19]};
+
   always_ff @(posedge clk) begin
-    if (issue) begin
-      p1_desc <= wq_desc;
-      p1_slot <= wq_slot;
-      p1_ring_slot <= ring_lowest[head_queue];
+    p1_desc <= wq_desc;
+    p1_slot <= wq_slot;
+    p1_ring_slot <= ring_lowest[head_queue];
+  end
+
+  for (genvar q = 0; q < 4; q++) begin : g_copy
+    always_ff @(posedge clk) begin
+      p1_volume[q] <= wq_desc[30:22];
+      p1_first[q] <= wq_desc[79:32];
+      p1_last[q] <= wq_lba_last;
     end
   end
 
-  assign p1_lba_last = p1_desc[79:32] + {45'd0, p1_desc[21:19]};
+  // stage 2
+  assign nw_volume = nw_desc[30:22];
+  assign nw_first = nw_desc[79:32];
 
-  // stage 2, replicated per quarter
   always_ff @(posedge clk) begin
     if (p1_valid) begin
       nw_desc <= p1_desc;
       nw_slot <= p1_slot;
       nw_ring_slot <= p1_ring_slot;
+      nw_last <= p1_last[0];
     end
   end
 
-  for (genvar q = 0; q < 4; q++) begin : g_copy
-    always_ff @(posedge clk) begin
-      if (p1_valid) begin
-        nw_volume[q] <= p1_desc[30:22];
-        nw_first[q] <= p1_desc[79:32];
-        nw_last[q] <= p1_lba_last;
-      end
-    end
-  end
+  // range compare, first cycle: upper and lower halves
+  // part bits: 6 volume equal, 5 and 4 upper half of first <= other last (less, equal), 3 lower half
+  // of it (less or equal), 2 to 0 the same for other first <= last
+  function automatic logic [6:0] compare_halves(input logic [8:0] volume, input logic [47:0] first,
+                                                input logic [47:0] last, input logic [8:0] other_volume,
+                                                input logic [47:0] other_first, input logic [47:0] other_last);
+    logic [6:0] part;
+    part[6] = volume == other_volume;
+    part[5] = first[47:24] < other_last[47:24];
+    part[4] = first[47:24] == other_last[47:24];
+    part[3] = first[23:0] <= other_last[23:0];
+    part[2] = other_first[47:24] < last[47:24];
+    part[1] = other_first[47:24] == last[47:24];
+    part[0] = other_first[23:0] <= last[23:0];
+    return part;
+  endfunction
 
-  // range and volume compare
+  // The write that lands in this cycle is not in its entry yet, so its slot takes the compare with the
+  // stage 2 registers, which still hold it.
+  assign landing_part = compare_halves(p1_volume[0], p1_first[0], p1_last[0], nw_volume, nw_first, nw_last);
+
   for (genvar i = 0; i < N; i++) begin : g_compare
     localparam int Q = i / QUARTER;
-    logic volume_equal;
-    logic starts_before_end;
-    logic ends_after_start;
-    assign volume_equal = volume_q[i] == nw_volume[Q];
-    assign starts_before_end = nw_first[Q] <= last_q[i];
-    assign ends_after_start = first_q[i] <= nw_last[Q];
-    assign overlap[i] = volume_equal & starts_before_end & ends_after_start;
+    logic [6:0] entry_part;
+    logic [6:0] part;
+
+    assign entry_part = compare_halves(p1_volume[Q], p1_first[Q], p1_last[Q], volume_q[i], first_q[i], last_q[i]);
+
+    always_ff @(posedge clk) begin
+      part_q[i] <= insert_onehot[i] ? landing_part : entry_part;
+    end
+
+    // second cycle: combine the halves
+    assign part = part_q[i];
+    assign overlap[i] = part[6] & (part[5] | (part[4] & part[3])) & (part[2] | (part[1] & part[0]));
   end
 
   always_ff @(posedge clk) begin
@@ -328,9 +360,9 @@ module mce_owt #(
     logic [5:0]  ring_slot_r;
 
     always_ff @(posedge entry_gclk[i]) begin
-      volume_r <= nw_volume[i / QUARTER];
-      first_r <= nw_first[i / QUARTER];
-      last_r <= nw_last[i / QUARTER];
+      volume_r <= nw_volume;
+      first_r <= nw_first;
+      last_r <= nw_last;
       seq_r <= seq_rsp_seq;
       queue_r <= cm_desc[18:16];
       ring_slot_r <= cm_ring_slot;
@@ -421,5 +453,9 @@ module mce_owt #(
     cm_valid == seq_rsp_valid);
   a_free_entry_exists: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     cm_valid |-> !valid_q[free_index_q[IW-1:0]]);
+  a_insert_not_freed: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (commit && free_valid) |-> free_entry != free_index_q);
+  a_abort_clears_sent: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    abort_start |=> sent_q == '0);
 
 endmodule

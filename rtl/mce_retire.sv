@@ -2,8 +2,9 @@
 // An ACK's sequence is looked up in the cycle it arrives and the entry state is checked in the next, where
 // a matching entry with no open older overlap is released at once; we read its ring slot in that cycle on
 // the guess that it will be. Entries released later (acked earlier, now unblocked) and the entries ended by
-// a peer LINK_RESET come from priority encoders, one release per cycle. Error acks from the intake bypass
-// the table and join at the host ack buffer.
+// a peer LINK_RESET are collected into registered vectors and searched a cycle later, one release per cycle.
+// Error acks from the intake bypass the table and join at the host ack buffer when the table has nothing
+// to release.
 module mce_retire #(
   parameter int OWT_ENTRIES = 64
 ) (
@@ -69,8 +70,14 @@ module mce_retire #(
   localparam int IW = $clog2(N);
   localparam int DEPTH = 4;
 
+  // lowest set bit as a one-hot
+  function automatic logic [N-1:0] lowest_one(input logic [N-1:0] bits);
+    return bits & (~bits + 1'b1);
+  endfunction
+
   // ack register
   logic        ack_q_valid;
+  logic        ack_q_live;
   logic [5:0]  ack_q_entry;
   logic        ack_q_epoch_ok;
   logic [23:0] ack_q_difference;
@@ -82,21 +89,20 @@ module mce_retire #(
 
   // candidates
   logic [N-1:0] abort_pending_q;
-  logic [N-1:0] releasable;
-  logic [N-1:0] abort_ready;
+  logic [N-1:0] abort_pending_next;
   logic [N-1:0] release_onehot;
-  logic [N-1:0] slow_onehot;
-  logic [N-1:0] abort_onehot;
+  logic [N-1:0] ack_onehot;
+  logic [N-1:0] chosen;
   logic [N-1:0] leaving;
   logic [N-1:0] sent_onehot;
-  logic         slow_found;
-  logic [5:0]   slow_index;
-  logic         slow_q_valid;
-  logic [5:0]   slow_q_index;
-  logic         abort_found;
-  logic [5:0]   abort_index;
-  logic         abort_q_valid;
-  logic [5:0]   abort_q_index;
+  logic [N-1:0] slow_vec_q;
+  logic [N-1:0] abort_vec_q;
+  logic [N-1:0] slow_search;
+  logic [N-1:0] abort_search;
+  logic [N-1:0] slow_pick_q;
+  logic [N-1:0] abort_pick_q;
+  logic         slow_pick_valid_q;
+  logic         abort_pick_valid_q;
   logic         peer_reset_q;
 
   // release choice
@@ -106,8 +112,12 @@ module mce_retire #(
   logic         use_slow;
   logic         use_fast;
   logic         release_now;
+  logic         pick_valid;
+  logic [N-1:0] pick_onehot;
+  logic [5:0]   pick_index;
+  logic [2:0]   pick_queue;
+  logic [5:0]   pick_ring_slot;
   logic [5:0]   candidate;
-  logic [IW-1:0] candidate_index;
 
   // release pipeline
   logic         rel_q_valid;
@@ -139,11 +149,14 @@ module mce_retire #(
   // ack check, first cycle: look up the entry's sequence
   assign ack_in_index = ack_entry[IW-1:0];
 
+  // An ACK checked in the abort cycle is dropped: the abort wins.
   always_ff @(posedge clk) begin
     if (rst) begin
       ack_q_valid <= 1'b0;
+      ack_q_live <= 1'b0;
     end else begin
       ack_q_valid <= ack_valid;
+      ack_q_live <= ack_valid & ~peer_reset;
     end
   end
 
@@ -158,7 +171,7 @@ module mce_retire #(
   // second cycle: entry state and the release decision
   assign ack_index = ack_q_entry[IW-1:0];
   assign ack_in_range = {1'b0, ack_q_entry} < 7'(N);
-  assign ack_hit = ack_q_valid & ack_in_range & entry_valid[ack_index] & entry_sent[ack_index] &
+  assign ack_hit = ack_q_live & ack_in_range & entry_valid[ack_index] & entry_sent[ack_index] &
                    (ack_q_difference == 24'd0) & ack_q_epoch_ok;
 
   assign ack_mark_valid = ack_hit;
@@ -172,7 +185,7 @@ module mce_retire #(
     end
   end
 
-  // link reset: every sent entry is ended
+  // link reset: every sent entry is ended, also the one whose header leaves in the abort cycle
   for (genvar i = 0; i < N; i++) begin : g_sent
     assign sent_onehot[i] = sent_valid & (sent_entry == 6'(i));
   end
@@ -187,97 +200,99 @@ module mce_retire #(
 
   assign abort_start = peer_reset_q;
 
-  assign leaving = abort_onehot | release_onehot;
+  // entries leaving now and in the cycle before
+  for (genvar i = 0; i < N; i++) begin : g_onehot
+    assign release_onehot[i] = rel_q_valid & (rel_q_entry == 6'(i));
+    assign ack_onehot[i] = ack_q_entry == 6'(i);
+  end
 
+  always_comb begin
+    if (abort_pick_valid_q) begin
+      chosen = abort_pick_q;
+    end else if (slow_pick_valid_q) begin
+      chosen = slow_pick_q;
+    end else begin
+      chosen = ack_onehot;
+    end
+  end
+
+  assign leaving = chosen & {N{release_now}};
+  assign abort_pending_next = (peer_reset_q ? abort_pending_q | (entry_valid & (entry_sent | sent_onehot)) : abort_pending_q) &
+                              ~leaving & ~release_onehot;
+
+  // Candidate vectors are registered and searched in the next cycle. Neither search takes an entry that
+  // is picked now, because that one may be leaving in this cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       abort_pending_q <= '0;
-    end else if (peer_reset_q) begin
-      abort_pending_q <= (abort_pending_q | (entry_valid & (entry_sent | sent_onehot))) & ~leaving;
+      slow_vec_q <= '0;
+      abort_vec_q <= '0;
+      slow_pick_q <= '0;
+      abort_pick_q <= '0;
+      slow_pick_valid_q <= 1'b0;
+      abort_pick_valid_q <= 1'b0;
     end else begin
-      abort_pending_q <= abort_pending_q & ~leaving;
+      abort_pending_q <= abort_pending_next;
+      slow_vec_q <= entry_valid & entry_acked & entry_clear & ~abort_pending_next & ~leaving & ~release_onehot;
+      abort_vec_q <= abort_pending_next & entry_valid;
+      slow_pick_q <= lowest_one(slow_search);
+      abort_pick_q <= lowest_one(abort_search);
+      slow_pick_valid_q <= |slow_search;
+      abort_pick_valid_q <= |abort_search;
     end
   end
 
-  // candidates for the next cycle
-  for (genvar i = 0; i < N; i++) begin : g_candidates
-    assign release_onehot[i] = rel_q_valid & (rel_q_entry == 6'(i));
-    assign slow_onehot[i] = use_slow & (slow_q_index == 6'(i));
-    assign abort_onehot[i] = use_abort & (abort_q_index == 6'(i));
-  end
+  assign slow_search = slow_vec_q & ~slow_pick_q & ~abort_pick_q;
+  assign abort_search = abort_vec_q & ~abort_pick_q & ~slow_pick_q;
 
-  assign releasable = entry_valid & entry_acked & entry_clear & ~abort_pending_q & ~release_onehot & ~slow_onehot;
-  assign abort_ready = abort_pending_q & entry_valid & ~release_onehot & ~abort_onehot;
-
-  always_comb begin
-    slow_found = 1'b0;
-    slow_index = 6'd0;
-    abort_found = 1'b0;
-    abort_index = 6'd0;
-    for (int i = N - 1; i >= 0; i--) begin
-      if (releasable[i]) begin
-        slow_found = 1'b1;
-        slow_index = 6'(i);
-      end
-      if (abort_ready[i]) begin
-        abort_found = 1'b1;
-        abort_index = 6'(i);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      slow_q_valid <= 1'b0;
-      abort_q_valid <= 1'b0;
-    end else begin
-      slow_q_valid <= slow_found;
-      abort_q_valid <= abort_found;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    slow_q_index <= slow_index;
-    abort_q_index <= abort_index;
-  end
-
-  // release choice: abort, then released by a column clear, then the fresh ack
+  // release choice: abort, then released by a column clear, then the fresh ack, and the error acks last
   assign obligations = {1'b0, buffer_count_q} + {3'd0, rel_q_valid} + {3'd0, out_q_valid};
-  assign err_take = err_valid & ~out_q_valid & (obligations < 4'(DEPTH));
-  assign room = (obligations + {3'd0, err_take}) < 4'(DEPTH);
+  assign room = obligations < 4'(DEPTH);
+  assign err_take = err_valid & ~out_q_valid & ~ring_rd_valid & room;
   assign err_ready = err_take;
 
-  assign use_abort = abort_q_valid & room & ring_rd_ready;
-  assign use_slow = ~abort_q_valid & slow_q_valid & room & ring_rd_ready;
+  assign pick_valid = abort_pick_valid_q | slow_pick_valid_q;
+  assign use_abort = abort_pick_valid_q & room & ring_rd_ready;
+  assign use_slow = ~abort_pick_valid_q & slow_pick_valid_q & room & ring_rd_ready;
   assign fast_ok = ack_hit & ~entry_acked[ack_index] & entry_clear[ack_index] & ~abort_pending_q[ack_index];
-  assign use_fast = ~abort_q_valid & ~slow_q_valid & fast_ok & room & ring_rd_ready;
+  assign use_fast = ~pick_valid & fast_ok & room & ring_rd_ready;
   assign release_now = use_abort | use_slow | use_fast;
 
+  // picked entry fields by one-hot select
+  assign pick_onehot = abort_pick_valid_q ? abort_pick_q : slow_pick_q;
+
   always_comb begin
-    if (abort_q_valid) begin
-      candidate = abort_q_index;
-    end else if (slow_q_valid) begin
-      candidate = slow_q_index;
-    end else begin
-      candidate = ack_q_entry;
+    pick_index = 6'd0;
+    pick_queue = 3'd0;
+    pick_ring_slot = 6'd0;
+    for (int i = 0; i < N; i++) begin
+      pick_index = pick_index | ({6{pick_onehot[i]}} & 6'(i));
+      pick_queue = pick_queue | ({3{pick_onehot[i]}} & entry_queue[i]);
+      pick_ring_slot = pick_ring_slot | ({6{pick_onehot[i]}} & entry_ring_slot[i]);
     end
   end
 
-  assign candidate_index = candidate[IW-1:0];
+  assign candidate = pick_valid ? pick_index : ack_q_entry;
 
   // The ring is read for the candidate before the release is decided, to save a cycle on the ack path.
-  assign ring_rd_valid = abort_q_valid | slow_q_valid | ack_q_valid;
-  assign ring_rd_queue = entry_queue[candidate_index];
-  assign ring_rd_slot = entry_ring_slot[candidate_index];
+  assign ring_rd_valid = pick_valid | ack_q_valid;
+  assign ring_rd_queue = pick_valid ? pick_queue : entry_queue[ack_index];
+  assign ring_rd_slot = pick_valid ? pick_ring_slot : entry_ring_slot[ack_index];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       rel_q_valid <= 1'b0;
+      rel_q_abort <= 1'b0;
       out_q_valid <= 1'b0;
+      out_q_abort <= 1'b0;
       write_aborted <= 1'b0;
     end else begin
       rel_q_valid <= release_now;
+      if (release_now) begin
+        rel_q_abort <= use_abort;
+      end
       out_q_valid <= rel_q_valid;
+      out_q_abort <= rel_q_abort;
       write_aborted <= rel_q_valid & rel_q_abort;
     end
   end
@@ -287,9 +302,7 @@ module mce_retire #(
       rel_q_entry <= candidate;
       rel_q_queue <= ring_rd_queue;
       rel_q_ring_slot <= ring_rd_slot;
-      rel_q_abort <= use_abort;
     end
-    out_q_abort <= rel_q_abort;
   end
 
   // free entry and ring slot
@@ -339,8 +352,8 @@ module mce_retire #(
     end
   end
 
-  // Port registers with a skid register. host_ack_ready reaches only these two registers; everything
-  // upstream sees the registered skid state.
+  // Port registers with a skid register. host_ack_ready goes only to the valid flops and the port data
+  // enable; the skid register loads whenever it is empty.
   assign port_load = ~host_ack_valid | host_ack_ready;
 
   always_ff @(posedge clk) begin
@@ -358,7 +371,8 @@ module mce_retire #(
   always_ff @(posedge clk) begin
     if (port_load) begin
       port_q <= skid_q_valid ? skid_q : to_port;
-    end else if (skid_ready) begin
+    end
+    if (skid_ready) begin
       skid_q <= to_port;
     end
   end
@@ -376,5 +390,11 @@ module mce_retire #(
     buffer_count_q <= 3'(DEPTH));
   a_release_has_ring: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     release_now |-> ring_rd_valid && ring_rd_ready);
+  a_table_first: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(err_take && release_now));
+  a_abort_wins: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    abort_start |-> !ack_mark_valid);
+  a_abort_takes_sent: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (abort_start && sent_valid && entry_valid[sent_entry[IW-1:0]]) |=> abort_pending_q[$past(sent_entry[IW-1:0])]);
 
 endmodule

@@ -3,11 +3,13 @@
 // buffer has a place for it: the staging read goes out in the issue cycle, the data is in the staging
 // capture registers two cycles later, and the next edge loads the link port registers and the cache buffer
 // together. The first beat carries the WRITE header on the sideband; LINK_RESET, HELD and RETIRE ride on
-// a later beat or go alone when no beat can be issued. LINK_RESET goes first after reset, and no WRITE goes
-// before a HELD has arrived or while the peer's log could overflow.
+// a later beat of the same write or go alone between writes. LINK_RESET goes first after reset and carries
+// our own tag, and no WRITE goes before the HELD with that tag has arrived, while a HELD reply is pending or
+// while the peer's log could overflow.
 module mce_tx (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         core_ready,
   input  logic [7:0]   epoch,
 
@@ -45,9 +47,12 @@ module mce_tx (
   input  logic         peer_reset,
   input  logic         held_valid,
   input  logic [10:0]  held_count,
+  input  logic [7:0]   held_tag,
   input  logic         reply_valid,
   input  logic [10:0]  reply_count,
+  input  logic [7:0]   reply_tag,
   output logic         reply_taken,
+  input  logic         resend_link_reset,
 
   // retire command
   input  logic         retire_cmd_valid,
@@ -82,6 +87,11 @@ module mce_tx (
   logic         credit_in_q;
   logic [7:0]   credit_q;
   logic         link_reset_pending_q;
+  logic         tag_sent_q;
+  logic [7:0]   own_tag_q;
+  logic [7:0]   link_reset_tag;
+  logic         resend;
+  logic         held_accept;
   logic [10:0]  plc_q;
   logic [10:0]  retire_pending_q;
   logic         reply_block_q;
@@ -141,6 +151,7 @@ module mce_tx (
   logic         to_port_valid;
   logic [535:0] to_port;
   logic         port_load;
+  logic         port_gclk;
   logic         skid_q_valid;
   logic [535:0] skid_q;
 
@@ -191,16 +202,19 @@ module mce_tx (
   assign credit_ok = credit_q != 8'd0;
   assign cache_room = ({1'b0, cbuf_count_q} + {3'd0, t1_beat} + {3'd0, t2_beat}) < 4'(DEPTH);
   assign plc_next_writes = {1'b0, plc_q} + {11'd0, t1_valid & t1_first} + {11'd0, t2_valid & t2_first};
-  assign write_allowed = ~link_reset_pending_q & (~is_first | (link_up & (plc_next_writes < 12'd1024)));
+  assign write_allowed = ~is_first | (~link_reset_pending_q & ~reply_valid & link_up & (plc_next_writes < 12'd1024));
   assign beat_go = core_ready & head_valid & write_allowed & credit_ok & cache_room & stage_rd_ready;
 
+  assign resend = resend_link_reset & ~link_up & tag_sent_q;
   assign message_link_reset = link_reset_pending_q;
-  assign message_held = ~link_reset_pending_q & reply_valid & ~reply_block_q;
+  // A resend request holds the HELD back for its cycle, so the LINK_RESET leaves first.
+  assign message_held = ~link_reset_pending_q & ~resend_link_reset & reply_valid & ~reply_block_q;
   assign message_retire = ~link_reset_pending_q & ~message_held & (retire_pending_q != 11'd0);
   assign message_any = message_link_reset | message_held | message_retire;
 
-  // A message rides on a beat other than a write's first, or goes alone when no beat is issued.
-  assign message_go = core_ready & message_any & credit_ok & (beat_go ? ~is_first : 1'b1);
+  // A message rides on a beat other than a write's first, or goes alone between writes. The link has no
+  // data flag, so a lone message inside a write would be taken as one of its beats.
+  assign message_go = core_ready & message_any & credit_ok & (beat_go ? ~is_first : is_first);
   assign link_go = beat_go | message_go;
   assign q_pop = beat_go & is_last;
 
@@ -209,9 +223,9 @@ module mce_tx (
       side = {TYPE_WRITE, q_entry[q_head_q], epoch, q_seq[q_head_q], q_volume[q_head_q], q_lba[q_head_q],
               q_sectors[q_head_q], q_cache[q_head_q], 2'b00};
     end else if (message_go && message_link_reset) begin
-      side = {TYPE_LINK_RESET, 124'd0};
+      side = {TYPE_LINK_RESET, 6'd0, link_reset_tag, 110'd0};
     end else if (message_go && message_held) begin
-      side = {TYPE_HELD, 113'd0, reply_count};
+      side = {TYPE_HELD, 6'd0, reply_tag, 99'd0, reply_count};
     end else if (message_go && message_retire) begin
       side = {TYPE_RETIRE, 113'd0, retire_pending_q};
     end else begin
@@ -231,15 +245,30 @@ module mce_tx (
     end
   end
 
+  // Own tag: the epoch when our first LINK_RESET leaves, kept for the resends and the HELD check.
+  assign link_reset_tag = tag_sent_q ? own_tag_q : epoch;
+
+  always_ff @(posedge clk) begin
+    if (!tag_sent_q) begin
+      own_tag_q <= epoch;
+    end
+  end
+
   // link reset first, held replies, retire commands
+  // A resend that comes while a LINK_RESET is leaving is dropped, because the one leaving already follows
+  // the peer's reset.
   always_ff @(posedge clk) begin
     if (rst) begin
       link_reset_pending_q <= 1'b1;
+      tag_sent_q <= 1'b0;
       reply_block_q <= 1'b0;
       reply_taken <= 1'b0;
     end else begin
       if (message_go && message_link_reset) begin
         link_reset_pending_q <= 1'b0;
+        tag_sent_q <= 1'b1;
+      end else if (resend) begin
+        link_reset_pending_q <= 1'b1;
       end
       reply_taken <= message_go & message_held;
       reply_block_q <= message_go & message_held;
@@ -290,33 +319,37 @@ module mce_tx (
     if (rst) begin
       t1_valid <= 1'b0;
       t1_beat <= 1'b0;
+      t1_first <= 1'b0;
+      t1_last <= 1'b0;
       t1_retire <= 1'b0;
       t1_retire_count <= 11'd0;
       t2_valid <= 1'b0;
       t2_beat <= 1'b0;
+      t2_first <= 1'b0;
+      t2_last <= 1'b0;
       t2_retire <= 1'b0;
       t2_retire_count <= 11'd0;
     end else begin
       t1_valid <= link_go;
       t1_beat <= beat_go;
+      t1_first <= beat_go & is_first;
+      t1_last <= beat_go & is_last;
       t1_retire <= message_go & message_retire;
       t1_retire_count <= (message_go & message_retire) ? retire_pending_q : 11'd0;
       t2_valid <= t1_valid;
       t2_beat <= t1_beat;
+      t2_first <= t1_first;
+      t2_last <= t1_last;
       t2_retire <= t1_retire;
       t2_retire_count <= t1_retire_count;
     end
   end
 
   always_ff @(posedge clk) begin
-    t1_first <= beat_go & is_first;
-    t1_last <= beat_go & is_last;
     t1_entry <= q_entry[q_head_q];
     t1_slot <= q_slot[q_head_q];
     t1_cache_addr <= q_cache[q_head_q] + {18'd0, beat_q};
     t1_side <= side;
-    t2_first <= t1_first;
-    t2_last <= t1_last;
     t2_entry <= t1_entry;
     t2_slot <= t1_slot;
     t2_cache_addr <= t1_cache_addr;
@@ -324,17 +357,20 @@ module mce_tx (
   end
 
   // peer log count
+  // Only the HELD that answers our own LINK_RESET counts; one left over from an earlier life is ignored.
+  assign held_accept = held_valid & ~link_up & tag_sent_q & (held_tag == own_tag_q);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       plc_q <= 11'd0;
       link_up <= 1'b0;
     end else begin
-      if (held_valid) begin
+      if (held_accept) begin
         link_up <= 1'b1;
       end
       if (peer_reset) begin
         plc_q <= 11'd0;
-      end else if (held_valid) begin
+      end else if (held_accept) begin
         plc_q <= held_count;
       end else if (t2_valid && t2_first) begin
         plc_q <= plc_q + 11'd1;
@@ -398,8 +434,9 @@ module mce_tx (
     end
   end
 
-  // Port registers with a skid register. cache_wr_ready reaches only these two registers; the rest of
-  // the unit sees the registered skid state.
+  // Port registers with a skid register. A valid/ready port cannot hold its data without the ready input
+  // in the load decision, so cache_wr_ready goes only to the two valid flops and to the enable of a clock
+  // gate on the 536 port data flops. The skid register loads whenever it is empty, so it never waits on ready.
   assign port_load = ~cache_wr_valid | cache_wr_ready;
 
   always_ff @(posedge clk) begin
@@ -414,10 +451,19 @@ module mce_tx (
     end
   end
 
+  mce_clk_gate u_port_gate (
+    .clk         (clk),
+    .enable      (port_load),
+    .test_enable (scan_en),
+    .gclk        (port_gclk)
+  );
+
+  always_ff @(posedge port_gclk) begin
+    {cache_wr_addr, cache_wr_data} <= skid_q_valid ? skid_q : to_port;
+  end
+
   always_ff @(posedge clk) begin
-    if (port_load) begin
-      {cache_wr_addr, cache_wr_data} <= skid_q_valid ? skid_q : to_port;
-    end else if (skid_ready) begin
+    if (skid_ready) begin
       skid_q <= to_port;
     end
   end
@@ -433,5 +479,9 @@ module mce_tx (
     cbuf_count_q <= 3'(DEPTH));
   a_insert_bound: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     q_count_q <= 4'd8);
+  a_held_before_write: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (beat_go && is_first) |-> !reply_valid && !link_reset_pending_q);
+  a_no_lone_message_in_write: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (message_go && !beat_go) |-> is_first);
 
 endmodule
