@@ -9,8 +9,10 @@ plans, and the design's own hazards), recomputed its budgets and reported only
 faults that it could show with a failing case. The plan was fixed after the
 first reading (R1 to R16). A second reading of the fixed plan found six more
 cases (S1 to S6), all of which held, and their fixes are part of the
-specification. The last column names the bench run or sign-off run that checks
-each fix.
+specification. Once the RTL was written, the two protocol models found five
+more holes in the fixed protocol (M1 to M5), described in the Akure-MCE
+specification, section Protocol models. The last column names the testbench
+run (``test=...``), model run or sign-off run that checks each fix.
 
 .. list-table::
    :header-rows: 1
@@ -31,14 +33,16 @@ each fix.
      - Store and forward. The descriptor waits in an 8-place queue, and only a
        complete good write takes an entry, a ring slot and a sequence, in
        arrival order. A bad write gets its error ack and nothing else.
-     - ``test=errors``, pipeline Murphi model with a guard failure
+     - ``test=errors``, pipeline model (guard-fail acks)
    * - R2
      - With 72 entries and every write on queue 0, full rate needs 72 open
        writes but the queue's ring holds 64, so the intake reaches 0.89 beats
        per cycle.
      - serious
-     - ``OWT_ENTRIES`` is capped at 64, and the ring slot is taken at insert.
-     - ``test=workload``, one queue, acks at 64 x ``OWT_ENTRIES`` cycles
+     - ``OWT_ENTRIES`` is capped at 64, and the ring slot is taken at
+       insert. Trial syntheses set it at 42 (see R16).
+     - ``test=workload`` (every write on queue 0, acks at 64 x
+       ``OWT_ENTRIES`` cycles)
    * - R3
      - A core reset alone with 10 beats in flight loses or double-counts
        credits, restarts the count of our records in the peer's log at 0 while
@@ -47,10 +51,11 @@ each fix.
      - serious
      - A core reset is a link-down event. Ports stay closed while both
        scoreboards clear, credits start at 0 and the switch port grants its
-       pool again, LINK_RESET goes first and acks carry an epoch. The receiver
-       of LINK_RESET zeroes its count, unsets its expected sequences and raises
-       an event.
-     - ``test=core_reset``, ``test=axi_reset``, message Murphi model
+       pool again, LINK_RESET goes first and acks carry an epoch. The
+       receiver of LINK_RESET replies HELD with the records it holds, zeroes
+       its count, unsets its expected sequences, ends its sent writes and
+       raises an event.
+     - ``test=core_reset``, ``test=peer_reset``, message model
    * - R4
      - Replay stalls at record 10 and a RETIRE of 500 arrives, so the replay
        resumes over 490 freed records. New LOGs wrap into freed places and
@@ -58,10 +63,12 @@ each fix.
        nearly full, and a second trigger restarts the walk.
      - serious
      - Replay starts on a rising trigger and ignores triggers while it runs.
-       RETIRE moves the replay pointer to at least the new oldest record. A
-       RETIRE beyond the occupancy is dropped and counted. (The plan's rule
-       for a LOG during replay was replaced by S3.)
-     - ``test=replay``, message Murphi model
+       RETIRE moves the walk to at least the new oldest record, and a record
+       already on ``replay_desc`` stays until taken. A RETIRE beyond the
+       occupancy is dropped and counted. (The plan's rule for a LOG during
+       replay was replaced by S3.)
+     - ``test=replay`` (RETIREs during a replay, one freeing the
+       record on ``replay_desc``)
    * - R5
      - ``scan_en`` switches a group between its delayed and undelayed clock
        while one of them is high, which gives the group a runt or extra edge,
@@ -69,8 +76,8 @@ each fix.
      - serious
      - The select of each group changes only while both clock inputs are low
        (made exact by S6).
-     - stagger unit simulation sweeping the ``scan_en`` edge over the period,
-       shift and capture timing
+     - stagger unit simulation (``scan_en`` edge swept across the
+       period and a stopped clock, FF and SS), ``test=scan_shift``
    * - R6
      - AXI registers on ``clk`` with 850 ps of input delay on ``aclk`` are
        captured 851 ps after launch, so inputs miss setup by about 48 ps with
@@ -80,7 +87,8 @@ each fix.
      - The AXI slave and its port registers run on ``aclk``. Side effects reach
        ``clk`` once, on the edge aligned with ``aclk``, found from an ``aclk``
        toggle flop.
-     - ``signoff run --only timing`` (func, SS, ``s_axi_*``), ``test=registers``
+     - ``test=registers``, ``test=axi_reset``; ``signoff run --only
+       timing`` (func, SS, ``s_axi_*``) on the routed database, planned
    * - R7
      - In shift, functional port registers spread over four groups sit up to
        805 ps from the mean clock arrival at SS, input hold fails by about
@@ -91,8 +99,9 @@ each fix.
        lockup latches lead into later groups, each SRAM shares a group with
        its input registers, and the functional D checks between groups are
        removed exactly in shift.
-     - ``signoff run --only timing`` (shift, FF hold, clocks at SS) on the
-       first placed and routed databases, ``test=scan_shift``
+     - ``signoff run --only timing`` (shift, FF hold, clocks at SS) on
+       the first placed database, planned, after scan stitching;
+       ``test=scan_shift``
    * - R8
      - Row segments in the channels between facing SRAMs and at the ends of
        the staging row are closed at both ends, so stock tap insertion can
@@ -100,7 +109,8 @@ each fix.
      - serious
      - A script puts a tap cell in every row segment, and the floorplan check
        in CI counts segments without one.
-     - ``signoff run --early`` on the first placed database, CI floorplan check
+     - CI floorplan check (``make check-floorplan``) and early sign-off
+       (``make early``) on the placed design
    * - R9
      - The plan's 720 ps of usable path time is optimistic for scan flops at
        SS.
@@ -108,8 +118,8 @@ each fix.
      - The specification derives the usable time per flop threshold voltage
        (640 ps between RVT scan flops, 676 ps between LVT ones), and the RTL
        is pipelined for 640 ps.
-     - ``signoff run --only timing`` on the first placed database, insert path
-       at SS
+     - placed-timing check in CI (insert path at SS); ``signoff run
+       --only timing`` on the routed database, planned
    * - R10
      - Sign-off adds the per-SRAM power setting on top of the kit Liberty's
        own 3.3 mW, so a naive 4 mW setting counts 7.3 mW, and for the 256x64
@@ -117,36 +127,38 @@ each fix.
      - minor
      - The setting adds only what the Liberty lacks (0.71 mW per 256x128,
        none per 256x64), and the Liberty figure stands for the 256x64.
-     - ``signoff run --only power`` on the first routed database, SRAM rows of
-       ``power/instances.tsv``
+     - ``signoff run --only power`` on the routed database, SRAM rows
+       of ``power/instances.tsv``, planned
    * - R11
      - A youngest-overlap field keeps the index of an entry that has retired,
        and after the entry is reused it names a younger write.
      - minor
      - The field has a valid bit, cleared with the entry's column.
-     - ``test=ordering`` (A, B overlapping A, A retires, C reuses A's entry,
-       assertion on B's field)
+     - ``test=ordering`` (A, B overlapping A, C overlapping, C leaves
+       and its entry is reused, OWT_ENTRY of D read back)
    * - R12
      - A single-port scoreboard cannot read and write in one cycle, so one
        read-modify-write per cycle is impossible.
      - minor
      - One read-modify-write per two cycles per SRAM, with a write-back
        register and bypass, and at most one insert every two cycles.
-     - wrapper assertion, ``test=ordering`` (burst to two volumes of one word)
+     - ``test=ordering`` (writes to two volumes of one word back to
+       back), pipeline model (``scoreboard_bypass``, ``write_back_port``)
    * - R13
      - An ACK that names only the entry index, arriving twice, marks a write
        that has since reused the entry.
      - minor
      - An ACK carries index, sequence and epoch, and a mismatch is dropped and
        counted.
-     - ``test=errors`` (duplicate ACK after reuse)
+     - ``test=ordering`` (duplicate ACK after the entry is reused)
    * - R14
      - A RETIRE sent as its own link cycle takes that cycle from data, so
        sustained retires cost up to 1.5% of full rate.
      - minor
      - RETIRE, LINK_RESET and HELD ride on the sideband of a data beat other
        than a write's first, and go alone only between writes.
-     - ``test=workload`` with retires at the rate the peer's log needs
+     - ``test=workload`` (a RETIRE every 32 acks),
+       ``test=backpressure`` (RETIREs inside slow writes)
    * - R15
      - Counting the ack time from the send rather than the first beat adds the
        store-and-forward time of each write, and full rate then appears to
@@ -155,45 +167,52 @@ each fix.
      - None needed. The specification fixes the reference at the first beat
        accepted and derives the margin. The bench also reports the longest ack
        time from the send at which full rate holds.
-     - ``test=workload``
+     - ``test=workload`` (``FIGURE ack_from_send_max_cycles``)
    * - R16
      - Setting ``OWT_ENTRIES`` to come nearest 82,000 cells could lower it for
        no functional reason.
      - not adopted
-     - The requirements tie the entry count to the first synthesis within 32
-       to 72. That rule is kept, with the cap of 64 from R2.
-     - first synthesis run record
+     - The requirements' rule is kept, with the cap of 64 from R2. Trial
+       syntheses set ``OWT_ENTRIES`` at 42 (82,661 cells), where full rate
+       still holds for acks within 2,688 cycles.
+     - run record Run 05: sizing the open-write table,
+       ``test=workload``
    * - S1
      - The epoch returned to its reset value after a core reset. A late ack for
        write W1 (entry 0, volume 3, sequence 0) then matched W2, which reused
        entry 0 and sequence 0, and W2 was acked to the host before it was
        persistent on the peer.
      - serious
-     - The epoch is cleared only by ``por_n`` and advanced at the end of every
-       core reset.
-     - ``test=core_reset`` (late ACK after the reset)
+     - The epoch is cleared only by ``por_n`` and advanced at the end of
+       every core reset (and, since M1, at every LINK_RESET taken).
+     - ``test=core_reset`` (late ACK after the reset, EPOCH after
+       power-on and a core reset), message model (``case1_epoch_reset``)
    * - S2
      - After a core reset the engine counts 0 of its records in the peer's
        log while the peer still holds 1,000, so the 25th new write overflows
        the peer's log and a later replay misses a write.
      - serious
      - The peer answers LINK_RESET with HELD and the number of records it
-       holds, and the reset engine sends no WRITE until its link is up.
-     - ``test=core_reset``, message Murphi model
+       holds, and the reset engine sends no WRITE until the HELD with its own
+       tag has arrived (M2).
+     - ``test=core_reset`` (peer holds 1,000 records),
+       ``test=peer_reset`` (1,020), message model (``case2_no_held``)
    * - S3
      - A LOG dropped during replay leaves an acknowledged write in no log, and
        a later RETIRE of two records frees a record that was never retired.
      - serious
      - A LOG during replay is appended as at any other time, and the replay
        runs on to the current tail.
-     - ``test=replay``
+     - ``test=replay`` (LOGs during the replay), message model
+       (``case3_log_dropped_in_replay``)
    * - S4
      - The peer's reset loses the acks of our open writes, and since only an
        ack frees an entry, the table fills and the intake stops for good.
      - serious
-     - On LINK_RESET every open write whose header has left ends with status
-       3 and frees its entry, and a late ack for it is dropped.
-     - ``test=core_reset`` (peer reset with our writes open)
+     - On LINK_RESET every SENT write, acked or not, ends with status 3
+       and frees its entry, and a late ack for it is dropped (M1).
+     - ``test=peer_reset`` (writes sent before the peer's LINK_RESET,
+       their late ACKs), message model (``case4_no_abort``)
    * - S5
      - After one engine resets it expects sequence 0 on a volume whose next
        record from the peer is 57, so it rejects every later record of that
@@ -201,7 +220,8 @@ each fix.
      - serious
      - After a core reset or a received LINK_RESET every expected peer
        sequence is unset, and the first record of each volume sets it.
-     - ``test=core_reset`` (volume written before and after the peer's reset)
+     - ``test=peer_reset`` (first LOG of a volume after the peer's
+       LINK_RESET), message model (``case5_expected_zero``)
    * - S6
      - ``scan_en`` is lowered with the clock stopped low after the last shift
        pulse. A select retimed on a falling edge changes only after the
@@ -212,3 +232,49 @@ each fix.
        undelayed and the group's delayed clock are low.
      - stagger unit simulation (shift, capture, shift with ``scan_en``
        changed while the clock is stopped low), ``test=scan_shift``
+   * - M1
+     - A write ended by the peer's LINK_RESET still gets its ACK later,
+       because the peer took and dropped its LOG. Its freed entry now holds a
+       write to another volume with the same sequence 0, so index, sequence
+       and epoch all match and the stale ACK marks the new write.
+     - serious
+     - The epoch also advances at every LINK_RESET taken, and exactly the
+       writes whose header carries the old epoch are ended.
+     - ``test=peer_reset`` (late ACK of an aborted write, entry reused on
+       another volume), message model (``ack_after_abort``)
+   * - M2
+     - After two core resets close together, the HELD that answers the
+       first LINK_RESET arrives in the second life and is taken as the
+       reply, so the count of records in the peer's log is wrong.
+     - serious
+     - LINK_RESET carries the sender's tag and HELD returns it. Only a HELD
+       with our own tag, while our link is down, is taken, and any other is
+       ignored.
+     - ``test=core_reset`` (HELD with a wrong tag first), message model
+       (``stale_held``)
+   * - M3
+     - After our core reset, WRITEs that the peer sent before it saw our
+       LINK_RESET reach us and are logged, while the peer zeroes its count of
+       them when our LINK_RESET arrives, so it can later overflow our log.
+     - serious
+     - Until the HELD with our tag arrives, every LOG and RETIRE is dropped
+       and counted.
+     - ``test=core_reset`` (LOG and RETIRE before the HELD), message model
+       (``write_before_link_reset``)
+   * - M4
+     - A WRITE header that leaves ahead of our HELD reply reaches a peer
+       whose link is still down, so the peer drops its LOG while we count it.
+     - serious
+     - No WRITE header leaves while a HELD reply waits.
+     - ``test=peer_reset``, a check at ``link_tx`` in every run, message
+       model (``write_before_held_reply``)
+   * - M5
+     - Engine A resets and its LINK_RESET waits in B's receive queue when B
+       resets too, which empties the queue. A answers B's LINK_RESET, B
+       links up, and A waits for a HELD for ever.
+     - serious
+     - An engine that takes a LINK_RESET with a new tag while its link is
+       down sends its own LINK_RESET again, with the same tag, ahead of the
+       HELD reply. A repeated tag sends nothing again.
+     - ``test=peer_reset`` (the peer's LINK_RESET during our link-down),
+       message model (``lost_link_reset``)

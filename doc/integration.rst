@@ -26,12 +26,19 @@ reset inside the block is synchronous after its synchronizer.
 Resets and their order
 ----------------------
 
-At power-up, ``por_n`` is asserted together with ``rst_n`` and released no later
-than ``rst_n``, with ``clk`` running for at least 16 cycles in reset. ``por_n``
-clears the reset epoch, which every later core reset advances. It must not be
-pulsed at any other time, because the epoch is what keeps acks from before a
-core reset from matching writes after it. ``aresetn`` must be held low for at
-least 16 ``aclk`` cycles and can be asserted alone.
+At power-up, ``por_n`` is asserted, with ``clk`` and ``aclk`` running for at
+least 16 cycles in reset. ``por_n`` also resets the core and the AXI slave, so
+``rst_n`` may be released before or with it. ``por_n`` clears the epoch, which
+every later core reset and every LINK_RESET from the peer advance, and EPOCH
+reads 1 after power-up. ``por_n`` must not be pulsed at any other time,
+because the epoch is what keeps acks from before a reset from matching later
+writes. ``aresetn`` must be held low for at least 16 ``aclk`` cycles and can
+be asserted alone.
+
+``rst_n`` and ``por_n`` assert their resets straight from the pins and release
+them through two-flop synchronizers, so both pins must be free of glitches.
+``aresetn`` goes through its synchronizer both ways. In ``scan_mode`` the
+synchronizers are bypassed and the tester drives all three resets directly.
 
 A core reset (``rst_n``) alone is a link-down event for both engines. The chip
 must reset the switch's port for this engine together with the engine. The
@@ -43,8 +50,8 @@ the cache controller must accept a partial burst for a write that the host
 then treats as aborted.
 
 After a core reset the engine keeps its ports closed for about 260 cycles while
-it clears its sequence scoreboards, then sends LINK_RESET and waits for the
-peer's HELD before mirroring again. Firmware sees the peer's resets in the
+it clears its sequence scoreboards. It then grants its receive credits, sends
+LINK_RESET and waits for the HELD that answers it before mirroring again. Firmware sees the peer's resets in the
 PEER_RESET event. An engine's own core reset empties its log of the peer's
 records, so firmware must assume that the peer's writes acknowledged before
 that reset are not protected by this engine's log.
@@ -59,24 +66,50 @@ data beats of a write follow its header in consecutive link cycles of our
 stream, and every other link cycle carries a message alone with zero data.
 
 The ACK for a write must carry the entry, epoch and sequence of its header.
-It must be returned only after the peer engine has taken the LOG from its
-receive queue and the data is persistent in the peer's memory. It must also
-reach us behind every message that the peer engine sent before it took that
-LOG. This last rule keeps an ACK for a LOG taken after the peer's own reset
-from overtaking the peer's LINK_RESET. An ACK must not be delayed across 256
-core resets of this engine.
+It must be returned only after the data is persistent in the peer's memory and
+the peer engine has taken the LOG from its receive queue, whether it appended
+or dropped it (the switch cannot tell which).
+
+Our epoch advances at the end of each of our core resets and at each
+LINK_RESET we take, and an ACK is accepted only with the current epoch. The
+switch must deliver or drop every ACK it owes us before our epoch has advanced
+255 times since the WRITE was sent, because after 256 steps an old ACK could
+match a later write.
+
+A core reset of the peer empties its log before its LINK_RESET reaches us. A
+write whose ACK arrives in that window gets status 0 although the peer's log no
+longer holds it, and the engine cannot tell. Firmware learns of the peer's
+reset from the PEER_RESET event and must treat the writes acknowledged before
+it as not protected by the peer's log.
 
 The switch grants link credits to ``link_tx`` with ``link_tx_credit`` pulses.
 For full rate its pool must cover the round trip from a link cycle leaving our
-port register to its credit being sampled back at our port, plus 3 cycles, and
+port register to its credit being sampled back at our port, plus 4 cycles, and
 it must not exceed 255 credits. Toward ``link_rx`` the switch must hold one of
 our credits for each message. We grant 8 after each core reset and return one
 per message taken.
 
 The peer's firmware must retire records at the rate of our writes, since we
 stop sending at 1,024 records in the peer's log. Full rate for 4 KiB writes
-holds while remote acks return within 64 x ``OWT_ENTRIES`` cycles (4,096 cycles
-at 64 entries), counted from the first beat accepted at ``host_in``.
+holds while remote acks return within 64 x ``OWT_ENTRIES`` cycles (2,688 cycles
+at the 42 entries of the block), counted from the first beat accepted at
+``host_in``.
+
+Host, cache and replay ports
+----------------------------
+
+A host ack with status 0 means that the write is persistent on the peer. The
+block's own copy can still be on its way to ``cache_wr`` at that moment,
+because the cache port may run up to six beats behind the link. A host ack
+with status 3 means that the peer's LINK_RESET ended the write before it was
+acknowledged, and the host treats it as aborted, as it does the writes open at
+a core reset.
+
+Replay presents records in the order they arrived. Within one epoch of the
+sending engine that is each volume's sequence order. After the sender's core
+reset its sequences start again at 0 while its older records stay in the log,
+so the consumer of ``replay_desc`` must keep arrival order and use the
+record's epoch field to tell the two lives apart.
 
 Test
 ----
@@ -90,7 +123,7 @@ definitions describe, each with its head and tail flop on the undelayed clock.
 ``scan_clk``.
 
 Shift edges are staggered inside the block into four groups at least 250 ps
-apart at FF (about 1.8 ns from the first group to the last at SS), so no more
+apart at FF (at most about 2.3 ns from the first group to the last at SS), so no more
 than a quarter of the scan flops switch on one edge. The tester needs nothing
 for this, and ``scan_en`` may change with the clock running or stopped low.
 Capture is a slow stuck-at capture with every group on the undelayed clock,

@@ -11,7 +11,8 @@ between the pin and any logic, the AXI ports on ``aclk`` and the others on
 and a raised valid keeps its data until it transfers, as in AXI4-Stream. The
 one exception is a core reset, which drops every output valid. Budgets are the
 external input or output delay against the mean clock arrival at the port
-registers, with a minimum of 0.
+registers, with a minimum of 0. Cycle counts are those of the RTL with
+``OWT_ENTRIES`` at 42.
 
 Ports
 -----
@@ -42,14 +43,16 @@ Ports
      - in
      - 1
      - async
-     - 600 ps to the synchronizer
-     - core reset, active low
+     - 600 ps to the synchronizer, 1,702 ps to every flop
+     - core reset, active low, asserts at once and releases through the
+       synchronizer
    * - ``por_n``
      - in
      - 1
      - async
-     - 600 ps to the synchronizer
-     - power-on reset, active low, clears the epoch and resets the core
+     - 600 ps to the synchronizer, 1,702 ps to every flop
+     - power-on reset, active low, clears the epoch and also resets the core
+       and the AXI slave
    * - ``aresetn``
      - in
      - 1
@@ -120,7 +123,8 @@ Ports
      - 1
      - ``clk``
      - 340 ps
-     - first beat of a write, ``host_in_desc`` valid
+     - first beat of a write, ``host_in_desc`` valid (the engine finds the
+       start of a write from the end of the one before)
    * - ``host_in_last``
      - in
      - 1
@@ -343,7 +347,7 @@ Ports
      - ``rvalid`` out, ``rready`` in, ``rdata[31:0]`` out, ``rresp[1:0]`` out
 
 The AXI budgets are of the 1,702 ps ``aclk`` period. The parameter
-``OWT_ENTRIES`` (default 64, allowed 32 to 64) sets the number of open writes.
+``OWT_ENTRIES`` (default 42, allowed 32 to 64) sets the number of open writes.
 
 Formats
 -------
@@ -407,15 +411,17 @@ wraps past 2^48 - 1, and the engine does not check for one.
    * - RETIRE
      - 10:0 count of oldest records to free, 1 to 1,024, other bits zero
    * - LINK_RESET
-     - no fields, bits 123:0 zero
+     - 117:110 tag, the sender's epoch when its first LINK_RESET after its
+       core reset leaves, other bits zero
    * - HELD
-     - 10:0 number of the LINK_RESET sender's records that the replying
-       engine holds in its log, 0 to 1,024, other bits zero
+     - 117:110 tag of the LINK_RESET it answers, 10:0 number of the
+       LINK_RESET sender's records that the replying engine holds in its log,
+       0 to 1,024, other bits zero
 
 We send WRITE, RETIRE, LINK_RESET and HELD, and receive LOG, ACK, RETIRE,
 LINK_RESET and HELD. The switch turns our WRITE into a LOG for the peer (same
 bits, type changed) and returns an ACK with the same entry, epoch and sequence.
-Sequences and epochs compare modulo 2^24 and 2^8.
+Sequences count modulo 2^24 and epochs modulo 2^8.
 
 Ports in operation
 ------------------
@@ -423,12 +429,19 @@ Ports in operation
 Host intake
 ~~~~~~~~~~~
 
-A write is a run of beats from one with ``host_in_first`` to one with
-``host_in_last``. Its descriptor is taken from the first beat, and
-``host_in_pi`` from every beat whose index within the write is 7 modulo 8.
-``host_in_ready`` is low at a first beat while no staging slot is free, while
-CONTROL.INTAKE_EN is 0, and while the core is in reset or clearing. It never
-falls inside a write for lack of space.
+A write is a run of beats that ends with a beat carrying ``host_in_last``. A
+beat that arrives while no write is open starts a write, and its
+``host_in_desc`` is the write's descriptor, so the host must set
+``host_in_first`` and the descriptor on exactly that beat. A ``host_in_first``
+inside a write is taken as data. ``host_in_pi`` is taken from every beat whose
+index within the write is 7 modulo 8.
+
+``host_in_ready`` is low while the core is in reset or clearing. Otherwise,
+with CONTROL.INTAKE_EN at 1, it is high only while a staging slot is free for
+a write that could start on the next beat, which inside a write means one free
+slot beyond the write's own. It can therefore fall inside a write, and it
+rises again when transmit frees a slot. With INTAKE_EN at 0 no new write
+starts, and a write in progress completes at one beat every two cycles.
 
 Every write gets exactly one host ack, with the status below.
 
@@ -452,17 +465,13 @@ Every write gets exactly one host ack, with the status below.
        are taken and discarded)
      - 1
      - none beyond GUARD_ERRORS
-   * - header sent, then a LINK_RESET from the peer before its host ack is
-       queued
+   * - header sent with the epoch before a LINK_RESET from the peer was
+       taken, and not yet released by then (also when already acked)
      - 3
      - counted in ABORTS
    * - open when a core reset starts
      - none
      - the host treats it as aborted
-
-A beat with ``host_in_first`` low that arrives while no write is open is taken,
-discarded and counted in GUARD_ERRORS, and gets no host ack. A
-``host_in_first`` inside a write is ignored.
 
 Host ack
 ~~~~~~~~
@@ -472,42 +481,52 @@ A good write's host ack comes after the edge at which its ACK is sampled at
 sampled at edge t, ``host_ack_valid`` high after edge t + 5 at the latest). For
 two good writes that overlap (same volume, intersecting block ranges), the
 older write's host ack always comes first. No other order between host acks is
-promised. A host ack with status 1 or 2 comes after the write's last beat, in
-arrival order with the other writes of the waiting queue.
+promised. A host ack with status 1 or 2 comes after the write's
+last beat, in a cycle in which no table entry is being released or aborted.
+It can overtake good writes that wait for a table entry, and no order among
+error acks is promised.
 
 Cache write port and link transmit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each beat of a good write is presented on ``link_tx`` and ``cache_wr`` in the
-same cycle, at ``cache_wr_addr`` = cache beat address + beat index modulo
-2^24. The link beat leaves in that cycle. The next beat is presented once the
-cache port has taken the previous one and a link credit is available. Beats
-appear in the same order on both ports, and no cache beat exists without its
-link beat.
+Each beat of a good write goes out on ``link_tx`` and on ``cache_wr``, at
+``cache_wr_addr`` = cache beat address + beat index modulo 2^24. A beat is
+issued when a link credit is available and the engine's 4-beat cache buffer
+has room. The link beat leaves three cycles later, and the cache beat is
+presented on ``cache_wr`` in the same cycle unless earlier beats still wait
+there, so the link runs at most six beats ahead of the cache port. Beats
+appear in the same order on both ports, and no cache beat is presented before
+its link beat.
 
 Writes go whole and in insert order, and the beats of one write are never
 interleaved with another write's. The first beat carries the WRITE header, the
 others carry NONE or one of RETIRE, LINK_RESET or HELD. A message goes alone
-(``link_tx_data`` = 0) only between writes.
+(``link_tx_data`` = 0) only between writes, because the switch takes every
+link cycle after a header as that write's next beat.
 
 Every cycle with ``link_tx_valid`` high costs one credit. Credits start at 0
 after a core reset and are added by ``link_tx_credit`` pulses into an 8-bit
-counter that saturates at 255. ``link_tx_valid`` is never high without a
-credit, and a credit sampled at edge t can be spent after edge t + 2 at the
-earliest.
+counter, so the switch must never have more than 255 credits granted and
+unspent. ``link_tx_valid`` is never high without a credit, and a credit
+sampled at edge t is spent at the earliest by a link cycle that is high after
+edge t + 4.
 
-The engine never sends a WRITE that would take its count of records in the
-peer's log (PEER_LOG_COUNT) past 1,024. It sends no WRITE after a core reset
-until its link is up (STATUS.LINK_UP).
+After a core reset the first link cycle is LINK_RESET, with our tag. When
+several messages wait, LINK_RESET goes first, then HELD, then RETIRE. No WRITE
+header leaves while our LINK_RESET or a HELD reply waits, before a HELD with
+our tag has arrived (STATUS.LINK_UP), or when it would take PEER_LOG_COUNT,
+with the headers already on their way, past 1,024.
 
 Link receive
 ~~~~~~~~~~~~
 
-The engine grants 8 credits by 8 ``link_rx_credit`` pulses, one per cycle, once
-its LINK_RESET has left after a core reset. It returns one pulse for each
-message that leaves its 8-deep queue. The sender must hold a credit for each
-message. A message that arrives with the queue full is dropped and not counted.
-Messages are applied in arrival order.
+The engine grants 8 credits by 8 ``link_rx_credit`` pulses, one per cycle,
+when it is out of reset and its scoreboards are clear (STATUS.READY). It
+returns one pulse for each message that leaves its 8-deep queue. The sender
+must hold a credit for each message. A message that arrives before the grant
+or with the queue full is lost and not counted. Messages are applied in
+arrival order. While the link is down, from a core reset until the HELD with
+our tag arrives, LOG and RETIRE are dropped and counted.
 
 .. list-table:: Received messages
    :header-rows: 1
@@ -516,28 +535,36 @@ Messages are applied in arrival order.
    * - message
      - outcome
    * - ACK
-     - accepted when its entry is open and SENT and its sequence and epoch
-       equal the entry's, else dropped and counted in ACK_DROPS
+     - accepted when its entry is open and SENT, its sequence equals the
+       entry's, its epoch equals the current epoch and no abort acts in the
+       same cycle. A repeated ACK for an entry that is acked and still open is
+       accepted again with no effect. Every other ACK is dropped and counted
+       in ACK_DROPS.
    * - LOG
-     - appended when the volume's expected sequence is unset or equal, and the
-       expected sequence becomes sequence + 1. Dropped and counted in
-       LOG_DROPS when the sequence differs or the log holds 1,024 records.
-       Dropped without a count while the link is not up. A dropped LOG changes
-       nothing else.
+     - with the link up, appended when the volume's expected sequence is
+       unset or equal, and the expected sequence becomes sequence + 1.
+       Dropped and counted in LOG_DROPS when the sequence differs, when the
+       log holds 1,024 records or while the link is down. A dropped LOG
+       changes nothing else.
    * - RETIRE(N)
-     - frees the N oldest records, or is dropped and counted in RETIRE_ERRORS
-       when N is 0 or more than LOG_COUNT
+     - with the link up, frees the N oldest records. Dropped and counted in
+       RETIRE_ERRORS when N is 0 or more than LOG_COUNT, or while the link is
+       down.
    * - LINK_RESET
-     - HELD(LOG_COUNT) queued, PEER_LOG_COUNT zeroed, a pending RETIRE
-       cancelled and counted in RETIRE_ERRORS, every expected sequence unset
-       (256 cycles, LOG processing waits), every open write whose header has
-       left and whose host ack is not queued ended with status 3, PEER_RESET
-       set, link up if it was not
+     - EPOCH + 1, HELD(LOG_COUNT) with the LINK_RESET's tag queued (replacing
+       a reply that still waits), PEER_LOG_COUNT zeroed, a RETIRE not yet
+       sent dropped without a count, every expected sequence unset (256
+       cycles, LOG processing waits), every SENT write whose header carries
+       the old epoch ended with status 3, PEER_RESET set. If our link is down
+       and the tag differs from the last LINK_RESET taken since our reset (or
+       none was taken), our own LINK_RESET is sent again, with our tag, ahead
+       of the HELD.
    * - HELD(n)
-     - if the link is not up, PEER_LOG_COUNT = n and the link comes up,
-       else ignored
+     - if our link is down, our LINK_RESET has left and the tag equals our
+       tag, PEER_LOG_COUNT = n and the link comes up, else ignored and not
+       counted
    * - NONE, WRITE, 7 to 15
-     - taken and ignored
+     - taken and ignored, credit returned, not counted
 
 Replay and failover
 ~~~~~~~~~~~~~~~~~~~
@@ -549,7 +576,11 @@ nothing. ``failover_active`` rises after the edge at which the replay starts and
 falls after the edge at which REPLAY_DONE is set. A replay presents every
 record from the oldest to the newest on ``replay_desc``, including records
 appended while it runs, and ends when it reaches the tail with every record
-taken. REPLAYED counts the records it presented and is zeroed when a replay
+taken. ``replay_valid`` is low for at least one cycle after each transfer.
+Once ``replay_valid`` is high, ``replay_desc`` stays valid and unchanged until
+``replay_ready`` takes it, even if a RETIRE frees that record meanwhile, and
+the walk then goes on from the new oldest record at the earliest. REPLAYED
+counts the records taken, saturates at 2,047 and is zeroed when a replay
 starts.
 
 Pass-through
@@ -571,18 +602,21 @@ which its pin is seen at the new level.
 
    * - event
      - ports
-   * - ``rst_n`` (or ``por_n``) sampled low at edge r
-     - by edge r + 3, ``host_in_ready``, ``host_ack_valid``,
-       ``cache_wr_valid``, ``link_tx_valid``, ``link_rx_credit``,
-       ``replay_valid`` and ``failover_active`` are low and ``pass_out`` is 0.
-       ``s_axi_awready``, ``wready`` and ``arready`` are low by the third
-       ``aclk`` edge after r. A transfer before that is lost with the reset.
-   * - ``rst_n`` sampled high at edge h
+   * - ``rst_n`` (or ``por_n``) falls
+     - after the second ``clk`` edge after the fall at the latest,
+       ``host_in_ready``, ``host_ack_valid``, ``cache_wr_valid``,
+       ``link_tx_valid``, ``link_rx_credit``, ``replay_valid`` and
+       ``failover_active`` are low and ``pass_out`` is 0. The AXI slave takes
+       no new access from the second ``aclk`` edge after the fall. An access
+       taken before that completes on the AXI side, and its effect may be
+       lost with the reset.
+   * - ``rst_n`` sampled high at edge h (``por_n`` high)
      - ``host_in_ready`` stays low while the scoreboards are cleared (256
-       cycles) and rises by edge h + 264 when INTAKE_EN is 1. The AXI slave
-       accepts transfers from the same time. The first link cycle is LINK_RESET, sent
-       once a credit has arrived, and the 8 ``link_rx_credit`` pulses follow it.
-       STATUS.LINK_UP rises when HELD (or the peer's LINK_RESET) arrives.
+       cycles) and rises by edge h + 264 when INTAKE_EN is 1. STATUS.READY
+       rises, the AXI slave accepts transfers and the 8 ``link_rx_credit``
+       pulses are sent from the same time. The first link cycle is
+       LINK_RESET, sent once a credit has arrived. STATUS.LINK_UP rises when
+       the HELD with our tag arrives. After ``por_n``, EPOCH reads 1.
    * - ``aresetn`` sampled low at ``aclk`` edge r
      - by ``aclk`` edge r + 3, every AXI ready and valid output is low.
        The core ports carry on unchanged.
@@ -591,22 +625,26 @@ which its pin is seen at the new level.
        the core is in reset or clearing.
 
 An access presented in the first cycle after a reset ends is held by the
-master until its ready rises, is then taken once and completes normally. Both
-resets must stay low for at least 16 cycles of their clock, with the clocks
-running.
+master until its ready rises, is then taken once and completes normally. Every
+reset must stay low for at least 16 cycles of its clock, with the clocks
+running. In ``scan_mode`` the synchronizers are bypassed, and the pins drive
+the core, power-on and AXI resets directly.
 
 Registers
 ---------
 
 The AXI4-Lite slave answers OKAY for every mapped address and SLVERR with read
-data 0 and no effect for every other one. Address bits 1:0 and the write
-strobes are ignored, so every write acts on the whole word. A write to a
-read-only register has no effect, and a read of a write-only register returns
-0. A write is taken once both its address and its data are present, and
-``awready`` and ``wready`` rise together. Each register write, command and read
+data 0 and no effect for every other one, including a misaligned address. The
+write strobes apply, so a register bit changes only when its byte is strobed,
+and COMMAND and RETIRE act only when byte 0 or 1 is strobed (an unstrobed
+byte of the count reads as 0). A write to a read-only register answers OKAY
+and has no effect, and a read of a write-only register returns 0. The slave
+serves one access at a time, and a write is taken once both its address and
+its data are present, with ``awready`` and ``wready`` rising together. Each register write, command and read
 side effect acts exactly once, on the ``clk`` edge that lines up with an
 ``aclk`` rising edge. The registers live on ``clk`` and reset with the core.
-Counters are 16 bits, saturate at 0xFFFF and read 0 in bits 31:16.
+Counters are 16 bits, saturate at 0xFFFF, read 0 in bits 31:16 and count an
+event one cycle after it. RETIRE_ERRORS can step by 2 in one cycle.
 
 .. list-table::
    :header-rows: 1
@@ -632,8 +670,9 @@ Counters are 16 bits, saturate at 0xFFFF and read 0 in bits 31:16.
      - STATUS
      - RO
      - 0x0
-     - [0] READY (clear after reset done), [1] LINK_UP, [2] REPLAY_ACTIVE,
-       [3] TABLE_FULL
+     - [0] READY (out of reset, scoreboards clear), [1] LINK_UP (the HELD
+       with our tag has arrived since the reset), [2] REPLAY_ACTIVE,
+       [3] TABLE_FULL (``OWT_ENTRIES`` entries open)
    * - 0x00C
      - EVENTS
      - W1C
@@ -653,7 +692,7 @@ Counters are 16 bits, saturate at 0xFFFF and read 0 in bits 31:16.
      - GUARD_ERRORS
      - RC
      - 0
-     - writes ended with status 1, and stray beats
+     - writes ended with status 1
    * - 0x024
      - REFTAG_ERRORS
      - RC
@@ -668,12 +707,14 @@ Counters are 16 bits, saturate at 0xFFFF and read 0 in bits 31:16.
      - LOG_DROPS
      - RC
      - 0
-     - LOGs dropped for a sequence mismatch or a full log
+     - LOGs dropped for a sequence mismatch, a full log or a link that is
+       down
    * - 0x030
      - RETIRE_ERRORS
      - RC
      - 0
-     - received RETIREs dropped, RETIRE commands refused or cancelled
+     - received RETIREs dropped (0, beyond LOG_COUNT, or link down), RETIRE
+       commands refused
    * - 0x034
      - ABORTS
      - RC
@@ -698,12 +739,13 @@ Counters are 16 bits, saturate at 0xFFFF and read 0 in bits 31:16.
      - EPOCH
      - RO
      - 1 after power-up
-     - [7:0] current epoch, kept through a core reset and advanced at its end
+     - [7:0] current epoch, cleared by ``por_n`` only, advanced at the end of
+       every core reset and at every LINK_RESET taken
    * - 0x050
      - REPLAYED
      - RO
      - 0
-     - [10:0] records presented by the last replay
+     - [10:0] records taken in the last replay, saturating at 2,047
    * - 0x060
      - OWT_SELECT
      - RW
@@ -716,9 +758,12 @@ Counters are 16 bits, saturate at 0xFFFF and read 0 in bits 31:16.
      - [0] valid, [1] sent, [2] acked, [3] youngest valid, [9:4] youngest
        index, [24:16] volume, and 0 for an index at or above ``OWT_ENTRIES``
 
-A RETIRE command is refused and counted when its count is 0, when it exceeds
-PEER_LOG_COUNT or when an earlier RETIRE has not left yet. Otherwise the
-RETIRE goes on the link and PEER_LOG_COUNT drops by the count when it leaves.
+A RETIRE command is refused and counted when its count is 0 or exceeds
+PEER_LOG_COUNT less the counts of commands accepted but not yet sent, and
+when it arrives in the cycle in which a LINK_RESET from the peer takes effect.
+Otherwise it is sent, merged with any accepted commands that have not left
+into one RETIRE carrying the sum of their counts, and PEER_LOG_COUNT drops by
+that sum when the RETIRE leaves.
 
 Requests that meet
 ------------------
@@ -729,29 +774,38 @@ Requests that meet
 
    * - case
      - outcome
-   * - insert and release on one entry in one cycle
-     - the new write gets no match bit for the leaving entry and cannot name it
-       as youngest, and the leaving entry can be allocated from the next cycle
+   * - insert and release of another entry in one cycle
+     - the new write gets no match bit for the leaving entry and cannot name
+       it as youngest, and the leaving entry can be taken from the next cycle
    * - two or more entries releasable in one cycle
      - one host ack per cycle, order free; releasable entries never overlap
        each other
-   * - release and error host ack in one cycle
-     - both are issued, one per cycle, order free
-   * - ACK and LINK_RESET for one entry
-     - an ACK that arrives before the LINK_RESET may end the write with status
-       0 or 3 (order free). An ACK that arrives after it is dropped and
-       counted, and the write ends with status 3. The write gets exactly one
-       host ack either way.
-   * - duplicate ACK, or ACK after the entry was reused
-     - dropped and counted (state or sequence mismatch)
+   * - release or abort and error host ack in one cycle
+     - the table's ack goes first, and the error ack waits for a cycle with
+       nothing from the table
+   * - ACK and LINK_RESET close together
+     - an ACK checked before the abort may end the write with status 0, and
+       one checked in the abort's cycle or later is dropped and counted, the
+       write ending with status 3. The write gets exactly one host ack either
+       way.
+   * - header leaving as the peer's LINK_RESET takes effect
+     - the header carries the old epoch and the write ends with status 3
+   * - duplicate ACK
+     - accepted with no effect while the entry is acked and still open,
+       dropped and counted once it has left
+   * - ACK after the entry was reused, or from before a core reset or a
+       LINK_RESET
+     - dropped and counted (sequence or epoch mismatch)
    * - LOG and RETIRE in the receive queue together
      - applied in arrival order, and a RETIRE is checked against an occupancy
        that counts every LOG ahead of it
+   * - LOG or RETIRE while our link is down
+     - dropped and counted, credit returned
    * - LOG during replay
-     - appended, and issued by the running replay before it ends
+     - appended, and presented by the running replay before it ends
    * - RETIRE during replay
-     - records retired before they are read are skipped, and at most two
-       records already read (on ``replay_desc`` or read ahead) are still issued
+     - records retired before they reach ``replay_desc`` are skipped, and a
+       record already on ``replay_desc`` stays until taken
    * - second replay trigger while one runs, or ``failover_req`` and COMMAND
        together
      - one replay, the other trigger ignored
@@ -764,22 +818,22 @@ Requests that meet
      - not accepted; one handed to the ``clk`` side before the reset acts once
        and its response is lost
    * - AXI read and write presented together
-     - the read goes first, then the write
-   * - hardware event or count in the cycle of a W1C or clear-on-read
-     - the event bit stays set, and a read returns the count before the new
-       event and leaves 1
-   * - register write and clear-on-read in one access cycle
-     - the slave serves one access at a time, so the read acts first
+     - the write goes first, then the read
+   * - hardware event in the cycle of a W1C write
+     - the event bit stays set
+   * - count in the cycle of a clear-on-read
+     - the read returns the count before the new event and leaves 1
    * - link credits at zero
      - nothing is sent, data or message, until a credit arrives
    * - receive credits at zero
-     - the switch must not send, and a message past 8 is dropped
-   * - RETIRE command above PEER_LOG_COUNT, or 0, or while one waits
-     - refused, nothing sent, RETIRE_ERRORS counts it
-   * - RETIRE received beyond LOG_COUNT, or 0
-     - dropped, RETIRE_ERRORS counts it
+     - the switch must not send, and a message past 8 is lost
+   * - RETIRE command while earlier ones wait to leave
+     - accepted if within PEER_LOG_COUNT less the waiting counts, and merged
+       with them into one RETIRE
+   * - RETIRE command waiting when the peer's LINK_RESET arrives
+     - dropped without a count, since the peer's log is empty
    * - descriptor-ring write and read in one cycle
-     - the write goes first and the read a cycle later, never of the same slot
+     - the write goes first and the read a cycle later
    * - staging write and read on one bank in one cycle
      - the write goes first and the read a cycle later
    * - scoreboard requests to the two volumes of one word, or to one volume,
@@ -787,14 +841,18 @@ Requests that meet
      - each sees the result of the one before, as if done one at a time
    * - WRITE waiting while PEER_LOG_COUNT is 1,024
      - held until a RETIRE leaves
-   * - HELD and LINK_RESET crossing (both engines reset, or the peer resets
-       while our LINK_RESET is on the way)
-     - our link comes up on whichever arrives first, and a HELD that arrives
-       with the link up is ignored. A HELD that arrives before the peer's
-       LINK_RESET is loaded and then zeroed by it, so the count ends true.
+   * - HELD with a tag other than ours, or with the link up
+     - ignored and not counted
+   * - LINK_RESET from the peer while our link is down
+     - processed (HELD reply queued), and if its tag is new our LINK_RESET
+       goes again first; the link comes up only on the HELD with our tag
+   * - LINK_RESET while a HELD reply waits
+     - the reply is replaced by one with the newest count and tag
    * - HELD reply and a WRITE ready to start
      - the HELD goes first
    * - LINK_RESET, HELD and RETIRE waiting together
      - sent in that order, then the next WRITE header
+   * - message ready inside a write
+     - rides on the write's next beat
    * - table full or ring queue full
-     - the head of the waiting queue waits, and every write behind it
+     - the head of the waiting queue waits, and every good write behind it

@@ -7,15 +7,16 @@ writes, checks their T10-DIF guards, orders writes that overlap, mirrors each
 good write to the peer over the switch's nontransparent port, writes it to the
 local cache memory, and returns the host ack once the write and every earlier
 overlapping write are persistent on the peer. It also keeps a log of the peer's
-writes and replays it in sequence order when the peer fails.
+writes and replays it, oldest first, when the peer fails.
 
-The block is one flat level, ``akure_mce``, in ASAP7. It has about 82,000 cells
-and 16 SRAMs and runs at 1.175 GHz (851 ps) at SS, 0.63 V, 100 C. The ports,
-registers and message formats are given in the Akure-MCE interface document.
-This specification follows the customer's Akure-MCE partition hand-off
-(sections Function, Throughput and size, Clocks and modes, Floorplan and
-Targets) and the Akure-MCE architecture plan, with the fixes of the plan
-review folded in.
+The block is one flat level, ``akure_mce``, in ASAP7. With 42 open-write
+entries it has about 83,000 cells and 16 SRAMs and runs at 1.175 GHz (851 ps)
+at SS, 0.63 V, 100 C. The ports, registers and message formats are given in
+the Akure-MCE interface document. This specification follows the customer's
+Akure-MCE partition hand-off (sections Function, Throughput and size, Clocks
+and modes, Floorplan and Targets) and the Akure-MCE architecture plan, with
+the fixes of the plan reviews and of the protocol models folded in (see the
+Akure-MCE design review).
 
 Function
 --------
@@ -31,14 +32,14 @@ A good write then takes, in arrival order, an entry of the open-write table, a
 slot in its host queue's descriptor ring and the next sequence number of its
 volume. At insert the table compares it with every open entry and records which
 older open writes overlap it. Transmit then reads its beats from staging and
-sends each one to the link (north) and the cache port (east) together, with the
-write's header on the sideband of the first link beat.
+sends each one to the link (north) and the cache port (east), with the write's
+header on the sideband of the first link beat.
 
 The peer's remote ack comes back on the 128-bit receive stream, out of order.
 A write's host ack leaves once its own ack is in and every older overlapping
 write has left the table. For example, if write B overlaps write A and B's ack
-arrives first, B waits until A's ack arrives and A's host ack has gone, and B's
-host ack follows within a cycle or two.
+arrives first, B waits until A's ack arrives and A has left the table, and B's
+host ack follows a few cycles later.
 
 In the other direction the engine logs every write header of the peer in the
 mirror log, checking that each volume's records arrive in sequence. The peer
@@ -62,29 +63,32 @@ Units
      - memories
    * - ``mce_intake``
      - host stream, guard CRC and reference tag per sector, staging slot
-       allocation, the 8-place waiting queue, error host acks
+       allocation, the 8-place waiting queue of good writes, error host acks
      -
    * - ``mce_staging``
      - 8 slots of 64 beats, one write and one read per cycle
      - 8 x 256x128 (4 lanes x 2 banks)
    * - ``mce_desc_ring``
-     - descriptor of every open write, 8 queues x 64 slots
+     - descriptor of every open write, 8 queues x 64 slots, read for the
+       host ack's tag and queue
      - 2 x 256x128 (queues 0-3, 4-7)
    * - ``mce_owt``
-     - open-write table, ``OWT_ENTRIES`` flop entries, one-cycle insert
+     - open-write table, ``OWT_ENTRIES`` flop entries, insert pipeline with
+       the overlap compare
      -
    * - ``mce_seq_sb``
      - per-volume sequences, two instances (local next sequence, peer
        expected sequence)
      - 2 x 256x64, one per instance
    * - ``mce_tx``
-     - link transmit with credits, cache write port, peer-log count
+     - queue of inserted writes, link transmit with credits, link messages,
+       cache write buffer and port, peer-log count
      -
    * - ``mce_rx``
-     - link receive queue and message decode
+     - link receive queue, message decode, log occupancy
      -
    * - ``mce_retire``
-     - ack matching, release of host acks, aborts on LINK_RESET
+     - ack matching, releases and aborts, host ack port
      -
    * - ``mce_mlog``
      - ring of 1,024 peer records
@@ -115,103 +119,179 @@ Normal operation
 Intake
 ~~~~~~
 
-A write needs a free staging slot at its first beat, and ``host_in_ready`` stays
-low at a first beat until one is free. The waiting queue keeps each
-descriptor with its slot number, in arrival order. The CRC over
-512 bits is split into two pipeline stages ahead of the per-sector accumulate,
+A beat that arrives while no write is open starts a write, takes the lowest
+free staging slot and brings the write's descriptor. The write ends with the
+beat that carries ``host_in_last``. Since ``host_in_ready`` is registered, the
+engine cannot see a first beat coming, and it keeps ready high only while a
+slot would be free for a write that starts on the next beat. Inside a write
+that means one free slot beyond the write's own. Ready can therefore fall
+inside a write that took the last free slot, and it rises again when transmit
+frees one.
+
+The CRC of each beat is formed from eight 64-bit partial CRCs in the cycle
+after the port register and folded into the sector's guard in the next cycle,
 so one beat is checked every cycle. On the last beat of each sector the guard
 is compared with the accumulated CRC and the reference tag with (LBA + sector
-index) modulo 2^32. The verdict of the write is known four cycles after its
-last beat.
+index) modulo 2^32. A good write then joins the 8-place waiting queue in
+arrival order. A bad write does not join it. Its error ack waits for the host
+ack port and frees the staging slot as it leaves.
 
 Staging
 ~~~~~~~
 
 Lane k of a beat (bits 128k+127 to 128k) goes to the lane's bank given by the
-beat's parity, at address {slot, beat[5:1]}. A write and a read in the same
-cycle collide only when their beats have the same parity. The write then goes
-first and the read waits a cycle, after which the two stay on opposite banks
-while both run at one beat per cycle. The read is captured in a flop in the
-channel next to the SRAM.
+beat's parity, at address {slot, beat[5:1]}. When an intake write and a
+transmit read want the same bank in one cycle, the write goes first and the
+read waits a cycle, after which the two stay on opposite banks while both run
+at one beat per cycle. Read data is captured in a flop in the channel next to
+each SRAM and selected by bank in the following cycle.
 
 Insert
 ~~~~~~
 
-The head of the waiting queue is inserted once it is complete and good, a
-table entry is free and its queue has a free ring slot. A write that waits
-holds back every write behind it, good or bad. Insert runs at most once every
-two cycles, because the local scoreboard needs a read-modify-write per insert.
+The head of the waiting queue is issued to the table once an entry and a ring
+slot of its queue are free (writes already on their way into the table count
+as taking an entry). A write that waits holds back every good write behind it.
+The issue asks the local scoreboard for the volume's next sequence, and the
+write lands in the lowest free entry three cycles later.
 
-The table compares the new write with every open entry in one cycle. Two writes
-overlap when their volumes are equal and their block ranges
-[LBA, LBA + sectors - 1] intersect. The new entry's match vector gets one bit
-for each overlapping open entry, and its youngest-overlap field names the most
-recently inserted of them, with a valid bit. The new write's fields are
-registered once per quarter of the table, so the fan-out to 64 entries is
-split four ways. The ring slot is the lowest free slot of the write's queue,
-and the descriptor is written there at insert.
+The scoreboard keeps two volumes per 64-bit word. It reads the word in the
+issue cycle t, captures it in a flop at t + 1, forms the sequence and the new
+word at t + 2 in a write-back register, and writes the word back at t + 3. An
+issue at t + 2 that reads the same word takes it from the write-back register.
+The single port cannot read and write in one cycle, so the scoreboard takes no
+request in its write-back cycle, and issues are at least two cycles apart. An
+issue three cycles after the previous one therefore waits a cycle. At full
+rate issues come every 64 cycles, so the stall costs nothing there. A volume
+that has no sequence yet starts at 0.
+
+In the two cycles before the write lands, the table compares its block range
+with every open entry. Two writes overlap when their volumes are equal and
+their ranges [LBA, LBA + sectors - 1] intersect. The new write is registered
+once per quarter of the table, the parts of each 48-bit compare are
+registered per entry in the first cycle and combined in the second, and the
+write that lands during the first cycle is compared from its pipeline
+registers. The new entry's match vector gets one bit for each overlapping
+open entry, and its youngest-overlap field names the most recently inserted
+of them, with a valid bit. Only entries that are open at the start of the
+landing cycle and do not free in it count. An entry that frees in the landing
+cycle thus gets no match bit and cannot be the youngest, and the column clear
+of that cycle leaves the new entry alone. The descriptor is written to its
+ring slot as the write lands.
 
 Transmit and cache write
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Transmit sends writes whole, in insert order. It reads the descriptor from the
-ring to build the WRITE header, then reads the beats from staging one per
-cycle. Each beat is presented on ``link_tx`` and ``cache_wr`` in the same cycle,
-at cache address plus beat index. A beat needs a link credit and a cache port
-that has taken the previous beat. The entry is marked SENT when its header
-leaves, and the staging slot is freed after the last beat has been taken by
-the cache port.
+A write reaches transmit when it lands in the table, with its sequence, so no
+header can leave before its sequence is known. Transmit keeps the header
+fields of up to 8 inserted writes and sends writes whole, in insert order.
 
-The engine keeps the number of its records in the peer's log. It adds one per
-WRITE sent and subtracts the count of each RETIRE sent. It never sends a WRITE
-that would take the count past 1,024.
+Each beat needs a link credit and a place in the 4-beat cache buffer. Transmit
+then reads the beat from staging, and two cycles later the beat is loaded into
+the link port registers and, directly or through the buffer, into the cache
+port registers, at cache address plus beat index. The two copies leave
+together unless the cache port holds back, and the link can run up to six
+beats ahead of the cache port. The first link beat carries the WRITE header.
+The entry is marked SENT when the header leaves, and the staging slot is freed
+as the last beat is read from it.
+
+The engine keeps the number of its records in the peer's log
+(PEER_LOG_COUNT). It adds one per WRITE sent, subtracts the count of each
+RETIRE as it leaves, loads the count from the HELD that answers its own
+LINK_RESET, and zeroes it when the peer's LINK_RESET arrives. A WRITE header
+that would take the count past 1,024 waits.
+
+Firmware retires records in the peer's log by writing a count to the RETIRE
+register. Commands that arrive while an earlier one waits to leave are merged
+into one RETIRE carrying the sum of their counts, which frees exactly the same
+records on the peer. A command is refused and counted in RETIRE_ERRORS when
+its count is 0 or larger than PEER_LOG_COUNT less the counts accepted but not
+yet sent.
+
+RETIRE, LINK_RESET and HELD ride on the sideband of a data beat other than a
+write's first, or go alone between writes. The switch takes every link cycle
+after a header as that write's next beat, so a message never goes alone
+between a header and the write's last beat. A message that becomes ready
+inside a write waits for the write's next beat. Every link cycle, beat or lone
+message, costs one credit.
 
 Receive
 ~~~~~~~
 
-Messages enter an 8-deep queue and are applied strictly in arrival order, one
-at a time. An ACK takes one cycle and a LOG two, because the LOG needs a check
-in the peer scoreboard. A credit goes back on ``link_rx_credit`` as each
-message leaves the queue.
+Messages enter an 8-deep queue and are taken strictly in arrival order, at
+most one a cycle. An ACK goes to ack retire in the cycle it is taken. A LOG
+waits for its check in the peer scoreboard, which has the timing of the local
+one, so LOGs are taken about one every five cycles. A RETIRE is checked
+against the log occupancy in the cycle after it is taken and applied in the
+next. A credit goes back on ``link_rx_credit`` for each message taken,
+including a message of an unknown type, which is ignored.
 
 Ack retire
 ~~~~~~~~~~
 
-An ACK is accepted when its entry is open and SENT and its sequence and epoch
-equal the entry's, and the entry is then marked acked. Every other ACK is
-dropped and counted. An entry is released when it is acked, its match vector is
-clear and all its beats have been taken by the cache port. One entry is
-released per cycle. Release clears the entry's column in every match vector,
-invalidates every youngest-overlap field that names it, frees its ring slot
-and the entry, and queues its host ack with status 0. The tag and queue of the
-host ack are kept in the entry, so release needs no ring read.
+An ACK is checked over two cycles. In the first, the entry named by the ACK
+is looked up and its sequence and the ACK's epoch are compared. In the second,
+the ACK is accepted if the entry is open and SENT, both compare, and the entry
+is not being aborted in that cycle. The epoch is compared with the current
+epoch, which every SENT entry's header carries, because each step of the epoch
+aborts the entries sent before it (see Link reset received). An accepted ACK
+marks its entry acked. A repeated ACK for an entry that is acked but still
+waits for an older overlap is accepted again with no effect. Every other ACK
+is dropped and counted in ACK_DROPS.
+
+An entry is released with status 0 once it is acked and its match vector is
+clear. Release clears the entry's column in every match vector, invalidates
+every youngest-overlap field that names it, frees its ring slot and the entry,
+and reads the ring slot for the host ack's tag and queue. For an ACK that
+finds its entry releasable at once, the ring is read in the second cycle of
+the check on the guess that the entry will be released, and the host ack
+leaves 5 cycles after the ACK reaches the pins. An entry that becomes
+releasable later, when an older overlap leaves, is found by a search one cycle
+behind and takes two or three cycles more.
+
+The host ack port takes one ack per cycle into a 4-place buffer ahead of its
+port registers. The table comes first: aborts (status 3), then delayed
+releases, then the release of a fresh ACK, lowest entry first within each
+group. The intake's error acks (status 1 and 2) go only in a cycle in which
+the table has nothing to send, so they can overtake good writes that wait for
+a table entry but never hold up a release.
 
 Mirror log
 ~~~~~~~~~~
 
-The log is a ring of 1,024 records of 128 bits (record k in SRAM k[9:8] at
-address k[7:0]) with head and tail pointers. A LOG whose volume's expected
-sequence is unset or equal to the record's sequence is appended at the tail,
-and the expected sequence becomes sequence + 1. Since each volume's records are
-only appended in sequence, arrival order is per-volume sequence order. A RETIRE
-of N moves the head forward by N.
+The log is a ring of 1,024 records of 128 bits over four SRAMs, interleaved
+on the two low pointer bits, with head and tail pointers. A LOG whose volume's
+expected sequence is unset or equal to the record's sequence is appended at
+the tail, and the expected sequence becomes sequence + 1. Otherwise the LOG is
+dropped and counted in LOG_DROPS. A LOG that finds 1,024 records in the log is
+dropped and counted without touching the scoreboard. A RETIRE(N) moves the
+head forward by N, and a RETIRE of 0 or beyond the occupancy is dropped and
+counted in RETIRE_ERRORS. When an append and a replay read want the same SRAM
+in one cycle, the append goes first.
 
 Replay
 ~~~~~~
 
-A replay walks the log from the head to the tail and presents each record on
-``replay_desc``. It follows records appended while it runs and ends when it
-reaches the tail. Replay frees nothing, so a second replay issues the same
-records again, less those retired in between.
+A replay starts on a rise of ``failover_req`` (after its synchronizer) or on
+COMMAND.REPLAY, and a trigger while one runs is ignored. It walks the log from
+the head, presents each record on ``replay_desc`` with valid/ready, follows
+records appended while it runs, and ends when every record up to the tail has
+been taken. One record waits in a buffer behind the port register, and
+``replay_valid`` is low for a cycle after each transfer, so replay presents at
+most one record every two cycles. Replay frees nothing, so a second replay
+presents the same records again, less those retired in between.
 
 Control
 ~~~~~~~
 
-The AXI4-Lite slave and its port registers run on ``aclk``. The registers live
-on ``clk``. A toggle flop on ``aclk``, sampled on ``clk``, tells the ``clk``
-side which of its edges line up with an ``aclk`` rising edge, and every
-register write, command and read side effect acts once, on such an edge. Paths
-between the two clocks are timed as one core cycle with no exception.
+The AXI4-Lite slave and its port registers run on ``aclk``, and the registers
+live on ``clk``. The slave takes one access at a time, a write before a read
+when both wait, and takes a write's address and data together. It hands the
+access to the ``clk`` side as a request held for one ``aclk`` cycle. A toggle
+flop on ``aclk``, sampled on ``clk``, tells the ``clk`` side which of its
+edges line up with an ``aclk`` rising edge, and the access acts exactly once,
+on that edge. Paths between the two clocks are timed as one core cycle with
+no exception.
 
 Pass-through
 ~~~~~~~~~~~~
@@ -219,207 +299,289 @@ Pass-through
 ``pass_out`` is ``pass_in`` delayed by two ``clk`` cycles through two register
 stages, both in the scan chains.
 
-Special cases
+Link protocol
 -------------
 
-Intake errors
-~~~~~~~~~~~~~
+Epoch
+~~~~~
 
-A write whose beat count does not match its descriptor is treated as a guard
-error, because ``host_in_last`` is trusted as the end of the write and the
-descriptor is not. Beats past the 64th have no staging place, so they are taken
-and discarded. A bad write frees its staging slot and leaves through the
-waiting queue in arrival order, so its error ack can wait behind a good write
-that waits for a table entry. The status of each outcome is listed in the
-interface document.
+The epoch is 8 bits. It is cleared only by the power-on reset and advances by
+one at the end of every core reset and at every LINK_RESET taken from the
+peer. A WRITE header carries the epoch at which it leaves, the switch returns
+it in the ACK, and an ACK is accepted only with the current epoch.
 
-Insert and release in one cycle
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The step at the end of a core reset keeps a late ACK from before the reset
+from matching a write after it that reuses the same entry and sequence. The
+step at a LINK_RESET does the same for a write that the LINK_RESET aborts. The
+peer may have taken that write's LOG and dropped it, so the switch can still
+return its ACK, and the freed entry may meanwhile hold a write to another
+volume with the same sequence. An ACK would have to be owed across 256 epoch
+steps to match wrongly, and the Akure-MCE integration notes (section Link)
+bound how long the switch may owe one.
 
-An entry that is released in the cycle of an insert gets no bit in the new
-match vector and is not a candidate for the youngest field. It can be
-allocated again from the next cycle on.
+Link start after our own reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a core reset the engine clears both scoreboards (256 cycles) with its
+ports closed. It then grants its 8 receive credits, and transmit sends
+LINK_RESET as its first link cycle once the switch has returned a credit. The
+LINK_RESET carries our tag, which is the epoch when our first LINK_RESET after
+the reset leaves.
+
+The link stays down until a HELD arrives whose tag equals our tag. That HELD
+loads PEER_LOG_COUNT with the number of our records that the peer still holds
+and brings the link up (STATUS.LINK_UP). Any other HELD is ignored and not
+counted, for example the reply to a LINK_RESET from an earlier life when two
+core resets come close together.
+
+While the link is down no WRITE header leaves, and every LOG and RETIRE that
+arrives is dropped and counted in LOG_DROPS or RETIRE_ERRORS, with its credit
+returned. They come from a peer that had not yet taken our LINK_RESET. The
+peer zeroes its count of our records when it takes it, so logging them would
+let the peer overflow our log later. Writes that arrive meanwhile are checked
+and inserted and wait in the table.
 
 Link reset received
 ~~~~~~~~~~~~~~~~~~~
 
 A LINK_RESET from the peer means that the peer engine has had a core reset,
 that its log is empty and that its switch port lost whatever it held. The
-engine then does the following, in one pass:
+engine takes it when no LOG or RETIRE is in progress and then does the
+following:
 
-1. It queues a HELD reply with the number of records in its own mirror log.
-2. It zeroes its count of records in the peer's log and cancels a RETIRE that
-   has not left yet (the refusal is counted).
-3. It marks every expected peer sequence as unset by clearing the peer
-   scoreboard (256 cycles). LOG processing waits for the clear, and every
-   message behind a waiting LOG waits too.
-4. It ends every open write whose header has left and whose host ack has not
-   been queued, with status 3, and frees the entry. A later ACK for it fails
-   the entry-state or sequence check and is dropped.
-5. It sets the PEER_RESET event.
+1. It advances the epoch.
+2. It queues a HELD reply with the number of records in its own mirror log and
+   the LINK_RESET's tag. A LINK_RESET taken while a reply still waits replaces
+   that reply.
+3. It zeroes PEER_LOG_COUNT and drops a RETIRE that has not left yet, without
+   counting it. A RETIRE command that arrives in that very cycle is refused
+   and counted.
+4. It marks every expected peer sequence unset by clearing the peer
+   scoreboard (256 cycles). LOG processing waits for the clear.
+5. Two cycles after the epoch step, it ends every SENT entry, acked or not,
+   with status 3. This includes the entry whose header leaves in that cycle,
+   so exactly the writes whose header carries the old epoch are ended. An ACK
+   checked in that cycle is dropped, and the receive queue takes nothing in
+   the two cycles, so every later ACK is checked after the abort. The ended
+   entries leave on the host ack port one per cycle, each freeing its column,
+   youngest fields and ring slot as it leaves. A release already decided
+   completes with status 0.
+6. It sets the PEER_RESET event.
 
-A write whose header has left but whose beats are still going out is ended too,
-and its remaining beats are still sent on both ports, so the link framing and
-the local cache copy stay whole. Writes inserted but not yet sent stay open and
-are sent after the HELD reply has left. The local next sequences are kept, so
-the peer takes the first record of each volume after its reset as that volume's
-starting value. The log of the peer's records is kept, because a replay after a
-later peer failure needs it.
+No WRITE header leaves while the HELD reply waits. The peer drops every LOG
+that arrives before our HELD, so a header sent ahead of it would be counted by
+us and never logged. A write whose header left before the abort but whose
+beats are still going out is ended too, and its remaining beats are still
+sent on both ports, so the link framing and the local cache copy stay whole.
+Writes inserted but not yet sent stay open and are sent after the HELD reply.
+The local next sequences are kept, and the peer takes the first record of each
+volume after its reset as that volume's starting value. Our log of the peer's
+records is kept, because a replay after a later peer failure needs it.
 
-Link start after our own reset
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-After a core reset the engine sends LINK_RESET before any other message. It
-grants its 8 receive credits only after the LINK_RESET has left, so any ACK
-that the peer gets for a LOG we take reaches the peer behind our LINK_RESET
-(the integration notes require the switch to keep that order). It sends no
-WRITE until the link is up. The link comes up when a HELD arrives,
-which loads the count of our records in the peer's log. It also comes up when
-a LINK_RESET from the peer arrives first, with the count at zero, because the
-peer's log was emptied by its own reset. A HELD that arrives while the link is
-up is ignored.
-
-Until the link is up, every LOG is taken from the queue and dropped without
-being counted. Such a LOG was sent before the peer saw our LINK_RESET, so the
-peer ends that write with status 3 and drops its ACK. In the other direction,
-a HELD reply goes ahead of every WRITE header that has not started when the
-reply is queued. Every WRITE that an engine counts after zeroing its count
-therefore reaches the peer after the HELD, when the peer's link is up, and is
-logged.
+When both engines reset close together, our LINK_RESET can be lost in the
+peer's receive queue at its reset, and we would wait for its HELD for ever.
+So when we take a LINK_RESET whose tag differs from the last one taken (or is
+the first since our reset) while our link is down, transmit sends our
+LINK_RESET again with the same tag, ahead of the HELD reply. A LINK_RESET with
+a repeated tag is processed as above but sends nothing again, so the exchange
+cannot ping-pong.
 
 Message priority on the link
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-When several messages wait, LINK_RESET goes first, then HELD, then RETIRE, then
-the next WRITE header. A message other than WRITE rides on the sideband of a
-data beat that is not a write's first. It goes alone only between writes, so
-every link cycle inside a write's beat count carries a data beat.
+When several messages wait, LINK_RESET goes first, then HELD, then RETIRE. A
+WRITE header waits while our LINK_RESET or a HELD reply waits, while the link
+is down, and while PEER_LOG_COUNT, with the headers already on their way,
+would pass 1,024.
+
+Unprotected window
+~~~~~~~~~~~~~~~~~~
+
+A core reset of the peer empties its log at once, but we learn of it only
+when its LINK_RESET arrives. A write whose ACK reaches us in between gets
+status 0 although the peer's log no longer holds it, nor any earlier record of
+ours. The engine cannot close this window. PEER_RESET tells firmware that the
+mirror was lost, and firmware must treat the writes acknowledged before it as
+not protected by the peer's log.
+
+Replay order
+~~~~~~~~~~~~
+
+Within one epoch of the sender, a volume's records are appended only in
+sequence, so replay presents them in sequence order. After the sender's core
+reset its sequences restart at 0 while its older records stay in our log, so
+the log can hold volume 7 with sequences 56 and 57 (epoch 3) followed by 0 and
+1 (epoch 4). Replay keeps arrival order, which is the right order across the
+reset, and the record's epoch field separates the two lives. The consumer of
+``replay_desc`` must not reorder records by sequence across epochs.
 
 Receive faults
 ~~~~~~~~~~~~~~
 
-With both engines working, a LOG never meets a set expected sequence that
-differs from its own, and never finds the log full, because the sender counts
-the records it has in our log. A LOG dropped for either reason therefore means
-that the mirror is no longer complete, and firmware sees it in LOG_DROPS. The
-outcome of each received message is listed in the interface document.
+With both engines working and linked, a LOG never meets a set expected
+sequence that differs from its own and never finds the log full, because the
+sender counts the records it has in our log. A LOG dropped for either reason
+therefore means that the mirror is no longer complete, and firmware sees it in
+LOG_DROPS. The outcome of each received message is listed in the interface
+document.
 
 Replay with other traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A LOG during replay is appended as at any other time, and the replay reaches it
-before it ends. A RETIRE during replay moves the replay pointer to the new head
-if the pointer lies behind it. A record already read from the log when the
-RETIRE takes effect is still issued. At most two such records exist, the one
-on ``replay_desc`` and one read ahead. A trigger while a replay runs is
-ignored. A replay of an empty log starts and ends at once, so
-``failover_active`` is high for one cycle and REPLAY_DONE is set.
+A LOG during replay is appended as at any other time, and the replay reaches
+it before it ends. A RETIRE during replay that frees records not yet presented
+moves the walk on to the new oldest record, and a freed record in the buffer
+or on its way from the log is dropped. Once a record is on ``replay_desc`` it
+stays there, valid and unchanged, until ``replay_ready`` takes it, even if a
+RETIRE frees it meanwhile, and a record that moves to the port in the cycle of
+the free is still presented. A LINK_RESET does not stop a replay. A replay of
+an empty log starts and ends at once, so ``failover_active`` is high for one
+cycle and REPLAY_DONE is set.
+
+Intake errors
+~~~~~~~~~~~~~
+
+A write whose beat count does not match its descriptor is treated as a guard
+error, because ``host_in_last`` is trusted as the end of the write and the
+descriptor is not. Beats past the 64th have no staging place, so they are
+taken and discarded. The engine finds the start of a write from the end of
+the one before, so a ``host_in_first`` inside a write is taken as data. The
+status of each outcome is listed in the interface document.
 
 Throughput and sizing
 ---------------------
 
 The throughput target is one 512-bit beat per cycle at the host intake. A 4 KiB
-write is 64 beats, so at full rate one write arrives every 64 cycles and, since
-each write holds one table entry until its host ack, the table bounds the ack
+write is 64 beats, so at full rate one write arrives every 64 cycles. Each
+write holds one table entry until its host ack, so the table bounds the ack
 time that full rate can carry.
 
 The remote-ack time is counted from the clock edge at which a write's first
 beat is accepted at ``host_in`` to the edge at which its ACK is sampled at
 ``link_rx``. With the pipelines below, write n's first beat is accepted at edge
-F, its last beat at F + 63 and it is inserted at F + 70. Its ACK arrives at
-F + A and its entry is free for another insert from F + A + 5. Write n + E (E =
-``OWT_ENTRIES``) is inserted at F + 64E + 70 and needs that entry, so full rate
-holds while
+F and its last at F + 63, and it is issued to the table in the cycle after
+edge F + 67. Its ACK arrives at F + A, and the table counts its entry free
+again at edge F + A + 5, so the entry can be issued again in the cycle after
+that edge. Write n + E (E = ``OWT_ENTRIES``) is issued in the cycle after edge
+F + 64E + 67 and needs that entry, so full rate holds while
 
-    A + 5 <= 64E + 70, that is A <= 64E + 65.
+    A + 5 <= 64E + 67, that is A <= 64E + 62.
 
 Full rate therefore holds for 4 KiB writes whenever acks return within
-64 x ``OWT_ENTRIES`` cycles, with 65 cycles to spare. The ring slot is held for
-the same time, and a staging slot for about 140 cycles, so neither binds.
+64 x ``OWT_ENTRIES`` cycles, 2,688 cycles at 42 entries, with 62 cycles to
+spare. The ring slot is held for the same time, and a staging slot for about
+140 cycles, so neither binds.
 
-Counted from the send instead, the reference is the edge after which the first
-beat is presented on ``link_tx``, 75 cycles after F. Full rate then holds only
-while the ack time from the send is at most 64E - 10 cycles. The workload run
-(``test=workload``) puts every write on one queue and returns each ACK exactly
+Counted from the send instead, the reference is the edge after which the
+header is on ``link_tx``, about 76 cycles after F. The workload run
+(``test=workload``) puts every write on one queue, returns each ACK exactly
 64 x ``OWT_ENTRIES`` cycles after the first beat was accepted, and prints
-``FIGURE intake_beats_per_cycle`` over its steady-state window. It also reports
-the longest ack time counted from the send at which full rate still holds,
-which is 64E - 10 with the planned pipeline.
+``FIGURE intake_beats_per_cycle`` over its steady-state window. It also
+reports the longest ack time counted from the send at which full rate still
+holds, 64E less the longest header delay it saw.
 
 Full rate also needs a switch credit pool that covers the credit round trip
-(see the integration notes) and a peer that retires records at the rate of
-writes, since the engine stops sending at 1,024 records in the peer's log.
-RETIRE rides on data beats, so retiring costs no link cycles at full rate.
+(see the Akure-MCE integration notes, section Link) and a peer that retires
+records at the rate of writes, since the engine stops sending at 1,024
+records in the peer's log. RETIRE rides on data beats, so retiring costs no
+link cycles at full rate.
 
-``OWT_ENTRIES`` is the sizing parameter, planned at 64 and allowed from 32 to
-64. The customer accepts 32 to 72, but one host queue's ring has 64 slots, and
-a host that uses a single queue can keep no more than 64 writes open. With 72
-entries such a host would reach only 64/72 = 0.89 beats per cycle, so the
-parameter is capped at 64. After the first synthesis it is set to the value in
-that range that comes nearest 82,000 cells. The customer's estimates (82,000
-cells at 64, 53,000 at 32) give about 900 cells per entry, so 64 stays unless
-synthesis lands far from the estimate. At 64 entries, full rate holds for ack
-times up to 4,096 cycles (3.5 us), and at 32 entries up to 2,048 cycles.
+``OWT_ENTRIES`` is the sizing parameter, allowed from 32 to 64. The customer
+accepts 32 to 72 and asks for the value nearest the planned 82,000 cells after
+the first synthesis. One host queue's ring has 64 slots, so a host that uses a
+single queue can keep no more than 64 writes open, and with 72 entries it would
+reach only 64/72 = 0.89 beats per cycle. The parameter is therefore capped at
+64. The first synthesis at 64 entries came out well above the plan, so the
+size was chosen by trial syntheses of the same RTL at 851 ps:
+
+.. list-table:: Trial syntheses by table size
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ``OWT_ENTRIES``
+     - cells
+     - full rate with acks within (cycles)
+   * - 64
+     - 108,391
+     - 4,096
+   * - 48
+     - 88,358
+     - 3,072
+   * - 44
+     - 84,468
+     - 2,816
+   * - 42
+     - 82,661
+     - 2,688
+   * - 40
+     - 80,268
+     - 2,560
+
+``OWT_ENTRIES`` is 42, the value nearest 82,000 cells. The table's two
+entry-by-entry matrices (match vectors and the age order that finds the
+youngest overlap) grow with the square of the entries, which is why the cell
+count falls so fast. The run record Run 05: sizing the open-write table gives
+the full list and the register counts and areas.
 
 Pipelines
 ---------
 
 Edges are numbered from the edge at which the port register samples the
-event. These are the planned pipelines. Verification checks the bounds at the
-ports given in the interface document and the full-rate figure above.
+event. These are the pipelines of the RTL when nothing stalls. Verification
+checks the bounds at the ports given in the interface document and the
+full-rate figure above.
 
 .. list-table:: Insert pipeline (last beat sampled at edge L)
    :header-rows: 1
-   :widths: 12 88
+   :widths: 14 86
 
    * - edge
      - action
    * - L + 1
-     - CRC stage 1, partial XOR terms over 512 bits
+     - partial CRCs of the beat's eight 64-bit pieces registered
    * - L + 2
-     - CRC stage 2, the beat's contribution
+     - sector guard accumulated
    * - L + 3
-     - sector accumulate
+     - guard compared, write's verdict registered
    * - L + 4
-     - guard and reference-tag compare, verdict written to the waiting queue
+     - good write in the waiting queue, issued in the next cycle when an
+       entry and a ring slot are free
    * - L + 5
-     - head complete and good, entry and ring slot free, local scoreboard read
-       issued
+     - scoreboard read, new write registered once per quarter of the table
    * - L + 6
-     - scoreboard word captured
+     - scoreboard word captured, partial compares registered per entry
    * - L + 7
-     - sequence taken (with write-back bypass), table compare, entry and match
-       vector written, descriptor written to the ring
+     - sequence formed (with write-back bypass), overlap vector registered
    * - L + 8
-     - transmit picks the entry and reads the ring
+     - entry written with its sequence, match vector and youngest field,
+       write handed to transmit, descriptor on its way to the ring
    * - L + 9 to L + 12
-     - staging read of beat 0, header built, lane mux and port registers, so
-       the first beat is on ``link_tx`` and ``cache_wr`` after edge L + 12
+     - beat 0 issued when a credit and a cache buffer place are free,
+       staging read and capture, header built, port registers loaded, so the
+       first beat is on ``link_tx`` and ``cache_wr`` after edge L + 12
 
 .. list-table:: Ack to host ack (ACK sampled at edge t)
    :header-rows: 1
-   :widths: 12 88
+   :widths: 14 86
 
    * - edge
      - action
    * - t + 1
-     - message decoded into the receive queue, or past it when the queue is
-       empty
+     - message taken from the receive queue, or straight from the port
+       register when the queue is empty
    * - t + 2
-     - entry selected by index, sequence and epoch compared, acked set
+     - entry looked up, sequence and epoch compared
    * - t + 3
-     - releasable entries found (acked, match vector clear, all beats taken),
-       one picked
+     - entry state checked, acked set or released, ring read issued
    * - t + 4
-     - entry released, column cleared, host ack queued
+     - ring slot freed, ring data captured
    * - t + 5
-     - host ack output register loaded, and ``host_ack_valid`` is high after
-       this edge
+     - entry freed in the table and its column cleared, host ack port
+       registers loaded, and ``host_ack_valid`` is high after this edge
 
 The ack path takes at most 5 cycles without contention. Contention comes from
-another releasable entry, an error host ack, a waiting LOG ahead in the
-receive queue or ``host_ack_ready`` held low.
-
+another release or abort, a message ahead in the receive queue, a ring write
+in the same cycle, a full host ack buffer or ``host_ack_ready`` held low.
 Timing budgets
 --------------
 
@@ -463,10 +625,9 @@ logic and wire) is derated by 5%, so
 Every flop becomes a scan flop, so the SDFHx1 rows bind. The RTL is pipelined
 for 640 ps of logic and wire between RVT flops. LVT flops give 36 ps more and
 may be used on the binding paths, within the limit of 25% SLVT cells (LVT is not
-counted there). The binding paths are the one-cycle insert (new write fanned
-out to every entry, 48-bit range compares, volume compare, match vector written
-into the new entry), the CRC stages, the release pick over 64 entries and the
-SRAM reads.
+counted there). The binding paths are the overlap compare (the new write fanned
+out to every entry and the 48-bit range compares, split over two cycles), the
+youngest search, the CRC stages, the release pick and the SRAM reads.
 
 The SRAM models have a typical view only, so their arcs are derated by 10% and
 their figures here are estimates. A read gives data 218 x 1.10 = 240 ps after
@@ -742,21 +903,34 @@ Shift stagger
 
 In ``shift`` the scan flops are split into four stagger groups, and each group
 holds at most a quarter of them (rounded up). Group g is clocked by
-``scan_clk`` delayed by g steps. A step is at least 250 ps at FF for both
-edges, about 590 ps at SS, built from seven HB4xp67 cells in
-``mce_delay_line``, so group 3 lags by about 1.8 ns at SS, well inside the 5 ns
-high phase. In ``capture`` every group takes the undelayed ``scan_clk``, so
-functional paths see no stagger. The ``aclk`` group takes the undelayed test
+``scan_clk`` delayed by g steps. A step is seven HB4xp67 cells in
+``mce_delay_line``, 282 to 343 ps at FF and 571 to 761 ps at SS by the kit's
+Liberty, above the 250 ps that shift timing needs. Group 3 therefore lags by
+at most about 2.3 ns at SS, well inside the 5 ns high phase. In ``capture``
+every group takes the undelayed ``scan_clk``, so functional paths see no
+stagger. The ``aclk`` group takes the undelayed test
 clock in both test modes, so the AXI flops belong to group 0.
 
-Each group's select between its delayed and undelayed clock is held by a latch
-that is transparent only while both the undelayed ``scan_clk`` and the group's
-delayed clock are low. A change of ``scan_en`` therefore never cuts or adds a
-pulse, whether it comes while the clock runs or while it is stopped low. For
-example, when the tester lowers ``scan_en`` with the clock stopped low after the
-last shift pulse, every select moves to the undelayed clock before the
-capture pulse, and the first shift pulse after capture is staggered again.
-Each mode's SDC fixes the selects by case analysis, with a comment.
+Each group's select between its delayed and undelayed clock is held by a
+latch (DLLx1) that is transparent only while ``scan_clk``, the group's delayed
+clock and a late copy of each are all low. The late copies, two more HB4xp67
+cells, are the ones that feed the group's clock mux, so a select that passes
+just before the latch closes still settles before either clock edge reaches
+the mux. A change of ``scan_en`` therefore never cuts or adds a pulse, whether
+it comes while the clock runs or while it is stopped low. For example, when
+the tester lowers ``scan_en`` with the clock stopped low after the last shift
+pulse, every select moves to the undelayed clock before the capture pulse,
+and the first shift pulse after capture is staggered again. The kit has no
+2:1 clock mux cell, so each mux is an INVx2 and an AO22x2, and group 0 goes
+through the same mux path as the others.
+
+The stagger unit simulation checks this at FF and SS. It sweeps the
+``scan_en`` edge across the clock period in 25 ps steps and across a 30 ns
+stopped-low clock (2 ps steps near the edges), in both directions, with 2,000
+scenarios per corner, and measures steps of 283 to 313 ps at FF and 582 to
+651 ps at SS. It passes at both corners and fails with the latch removed and
+with the late mux inputs removed. Each mode's SDC fixes the selects by case
+analysis, with a comment.
 
 Group 0 is the undelayed group. It holds every port register, functional and
 scan, and the head and tail flop of every chain, so port timing and port skew
@@ -781,17 +955,49 @@ must not be timed. The case analysis on ``scan_en`` turns off the scan flop's
 conditional D checks. The kit's SDFHx1 also carries an unconditional D check,
 so the shift SDC removes the D checks between groups by exceptions that name
 each pair of groups, with a written reason. That this removes exactly those
-checks and nothing else is shown with ``signoff run --only timing`` on the first
-placed database, before anything is built on it.
+checks and nothing else will be shown with ``signoff run --only timing`` on the
+first placed database once the chains are stitched. That run is planned and
+has not been done yet.
 
 Resets
 ------
 
 ``rst_n`` (core), ``por_n`` (power-on) and ``aresetn`` (AXI) are asynchronous
-active-low inputs, each synchronized by two flops in its own domain. Every
-other flop has a synchronous reset or none (wide data registers), so every flop
-can become a scan flop. The timing of the ports around a reset is given in the
-interface document.
+active-low inputs. Every flop has a synchronous reset or none (wide data
+registers), so every flop can become a scan flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 26 26
+
+   * - reset
+     - asserted by
+     - released by
+     - resets
+   * - core
+     - ``rst_n`` or ``por_n`` low, at once from the pin
+     - the two-flop synchronizer on ``clk``
+     - everything on ``clk`` except the epoch
+   * - power-on
+     - ``por_n`` low, at once from the pin
+     - the two-flop synchronizer on ``clk``
+     - the epoch (and, through the core and AXI resets, everything else)
+   * - AXI
+     - ``por_n`` low at once, or ``aresetn`` low through its synchronizer on
+       ``aclk``
+     - the synchronizer on ``aclk``
+     - the AXI slave and its port registers
+
+The core and power-on resets assert straight from their pins, through the
+reset tree, so every flop with a reset is defined from the first edge after
+power-up while the synchronizers still hold unknown values. The pins are given
+two core cycles (1,702 ps) to reach every flop, and the synchronized release
+comes later. ``aresetn`` alone asserts through its synchronizer too, because
+an access handed to the core just before it must still complete. In
+``scan_mode`` the synchronizers are bypassed and the tester drives the resets
+directly: the core reset is ``rst_n`` or ``por_n`` low, the power-on reset
+``por_n`` low and the AXI reset ``aresetn`` low. The timing of the ports
+around a reset is given in the interface document.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -799,22 +1005,17 @@ Core reset alone
 A core reset is a link-down event. All core state returns to its reset value,
 except the epoch. Open writes get no host ack, and the host treats them as
 aborted. The staging, table, rings, receive queue and mirror log are emptied
-(their pointers are core state), and the registers on ``clk`` return to their
-reset values. The pass-through outputs 0.
+(their pointers are core state), so our log of the peer's records is lost. The
+registers on ``clk`` return to their reset values, and the pass-through
+outputs 0.
 
-When the reset ends, the epoch is incremented. The engine then keeps its ports
-closed while it clears both scoreboards (256 cycles). After that
-``host_in_ready`` may rise and the AXI slave accepts transfers again. The engine
-starts with no link credits, because the switch port is reset with it and
-grants its pool again. It sends LINK_RESET as soon as it has a credit, then
-grants its 8 receive credits, and sends no WRITE until the link is up (see
-Link start after our own reset). Writes that arrive meanwhile are checked and
-inserted and wait in the table.
-
-The epoch is 8 bits. It is cleared only by ``por_n`` and advanced once at the
-end of every core reset, so an ACK from before a reset never matches a write
-from after it, even when the new write reuses the same entry and sequence. An
-ACK would have to be delayed across 256 core resets to match wrongly.
+When the reset ends, the epoch advances. The engine then keeps its ports
+closed while it clears both scoreboards (256 cycles). After that STATUS.READY
+rises, ``host_in_ready`` may rise, the AXI slave accepts transfers again and
+the 8 receive credits are granted. The engine starts with no link credits,
+because the switch port is reset with it and grants its pool again. It sends
+LINK_RESET as soon as it has a credit and no WRITE until its link is up (see
+Link start after our own reset).
 
 AXI reset alone
 ~~~~~~~~~~~~~~~
@@ -827,21 +1028,134 @@ effect exactly once, and its response is lost with the reset.
 Power-on reset
 ~~~~~~~~~~~~~~
 
-``por_n`` is asserted with ``rst_n`` at power-up. While low it clears the epoch
-and also holds the core in reset. Since the epoch is advanced when the core
-reset ends, EPOCH reads 1 after power-up. The epoch flop has a defined value
-after ``por_n``, as the four-state simulation requires.
+``por_n`` is asserted at power-up. It asserts the core and AXI resets as well,
+and while low it clears the epoch. The epoch advances when the core reset
+ends, so EPOCH reads 1 after power-up.
 
 Protocol models
 ---------------
 
-Two Murphi models (``make model``) check the link protocol and the table
-pipeline at the smallest size at which requests collide. The message
-model has two engines with LOG, ACK, RETIRE, LINK_RESET and HELD, core resets
-of either engine and failover replay, and treats a message that a state does
-not expect as an error. The pipeline model follows the insert and retire
-pipelines cycle by cycle, with the table, match vectors, youngest fields and
-the guard-fail path, and only the stalls and bypasses stated here. Both check
-ownership, data, order and deadlock against the rules in the sections
-Special cases and Resets. Their results, and what each model leaves out, are
-kept with the run records.
+Two Murphi models check the link protocol and the table pipeline at the
+smallest sizes at which requests collide. ``make model`` checks both with every
+fix in place, and ``murphi/run.sh cases`` turns each fix off in turn and
+passes only if the verifier then finds the expected counterexample. Each
+verifier is compiled with ``-O2 -mcx16`` and runs on 4 threads.
+
+The message model holds two engines and the switch between them at the level
+of link messages: LOG, ACK, RETIRE, LINK_RESET and HELD, core resets of
+either engine at any point, and failover replay. The switch keeps one buffer
+per transmitting port, acks a WRITE once the peer has taken its LOG (appended
+or dropped), and delivers acks in any order. Its checks are credit
+conservation, entry ownership, a peer-log count that matches the peer's log,
+per-volume sequence order within a sender epoch, an ACK that releases only its
+own write and is never dropped for a live one, host acks in overlap order, no
+acknowledged write missing from the peer's log outside the unprotected window,
+and deadlock (a calm run always drains to an idle, linked state).
+
+The pipeline model follows one engine's insert and ack pipelines cycle by
+cycle, with the table, match vectors, youngest fields, scoreboard
+read-modify-write, host ack port, guard-fail acks and a LINK_RESET, and only
+the stalls and bypasses stated in this specification. It checks that no entry,
+ring slot or sequence is taken twice, that the scoreboard never reads and
+writes in one cycle, that match vectors and youngest fields are exact, that an
+ACK marks only its own write, that no status 0 host ack overtakes an older
+overlapping write, that no write ended by LINK_RESET gets status 0, and
+deadlock.
+
+.. list-table:: Model runs
+   :header-rows: 1
+   :widths: 18 46 14 12 10
+
+   * - run
+     - size
+     - states
+     - time
+     - result
+   * - message model
+     - 2 engines (only one takes host writes), 2 entries, 2 volumes, 2-bit
+       sequence, 2-place log, credit pool and receive queue of 1, at most 2
+       core resets, epoch 0 to 10
+     - 10,135,594
+     - 93 to 109 s
+     - no error
+   * - pipeline model
+     - 3 entries, 2 volumes in one scoreboard word, 1-bit sequence, 1 host
+       queue of 3 ring slots, 1 LINK_RESET
+     - 957,196
+     - 29 to 33 s
+     - no error
+   * - 15 variants, one fix off each
+     - as above, 1 thread
+     - 39 to 30,843 each
+     - about 7 min in all
+     - 15 counterexamples, as expected
+
+The models leave some things out. In the message model only one engine takes
+host writes, the replay walk itself is not modelled (failover is exercised
+only in the variant that drops LOGs during replay), the scoreboard clears take
+no time, a write is one link cycle, the epoch never wraps and a run has at
+most two core resets. The pipeline model has no block ranges (writes overlap
+when their volumes are equal), one host queue, no core reset and a 1-bit
+sequence. The testbench covers the range compare, the replay walk and the
+wrap.
+
+Each counterexample is summarized under its name in ``tests/cases/murphi/``.
+Twelve of them are repeated as directed cases in the testbench runs below. The
+last three need two events in one exact cycle, which no directed case sets up
+yet. Their rules are stated as assertions in the RTL, but the testbench build
+does not enable assertions, so the bench does not check them yet.
+
+.. list-table:: Counterexamples and the testbench
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - counterexample
+     - rule it shows
+     - testbench
+   * - ``case1_epoch_reset``
+     - the epoch advances at the end of a core reset
+     - ``test=core_reset``, late ACK after the reset
+   * - ``case2_no_held``
+     - HELD reloads the peer-log count
+     - ``test=core_reset`` (peer holds 1,000 records),
+       ``test=peer_reset`` (1,020)
+   * - ``case3_log_dropped_in_replay``
+     - a LOG during replay is appended
+     - ``test=replay``, LOGs during the replay
+   * - ``case4_no_abort``
+     - LINK_RESET ends the SENT writes with status 3
+     - ``test=peer_reset``, writes sent before the LINK_RESET
+   * - ``case5_expected_zero``
+     - expected sequences become unset
+     - ``test=peer_reset``, first LOG of a volume after the LINK_RESET
+   * - ``ack_after_abort``
+     - the epoch advances at every LINK_RESET taken
+     - ``test=peer_reset``, late ACK of an aborted write whose entry was
+       reused on another volume
+   * - ``stale_held``
+     - HELD carries the LINK_RESET's tag
+     - ``test=core_reset``, HELD with a wrong tag ignored
+   * - ``write_before_link_reset``
+     - LOG and RETIRE dropped while the link is down
+     - ``test=core_reset``, LOG and RETIRE before the HELD
+   * - ``write_before_held_reply``
+     - no WRITE header while a HELD reply waits
+     - ``test=peer_reset``, and every run checks it at ``link_tx``
+   * - ``lost_link_reset``
+     - LINK_RESET sent again on a new tag while the link is down
+     - ``test=peer_reset``, peer's LINK_RESET during our link-down
+   * - ``scoreboard_bypass``
+     - write-back bypass
+     - ``test=ordering``, two volumes of one word back to back
+   * - ``write_back_port``
+     - no scoreboard request in the write-back cycle
+     - ``test=ordering``, back-to-back inserts after a full table
+   * - ``insert_meets_free``
+     - an entry freed in the landing cycle is left out
+     - none yet
+   * - ``send_meets_link_reset``
+     - the abort takes the header leaving in its cycle
+     - none yet
+   * - ``ack_meets_abort``
+     - an ACK checked in the abort cycle is dropped
+     - none yet
