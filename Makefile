@@ -25,7 +25,7 @@ model:
 model-check: bench-trace
 	@status=0; for log in $(BENCH_DIR)/*.log; do \
 		case $$log in *build.log) continue;; esac; \
-		echo "== $$log"; python3 model/check_trace.py $$log | tail -1 || status=1; \
+		echo "== $$log"; python3 model/check_trace.py --owt-entries 42 $$log > $$log.check || status=1; tail -1 $$log.check; \
 	done; exit $$status
 
 # Floorplan and scan targets on the placed design

@@ -102,7 +102,7 @@ def flush(engine, batch):
     batch.clear()
 
 
-def check_stream(stream, owt_entries=64, ack_latency=None):
+def check_stream(stream, owt_entries=mce_model.OWT_ENTRIES, ack_latency=None):
     results = mce_model.Results()
     engine = mce_model.Engine(owt_entries=owt_entries, results=results, ack_latency=ack_latency)
     batch = []
@@ -157,9 +157,13 @@ def report(results, lines, out):
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("log", nargs="?", default="-", help="testbench log, - for stdin")
-    parser.add_argument("--owt-entries", type=int, default=64)
-    parser.add_argument("--ack-latency", type=int, default=None,
-                        help="also require each OK host ack within this many cycles of its ACK")
+    parser.add_argument("--owt-entries", type=int, default=mce_model.OWT_ENTRIES,
+                        help="table entries of the design (default %(default)s)")
+    parser.add_argument("--ack-latency", type=int, default=None, metavar="CYCLES",
+                        help="also require host_ack_valid within CYCLES clock cycles of an "
+                             f"uncontended ACK (the design's figure is {mce_model.ACK_LATENCY}); "
+                             "the trace's labels then differ by at most CYCLES + 1. Use it "
+                             "only on runs that hold host_ack_ready high.")
     args = parser.parse_args(argv)
     if args.log == "-":
         results, lines = check_stream(sys.stdin, args.owt_entries, args.ack_latency)

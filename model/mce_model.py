@@ -21,6 +21,8 @@ STAGING_SLOTS = 8
 MAX_BEATS = 64
 RX_CREDITS = 8
 CLEAR_CYCLES = 256
+OWT_ENTRIES = 42
+ACK_LATENCY = 5
 ID_VALUE = 0x4D434531
 
 # checker tolerances
@@ -33,6 +35,8 @@ RX_LATENCY = 16
 RESET_GRACE = 6
 REPLAY_END_LATENCY = RX_LATENCY + 8
 OWED_BEFORE_RESET = 64
+TABLE_FIRST_SLACK = 8
+HOST_ACK_QUEUE = 6
 
 
 # CRC16 T10-DIF
@@ -112,12 +116,16 @@ def make_ack(entry, epoch, sequence):
     return ACK << 124 | entry << 118 | epoch << 110 | sequence << 86
 
 
-def make_count_message(kind, count):
-    return kind << 124 | count
+def make_count_message(kind, count, tag=0):
+    return kind << 124 | tag << 110 | count
 
 
 def message_count(message):
     return message & 0x7FF
+
+
+def message_tag(message):
+    return (message >> 110) & 0xFF
 
 
 # register map
@@ -276,8 +284,11 @@ class HostWrite:
         self.link_done_cycle = None
         self.cache_left = 0
         self.ack_cycle = None
+        self.ack_credit = None
         self.ack_drop_events = []
         self.abort = None
+        self.abort_since = None
+        self.unblocked = None
         self.hack_cycle = None
 
     @property
@@ -326,11 +337,14 @@ def write_verdict(write):
 
 
 class LinkReset:
-    __slots__ = ("cycle", "occupancy", "reply_cycle")
+    __slots__ = ("cycle", "latest", "tag", "occupancy", "epoch_before", "reply_cycle")
 
-    def __init__(self, cycle, occupancy):
+    def __init__(self, cycle, latest, tag, occupancy, epoch_before):
         self.cycle = cycle
+        self.latest = latest
+        self.tag = tag
         self.occupancy = occupancy
+        self.epoch_before = epoch_before
         self.reply_cycle = None
 
 
@@ -355,11 +369,13 @@ class Replay:
 
 
 class Engine:
-    def __init__(self, owt_entries=64, results=None, ack_latency=None):
+    def __init__(self, owt_entries=OWT_ENTRIES, results=None, ack_latency=None):
         self.owt_entries = owt_entries
         self.results = results if results is not None else Results()
         self.ack_latency = ack_latency
+        # None until a power-on reset or the first header, EPOCH read or LINK_RESET shows it
         self.epoch = None
+        self.epoch_register = Timeline(None)
         self.write_number = 0
         self.core_in_reset = False
         self.reset_assert_cycle = None
@@ -389,13 +405,20 @@ class Engine:
         self.link_credits = 0
         self.link_cycles = 0
         self.link_reset_sent = None
+        self.our_tag = None
+        self.link_down = True
         self.held_cycle = None
+        self.ignored_held_cycle = None
         self.peer_log = [0, 0]
         self.peer_log_register = Timeline((0, 0))
-        self.link_resets = []
-        self.held_replies = deque()
+        self.last_peer_tag = None
+        self.pending_resets = []
+        self.resend_due = None
+        self.resend_allowed = False
         self.retire_commands = []
         self.rx_credits = 0
+        self.rx_waiting = deque()
+        self.rx_prompt = None
         self.rx_messages = 0
         self.rx_latest = cycle
         self.peer_clear_until = cycle
@@ -407,6 +430,7 @@ class Engine:
         self.replay_restart = None
         self.replayed = Timeline(0)
         self.last_host_ack_cycle = None
+        self.recent_host_acks = deque(maxlen=HOST_ACK_QUEUE)
         self.control = Timeline(1)
         self.owt_select = Timeline(0)
         self.link_up = Timeline(0)
@@ -415,6 +439,19 @@ class Engine:
         for bit in self.event_sets:
             self.event_sets[bit] = []
             self.event_clears[bit] = [cycle]
+
+    # epoch
+    def _set_epoch(self, earliest, latest, value):
+        self.epoch = value
+        self.epoch_register.record(earliest, latest, value)
+
+    def _advance_epoch(self, earliest, latest):
+        if self.epoch is not None:
+            self._set_epoch(earliest, latest, (self.epoch + 1) & 0xFF)
+
+    def _learn_epoch(self, cycle, value):
+        if self.epoch is None:
+            self._set_epoch(cycle, cycle, value)
 
     def _quiet(self, cycle):
         if self.core_in_reset:
@@ -452,11 +489,10 @@ class Engine:
                     # failover_req held high through the reset looks like a new rising
                     # edge to the cleared synchronizer, so an empty replay may run
                     self.event_sets[EVENT_REPLAY_DONE].append((cycle, cycle + CLEAR_CYCLES, False))
-                if self.epoch is not None:
-                    self.epoch = (self.epoch + 1) & 0xFF
+                self._advance_epoch(cycle, cycle)
         elif kind == "por":
             if level == 0:
-                self.epoch = None
+                self._set_epoch(cycle, cycle, 0)
         elif kind == "axi":
             self.axi_in_reset = level == 0
 
@@ -550,7 +586,16 @@ class Engine:
                        f"header while {write.name()} has {write.link_beats} of "
                        f"{write.beat_total} beats sent")
             if kind != WRITE:
-                self._link_beat(cycle, write, data)
+                index = write.link_beats
+                # The switch would take this cycle as the write's next beat, so a message
+                # whose data is not that beat went alone and is kept off the beat count.
+                alone = (kind != NONE and write.beats is not None and index < len(write.beats)
+                         and data != write.beats[index])
+                self.check("no lone message inside a write", not alone, cycle,
+                           f"{MESSAGE_NAMES.get(kind, kind)} alone between beats {index - 1} and "
+                           f"{index} of {write.name()}")
+                if not alone:
+                    self._link_beat(cycle, write, data)
                 if kind != NONE:
                     self._link_message(cycle, kind, side)
                 return
@@ -610,14 +655,29 @@ class Engine:
         self.pending_tx.popleft()
         self.check("store and forward", write.last_cycle is not None and write.last_cycle < cycle,
                    cycle, f"{write.name()} sent before its last beat")
-        self.check("WRITE only after LINK_RESET and HELD",
-                   self.link_reset_sent is not None and self.held_cycle is not None
-                   and self.held_cycle < cycle, cycle,
-                   f"{write.name()} sent with no HELD received since the core reset")
-        if self.epoch is None:
-            self.epoch = fields["epoch"]
-        self.check("WRITE carries the epoch", fields["epoch"] == self.epoch, cycle,
-                   f"epoch {fields['epoch']}, expected {self.epoch}")
+        linked = (self.link_reset_sent is not None and self.held_cycle is not None
+                  and self.held_cycle < cycle)
+        if not linked and self.ignored_held_cycle is not None:
+            self.check("HELD taken only with our own tag while the link is down", False, cycle,
+                       f"{write.name()} sent after the HELD of cycle {self.ignored_held_cycle}, "
+                       f"which does not carry our tag {self.our_tag}")
+        else:
+            self.check("WRITE only after LINK_RESET and HELD", linked, cycle,
+                       f"{write.name()} sent with no HELD received since the core reset")
+        self._learn_epoch(cycle, fields["epoch"])
+        # With a peer LINK_RESET at link_rx and our HELD reply still to leave, a header
+        # with the epoch from before that LINK_RESET left before it was taken, so the
+        # LINK_RESET aborts it. Any other header there left while the reply was pending.
+        before_take = False
+        if self.pending_resets:
+            first = self.pending_resets[0]
+            before_take = fields["epoch"] == first.epoch_before and cycle <= first.latest
+            self.check("no WRITE header while a HELD reply is pending", before_take, cycle,
+                       f"{write.name()} with epoch {fields['epoch']} after the LINK_RESET of "
+                       f"cycle {first.cycle} and before the HELD reply")
+        else:
+            self.check("WRITE carries the epoch", fields["epoch"] == self.epoch, cycle,
+                       f"epoch {fields['epoch']}, expected {self.epoch}")
         self.check("WRITE header reserved bits zero", fields["low_bits"] == 0, cycle,
                    "bits 1:0 set")
         entry = fields["entry"]
@@ -634,14 +694,14 @@ class Engine:
                    f"queue {write.desc.queue} has {queue_open} open writes")
         self.check("peer log never past 1024", self.peer_log[0] + 1 <= PEER_LOG_LIMIT, cycle,
                    f"WRITE with at least {self.peer_log[0]} records in the peer's log")
-        ambiguous = any(reset.reply_cycle is None for reset in self.link_resets)
         self.peer_log[1] += 1
-        if not ambiguous:
-            self.peer_log[0] += 1
+        if before_take:
+            write.abort = "must"
+            write.abort_since = self.pending_resets[0].latest
         else:
-            write.abort = write.abort or "may"
+            self.peer_log[0] += 1
         low, high = self.peer_log_register.last
-        self.peer_log_register.record(cycle - 2, cycle, (low if ambiguous else low + 1, high + 1))
+        self.peer_log_register.record(cycle - 2, cycle, (low if before_take else low + 1, high + 1))
         write.header_cycle = cycle
         write.entry = entry
         write.epoch = fields["epoch"]
@@ -652,43 +712,105 @@ class Engine:
     def _link_message(self, cycle, kind, side):
         count = message_count(side)
         if kind == LINK_RESET:
-            self.check("LINK_RESET sent once per core reset", self.link_reset_sent is None, cycle,
-                       "second LINK_RESET")
-            if self.link_reset_sent is None:
-                self.link_reset_sent = cycle
+            self._link_reset_sent(cycle, side)
         elif kind == HELD:
-            reset = self.held_replies.popleft() if self.held_replies else None
-            self.check("HELD answers a received LINK_RESET", reset is not None, cycle,
-                       "HELD with no LINK_RESET received")
-            if reset is not None:
-                self.check("HELD carries the log occupancy", count == reset.occupancy, cycle,
-                           f"HELD({count}), log held {reset.occupancy}")
-                reset.reply_cycle = cycle
+            self._held_sent(cycle, side)
         elif kind == RETIRE:
             self._retire_sent(cycle, count)
         else:
             self.check("link sideband message type", False, cycle,
                        f"type {MESSAGE_NAMES.get(kind, kind)} on the link")
 
-    def _retire_sent(self, cycle, count):
-        matched = None
-        for command in self.retire_commands:
-            if command.decision == "refuse":
-                continue
-            if command.count == count:
-                matched = command
-                break
-            if command.decision == "send":
-                break
-        self.check("RETIRE sent for an accepted command", matched is not None, cycle,
-                   f"RETIRE({count}) with no command pending")
-        if matched is None:
+    def _link_reset_sent(self, cycle, side):
+        tag = message_tag(side)
+        self.check("LINK_RESET fields zero", side & ~(0xF << 124 | 0xFF << 110) == 0, cycle,
+                   f"0x{side:032x}")
+        if self.link_reset_sent is None:
+            self.link_reset_sent = cycle
+            self.our_tag = tag
+            self._learn_epoch(cycle, tag)
+            epochs = self.epoch_register.values(cycle - 2, cycle)
+            self.check("LINK_RESET carries our epoch", tag in epochs, cycle,
+                       f"tag {tag}, epoch {epochs}")
             return
-        index = self.retire_commands.index(matched)
-        for skipped in self.retire_commands[:index]:
-            self._refuse(skipped)
-        del self.retire_commands[:index + 1]
-        self.check("RETIRE command count legal", 0 < count, cycle, "RETIRE(0) sent")
+        again = self.resend_due is not None or self.resend_allowed
+        self.check("LINK_RESET again only for a new peer tag while the link is down", again,
+                   cycle, f"LINK_RESET at cycle {self.link_reset_sent} already sent")
+        self.check("LINK_RESET again with the same tag", tag == self.our_tag, cycle,
+                   f"tag {tag}, the first had {self.our_tag}")
+        self.resend_due = None
+        self.resend_allowed = False
+
+    def _held_sent(self, cycle, side):
+        count = message_count(side)
+        tag = message_tag(side)
+        pending = self.pending_resets
+        if not self.check("HELD answers a received LINK_RESET", bool(pending), cycle,
+                          "HELD with no LINK_RESET received"):
+            return
+        self.check("HELD fields zero", side & ~(0xF << 124 | 0xFF << 110 | 0x7FF) == 0, cycle,
+                   f"0x{side:032x}")
+        # A LINK_RESET taken while the reply is pending replaces it, and one already past
+        # its latest take must have been taken, so the reply answers that one or a newer one.
+        oldest = max((index for index, reset in enumerate(pending) if reset.latest < cycle),
+                     default=0)
+        candidates = list(range(len(pending) - 1, oldest - 1, -1))
+        matched = next((index for index in candidates
+                        if pending[index].tag == tag and pending[index].occupancy == count), None)
+        newest = pending[-1]
+        self.check("HELD carries the tag of the LINK_RESET it answers",
+                   any(pending[index].tag == tag for index in candidates), cycle,
+                   f"HELD tag {tag}, LINK_RESET tag {newest.tag}")
+        self.check("HELD carries the log occupancy",
+                   matched is not None or not any(pending[index].tag == tag
+                                                  for index in candidates), cycle,
+                   f"HELD({count}), log held {newest.occupancy}")
+        if matched is None:
+            matched = len(pending) - 1
+        answered = pending[:matched + 1]
+        if self.resend_due is not None and self.resend_due in answered:
+            self.check("our LINK_RESET again ahead of the HELD reply", False, cycle,
+                       f"peer LINK_RESET of cycle {self.resend_due.cycle} carries a new tag "
+                       f"while our link is down")
+            self.resend_due = None
+        for reset in answered:
+            reset.reply_cycle = cycle
+        del pending[:matched + 1]
+
+    def _retire_merge(self, count):
+        """Commands that one RETIRE(count) can carry: the oldest pending ones, each
+        undecided command either in the sum or refused. Returns (included, refused)."""
+        commands = [command for command in self.retire_commands if command.decision != "refuse"]
+        choices = {0: ([], [])}
+        for command in commands:
+            grown = {}
+            for total, (included, refused) in choices.items():
+                added = total + command.count
+                if added <= count and added not in grown:
+                    grown[added] = (included + [command], refused)
+                if command.decision != "send" and total not in grown:
+                    grown[total] = (included, refused + [command])
+            choices = grown
+            if count in choices and choices[count][0]:
+                return choices[count]
+            if not choices:
+                break
+        return None
+
+    def _retire_sent(self, cycle, count):
+        merge = self._retire_merge(count) if count > 0 else None
+        self.check("RETIRE sent for an accepted command", merge is not None, cycle,
+                   f"RETIRE({count}) is not the sum of the oldest commands pending")
+        if merge is None:
+            return
+        included, refused = merge
+        for command in refused:
+            self._refuse(command)
+        last = self.retire_commands.index(included[-1])
+        for command in self.retire_commands[:last + 1]:
+            if command in included and command.error_event is not None:
+                self.counters[REG_RETIRE_ERRORS].resolve(command.error_event, False)
+        del self.retire_commands[:last + 1]
         self.peer_log = [max(0, self.peer_log[0] - count), max(0, self.peer_log[1] - count)]
         low, high = self.peer_log_register.last
         self.peer_log_register.record(cycle - AXI_WINDOW, cycle,
@@ -759,6 +881,14 @@ class Engine:
         self.check("rx credits: 8 plus one per message",
                    self.rx_credits <= RX_CREDITS + self.rx_messages, cycle,
                    f"{self.rx_credits} credits for {self.rx_messages} messages")
+        # Past the grant, each credit frees the oldest message, which was taken by then.
+        # The shortest wait seen is a message taken at once; a longer one waited in the queue.
+        if self.rx_credits > RX_CREDITS and self.rx_waiting:
+            arrival, write = self.rx_waiting.popleft()
+            wait = cycle - arrival
+            self.rx_prompt = wait if self.rx_prompt is None else min(self.rx_prompt, wait)
+            if write is not None and write.ack_cycle == arrival:
+                write.ack_credit = cycle
 
     def link_rx(self, cycle, message):
         if self._in_reset(cycle):
@@ -771,6 +901,7 @@ class Engine:
         if kind == LOG and cycle <= self.peer_clear_until:
             latest = max(latest, self.peer_clear_until + RX_LATENCY)
         self.rx_latest = latest
+        self.rx_waiting.append((cycle, None))
         if kind == LOG:
             self._rx_log(cycle, latest, message)
         elif kind == ACK:
@@ -778,13 +909,23 @@ class Engine:
         elif kind == RETIRE:
             self._rx_retire(cycle, latest, message_count(message))
         elif kind == LINK_RESET:
-            self._rx_link_reset(cycle, latest)
+            self._rx_link_reset(cycle, latest, message_tag(message))
         elif kind == HELD:
-            count = message_count(message)
-            self.held_cycle = cycle
-            self.peer_log = [count, count]
-            self.peer_log_register.record(cycle, latest, (count, count))
-            self.link_up.record(cycle, latest, 1)
+            self._rx_held(cycle, latest, message)
+
+    def _rx_held(self, cycle, latest, message):
+        # Any HELD but the one answering our own LINK_RESET is ignored and not counted
+        if (not self.link_down or self.link_reset_sent is None
+                or message_tag(message) != self.our_tag):
+            if self.link_down:
+                self.ignored_held_cycle = cycle
+            return
+        count = message_count(message)
+        self.link_down = False
+        self.held_cycle = cycle
+        self.peer_log = [count, count]
+        self.peer_log_register.record(cycle, latest, (count, count))
+        self.link_up.record(cycle, latest, 1)
 
     @property
     def log_occupancy(self):
@@ -794,7 +935,7 @@ class Engine:
         fields = record_fields(message)
         volume = fields["volume"]
         expected = self.peer_expected.get(volume)
-        if self.log_occupancy >= LOG_RECORDS:
+        if self.link_down or self.log_occupancy >= LOG_RECORDS:
             self.counters[REG_LOG_DROPS].add(cycle, latest)
             return
         if expected is not None and expected != fields["sequence"]:
@@ -806,7 +947,7 @@ class Engine:
         self.log_count.record(cycle, latest, self.log_occupancy)
 
     def _rx_retire(self, cycle, latest, count):
-        if count == 0 or count > self.log_occupancy:
+        if self.link_down or count == 0 or count > self.log_occupancy:
             self.counters[REG_RETIRE_ERRORS].add(cycle, latest)
             return
         for index in range(self.log_head, self.log_head + count):
@@ -814,22 +955,35 @@ class Engine:
         self.log_head += count
         self.log_count.record(cycle, latest, self.log_occupancy)
 
-    def _rx_link_reset(self, cycle, latest):
-        reset = LinkReset(cycle, self.log_occupancy)
-        self.link_resets.append(reset)
-        self.held_replies.append(reset)
+    def _rx_link_reset(self, cycle, latest, tag):
+        reset = LinkReset(cycle, latest, tag, self.log_occupancy, self.epoch)
+        self.pending_resets.append(reset)
+        self._advance_epoch(cycle, latest)
+        if self.link_down and tag != self.last_peer_tag:
+            # Our LINK_RESET may have been lost with the peer's reset, so it goes again. It
+            # is owed only if our first one had left before this LINK_RESET came.
+            if self.link_reset_sent is not None and self.link_reset_sent < cycle:
+                self.resend_due = self.resend_due or reset
+            else:
+                self.resend_allowed = True
+        self.last_peer_tag = tag
         self.peer_log = [0, 0]
         self.peer_log_register.record(cycle, latest, (0, 0))
         self.peer_expected.clear()
         self.peer_clear_until = latest + CLEAR_CYCLES
         self.event_sets[EVENT_PEER_RESET].append((cycle, latest, True))
+        drops = self.counters[REG_ACK_DROPS]
         for write in self.writes:
-            if write.header_cycle is None or write.ended:
+            if write.header_cycle is None or write.ended or write.abort == "must":
                 continue
-            if write.header_cycle <= cycle:
-                write.abort = "may" if write.ack_cycle is not None else "must"
+            if write.ack_cycle is None:
+                write.abort = "must"
+                write.abort_since = latest
             else:
-                write.abort = write.abort or "may"
+                # Released before the take, or aborted, and an ACK marking the entry in
+                # the cycle of the take loses to the abort and counts as dropped
+                write.abort = "may"
+                write.ack_drop_events.append(drops.add(write.ack_cycle, latest, certain=False))
 
     def _rx_ack(self, cycle, latest, message):
         fields = record_fields(message)
@@ -851,8 +1005,7 @@ class Engine:
             drops.add(cycle, latest, certain=False)
             return
         write.ack_cycle = cycle
-        if write.abort == "may":
-            write.ack_drop_events.append(drops.add(cycle, latest, certain=False))
+        self.rx_waiting[-1] = (cycle, write)
 
     # host ack
     def host_ack(self, cycle, tag, queue, status):
@@ -870,16 +1023,67 @@ class Engine:
         write = legal[0] if legal else candidates[0]
         for name, ok, detail in self._ack_checks(write, status):
             self.check(name, ok, cycle, f"{write.name()} status {status}: {detail}")
+        if status in (STATUS_GUARD, STATUS_REFTAG):
+            self._check_table_first(cycle, write)
+        previous = self.recent_host_acks[-1] if self.recent_host_acks else None
+        self.recent_host_acks.append(cycle)
         write.hack_cycle = cycle
         if write.good:
-            self.open_by_volume[write.desc.volume].remove(write)
+            volume_writes = self.open_by_volume[write.desc.volume]
+            volume_writes.remove(write)
+            for other in volume_writes:
+                if other.number > write.number and other.overlaps(write):
+                    other.unblocked = cycle
             for event in write.ack_drop_events:
-                self.counters[REG_ACK_DROPS].resolve(event, status == STATUS_ABORTED)
+                if status == STATUS_OK:
+                    self.counters[REG_ACK_DROPS].resolve(event, False)
         if status == STATUS_ABORTED:
             self.counters[REG_ABORTS].add(cycle - AXI_WINDOW, cycle + RX_LATENCY)
-        if self.ack_latency is not None and status == STATUS_OK and write.ack_cycle is not None:
-            self.check("ACK to host ack latency", cycle - write.ack_cycle <= self.ack_latency,
-                       cycle, f"{write.name()} acked at {write.ack_cycle}")
+        if self.ack_latency is not None and status == STATUS_OK:
+            self._check_ack_latency(cycle, write, previous)
+
+    def _check_ack_latency(self, cycle, write, previous):
+        # A trace line carries the number of the next rising edge: the design samples an
+        # LRX line at that edge, and a HACK line shows host_ack_valid from the edge before.
+        # The latency in cycles is therefore one less than the difference of the labels.
+        # Only an ACK without contention is held to it: no earlier overlapping write
+        # still open, no wait in the receive queue and no other host ack in between. Low
+        # host_ack_ready is not in the trace, so the check is for runs that keep it high.
+        if write.ack_cycle is None or write.abort is not None:
+            return
+        if write.unblocked is not None and write.unblocked >= write.ack_cycle:
+            return
+        if write.ack_credit is not None and write.ack_credit - write.ack_cycle > self.rx_prompt:
+            return
+        if previous is not None and previous > write.ack_cycle:
+            return
+        self.check("ACK to host ack latency", cycle - 1 - write.ack_cycle <= self.ack_latency,
+                   cycle, f"{write.name()} ACK at link_rx in cycle {write.ack_cycle}, "
+                   f"host_ack_valid after edge {cycle - 1}")
+
+    def _table_owed_since(self, write):
+        if write.ended or not write.good or write.header_cycle is None:
+            return None
+        if write.abort == "must":
+            return write.abort_since
+        # An acked write is owed from its ACK's credit, since the ACK may wait in the queue
+        if write.abort is None and write.ack_credit is not None \
+                and not self._earlier_open_overlaps(write):
+            return max(write.ack_credit, write.unblocked or write.ack_credit)
+        return None
+
+    def _check_table_first(self, cycle, error_write):
+        # The error ack was chosen no earlier than its verdict, and no earlier than the
+        # handshake HOST_ACK_QUEUE acks back, since that many chosen acks can wait at the
+        # port. A table ack owed well before that should have been chosen first.
+        acks = list(self.recent_host_acks)
+        loaded = max([error_write.last_cycle] + acks[-HOST_ACK_QUEUE:-HOST_ACK_QUEUE + 1])
+        owed = [(since, other) for other in self.writes
+                for since in [self._table_owed_since(other)]
+                if since is not None and since + TABLE_FIRST_SLACK < loaded]
+        waiting = ", ".join(f"{other.name()} owed since cycle {since}" for since, other in owed[:3])
+        self.check("host ack port serves the table first", not owed, cycle,
+                   f"error ack for {error_write.name()} while {waiting}")
 
     def _earlier_open_overlaps(self, write):
         return [other for other in self.open_by_volume[write.desc.volume]
@@ -1042,10 +1246,9 @@ class Engine:
             self.check("OWT_SELECT value", data in self.owt_select.values(start, cycle), cycle,
                        f"0x{data:08x}")
         elif address == REG_EPOCH:
-            if self.epoch is None:
-                self.epoch = data & 0xFF
-            self.check("EPOCH value", data == self.epoch, cycle,
-                       f"{data}, expected {self.epoch}")
+            self._learn_epoch(cycle, data & 0xFF)
+            values = self.epoch_register.values(start, cycle)
+            self.check("EPOCH value", data in values, cycle, f"{data}, expected one of {values}")
         elif address == REG_LOG_COUNT:
             values = self.log_count.values(start, cycle)
             self.check("LOG_COUNT value", data in values, cycle, f"{data}, expected one of {values}")
@@ -1153,8 +1356,11 @@ class Engine:
         if spare_credits > 0:
             self.check("LINK_RESET first after reset", self.link_reset_sent is not None, None,
                        "no LINK_RESET sent although credits were returned")
-            self.check("HELD answers a received LINK_RESET", not self.held_replies, None,
-                       f"{len(self.held_replies)} HELD replies not sent")
+            self.check("HELD answers a received LINK_RESET", not self.pending_resets, None,
+                       f"no HELD reply to the LINK_RESET of cycle {self.pending_resets[0].cycle}"
+                       if self.pending_resets else "")
+            self.check("our LINK_RESET again ahead of the HELD reply", self.resend_due is None,
+                       None, "no second LINK_RESET after a new peer tag while the link was down")
             self.check("RETIRE sent for an accepted command",
                        not any(command.decision == "send" for command in self.retire_commands),
                        None, "accepted RETIRE command never sent")
@@ -1178,7 +1384,7 @@ class Engine:
                 if write.link_beats > 0:
                     self.check("every cache write issued", False, None,
                                f"{write.name()} beat to 0x{address:06x} missing")
-        if cycle > self.rx_latest + RX_LATENCY and not self.held_replies:
+        if cycle > self.rx_latest + RX_LATENCY and not self.pending_resets:
             self.check("rx credits: 8 plus one per message",
                        self.rx_credits == RX_CREDITS + self.rx_messages, None,
                        f"{self.rx_credits} credits for {self.rx_messages} messages")

@@ -113,6 +113,10 @@ EXPECTED_FAILURE = {
     "write_before_held": "WRITE only after LINK_RESET and HELD",
     "stale_ack_release": "host ack after own ACK",
     "wrong_replay_order": "replay order",
+    "stale_held_taken": "HELD taken only with our own tag while the link is down",
+    "write_during_held_reply": "no WRITE header while a HELD reply is pending",
+    "log_while_link_down": "LOG_COUNT value",
+    "lone_message_in_write": "no lone message inside a write",
 }
 
 
@@ -478,9 +482,9 @@ def test_link_reset_aborts_sent_writes():
     trace.link_message(345, count_message(HELD, 0))
     trace.host_ack(346, acked, 0)
     trace.host_ack(347, sent, 3)
-    trace.send_write(350, waiting, 2, EPOCH, 0)
+    trace.send_write(350, waiting, 2, EPOCH + 1, 0)
     trace.receive(352, ack(1, EPOCH, 0))
-    trace.receive(360, ack(2, EPOCH, 0))
+    trace.receive(360, ack(2, EPOCH + 1, 0))
     trace.host_ack(366, waiting, 0)
     trace.axi_read(420, 0x034, 1)
     trace.axi_read(424, 0x028, 1)
@@ -509,8 +513,8 @@ def test_core_reset_advances_epoch_and_restarts_sequences():
     trace.add(350, "RST core 1")
     trace.rx_grant(610)
     trace.credits(610, 20)
-    trace.link_message(620, count_message(LINK_RESET, 0))
-    trace.receive(630, count_message(HELD, 1))
+    trace.link_message(620, count_message(LINK_RESET, 0, tag=EPOCH + 1))
+    trace.receive(630, count_message(HELD, 1, tag=EPOCH + 1))
     second = one_write(trace, 640, 0x2, volume=3)
     trace.send_write(650, second, 0, EPOCH + 1, 0)
     trace.receive(670, ack(0, EPOCH + 1, 0))
@@ -591,26 +595,209 @@ def test_chained_overlap_waits_for_the_oldest():
     assert failed(run(trace)) >= {"host ack after earlier overlapping writes"}
 
 
-@pytest.mark.parametrize("status", [0, 3])
-def test_header_racing_a_link_reset_may_go_either_way(status):
+def header_racing_a_link_reset(epoch, status):
     trace = Trace()
     power_up(trace)
     write = one_write(trace)
-    trace.receive(319, count_message(LINK_RESET, 0))
-    trace.send_write(321, write, 0, EPOCH, 0)
-    trace.link_message(330, count_message(HELD, 0))
+    trace.receive(319, count_message(LINK_RESET, 0, tag=7))
+    trace.send_write(321, write, 0, epoch, 0)
+    trace.link_message(330, count_message(HELD, 0, tag=7))
     if status == 0:
-        trace.receive(340, ack(0, EPOCH, 0))
+        trace.receive(340, ack(0, epoch, 0))
     trace.host_ack(346, write, status)
+    return run(trace)
+
+
+def test_header_with_the_old_epoch_after_a_link_reset_is_aborted():
+    clean(header_racing_a_link_reset(EPOCH, 3))
+    assert failed(header_racing_a_link_reset(EPOCH, 0)) == {"host ack status",
+                                                             "host ack after own ACK"}
+
+
+def test_header_with_the_new_epoch_before_the_held_reply_fails():
+    assert failed(header_racing_a_link_reset(EPOCH + 1, 0)) == {
+        "no WRITE header while a HELD reply is pending"}
+
+
+def test_epoch_advances_on_every_peer_link_reset():
+    trace = Trace()
+    power_up(trace)
+    trace.receive(300, count_message(LINK_RESET, 0, tag=4))
+    trace.link_message(305, count_message(HELD, 0, tag=4))
+    trace.receive(310, count_message(LINK_RESET, 0, tag=5))
+    trace.link_message(315, count_message(HELD, 0, tag=5))
+    trace.axi_read(360, 0x04C, EPOCH + 2)
+    write = one_write(trace, 320)
+    trace.send_write(332, write, 0, EPOCH + 2, 0)
+    clean(run(trace))
+    trace.axi_read(364, 0x04C, EPOCH)
+    assert failed(run(trace)) == {"EPOCH value"}
+
+
+def test_epoch_is_one_after_power_up():
+    trace = Trace()
+    power_up(trace)
+    trace.axi_read(300, 0x04C, 0)
+    assert failed(run(trace)) == {"EPOCH value"}
+
+
+def test_link_reset_carries_our_epoch():
+    trace = Trace()
+    power_up(trace, tag=0)
+    assert failed(run(trace)) == {"LINK_RESET carries our epoch"}
+
+
+def test_held_reply_carries_the_tag_it_answers():
+    trace = Trace()
+    power_up(trace)
+    trace.receive(300, count_message(LINK_RESET, 0, tag=4))
+    trace.link_message(305, count_message(HELD, 0, tag=3))
+    assert failed(run(trace)) == {"HELD carries the tag of the LINK_RESET it answers"}
+
+
+def test_link_reset_replaces_a_pending_held_reply():
+    trace = Trace()
+    power_up(trace)
+    trace.receive(300, record(LOG, 0, 9, 0, 7, 0, 1, 0))
+    trace.receive(302, count_message(LINK_RESET, 0, tag=4))
+    trace.receive(304, count_message(LINK_RESET, 0, tag=5))
+    trace.link_message(340, count_message(HELD, 1, tag=5))
+    trace.add(700, "LCRED")
+    clean(run(trace))
+    trace.link_message(345, count_message(HELD, 1, tag=4))
+    assert "HELD answers a received LINK_RESET" in failed(run(trace))
+
+
+def test_held_with_another_tag_is_ignored():
+    trace = Trace()
+    power_up(trace, held=7)
+    trace.receive(292, count_message(HELD, 30, tag=1))
+    trace.receive(294, count_message(HELD, 40, tag=9))
+    trace.axi_read(400, 0x040, 7)
     clean(run(trace))
 
 
-def test_optional_ack_latency():
+def test_log_and_retire_dropped_while_the_link_is_down():
+    trace = Trace()
+    power_up(trace, held=None)
+    trace.receive(284, record(LOG, 0, 9, 0, 7, 0, 1, 0))
+    trace.receive(286, count_message(RETIRE, 1))
+    trace.receive(290, count_message(HELD, 0, tag=1))
+    trace.receive(292, record(LOG, 0, 9, 1, 7, 1, 1, 0))
+    trace.axi_read(400, 0x02C, 1)
+    trace.axi_read(404, 0x030, 1)
+    trace.axi_read(408, 0x044, 1)
+    clean(run(trace))
+
+
+def lost_link_reset(resend):
+    trace = Trace()
+    power_up(trace, held=None)
+    trace.receive(300, count_message(LINK_RESET, 0, tag=6))
+    if resend:
+        trace.link_message(304, count_message(LINK_RESET, 0, tag=1))
+    trace.link_message(306, count_message(HELD, 0, tag=6))
+    trace.receive(320, count_message(HELD, 3, tag=1))
+    trace.receive(330, count_message(HELD, 9, tag=1))
+    trace.axi_read(400, 0x040, 3)
+    trace.add(700, "LCRED")
+    return run(trace)
+
+
+def test_link_reset_sent_again_for_a_new_tag_while_the_link_is_down():
+    clean(lost_link_reset(resend=True))
+    assert failed(lost_link_reset(resend=False)) == {
+        "our LINK_RESET again ahead of the HELD reply"}
+
+
+def test_link_reset_not_sent_again_without_a_new_tag():
+    trace = Trace()
+    power_up(trace)
+    trace.receive(300, count_message(LINK_RESET, 0, tag=6))
+    trace.link_message(304, count_message(LINK_RESET, 0, tag=1))
+    trace.link_message(306, count_message(HELD, 0, tag=6))
+    assert failed(run(trace)) == {
+        "LINK_RESET again only for a new peer tag while the link is down"}
+
+
+def test_retire_commands_may_merge():
+    trace = Trace()
+    power_up(trace, held=10)
+    trace.axi_write(300, 0x014, 2)
+    trace.axi_write(302, 0x014, 3)
+    trace.link_message(310, count_message(RETIRE, 5))
+    trace.axi_read(400, 0x040, 5)
+    trace.add(700, "LCRED")
+    clean(run(trace))
+
+
+def test_merged_retire_must_match_the_commands():
+    trace = Trace()
+    power_up(trace, held=10)
+    trace.axi_write(300, 0x014, 2)
+    trace.axi_write(302, 0x014, 3)
+    trace.link_message(310, count_message(RETIRE, 4))
+    assert "RETIRE sent for an accepted command" in failed(run(trace))
+
+
+def test_retire_command_counts_against_those_not_yet_sent():
+    trace = Trace()
+    power_up(trace, held=4)
+    trace.axi_write(300, 0x014, 3)
+    trace.axi_write(302, 0x014, 3)
+    trace.link_message(310, count_message(RETIRE, 3))
+    trace.axi_read(400, 0x030, 1)
+    trace.axi_read(404, 0x040, 1)
+    trace.add(700, "LCRED")
+    clean(run(trace))
+
+
+def test_retire_may_ride_on_a_beat_but_not_go_alone_inside_a_write():
+    trace = Trace()
+    power_up(trace, held=4)
+    write = one_write(trace)
+    trace.axi_write(300, 0x014, 1)
+    trace.send_write(320, write, 0, EPOCH, 0, message=count_message(RETIRE, 1))
+    clean(run(trace))
+    trace = Trace()
+    power_up(trace, held=4)
+    write = one_write(trace)
+    trace.axi_write(300, 0x014, 1)
+    trace.send_write(320, write, 0, EPOCH, 0, message=count_message(RETIRE, 1), alone=True)
+    assert failed(run(trace)) == {"no lone message inside a write"}
+
+
+def test_error_ack_may_not_pass_an_owed_table_ack():
+    trace = Trace()
+    power_up(trace)
+    write = one_write(trace)
+    trace.send_write(320, write, 0, EPOCH, 0)
+    trace.receive(330, ack(0, EPOCH, 0))
+    bad = trace.host_write(340, 0x30, 0, 1, 4, 0x100, 0x2000, bad_guard=True)
+    trace.host_ack(360, bad, 1)
+    trace.host_ack(361, write, 0)
+    assert failed(run(trace)) == {"host ack port serves the table first"}
+
+
+def ack_latency_trace(hack_cycle):
     trace = Trace()
     power_up(trace)
     write = one_write(trace)
     trace.send_write(320, write, 0, EPOCH, 0)
     trace.receive(340, ack(0, EPOCH, 0))
-    trace.host_ack(346, write, 0)
-    clean(run(trace))
-    assert failed(run(trace, ack_latency=5)) == {"ACK to host ack latency"}
+    trace.host_ack(hack_cycle, write, 0)
+    return trace
+
+
+def test_ack_latency_counts_cycles_not_labels():
+    # ACK sampled at edge 340, host_ack_valid after edge 345 shows as label 346
+    clean(run(ack_latency_trace(346), ack_latency=5))
+    assert failed(run(ack_latency_trace(347), ack_latency=5)) == {"ACK to host ack latency"}
+    clean(run(ack_latency_trace(347)))
+
+
+def test_ack_latency_skips_an_ack_that_waited_in_the_queue():
+    trace = ack_latency_trace(372)
+    trace.lines = [line for line in trace.lines if not (line[0] == 343 and "LRXCRED" in line[2])]
+    trace.add(370, "LRXCRED")
+    clean(run(trace, ack_latency=5))

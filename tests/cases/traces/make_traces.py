@@ -15,6 +15,10 @@ VARIANTS = [
     "write_before_held",
     "stale_ack_release",
     "wrong_replay_order",
+    "stale_held_taken",
+    "write_during_held_reply",
+    "log_while_link_down",
+    "lone_message_in_write",
 ]
 
 
@@ -45,8 +49,8 @@ def ack(entry, epoch, sequence):
     return 3 << 124 | entry << 118 | epoch << 110 | sequence << 86
 
 
-def count_message(kind, count):
-    return kind << 124 | count
+def count_message(kind, count, tag=0):
+    return kind << 124 | tag << 110 | count
 
 
 WRITE, LOG, RETIRE, LINK_RESET, HELD = 1, 2, 4, 5, 6
@@ -84,11 +88,18 @@ class Trace:
         return {"tag": tag, "queue": queue, "sectors": sectors, "volume": volume, "lba": lba,
                 "cache": cache, "beats": beats}
 
-    def send_write(self, cycle, write, entry, epoch, sequence):
+    def send_write(self, cycle, write, entry, epoch, sequence, message=None, alone=False):
+        """A message rides on beat 5, or with alone set takes a cycle of its own there."""
         header = record(WRITE, entry, epoch, sequence, write["volume"], write["lba"],
                         write["sectors"], write["cache"])
         for index, data in enumerate(write["beats"]):
             side = header if index == 0 else 0
+            if message is not None and index == 5:
+                if alone:
+                    self.link_message(cycle + index, message)
+                    cycle += 1
+                else:
+                    side = message
             self.add(cycle + index, f"LTX {side:032x} {data:0128x}")
             self.add(cycle + index, f"CWR {write['cache'] + index:06x} {data:0128x}")
         return header
@@ -118,7 +129,7 @@ class Trace:
             self.add(cycle, "LRXCRED")
 
 
-def power_up(trace, credits=64, held=0):
+def power_up(trace, credits=64, held=0, tag=1):
     for kind in ("por", "core", "axi"):
         trace.add(0, f"RST {kind} 0")
     trace.add(0, "FOV 0")
@@ -126,8 +137,9 @@ def power_up(trace, credits=64, held=0):
         trace.add(8, f"RST {kind} 1")
     trace.rx_grant(270)
     trace.credits(270, credits)
-    trace.link_message(280, count_message(LINK_RESET, 0))
-    trace.receive(290, count_message(HELD, held))
+    trace.link_message(280, count_message(LINK_RESET, 0, tag=tag))
+    if held is not None:
+        trace.receive(290, count_message(HELD, held, tag=tag))
 
 
 def scenario(variant):
@@ -139,7 +151,7 @@ def scenario(variant):
     trace.axi_read(300, 0x000, 0x4D434531)
     trace.axi_read(304, 0x04C, epoch)
 
-    # host writes, the third with a bad guard
+    # host writes, the third with a bad guard, and a RETIRE riding on the fourth
     first = trace.host_write(310, 0x0011, 0, 1, 3, 0x100, 0x1000)
     second = trace.host_write(318, 0x0012, 1, 1, 3, 0x100, 0x2000)
     bad = trace.host_write(326, 0x0013, 0, 1, 4, 0x500, 0x7000, bad_guard=True)
@@ -147,9 +159,11 @@ def scenario(variant):
     trace.send_write(322, first, 0, epoch, 0)
     trace.send_write(331, second, 1, epoch, 1)
     trace.host_ack(336, bad, 1)
+    trace.axi_write(340, 0x014, 1)
     if variant == "bad_write_mirrored":
         trace.send_write(341, bad, 3, epoch, 0)
-    trace.send_write(352, fourth, 2, epoch, 0)
+    trace.send_write(352, fourth, 2, epoch, 0, message=count_message(RETIRE, 1),
+                     alone=variant == "lone_message_in_write")
     trace.receive(345, ack(1, epoch, 1))
     trace.receive(350, ack(0, epoch, 0))
     trace.host_ack(354, first, 0)
@@ -172,7 +186,7 @@ def scenario(variant):
     trace.axi_read(430, 0x020, 0)
     trace.axi_read(440, 0x02C, 1)
     trace.axi_read(444, 0x044, 2)
-    trace.axi_read(448, 0x040, 1)
+    trace.axi_read(448, 0x040, 0)
 
     # failover replay of the two records left
     trace.add(450, "FOV 1")
@@ -184,16 +198,22 @@ def scenario(variant):
     trace.add(470, "FOV 0")
     trace.axi_read(480, 0x050, 2)
 
-    # peer reset aborts a sent write; its late ACK is dropped
+    # peer reset aborts a sent write, whose late ACK is dropped, and advances the epoch
     fifth = trace.host_write(490, 0x0015, 0, 1, 9, 0x40, 0x4000)
+    waiting = trace.host_write(498, 0x0018, 0, 1, 10, 0x40, 0x4800)
     trace.send_write(502, fifth, 3, epoch, 0)
-    trace.receive(515, count_message(LINK_RESET, 0))
-    trace.link_message(520, count_message(HELD, 2))
+    trace.receive(515, count_message(LINK_RESET, 0, tag=9))
+    epoch += 1
+    reply = 530 if variant == "write_during_held_reply" else 520
+    trace.link_message(reply, count_message(HELD, 2, tag=9))
+    trace.send_write(521, waiting, 4, epoch, 0)
     trace.host_ack(522, fifth, 3)
-    trace.axi_read(530, 0x034, 1)
+    trace.axi_read(532, 0x034, 1)
     trace.axi_read(534, 0x00C, 3)
     trace.axi_write(538, 0x00C, 3)
-    trace.receive(540, ack(3, epoch, 0))
+    trace.receive(540, ack(3, epoch - 1, 0))
+    trace.receive(545, ack(4, epoch, 0))
+    trace.host_ack(551, waiting, 0)
     trace.axi_read(570, 0x00C, 0)
     trace.axi_read(574, 0x028, 1)
 
@@ -205,8 +225,14 @@ def scenario(variant):
     epoch += 1
     trace.rx_grant(880)
     trace.credits(880, 32)
-    trace.link_message(890, count_message(LINK_RESET, 0))
-    trace.receive(940 if variant == "write_before_held" else 900, count_message(HELD, 4))
+    trace.link_message(890, count_message(LINK_RESET, 0, tag=epoch))
+
+    # while our link is down a LOG is dropped and a HELD with another tag ignored
+    trace.receive(895, record(LOG, 9, 9, 0, 11, 0x10, 1, 0x300))
+    if variant != "write_before_held":
+        trace.receive(897, count_message(HELD, 0, tag=epoch - 1))
+    held = 940 if variant in ("write_before_held", "stale_held_taken") else 900
+    trace.receive(held, count_message(HELD, 4, tag=epoch))
     seventh = trace.host_write(910, 0x0017, 0, 1, 3, 0x100, 0x6000)
     trace.send_write(922, seventh, 0, epoch, 0)
     trace.receive(950, ack(0, epoch - 1, 2))
@@ -216,6 +242,9 @@ def scenario(variant):
     trace.axi_read(980, 0x04C, epoch)
     trace.axi_read(984, 0x028, 1)
     trace.axi_read(988, 0x040, 5)
+    logged = variant == "log_while_link_down"
+    trace.axi_read(992, 0x02C, 0 if logged else 1)
+    trace.axi_read(996, 0x044, 1 if logged else 0)
     trace.add(1000, "LCRED")
     return trace
 
