@@ -1,11 +1,13 @@
 // Open-write table.
 // A good write leaves the waiting queue with its volume's next sequence and a ring slot, and three cycles
 // later lands in a free entry with the vector of open older entries whose block range it overlaps and the
-// youngest of them. The range compare takes the two cycles before the insert: halves of each 48-bit compare
+// youngest of them. The range compare takes the two cycles before the insert: thirds of each 48-bit compare
 // are registered per entry in the first, from four copies of the new write (one per quarter of the table),
 // and combined in the second. The write that lands during the first cycle is compared from its pipeline
-// registers instead of its entry. A free clears the entry's column in every match vector and any youngest
-// field naming it.
+// registers instead of its entry, into a register of its own that replaces the entry's in the second cycle.
+// Ack retire names a release one cycle before the entry frees. The free then comes from registers (one copy
+// per quarter) and clears the entry's column in every match vector and any youngest field naming it, and
+// the overlap vector of an insert in the free cycle already leaves the entry out.
 module mce_owt #(
   parameter int OWT_ENTRIES = 64
 ) (
@@ -90,8 +92,10 @@ module mce_owt #(
   logic [3:0][8:0]  p1_volume;
   logic [3:0][47:0] p1_first;
   logic [3:0][47:0] p1_last;
-  logic [N-1:0][6:0] part_q;
-  logic [6:0]   landing_part;
+  logic [N-1:0][10:0] part_q;
+  logic [10:0]  landing_part;
+  logic [10:0]  landing_part_q;
+  logic [N-1:0] landed_q;
 
   // stage 2: new write
   logic         nw_valid;
@@ -112,8 +116,12 @@ module mce_owt #(
   logic [5:0]   free_index;
   logic [5:0]   free_index_q;
   logic [N-1:0] insert_onehot;
-  logic [N-1:0] free_onehot;
-  logic [N-1:0] staying;
+  logic [N-1:0] release_onehot;
+  logic                 free_now;
+  logic [5:0]           free_now_entry;
+  logic [3:0][N-1:0]    free_copy_q;
+  logic [3:0][5:0]      free_entry_q;
+  logic [3:0]           free_valid_q;
   logic [N-1:0] new_match;
   logic [N-1:0] new_youngest;
   logic [5:0]   new_youngest_index;
@@ -197,45 +205,60 @@ module mce_owt #(
     end
   end
 
-  // range compare, first cycle: upper and lower halves
-  // part bits: 6 volume equal, 5 and 4 upper half of first <= other last (less, equal), 3 lower half
-  // of it (less or equal), 2 to 0 the same for other first <= last
-  function automatic logic [6:0] compare_halves(input logic [8:0] volume, input logic [47:0] first,
-                                                input logic [47:0] last, input logic [8:0] other_volume,
-                                                input logic [47:0] other_first, input logic [47:0] other_last);
-    logic [6:0] part;
-    part[6] = volume == other_volume;
-    part[5] = first[47:24] < other_last[47:24];
-    part[4] = first[47:24] == other_last[47:24];
-    part[3] = first[23:0] <= other_last[23:0];
-    part[2] = other_first[47:24] < last[47:24];
-    part[1] = other_first[47:24] == last[47:24];
-    part[0] = other_first[23:0] <= last[23:0];
+  // range compare, first cycle: thirds
+  // part bits: 10 volume equal, 9 to 5 first <= other last (upper and middle third less, equal, lower third
+  // less or equal), 4 to 0 the same for other first <= last
+  function automatic logic [10:0] compare_thirds(input logic [8:0] volume, input logic [47:0] first,
+                                                 input logic [47:0] last, input logic [8:0] other_volume,
+                                                 input logic [47:0] other_first, input logic [47:0] other_last);
+    logic [10:0] part;
+    part[10] = volume == other_volume;
+    part[9] = first[47:32] < other_last[47:32];
+    part[8] = first[47:32] == other_last[47:32];
+    part[7] = first[31:16] < other_last[31:16];
+    part[6] = first[31:16] == other_last[31:16];
+    part[5] = first[15:0] <= other_last[15:0];
+    part[4] = other_first[47:32] < last[47:32];
+    part[3] = other_first[47:32] == last[47:32];
+    part[2] = other_first[31:16] < last[31:16];
+    part[1] = other_first[31:16] == last[31:16];
+    part[0] = other_first[15:0] <= last[15:0];
     return part;
   endfunction
 
-  // The write that lands in this cycle is not in its entry yet, so its slot takes the compare with the
-  // stage 2 registers, which still hold it.
-  assign landing_part = compare_halves(p1_volume[0], p1_first[0], p1_last[0], nw_volume, nw_first, nw_last);
+  // The write that lands in this cycle is not in its entry yet, so it is compared with the stage 2
+  // registers, which still hold it.
+  assign landing_part = compare_thirds(p1_volume[0], p1_first[0], p1_last[0], nw_volume, nw_first, nw_last);
 
-  for (genvar i = 0; i < N; i++) begin : g_compare
-    localparam int Q = i / QUARTER;
-    logic [6:0] entry_part;
-    logic [6:0] part;
-
-    assign entry_part = compare_halves(p1_volume[Q], p1_first[Q], p1_last[Q], volume_q[i], first_q[i], last_q[i]);
-
-    always_ff @(posedge clk) begin
-      part_q[i] <= insert_onehot[i] ? landing_part : entry_part;
-    end
-
-    // second cycle: combine the halves
-    assign part = part_q[i];
-    assign overlap[i] = part[6] & (part[5] | (part[4] & part[3])) & (part[2] | (part[1] & part[0]));
+  always_ff @(posedge clk) begin
+    landing_part_q <= landing_part;
   end
 
   always_ff @(posedge clk) begin
-    overlap_q <= overlap;
+    if (rst) begin
+      landed_q <= '0;
+    end else begin
+      landed_q <= insert_onehot;
+    end
+  end
+
+  for (genvar i = 0; i < N; i++) begin : g_compare
+    localparam int Q = i / QUARTER;
+    logic [10:0] part;
+
+    always_ff @(posedge clk) begin
+      part_q[i] <= compare_thirds(p1_volume[Q], p1_first[Q], p1_last[Q], volume_q[i], first_q[i], last_q[i]);
+    end
+
+    // second cycle: combine the thirds
+    assign part = landed_q[i] ? landing_part_q : part_q[i];
+    assign overlap[i] = part[10] & (part[9] | (part[8] & (part[7] | (part[6] & part[5])))) &
+                        (part[4] | (part[3] & (part[2] | (part[1] & part[0]))));
+  end
+
+  // The entry released now frees in the next cycle, which is when an insert reads this vector.
+  always_ff @(posedge clk) begin
+    overlap_q <= overlap & ~release_onehot;
     if (nw_valid) begin
       cm_desc <= nw_desc;
       cm_slot <= nw_slot;
@@ -262,14 +285,33 @@ module mce_owt #(
 
   for (genvar i = 0; i < N; i++) begin : g_onehot
     assign insert_onehot[i] = commit & (free_index_q == 6'(i));
-    assign free_onehot[i] = free_valid & (free_entry == 6'(i));
+    assign release_onehot[i] = free_valid & (free_entry == 6'(i));
     assign sent_onehot[i] = sent_valid & (sent_entry == 6'(i));
     assign ack_onehot[i] = ack_mark_valid & (ack_mark_entry == 6'(i));
   end
 
-  // An entry freed in this cycle drops out of the new match vector and the youngest search.
-  assign staying = valid_q & ~free_onehot;
-  assign new_match = overlap_q & staying;
+  // free, a cycle after the release
+  for (genvar q = 0; q < 4; q++) begin : g_free
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        free_copy_q[q] <= '0;
+        free_valid_q[q] <= 1'b0;
+      end else begin
+        free_copy_q[q] <= release_onehot;
+        free_valid_q[q] <= free_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      free_entry_q[q] <= free_entry;
+    end
+  end
+
+  assign free_now = free_valid_q[0];
+  assign free_now_entry = free_entry_q[0];
+
+  // An entry freed in this cycle is already out of overlap_q.
+  assign new_match = overlap_q & valid_q;
 
   // youngest: a match that no other match is younger than
   for (genvar y = 0; y < N; y++) begin : g_youngest
@@ -289,18 +331,22 @@ module mce_owt #(
 
   // entry state
   for (genvar i = 0; i < N; i++) begin : g_entry
+    localparam int Q = i / QUARTER;
     logic [N-1:0] match_next;
     logic         clear_q;
+    logic [N-1:0] column_free;
+
+    assign column_free = free_copy_q[Q];
 
     always_comb begin
       if (rst) begin
         match_next = '0;
       end else if (insert_onehot[i]) begin
         match_next = new_match;
-      end else if (free_onehot[i]) begin
+      end else if (column_free[i]) begin
         match_next = '0;
       end else begin
-        match_next = match_q[i] & ~free_onehot;
+        match_next = match_q[i] & ~column_free;
       end
     end
 
@@ -320,9 +366,9 @@ module mce_owt #(
         valid_q[i] <= 1'b1;
         sent_q[i] <= 1'b0;
         acked_q[i] <= 1'b0;
-        older_q[i] <= staying;
+        older_q[i] <= valid_q & ~column_free;
         youngest_valid_q[i] <= |new_match;
-      end else if (free_onehot[i]) begin
+      end else if (column_free[i]) begin
         valid_q[i] <= 1'b0;
         sent_q[i] <= 1'b0;
         acked_q[i] <= 1'b0;
@@ -331,8 +377,8 @@ module mce_owt #(
       end else begin
         sent_q[i] <= (sent_q[i] | sent_onehot[i]) & ~abort_start;
         acked_q[i] <= acked_q[i] | ack_onehot[i];
-        older_q[i] <= older_q[i] & ~free_onehot;
-        if (free_valid && youngest_q[i] == free_entry) begin
+        older_q[i] <= older_q[i] & ~column_free;
+        if (free_valid_q[Q] && youngest_q[i] == free_entry_q[Q]) begin
           youngest_valid_q[i] <= 1'b0;
         end
       end
@@ -391,8 +437,8 @@ module mce_owt #(
       open_count_q <= 7'd0;
       table_full <= 1'b0;
     end else begin
-      open_count_q <= open_count_q + {6'd0, commit} - {6'd0, free_valid};
-      table_full <= (open_count_q + {6'd0, commit} - {6'd0, free_valid}) == 7'(N);
+      open_count_q <= open_count_q + {6'd0, commit} - {6'd0, free_now};
+      table_full <= (open_count_q + {6'd0, commit} - {6'd0, free_now}) == 7'(N);
     end
   end
 
@@ -454,7 +500,11 @@ module mce_owt #(
   a_free_entry_exists: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     cm_valid |-> !valid_q[free_index_q[IW-1:0]]);
   a_insert_not_freed: assert property (@(posedge clk) disable iff (rst !== 1'b0)
-    (commit && free_valid) |-> free_entry != free_index_q);
+    (commit && free_now) |-> free_now_entry != free_index_q);
+  a_release_open: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    free_valid |-> valid_q[free_entry[IW-1:0]]);
+  a_free_left_out: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (commit && free_now) |-> !new_match[free_now_entry[IW-1:0]]);
   a_abort_clears_sent: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     abort_start |=> sent_q == '0);
 

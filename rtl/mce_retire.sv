@@ -3,6 +3,8 @@
 // a matching entry with no open older overlap is released at once; we read its ring slot in that cycle on
 // the guess that it will be. Entries released later (acked earlier, now unblocked) and the entries ended by
 // a peer LINK_RESET are collected into registered vectors and searched a cycle later, one release per cycle.
+// The table frees a released entry one cycle after we name it, so the entry is still open there for two
+// cycles after the release and both cycles keep it out of the candidates.
 // Error acks from the intake bypass the table and join at the host ack buffer when the table has nothing
 // to release.
 module mce_retire #(
@@ -91,6 +93,7 @@ module mce_retire #(
   logic [N-1:0] abort_pending_q;
   logic [N-1:0] abort_pending_next;
   logic [N-1:0] release_onehot;
+  logic [N-1:0] freeing_onehot;
   logic [N-1:0] ack_onehot;
   logic [N-1:0] chosen;
   logic [N-1:0] leaving;
@@ -125,6 +128,8 @@ module mce_retire #(
   logic [2:0]   rel_q_queue;
   logic [5:0]   rel_q_ring_slot;
   logic         rel_q_abort;
+  logic         freeing_q_valid;
+  logic [5:0]   freeing_q_entry;
   logic         out_q_valid;
   logic         out_q_abort;
 
@@ -200,9 +205,10 @@ module mce_retire #(
 
   assign abort_start = peer_reset_q;
 
-  // entries leaving now and in the cycle before
+  // entries leaving now and in the two cycles before
   for (genvar i = 0; i < N; i++) begin : g_onehot
     assign release_onehot[i] = rel_q_valid & (rel_q_entry == 6'(i));
+    assign freeing_onehot[i] = freeing_q_valid & (freeing_q_entry == 6'(i));
     assign ack_onehot[i] = ack_q_entry == 6'(i);
   end
 
@@ -218,7 +224,7 @@ module mce_retire #(
 
   assign leaving = chosen & {N{release_now}};
   assign abort_pending_next = (peer_reset_q ? abort_pending_q | (entry_valid & (entry_sent | sent_onehot)) : abort_pending_q) &
-                              ~leaving & ~release_onehot;
+                              ~leaving & ~release_onehot & ~freeing_onehot;
 
   // Candidate vectors are registered and searched in the next cycle. Neither search takes an entry that
   // is picked now, because that one may be leaving in this cycle.
@@ -233,7 +239,8 @@ module mce_retire #(
       abort_pick_valid_q <= 1'b0;
     end else begin
       abort_pending_q <= abort_pending_next;
-      slow_vec_q <= entry_valid & entry_acked & entry_clear & ~abort_pending_next & ~leaving & ~release_onehot;
+      slow_vec_q <= entry_valid & entry_acked & entry_clear & ~abort_pending_next & ~leaving & ~release_onehot &
+                    ~freeing_onehot;
       abort_vec_q <= abort_pending_next & entry_valid;
       slow_pick_q <= lowest_one(slow_search);
       abort_pick_q <= lowest_one(abort_search);
@@ -283,6 +290,7 @@ module mce_retire #(
     if (rst) begin
       rel_q_valid <= 1'b0;
       rel_q_abort <= 1'b0;
+      freeing_q_valid <= 1'b0;
       out_q_valid <= 1'b0;
       out_q_abort <= 1'b0;
       write_aborted <= 1'b0;
@@ -291,6 +299,7 @@ module mce_retire #(
       if (release_now) begin
         rel_q_abort <= use_abort;
       end
+      freeing_q_valid <= rel_q_valid;
       out_q_valid <= rel_q_valid;
       out_q_abort <= rel_q_abort;
       write_aborted <= rel_q_valid & rel_q_abort;
@@ -303,9 +312,10 @@ module mce_retire #(
       rel_q_queue <= ring_rd_queue;
       rel_q_ring_slot <= ring_rd_slot;
     end
+    freeing_q_entry <= rel_q_entry;
   end
 
-  // free entry and ring slot
+  // release to the table, and the ring slot free
   assign free_valid = rel_q_valid;
   assign free_entry = rel_q_entry;
   assign ring_free_valid = rel_q_valid;

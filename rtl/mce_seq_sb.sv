@@ -33,6 +33,10 @@ module mce_seq_sb (
   logic        update_check_q;
   logic [8:0]  update_volume_q;
   logic [23:0] update_seq_q;
+  logic [23:0] update_next_q;
+  logic [23:0] read_seq_next;
+  logic        low_carry;
+  logic        middle_carry;
   logic [63:0] word_q;
   logic        bypass_q;
 
@@ -90,6 +94,14 @@ module mce_seq_sb (
     end
   end
 
+  // Sequence plus one in three 8-bit pieces with their carries formed alongside: synthesis builds a plain
+  // 24-bit increment as one ripple chain, which misses the clock after placement.
+  assign low_carry = &read_seq_q[7:0];
+  assign middle_carry = low_carry & (&read_seq_q[15:8]);
+  assign read_seq_next[7:0] = read_seq_q[7:0] + 8'd1;
+  assign read_seq_next[15:8] = read_seq_q[15:8] + {7'd0, low_carry};
+  assign read_seq_next[23:16] = read_seq_q[23:16] + {7'd0, middle_carry};
+
   always_ff @(posedge clk) begin
     if (accept) begin
       read_check_q <= req_check;
@@ -100,6 +112,7 @@ module mce_seq_sb (
       update_check_q <= read_check_q;
       update_volume_q <= read_volume_q;
       update_seq_q <= read_seq_q;
+      update_next_q <= read_seq_next;
     end
   end
 
@@ -133,7 +146,7 @@ module mce_seq_sb (
     if (!update_check_q) begin
       new_half = {7'd0, 1'b1, stored_seq + 24'd1};
     end else if (check_ok) begin
-      new_half = {7'd0, 1'b1, update_seq_q + 24'd1};
+      new_half = {7'd0, 1'b1, update_next_q};
     end else begin
       new_half = current_half;
     end
