@@ -167,6 +167,7 @@ package akure_mce_tb_env;
     int credit_lo = 2;
     int credit_hi = 8;
     bit credit_hold = 1'b0;
+    int credit_allow = 0;
     longint credit_due [$];
     longint credits_given = 0;
     longint link_cycles = 0;
@@ -195,6 +196,15 @@ package akure_mce_tb_env;
     int held_expect [$];
     int held_tag_expect [$];
     int retires_sent = 0;
+    int retire_commands_sent = 0;
+    int retires_merged = 0;
+    int late_headers = 0;
+    int helds_sent = 0;
+    // Our first LINK_RESET after a core reset is held by the peer, whose HELD
+    // for it comes only after our next core reset (1: hold it, 2: answer both)
+    int stale_held_step = 0;
+    int stale_tag = -1;
+    int stale_count = 500;
     longint last_peer_reset = -1;
 
     // Receive side (the peer's messages to us)
@@ -213,6 +223,7 @@ package akure_mce_tb_env;
     } rx_sent_t;
     rx_sent_t rx_inflight [$];
     longint rx_credits_back = 0;
+    longint grant_latency = -1;
     bit rx_hold = 1'b0;
     // The peer may send as soon as it holds a credit, or wait for the whole grant after a reset
     bit peer_waits_grant = 1'b0;
@@ -396,6 +407,13 @@ package akure_mce_tb_env;
       rx_push(make_ack(w.entry, w.epoch, w.seq), now + delay);
     endfunction
 
+    function automatic void forget_held_ack(host_write w);
+      int found [$];
+      found = held_acks.find_first_index(x) with (x == w);
+      if (found.size() > 0)
+        held_acks.delete(found[0]);
+    endfunction
+
     function automatic void release_all_acks();
       while (held_acks.size() > 0) begin
         host_write w;
@@ -554,6 +572,7 @@ package akure_mce_tb_env;
     function automatic void header_seen(logic [127:0] side, logic [511:0] data);
       host_write w;
       int e;
+      bit late_header;
       e = int'(side[123:118]);
       if (tx_busy)
         fail($sformatf("WRITE header while write tag %0d still has %0d beats to send", tx_cur.tag, tx_cur.beats - tx_beat));
@@ -566,11 +585,16 @@ package akure_mce_tb_env;
       w = tx_expect.pop_front();
       if (held_expect.size() > 0 && peer_reset_taken >= 0 && now - peer_reset_taken > 4)
         fail($sformatf("WRITE tag %0d sent while the HELD reply to the peer's LINK_RESET is pending", w.tag));
+      // A header that leaves after the peer's LINK_RESET reached link_rx, and
+      // before the engine took it, must be ended by it with status 3. The
+      // peer drops its LOG, so it does not count in the peer's log.
+      late_header = held_expect.size() > 0;
       if (side[85:77] != w.volume || side[76:29] != w.lba || side[28:26] != w.sectors_m1 ||
           side[25:2] != w.cache_addr || side[1:0] != 2'b00)
         fail($sformatf("WRITE header %h does not carry write tag %0d (volume %0d lba %0h sectors %0d cache %0h)",
                        side, w.tag, w.volume, w.lba, w.sectors(), w.cache_addr));
-      if (side[117:110] != 8'(epoch))
+      // A late header may still carry the epoch from before the LINK_RESET
+      if (side[117:110] != 8'(epoch) && !(late_header && side[117:110] == 8'(epoch - 1)))
         fail($sformatf("WRITE tag %0d epoch %0d, expected %0d", w.tag, side[117:110], epoch));
       if (side[109:86] != w.seq)
         fail($sformatf("WRITE tag %0d volume %0d sequence %0d, expected %0d", w.tag, w.volume, side[109:86], w.seq));
@@ -578,14 +602,20 @@ package akure_mce_tb_env;
         fail($sformatf("WRITE tag %0d entry %0d beyond the table", w.tag, e));
       else if (entry_id[e] != 0 && all_writes[entry_id[e]].state == W_SENT)
         fail($sformatf("WRITE tag %0d takes entry %0d, still open for tag %0d", w.tag, e, all_writes[entry_id[e]].tag));
-      peer_log++;
+      if (!late_header)
+        peer_log++;
       if (peer_log > PEER_LOG_MAX)
         fail($sformatf("WRITE tag %0d takes the peer-log count to %0d", w.tag, peer_log));
       w.entry = e;
       w.epoch = side[117:110];
       w.send_cycle = now;
-      w.state = W_SENT;
-      entry_id[e] = int'(w.id);
+      if (late_header) begin
+        w.state = W_ABORT_DUE;
+        late_headers++;
+      end else begin
+        w.state = W_SENT;
+        entry_id[e] = int'(w.id);
+      end
       writes_sent++;
       if (int'(now - w.first_cycle) > max_send_delay)
         max_send_delay = int'(now - w.first_cycle);
@@ -612,9 +642,10 @@ package akure_mce_tb_env;
         MSG_RETIRE: begin
           int n;
           n = int'(side[10:0]);
+          // Commands that waited for the link may leave merged into one RETIRE with their sum
           if (retire_expect.size() == 0) begin
             fail($sformatf("RETIRE(%0d) sent with no command pending", n));
-          end else if (retire_expect[0] != n) begin
+          end else begin
             int sum;
             int k;
             sum = 0;
@@ -623,17 +654,16 @@ package akure_mce_tb_env;
               sum += retire_expect[k];
               k++;
             end
-            // Several commands merged into one message take all of them off the list
-            if (sum == n && k > 1) begin
-              fail($sformatf("RETIRE(%0d) sent for %0d commands, each must go as its own RETIRE", n, k));
-              repeat (k - 1)
-                void'(retire_expect.pop_front());
-            end else begin
-              fail($sformatf("RETIRE(%0d) sent, the command asked for %0d", n, retire_expect[0]));
+            if (sum != n) begin
+              fail($sformatf("RETIRE(%0d) sent, the oldest command asked for %0d", n, retire_expect[0]));
+              k = 1;
             end
+            if (k > 1)
+              retires_merged++;
+            retire_commands_sent += k;
+            repeat (k)
+              void'(retire_expect.pop_front());
           end
-          if (retire_expect.size() > 0)
-            void'(retire_expect.pop_front());
           if (side[123:11] != '0)
             fail($sformatf("RETIRE message %h has bits set outside its count", side));
           peer_log -= n;
@@ -658,12 +688,19 @@ package akure_mce_tb_env;
             fail($sformatf("LINK_RESET message %h has fields set beside its tag", side));
           expect_link_reset = 1'b0;
           count = (peer_holds_override >= 0) ? peer_holds_override : peer_log;
-          if (peer_reset_in_link_down && our_tag == int'(side[117:110]) && link_reset_resends == 0 &&
+          if (stale_held_step == 1) begin
+            stale_tag = our_tag;
+            stale_held_step = 2;
+          end else if (stale_held_step == 2) begin
+            stale_held_step = 0;
+            rx_push(make_held(stale_count, stale_tag), now + 2);
+            rx_push(make_held(count, our_tag), now + 150);
+          end else if (peer_reset_in_link_down && our_tag == int'(side[117:110]) && link_reset_resends == 0 &&
               !held_seen && held_expect.size() == 0) begin
-            // The peer resets too, before its HELD for our LINK_RESET
+            // The peer resets too, with our LINK_RESET still in its queue, so
+            // it is lost. Only the resend gets a HELD.
             peer_reset_in_link_down = 1'b0;
             rx_push(make_link_reset(), now + 2);
-            rx_push(make_held(count, our_tag), now + 150);
           end else if (held_wrong_first) begin
             // A HELD with a wrong tag, a LOG and a RETIRE while the link is down, then the right HELD
             held_wrong_first = 1'b0;
@@ -685,6 +722,7 @@ package akure_mce_tb_env;
               fail($sformatf("HELD tag %0d, the peer's LINK_RESET had %0d", side[117:110], held_tag_expect[0]));
             void'(held_expect.pop_front());
             void'(held_tag_expect.pop_front());
+            helds_sent++;
             if (held_expect.size() == 0)
               peer_reset_taken = -1;
           end
@@ -1150,9 +1188,11 @@ package akure_mce_tb_env;
     task automatic switch_credits();
       logic pulse;
       pulse = 1'b0;
-      if (vif.rst_n && !credit_hold && credit_due.size() > 0 && credit_due[0] <= now) begin
+      if (vif.rst_n && (!credit_hold || credit_allow > 0) && credit_due.size() > 0 && credit_due[0] <= now) begin
         void'(credit_due.pop_front());
         pulse = 1'b1;
+        if (credit_hold)
+          credit_allow--;
         credits_given++;
         if (trace)
           $display("TRACE %0d LCRED", now);
@@ -1167,6 +1207,15 @@ package akure_mce_tb_env;
       longint base_before;
       vif.link_rx_valid = 1'b0;
       if (vif.link_rx_credit && vif.rst_n) begin
+        // rst_n and por_n each pass a two-flop synchronizer, so the grant
+        // after a core reset comes exactly as late as after power-on
+        if (rx_credits_back == 0) begin
+          if (grant_latency < 0)
+            grant_latency = now - core_rise;
+          else if (now - core_rise != grant_latency)
+            fail($sformatf("first rx credit %0d cycles after the reset ended, %0d after the first reset of the run",
+                           now - core_rise, grant_latency));
+        end
         peer_credits++;
         rx_credits_back++;
         if (rx_credits_back > RX_CREDITS)
@@ -1810,6 +1859,7 @@ package akure_mce_tb_env;
     endtask
 
     task automatic test_scan_shift();
+      int hacks_before;
       power_on();
       wait_link_up();
       for (int i = 0; i < 6; i++)
@@ -1850,15 +1900,26 @@ package akure_mce_tb_env;
       #3.0;
       vif.scan_mode = 1'b0;
       vif.scan_in = '0;
+
+      // Functional traffic after test mode and a power-on reset, every check on
       power_on();
       wait_link_up();
       ack_mode = ACK_RANDOM;
+      hacks_before = hacks_ok;
       for (int i = 0; i < 40; i++)
         send(random_write(0, 15, 256, 8, 15));
+      for (int i = 0; i < 10; i++)
+        peer_log_next(200 + i);
+      wait_idle(12000, "after test mode");
+      if (hacks_ok - hacks_before < 20)
+        fail($sformatf("%0d writes completed after test mode", hacks_ok - hacks_before));
+      axi_write(REG_RETIRE, 32'(peer_log));
       final_checks();
     endtask
 
     task automatic test_ordering();
+      int probe_entry;
+      logic [31:0] probe_value;
       bit reused;
       host_write a;
       host_write b;
@@ -1947,7 +2008,8 @@ package akure_mce_tb_env;
       release_all_acks();
       wait_idle(6000, "after the duplicate-ack test");
 
-      // Two volumes of one scoreboard word, back to back
+      // Two volumes of one scoreboard word, back to back (insert rate is one
+      // each 8 cycles here, the bypass cases follow with the full table)
       for (int i = 0; i < 48; i++)
         send(new_write(6 + (i % 2), 16 * i, 1));
       wait_idle(8000, "after the shared-word burst");
@@ -1959,13 +2021,166 @@ package akure_mce_tb_env;
         send(random_write(30, 32, 40, 8, 0));
       wait_idle(40000, "after the overlap run");
 
+      // An entry that frees in the cycle of an overlapping insert. The new
+      // entry must end with no youngest field whichever comes first. The ACK
+      // moves one cycle a pass across the insert, since the ports cannot
+      // place it exactly (tests/cases/murphi/insert_meets_free.txt).
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 12; k++) begin
+        a = new_write(77, 1000 * k, 2);
+        a.hold_ack = 1'b1;
+        send(a);
+        wait_until_sent(a);
+        b = new_write(77, 1000 * k + 1, 1);
+        b.hold_ack = 1'b1;
+        send(b);
+        while (b.first_cycle < 0)
+          @(negedge vif.clk);
+        release_ack(a, int'(b.first_cycle - now) + 4 + k);
+        wait_until_sent(b);
+        wait_hacked(a, 300);
+        wait_cycles(4);
+        read_owt(b.entry, r);
+        if (r[0] != 1'b1 || r[3] != 1'b0)
+          fail($sformatf("OWT_ENTRY of tag %0d (entry %0d) reads %h after its overlapping older write left, expected valid with no youngest",
+                         b.tag, b.entry, r));
+        release_ack(b);
+        wait_hacked(b, 300);
+      end
+
+      // Youngest field cleared in each of the first 12 entries. Pad writes
+      // hold the entries below, the older write frees well after the
+      // overlapping younger one is inserted, and the younger one's youngest
+      // field must then read invalid.
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 12; k++) begin
+        if (k > 0) begin
+          c = new_write(78, 1000 * k, 1);
+          c.hold_ack = 1'b1;
+          send(c);
+        end
+        a = new_write(79, 1000 * k, 1);
+        a.hold_ack = 1'b1;
+        send(a);
+        b = new_write(79, 1000 * k, 1);
+        b.hold_ack = 1'b1;
+        send(b);
+        wait_until_sent(b);
+        if (b.entry != k + 1)
+          note($sformatf("youngest walk: tag %0d in entry %0d, expected %0d", b.tag, b.entry, k + 1));
+        read_owt(b.entry, r);
+        if (r[3] != 1'b1 || int'(r[9:4]) != a.entry)
+          fail($sformatf("OWT_ENTRY of tag %0d (entry %0d) reads %h, expected youngest %0d", b.tag, b.entry, r, a.entry));
+        release_ack(a);
+        wait_hacked(a, 300);
+        wait_cycles(4);
+        read_owt(b.entry, r);
+        if (r[0] != 1'b1 || r[3] != 1'b0)
+          fail($sformatf("OWT_ENTRY of tag %0d (entry %0d) reads %h after entry %0d, its youngest, left", b.tag, b.entry,
+                         r, a.entry));
+        release_ack(b);
+        wait_hacked(b, 300);
+      end
+      release_all_acks();
+      wait_idle(6000, "after the youngest walk");
+
+      // Range ends in every entry. Pairs of one-block writes on one volume
+      // each fill the table, with the older of each pair at the last block
+      // (every end bit 1) or at block 0 (every start bit 0), in the even
+      // entries and then, behind a pad write, in the odd ones. The younger
+      // one's ACK comes first, so a start or end bit wrong in any entry
+      // lets it go early.
+      /*verilator unroll_disable*/
+      for (int round = 0; round < 4; round++) begin
+        host_write younger [$];
+        longint block;
+        int pairs;
+        block = (round % 2 == 0) ? 64'h0000_FFFF_FFFF_FFFF : 64'h0;
+        pairs = OWT_ENTRIES / 2;
+        if (round >= 2) begin
+          a = new_write(450, 0, 1);
+          a.hold_ack = 1'b1;
+          send(a);
+          pairs--;
+        end
+        for (int i = 0; i < pairs; i++) begin
+          b = new_write(451 + i, block, 1);
+          b.hold_ack = 1'b1;
+          c = new_write(451 + i, block, 1);
+          c.hold_ack = 1'b1;
+          send(b);
+          send(c);
+          younger.push_back(c);
+        end
+        wait_until_sent(younger[pairs - 1], 6000);
+        while (younger[pairs - 1].last_send_cycle < 0)
+          @(negedge vif.clk);
+        foreach (younger[i])
+          release_ack(younger[i], i);
+        wait_cycles(80);
+        release_all_acks();
+        wait_idle(6000, "after the range-end round");
+      end
+
+      // Each entry's sent bit. Credits run out at a write boundary, then each
+      // write is inserted before the one in the entry below it gets the 8
+      // credits for its beats. Sending that one must not mark the next.
+      while (credit_due.size() > 0)
+        @(negedge vif.clk);
+      credit_hold = 1'b1;
+      for (int i = 0; i < 2; i++) begin
+        a = new_write(460 + i, 0, 1);
+        a.hold_ack = 1'b1;
+        send(a);
+      end
+      b = new_write(462, 0, 1);
+      b.hold_ack = 1'b1;
+      send(b);
+      // The entry of the waiting write is known only once it is sent, so
+      // each reading is judged then.
+      probe_entry = -1;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < OWT_ENTRIES - 2; i++) begin
+        if (i < OWT_ENTRIES - 3) begin
+          c = new_write(463 + i, 0, 1);
+          c.hold_ack = 1'b1;
+          send(c);
+          while (c.state != W_DONE)
+            @(negedge vif.clk);
+          wait_cycles(8);
+        end
+        credit_allow = 8;
+        while (b.last_send_cycle < 0)
+          @(negedge vif.clk);
+        if (probe_entry >= 0 && b.entry != probe_entry)
+          note($sformatf("sent-bit walk: tag %0d in entry %0d, entry %0d was read", b.tag, b.entry, probe_entry));
+        else if (probe_entry >= 0 && (probe_value[0] != 1'b1 || probe_value[1] != 1'b0))
+          fail($sformatf("OWT_ENTRY %0d read %h while its write waited for credits and entry %0d was sent",
+                         probe_entry, probe_value, probe_entry - 1));
+        if (i < OWT_ENTRIES - 3) begin
+          probe_entry = b.entry + 1;
+          read_owt(probe_entry, probe_value);
+          b = c;
+        end
+      end
+      credit_hold = 1'b0;
+      credit_allow = 0;
+      release_all_acks();
+      wait_idle(6000, "after the sent-bit walk");
+
       // A full table
       ack_mode = ACK_HOLD;
       for (int i = 0; i < OWT_ENTRIES; i++)
         send(new_write(200 + (i % 100), 100 * i, 1));
-      // These wait for entries, so their inserts go back to back once the acks come
+      // These wait for entries. Their inserts follow the frees, so with ACKs
+      // 3, 2 and 1 cycles apart they come 3 cycles apart (the insert meets the
+      // scoreboard write-back, tests/cases/murphi/write_back_port.txt, and the
+      // scoreboard's a_no_read_on_write must hold) and 2 apart (the write-back
+      // bypass, tests/cases/murphi/scoreboard_bypass.txt), on one volume and
+      // on the two volumes of one scoreboard word. The header check covers
+      // the sequences.
       for (int i = 0; i < STAGING; i++)
-        send(new_write(6 + (i % 2), 4096 + 16 * i, 1));
+        send(new_write(6 + ((i / 2) % 2), 4096 + 16 * i, 1));
       wait_cycles(1500);
       if (held_ack_count() != OWT_ENTRIES)
         fail($sformatf("%0d writes sent with every ack held, the table has %0d entries", held_ack_count(), OWT_ENTRIES));
@@ -1974,6 +2189,10 @@ package akure_mce_tb_env;
       ack_mode = ACK_RANDOM;
       ack_lo = 5;
       ack_hi = 200;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < STAGING; i++)
+        release_ack(held_acks[0], (i < 4) ? 3 * i : (i < 6) ? 9 + 2 * (i - 3) : 9 + i);
+      wait_cycles(200);
       release_all_acks();
       wait_idle(10000, "after the full table");
       expect_reg(REG_STATUS, 32'h0, 32'h8, "TABLE_FULL after the table drained");
@@ -2001,6 +2220,19 @@ package akure_mce_tb_env;
       wait_hacked(g1, 3000);
       if (bad.ack_status != 1)
         fail($sformatf("bad write acked with %0d", bad.ack_status));
+
+      // A bad write in each staging slot in turn, the slots below it held by
+      // good writes behind a stalled cache port; each error ack must carry
+      // its own tag
+      cache_stall = 1'b1;
+      for (int i = 0; i < STAGING; i++) begin
+        send(new_write(32, 64 * i, 1, -1, FAULT_GUARD, 0));
+        if (i < STAGING - 1)
+          send(new_write(33, 64 * i, 1));
+      end
+      wait_cycles(400);
+      cache_stall = 1'b0;
+      wait_idle(6000, "after a bad write in each staging slot");
 
       // Two tables' worth of bad writes, then full rate
       for (int i = 0; i < 2 * OWT_ENTRIES; i++) begin
@@ -2050,6 +2282,7 @@ package akure_mce_tb_env;
       host_write w2;
       int sent_before;
       int id;
+      int n;
       logic [31:0] d;
       power_on();
       wait_link_up();
@@ -2060,7 +2293,13 @@ package akure_mce_tb_env;
       for (int i = 0; i < 60; i++)
         send(random_write(0, 31, 512, 8, 10));
       send_logs(20, 60, 63);
-      wait_cycles(1200);
+      wait_cycles(600);
+      axi_write(REG_COMMAND, 32'h1);
+      wait_replay_done();
+      if (replayed_exp == 0)
+        fail("bench: nothing replayed before the core reset");
+      expect_reg(REG_REPLAYED, 32'(replayed_exp), 32'h7FF, "before the core reset");
+      wait_cycles(400);
       if (writes_sent == 0)
         fail("no write sent before the core reset");
       core_reset(20);
@@ -2073,18 +2312,52 @@ package akure_mce_tb_env;
         fail($sformatf("STATUS read right after the core reset returned %h before the clear ended", axi_rdata[id]));
       wait_idle(20000, "after the first core reset");
       check_state("after the first core reset");
+      expect_reg(REG_REPLAYED, 0, 32'h7FF, "after the first core reset");
 
       // The peer's first HELD after our reset carries a wrong tag and is
       // ignored, and a LOG and a RETIRE before the right one are dropped
+      // (tests/cases/murphi/write_before_link_reset.txt). LOGs after it are appended.
       held_wrong_first = 1'b1;
       core_reset(10);
       for (int i = 0; i < 3; i++)
         send(new_write(402, 8 * i, 1));
       wait_link_up();
+      for (int i = 0; i < 3; i++)
+        peer_log_next(500);
+      wait_rx_drained();
+      expect_reg(REG_LOG_COUNT, 3, 32'h7FF, "after the dropped LOG and three LOGs once linked");
       wait_idle(4000, "after a HELD with a wrong tag");
       check_state("after a HELD with a wrong tag");
 
-      // Epoch: a late ACK from before the reset must not release the write that reuses entry and sequence
+      // Two core resets in a row; the HELD for the first LINK_RESET arrives in
+      // the second life and is ignored (tests/cases/murphi/stale_held.txt)
+      peer_holds_override = 9;
+      stale_held_step = 1;
+      core_reset(10);
+      n = 0;
+      while (expect_link_reset && n < 1000) begin
+        @(negedge vif.clk);
+        n++;
+      end
+      if (expect_link_reset)
+        fail("no LINK_RESET after the first of two core resets");
+      core_reset(10);
+      for (int i = 0; i < 4; i++)
+        send(new_write(404, 8 * i, 1));
+      while (stale_held_step != 0)
+        @(negedge vif.clk);
+      wait_cycles(60);
+      expect_reg(REG_STATUS, 32'h1, 32'h3, "LINK_UP after a HELD from the first life");
+      wait_link_up();
+      peer_holds_override = -1;
+      wait_idle(4000, "after two core resets");
+      expect_reg(REG_PEER_LOG, 13, 32'h7FF, "after HELD(9) from the second life and 4 writes");
+      axi_write(REG_RETIRE, 32'(peer_log));
+      wait_cycles(60);
+      check_state("after two core resets");
+
+      // Epoch: a late ACK from before the reset must not release the write that
+      // reuses entry and sequence (tests/cases/murphi/case1_epoch_reset.txt)
       w1 = new_write(400, 0, 1);
       w1.hold_ack = 1'b1;
       send(w1);
@@ -2105,6 +2378,7 @@ package akure_mce_tb_env;
       check_state("after the epoch test");
 
       // The peer still holds 1000 of our records: only 24 writes may go
+      // (tests/cases/murphi/case2_no_held.txt)
       peer_holds_override = 1000;
       core_reset(10);
       sent_before = writes_sent;
@@ -2116,7 +2390,8 @@ package akure_mce_tb_env;
       expect_reg(REG_PEER_LOG, PEER_LOG_MAX, 32'h7FF, "with the peer's log full");
       axi_write(REG_RETIRE, 2000);
       axi_write(REG_RETIRE, 0);
-      axi_write(REG_RETIRE, 100);
+      // Every count bit but the top one
+      axi_write(REG_RETIRE, 1023);
       wait_idle(4000, "after the RETIRE");
       peer_holds_override = -1;
       axi_write(REG_RETIRE, 32'(peer_log));
@@ -2167,14 +2442,14 @@ package akure_mce_tb_env;
       // A RETIRE handed over just before the reset goes exactly once
       while (peer_log < 4)
         @(negedge vif.clk);
-      retires_before = retires_sent;
+      retires_before = retire_commands_sent;
       id = axi_push(1'b1, REG_RETIRE, 32'd2);
       while (!(axi_busy && axi_cur.id == id && aw_done && w_done))
         @(negedge vif.clk);
       axi_reset(16);
       wait_cycles(200);
-      if (retires_sent - retires_before != 1)
-        fail($sformatf("%0d RETIREs sent for one command cut by the AXI reset", retires_sent - retires_before));
+      if (retire_commands_sent - retires_before != 1)
+        fail($sformatf("%0d RETIRE commands sent for one cut by the AXI reset", retire_commands_sent - retires_before));
 
       // Reset while the write data lags its address. The write acts only if
       // both halves were taken before the reset, and a slave may take the
@@ -2227,7 +2502,9 @@ package akure_mce_tb_env;
       wait_rx_drained();
       check_counters("after the LOG faults");
 
-      // Replay by vif.failover_req, with LOGs, a RETIRE and a second trigger during it
+      // Replay by failover_req, with LOGs, a RETIRE and a second trigger
+      // during it. The LOGs are appended and replayed, none is dropped
+      // (tests/cases/murphi/case3_log_dropped_in_replay.txt).
       @(negedge vif.clk);
       set_failover(1'b1);
       wait_cycles(60);
@@ -2242,6 +2519,8 @@ package akure_mce_tb_env;
       set_failover(1'b1);
       wait_replay_done();
       expect_reg(REG_REPLAYED, 32'(replayed_exp), 32'h7FF, "after the first replay");
+      expect_reg(REG_LOG_COUNT, 32'(mlog_tail - mlog_base), 32'h7FF, "after LOGs during a replay");
+      check_counters("after LOGs during a replay");
       expect_reg(REG_EVENTS, 32'h2, 32'h2, "REPLAY_DONE");
       axi_write(REG_EVENTS, 32'h2);
       ev_replay_done = 1'b0;
@@ -2323,6 +2602,10 @@ package akure_mce_tb_env;
       host_write b;
       bit reused;
       int n;
+      int aborted;
+      int late_before;
+      int helds_before;
+      logic [31:0] r;
       int sent_before;
       logic [31:0] d;
       power_on();
@@ -2330,7 +2613,8 @@ package akure_mce_tb_env;
 
       // Write A, aborted by the peer's LINK_RESET, leaves a late ACK behind.
       // Write B on another volume takes A's entry with the same sequence 0,
-      // and only the epoch, advanced by the LINK_RESET, tells the two apart.
+      // and only the epoch, advanced by the LINK_RESET, tells the two apart
+      // (tests/cases/murphi/ack_after_abort.txt).
       a = new_write(1, 0, 1);
       a.hold_ack = 1'b1;
       send(a);
@@ -2360,7 +2644,122 @@ package akure_mce_tb_env;
       wait_idle(6000, "after the late ACK of an aborted write");
       check_state("after the late ACK of an aborted write");
 
+      // LINK_RESET from the peer at link_rx in each cycle around a write's
+      // header. A header that leaves before or in the cycle it is taken ends
+      // with status 3, a later one waits for the HELD reply. The ports cannot
+      // pick the cycle, so the sweep covers it
+      // (tests/cases/murphi/send_meets_link_reset.txt).
+      aborted = 0;
+      late_before = late_headers;
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 14; k++) begin
+        w = new_write(90 + k, 0, 1);
+        w.hold_ack = 1'b1;
+        send(w);
+        while (w.first_cycle < 0)
+          @(negedge vif.clk);
+        helds_before = helds_sent;
+        rx_push(make_link_reset(), w.first_cycle + 12 + k);
+        wait_until_sent(w);
+        while (helds_sent == helds_before)
+          @(negedge vif.clk);
+        if (w.state == W_SENT)
+          release_ack(w);
+        wait_hacked(w, 600);
+        if (w.ack_status == 3) begin
+          aborted++;
+          forget_held_ack(w);
+        end
+        wait_cycles(4);
+      end
+      note($sformatf("LINK_RESET sweep: %0d of 14 writes aborted, %0d headers left after the LINK_RESET reached link_rx",
+                     aborted, late_headers - late_before));
+      if (aborted == 0 || aborted == 14)
+        fail($sformatf("LINK_RESET sweep did not straddle the header: %0d of 14 aborted", aborted));
+      check_state("after the LINK_RESET sweep");
+
+      // ACK and LINK_RESET back to back in both orders and at gaps of up to 3
+      // cycles, with a second write waiting to reuse the entry. The write
+      // ends once, with status 0 or 3, and a mark never reaches the new write
+      // (tests/cases/murphi/ack_meets_abort.txt). The second write overlaps
+      // the first, so some passes insert it as the first frees with status 0
+      // or 3 (tests/cases/murphi/insert_meets_free.txt).
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 8; k++) begin
+        longint due;
+        a = new_write(110 + k, 0, 1);
+        a.hold_ack = 1'b1;
+        send(a);
+        wait_until_sent(a);
+        while (a.last_send_cycle < 0)
+          @(negedge vif.clk);
+        wait_cycles(4);
+        b = new_write(110 + k, 0, 1);
+        b.hold_ack = 1'b1;
+        due = now + 2;
+        if (k < 4) begin
+          release_ack(a, 2);
+          rx_push(make_link_reset(), due + k);
+        end else begin
+          rx_push(make_link_reset(), due);
+          release_ack(a, 2 + k - 4);
+        end
+        send(b);
+        wait_hacked(a, 600);
+        while (held_expect.size() > 0)
+          @(negedge vif.clk);
+        wait_until_sent(b);
+        wait_cycles(20);
+        read_owt(b.entry, r);
+        if (r[0] != 1'b1 || r[3] != 1'b0)
+          fail($sformatf("OWT_ENTRY of tag %0d (entry %0d) reads %h after the write it overlaps left, expected valid with no youngest",
+                         b.tag, b.entry, r));
+        if (b.state == W_HACKED)
+          fail($sformatf("write tag %0d in entry %0d acked without its ACK", b.tag, b.entry));
+        release_ack(b);
+        wait_hacked(b, 600);
+      end
+      check_state("after ACKs meeting LINK_RESETs");
+
+      // The link credits run out exactly at the end of two writes, and the
+      // peer's LINK_RESET comes with a third write waiting. When credits come
+      // back the HELD reply must leave before that WRITE header
+      // (tests/cases/murphi/write_before_held_reply.txt).
+      while (credit_due.size() > 0)
+        @(negedge vif.clk);
+      // Two single-sector writes spend the whole pool of 16 credits
+      credit_hold = 1'b1;
+      a = new_write(130, 0, 1);
+      a.hold_ack = 1'b1;
+      b = new_write(131, 0, 1);
+      b.hold_ack = 1'b1;
+      send(a);
+      send(b);
+      while (b.last_send_cycle < 0)
+        @(negedge vif.clk);
+      w = new_write(132, 0, 1);
+      send(w);
+      while (w.state != W_DONE)
+        @(negedge vif.clk);
+      wait_cycles(20);
+      helds_before = helds_sent;
+      rx_push(make_link_reset());
+      wait_cycles(60);
+      if (helds_sent != helds_before || w.state != W_DONE)
+        fail("the HELD reply or a WRITE left with no link credit");
+      credit_hold = 1'b0;
+      wait_hacked(a, 600);
+      wait_hacked(b, 600);
+      forget_held_ack(a);
+      forget_held_ack(b);
+      wait_hacked(w, 2000);
+      if (w.ack_status != 0)
+        fail($sformatf("write tag %0d, inserted before the peer's LINK_RESET and sent after the HELD reply, acked with status %0d",
+                       w.tag, w.ack_status));
+      check_state("after a LINK_RESET with no link credit");
+
       // The peer holds 1020 records after our reset: 4 writes go and the rest wait
+      // (tests/cases/murphi/case2_no_held.txt)
       peer_holds_override = 1020;
       core_reset(10);
       wait_link_up();
@@ -2381,9 +2780,12 @@ package akure_mce_tb_env;
         peer_log_next(70);
       wait_rx_drained();
 
-      // LINK_RESET from the peer: the sent writes end with status 3, the waiting ones go on
+      // LINK_RESET from the peer: the sent writes end with status 3
+      // (tests/cases/murphi/case4_no_abort.txt), the waiting ones go on, and
+      // only after the HELD reply (tests/cases/murphi/write_before_held_reply.txt)
       rx_push(make_link_reset());
       // The first LOG of a volume after it is taken whatever its sequence
+      // (tests/cases/murphi/case5_expected_zero.txt)
       forget_log_sequences();
       peer_log_next(70);
       peer_log_next(70);
@@ -2395,10 +2797,12 @@ package akure_mce_tb_env;
         if (held[i].state != W_HACKED || held[i].ack_status != 3)
           fail($sformatf("write tag %0d sent before the peer's LINK_RESET: state %s status %0d", held[i].tag,
                          held[i].state.name(), held[i].ack_status));
-      // Their late ACKs are dropped
+      // Their late ACKs are dropped, and writes over the same blocks complete
       /*verilator unroll_disable*/
-      for (int i = 0; i < 4; i++)
+      for (int i = 0; i < 4; i++) begin
         rx_push(make_ack(held[i].entry, held[i].epoch, held[i].seq));
+        send(new_write(50 + i, 64 * i + 1, 1));
+      end
       for (int i = 4; i < 10; i++)
         wait_until_sent(held[i], 3000);
       expect_reg(REG_EVENTS, 32'h1, 32'h1, "PEER_RESET");
@@ -2407,14 +2811,17 @@ package akure_mce_tb_env;
       axi_write(REG_EVENTS, 32'h1);
       ev_peer_reset = 1'b0;
       expect_reg(REG_EVENTS, 32'h0, 32'h1, "PEER_RESET after its clear");
-      expect_reg(REG_PEER_LOG, 6, 32'h7FF, "after the peer's LINK_RESET");
+      // The six that waited and the four over the aborted blocks
+      expect_reg(REG_PEER_LOG, 10, 32'h7FF, "after the peer's LINK_RESET");
       release_all_acks();
       wait_idle(6000, "after the peer's LINK_RESET");
       check_state("after the peer's LINK_RESET");
 
       // The peer's LINK_RESET, with a new tag, arrives while our link is still
-      // down after our own reset. Our LINK_RESET goes again with its tag,
-      // ahead of the HELD reply, and writes wait for our HELD.
+      // down after our own reset, and our first LINK_RESET is lost in the
+      // peer's reset. Our LINK_RESET goes again with its tag, ahead of the
+      // HELD reply, and writes wait for our HELD
+      // (tests/cases/murphi/lost_link_reset.txt).
       peer_reset_in_link_down = 1'b1;
       core_reset(10);
       for (int i = 0; i < 3; i++)
@@ -2461,14 +2868,21 @@ package akure_mce_tb_env;
       wait_cycles(200);
       credit_hold = 1'b1;
       wait_cycles(200);
-      // Each RETIRE command is its own RETIRE message, also when several wait for credits
+      // RETIRE commands waiting for credits may merge. PEER_LOG_COUNT drops only
+      // when the RETIRE leaves, and a command beyond the count less the waiting
+      // ones is refused.
       if (peer_log < 4)
         fail("bench: no records in the peer's log to retire");
       axi_write(REG_RETIRE, 1);
       axi_write(REG_RETIRE, 2);
+      axi_write(REG_RETIRE, 32'(peer_log - 2));
+      expect_reg(REG_PEER_LOG, 32'(peer_log), 32'h7FF, "with two RETIREs waiting for credits");
       wait_cycles(1300);
       credit_hold = 1'b0;
       wait_idle(12000, "after credit starvation");
+      check_counters("after credit starvation");
+      note($sformatf("%0d RETIRE messages carried %0d commands, %0d merged", retires_sent, retire_commands_sent,
+                     retires_merged));
 
       // Full staging behind a stalled cache port
       cache_stall = 1'b1;
@@ -2581,7 +2995,7 @@ package akure_mce_tb_env;
       for (int i = 0; i < 100; i++)
         send(random_write(0, 31, 400, 8, 25));
       wait_cycles(800);
-      retires_before = retires_sent;
+      retires_before = retire_commands_sent;
       /*verilator unroll_disable*/
       for (int i = 0; i < 10; i++) begin
         axi_write(REG_RETIRE, 32'(1 + (i % 3)));
@@ -2598,8 +3012,8 @@ package akure_mce_tb_env;
       ev_replay_done = 1'b0;
       axi_write(REG_COMMAND, 32'h0);
       wait_idle(20000, "after the register traffic");
-      if (retires_sent - retires_before != 10)
-        fail($sformatf("%0d RETIREs sent for 10 commands", retires_sent - retires_before));
+      if (retire_commands_sent - retires_before != 10)
+        fail($sformatf("%0d of 10 RETIRE commands sent", retire_commands_sent - retires_before));
       check_state("after the register traffic");
       expect_reg(REG_GUARD_ERRORS, 0, 32'hFFFF, "GUARD_ERRORS read twice");
 
