@@ -68,11 +68,19 @@ port_budget $core_edge {link_tx_* link_rx_*} 465
 port_budget $axi_edge {s_axi_*} 850
 
 # Asynchronous inputs
-# Each of these goes straight into a two-flop synchronizer, so the path is
-# bounded to one core period and no hold check applies.
+# Each pin reaches the first flop of its own two-flop synchronizer within the
+# 600 ps of the interface table, with no hold check.
 set async_inputs [get_ports {rst_n por_n aresetn failover_req}]
-set_max_delay -ignore_clock_latency -from $async_inputs 851
+set first_stages [get_pins {u_clk_rst.u_*_sync.meta*/D}]
+set_max_delay -ignore_clock_latency -from $async_inputs -to $first_stages 600
 set_false_path -hold -from $async_inputs
+
+# rst_n and por_n also assert the resets at once, through the reset tree into
+# the D pin of every flop on clk and aclk. A reset is held low for 16 cycles
+# and is released only by its synchronizer, two edges after the pin, so these
+# paths get two core cycles: the pin has settled in the whole tree before the
+# synchronized release can end the reset.
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n por_n}] 1702
 
 # Scan ports, timed at the core clock here
 port_budget $core_edge {scan_en scan_in* scan_out*} 300

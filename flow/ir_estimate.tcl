@@ -2,7 +2,9 @@
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set total_mw $::env(PLANNED_MW)
-set sram_mw {fakeram_256x128 4.0 fakeram_256x64 2.5}
+# SRAMs as sign-off counts them: the 256x64's Liberty power exceeds its 2.5 mW
+# figure and stands.
+set sram_mw {fakeram_256x128 4.0 fakeram_256x64 3.29}
 set supply 0.70
 
 # Typical corner
@@ -91,8 +93,12 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set width [expr {double([$die dx]) / $dbu}]
 set height [expr {double([$die dy]) / $dbu}]
-set start_x [expr {25.0 + fmod($width, 50.0) / 2}]
-set start_y [expr {25.0 + fmod($height, 50.0) / 2}]
+proc bump_start {size} {
+    set steps [expr {floor(($size - 40.0) / 50.0)}]
+    expr {($size - 50.0 * $steps) / 2}
+}
+set start_x [bump_start $width]
+set start_y [bump_start $height]
 foreach {net volts} [list VDD $supply VSS 0.0] {
     set path $::env(OUT_DIR)/$net.sources
     set file [open $path w]

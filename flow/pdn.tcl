@@ -26,17 +26,21 @@ add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {
 add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {0.224} -pitch {5.4} -offset {1.0}
 
 # Bump meshes
-# Bumps sit on a 50 um grid centred on the die and alternate VDD and VSS
-# along each row and column. Every bump column gets four VDD straps on M9
-# west of its centre line and four VSS straps east of it, and every bump row
-# the same on M8 south and north of its centre line. The inner two of each
-# lie under the 16 um pad, so each bump lands on straps of its own net. M8
-# straps may be at most 2 um wide. pdngen drops a strap that stands less
-# than about 2.4 um from its neighbour, although the wide-metal rule asks
-# for 1 um, so the straps keep 2.4 um apart. Offsets are strap centres from
-# the core's corner.
+# Bumps sit on a 50 um grid centred on the die, as many as fit with every
+# outer pad centre at least 20 um inside the die edge (room for its straps),
+# and alternate VDD and VSS along each row and column. Every bump column gets
+# four VDD straps on M9 west of its centre line and four VSS straps east of
+# it, and every bump row the same on M8 south and north of its centre line.
+# The inner two of each lie under the 16 um pad, so each bump lands on straps
+# of its own net. M8 straps may be at most 2 um wide. pdngen drops a strap
+# that stands less than about 2.4 um from its neighbour, although the
+# wide-metal rule asks for 1 um, so the straps keep 2.4 um apart. Offsets are
+# strap centres from the core's corner.
 set bump_pitch 50.0
-proc bump_start {size} { expr {25.0 + fmod($size, 50.0) / 2} }
+proc bump_start {size} {
+    set steps [expr {floor(($size - 40.0) / 50.0)}]
+    expr {($size - 50.0 * $steps) / 2}
+}
 set strap_width 2.0
 set strap_step 4.4
 set first_centre [expr {1.2 + $strap_width / 2}]

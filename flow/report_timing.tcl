@@ -14,8 +14,11 @@ read_sdc $::env(SDC_IN)
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
+set mode [file rootname [file tail $::env(SDC_IN)]]
+puts "Placed timing of mode $mode at corner $corner"
 report_tns
 report_wns
+report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
@@ -29,3 +32,4 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoi
 }
 puts "Failing setup endpoints by unit:"
 dict for {unit count} $units { puts [format "  %-16s %6d" $unit $count] }
+puts "End of placed timing of mode $mode at corner $corner"

@@ -4,6 +4,8 @@ import re
 import sys
 
 BUMP_PITCH = 50.0
+# Outer pad centres stay this far inside the die edge, with room for their straps.
+BUMP_MARGIN = 20.0
 # M9 strap centres under a bump column's pads, from flow/pdn.tcl: two VDD straps
 # west of the centre line and two VSS straps east of it.
 STRAP_OFFSETS = (2.2, 6.6)
@@ -20,7 +22,8 @@ def die_size(def_path):
 
 def bump_start(size):
     """First bump of a grid centred on the die, as flow/pdn.tcl places it."""
-    return BUMP_PITCH / 2 + (size % BUMP_PITCH) / 2
+    steps = int((size - 2 * BUMP_MARGIN) // BUMP_PITCH)
+    return (size - steps * BUMP_PITCH) / 2
 
 
 def feed_points(width, height):

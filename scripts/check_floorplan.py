@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Hold a placed DEF and the layout settings to the floorplan and scan targets.
 
-Usage: check_floorplan.py DEF CONFIG_MK [LEF_DIR]
+Usage: check_floorplan.py --def DEF --config CONFIG_MK [--lef-dir LEF_DIR]
 Exits 1 and lists every miss, or prints one line per check and exits 0.
 """
+import argparse
 import fnmatch
 import glob
 import os
@@ -276,14 +277,15 @@ def check(def_path, config_path, lef_dir):
     return problems, passed
 
 
-def main():
-    if len(sys.argv) < 3:
-        print(__doc__.strip())
-        return 2
-    lef_dir = sys.argv[3] if len(sys.argv) > 3 else os.path.join(
-        os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__.strip().splitlines()[0])
+    parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
+    parser.add_argument("--config", required=True, help="layout settings (flow/config.mk)")
+    parser.add_argument("--lef-dir", default=os.path.join(
+        os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef"))
+    args = parser.parse_args(argv)
     try:
-        problems, passed = check(sys.argv[1], sys.argv[2], lef_dir)
+        problems, passed = check(args.def_path, args.config, args.lef_dir)
     except (OSError, AttributeError, ValueError) as error:
         print(f"FAIL: cannot read the inputs: {error}")
         return 1

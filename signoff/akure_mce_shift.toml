@@ -81,13 +81,27 @@ reason = "in the test modes the resets bypass their synchronizers and the tester
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "por_n", "aresetn", "failover_req"]
+to = ["u_clk_rst.u_*_sync.meta"]
 modes = ["func"]
 reason = "outside pins, each into its own two-flop synchronizer"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "por_n"]
+modes = ["func"]
+reason = "the pins also assert their resets at once, as a synchronous reset at every flop that has one (por_n on aclk too); a reset is held low for at least 16 cycles, the SDC bounds these paths to two core cycles, and only the synchronizers release it"
+
 # Power
+# The SRAM settings are the functional ones, kept here as a margin: the
+# shift clock is slower, so the SRAMs draw less in this mode.
+[power]
+# 4.0 mW specified - 3.29 mW from Liberty (2 x 1.345 pJ x 1.175 GHz + 0.129 mW leakage)
+macro_mw.fakeram_256x128 = 0.71
+# 2.5 mW specified, below the 3.29 mW that Liberty alone gives, so nothing is added
+macro_mw.fakeram_256x64 = 0
+
 # Feed points on the M9 straps under each bump, from scripts/bump_sources.py
 # on the placed DEF.
-[power]
-# 12 VDD and 12 VSS bumps on a die of 203.634 x 323.460 um
-sources.VDD = [["M9", 24.617, 36.73], ["M9", 20.217, 36.73], ["M9", 24.617, 136.73], ["M9", 20.217, 136.73], ["M9", 24.617, 236.73], ["M9", 20.217, 236.73], ["M9", 74.617, 86.73], ["M9", 70.217, 86.73], ["M9", 74.617, 186.73], ["M9", 70.217, 186.73], ["M9", 74.617, 286.73], ["M9", 70.217, 286.73], ["M9", 124.617, 36.73], ["M9", 120.217, 36.73], ["M9", 124.617, 136.73], ["M9", 120.217, 136.73], ["M9", 124.617, 236.73], ["M9", 120.217, 236.73], ["M9", 174.617, 86.73], ["M9", 170.217, 86.73], ["M9", 174.617, 186.73], ["M9", 170.217, 186.73], ["M9", 174.617, 286.73], ["M9", 170.217, 286.73]]
-sources.VSS = [["M9", 29.017, 86.73], ["M9", 33.417, 86.73], ["M9", 29.017, 186.73], ["M9", 33.417, 186.73], ["M9", 29.017, 286.73], ["M9", 33.417, 286.73], ["M9", 79.017, 36.73], ["M9", 83.417, 36.73], ["M9", 79.017, 136.73], ["M9", 83.417, 136.73], ["M9", 79.017, 236.73], ["M9", 83.417, 236.73], ["M9", 129.017, 86.73], ["M9", 133.417, 86.73], ["M9", 129.017, 186.73], ["M9", 133.417, 186.73], ["M9", 129.017, 286.73], ["M9", 133.417, 286.73], ["M9", 179.017, 36.73], ["M9", 183.417, 36.73], ["M9", 179.017, 136.73], ["M9", 183.417, 136.73], ["M9", 179.017, 236.73], ["M9", 183.417, 236.73]]
+# 12 VDD and 12 VSS bumps on a die of 192.456 x 305.370 um
+sources.VDD = [["M9", 19.028, 27.685], ["M9", 14.628, 27.685], ["M9", 19.028, 127.685], ["M9", 14.628, 127.685], ["M9", 19.028, 227.685], ["M9", 14.628, 227.685], ["M9", 69.028, 77.685], ["M9", 64.628, 77.685], ["M9", 69.028, 177.685], ["M9", 64.628, 177.685], ["M9", 69.028, 277.685], ["M9", 64.628, 277.685], ["M9", 119.028, 27.685], ["M9", 114.628, 27.685], ["M9", 119.028, 127.685], ["M9", 114.628, 127.685], ["M9", 119.028, 227.685], ["M9", 114.628, 227.685], ["M9", 169.028, 77.685], ["M9", 164.628, 77.685], ["M9", 169.028, 177.685], ["M9", 164.628, 177.685], ["M9", 169.028, 277.685], ["M9", 164.628, 277.685]]
+sources.VSS = [["M9", 23.428, 77.685], ["M9", 27.828, 77.685], ["M9", 23.428, 177.685], ["M9", 27.828, 177.685], ["M9", 23.428, 277.685], ["M9", 27.828, 277.685], ["M9", 73.428, 27.685], ["M9", 77.828, 27.685], ["M9", 73.428, 127.685], ["M9", 77.828, 127.685], ["M9", 73.428, 227.685], ["M9", 77.828, 227.685], ["M9", 123.428, 77.685], ["M9", 127.828, 77.685], ["M9", 123.428, 177.685], ["M9", 127.828, 177.685], ["M9", 123.428, 277.685], ["M9", 127.828, 277.685], ["M9", 173.428, 27.685], ["M9", 177.828, 27.685], ["M9", 173.428, 127.685], ["M9", 177.828, 127.685], ["M9", 173.428, 227.685], ["M9", 177.828, 227.685]]
