@@ -85,7 +85,7 @@ eqcheck:
 
 # Reports on the placed database: timing at each corner, static IR at the
 # planned power, congestion by a trial global route
-PLANNED_MW ?= 140
+PLANNED_MW ?= 142
 
 .PHONY: placed-timing ir-estimate congestion
 placed-timing:
