@@ -1,0 +1,11 @@
+run,record,rtl,stage reached,setup WNS ps (SS),setup TNS ps,hold worst ps (FF),overflow,router DRC,cells,area um2,note
+01,01-first-synthesis.rst,64 entries,synthesis,-339 (estimate),,,,,104600,37047,clock relaxed by one out-of-reach loop
+02,02-first-floorplan.rst,64 entries,placement (failed),,,,,,104600,37047,macro script and blockage faults
+03a,03-synthesis-effort.rst,64 entries,placement,-174.5,-9606,,,,103906,37179,medium effort
+03b,03-synthesis-effort.rst,64 entries,placement,-106.0,-3782,-10.7,,,103982,37198,high effort
+04,04-grid-ir-estimate.rst,64 entries,placement,,,,,,103982,37198,IR estimate 67.6% to 1.96%
+05,05-sizing.rst,42 entries,synthesis,met (estimate),,,,,82661,33632,OWT_ENTRIES = 42
+06a,06-placed-timing.rst,42 entries,placement,-93.0,-3696,,,,82581,
+06b,06-placed-timing.rst,42 entries,placement,-62.6,-148,,,,84349,
+06c,06-placed-timing.rst,42 entries,placement,-39.5,-2403,-12.1,,,84863,33910
+07,07-placement.rst,42 entries,placement,-39.5,-2403,-12.1,,,84863,33910,IR estimate 1.58%/1.63%
