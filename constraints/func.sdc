@@ -30,6 +30,12 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x*]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The stagger select latches hold scan_en, which is 0 here, so each select
+# stays on the undelayed test clock. The timer cannot carry a constant through
+# a latch, and would otherwise check the selects against the stagger muxes'
+# clock inputs as if they could switch.
+set_case_analysis 0 [get_pins {u_clk_rst.g_group*.u_select/Q}]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 3 [all_outputs]

@@ -55,17 +55,29 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Clock tree and repair
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L \
+	-no_inverters -max_skew 30 -max_slew 45
+
+# Repair
 # Port budgets follow the built tree, so timing repair waits for the SDC to
-# be read again after the tree (POST_CTS_TCL).
+# be read again after the tree (POST_CTS_TCL). Routed port-to-register paths
+# came out up to 16 ps shorter in hold than at global route, so repair keeps
+# 20 ps in hand.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl
 
 export SKIP_REPORT_METRICS = 1

@@ -84,6 +84,31 @@ for {set pair 0} {$pair < 2} {incr pair} {
 }
 place_sram [dict get $roles peer_scoreboard] [expr {$x - $sram_width}] $scoreboard_y R0
 
+# Backs closer than M4 spacing
+# The SRAMs' M4 shapes reach their edges, and two pairs whose backs abut
+# snap to 0.02 um apart, under M4's spacing. The western SRAM of such a
+# neighbour pair moves west by whole sites until the gap meets the spacing.
+set m4_spacing [[[ord::get_db_tech] findLayer M4] getSpacing]
+if {$m4_spacing <= 0} {
+    utl::error FLW 303 "M4 has no minimum spacing in the technology"
+}
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach west [dict values $roles] {
+    foreach east [dict values $roles] {
+        set west_box [$west getBBox]
+        set east_box [$east getBBox]
+        if {[$west_box yMin] != [$east_box yMin]} continue
+        set gap [expr {[$east_box xMin] - [$west_box xMax]}]
+        if {$gap < 0 || $gap >= $m4_spacing} continue
+        set sites [expr {($m4_spacing - $gap + $site - 1) / $site}]
+        lassign [$west getLocation] x y
+        $west setPlacementStatus PLACED
+        $west setLocation [expr {$x - $sites * $site}] $y
+        puts [format "SRAM %s moved %d site(s) west, %.3f um from %s" [$west getName] $sites \
+            [expr {double($gap + $sites * $site) / $dbu}] [$east getName]]
+    }
+}
+
 foreach inst [dict values $roles] { $inst setPlacementStatus FIRM }
 
 puts [format "SRAMs placed: staging channel %.2f um, middle channel %.2f um" $staging_channel $middle_channel]

@@ -10,5 +10,7 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(DEF_IN)
 
 # The supply straps would hide the cells
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} { set resolution $::env(PICTURE_RESOLUTION) }
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(IMAGE_OUT)

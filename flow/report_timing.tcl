@@ -1,4 +1,4 @@
-# Setup and hold of a saved stage at one corner and mode, with placement parasitics
+# Setup and hold of a saved stage at one corner and mode
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set corner [dict get {slow SS fast FF} $::env(CORNER_ROLE)]
@@ -10,12 +10,26 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_db $::env(ODB_IN)
-read_sdc $::env(SDC_IN)
-source $platform/setRC.tcl
-estimate_parasitics -placement
 
+# Routed stages are timed on their extracted parasitics with the built tree,
+# and the port budgets then follow the tree as in the flow.
+if {[info exists ::env(SPEF_IN)]} {
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_IN)
+    read_spef $::env(SPEF_IN)
+    set_propagated_clock [all_clocks]
+    set parasitics "extracted ([file tail $::env(SPEF_IN)]), propagated clocks"
+} else {
+    read_sdc $::env(SDC_IN)
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "placement estimate, ideal clocks"
+}
+
+# check_slack.py reads this header and the end line for both stages.
 set mode [file rootname [file tail $::env(SDC_IN)]]
 puts "Placed timing of mode $mode at corner $corner"
+puts "Database [file tail $::env(ODB_IN)], parasitics $parasitics"
 report_tns
 report_wns
 report_worst_slack -max

@@ -6,7 +6,7 @@ related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/flow/synth/akure_mce.v"
-def = "build/flow/results/asap7/akure_mce/base/6_final.def"
+def = "build/flow/akure_mce_final.def"
 gds = "build/flow/results/asap7/akure_mce/base/6_final.gds"
 
 # Modes
