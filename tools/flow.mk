@@ -1,4 +1,4 @@
-# Synthesis (gatesyn), layout (laypnr under OpenROAD-flow-scripts), pictures and checks of akure_mce
+# Synthesis (gatesyn), layout to GDS (laypnr under OpenROAD-flow-scripts), pictures and checks of akure_mce
 # Include from the project's Makefile; every target runs from the project's root.
 
 PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
@@ -28,7 +28,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/flow/config
 	WORK_HOME=$(BUILD_DIR) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
 	SYNTH_DIR=$(SYNTH_DIR) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: layout-netlist floorplan place
+.PHONY: layout-netlist floorplan place cts grt route finish
 layout-netlist: $(RESULTS)/1_synth.odb
 
 $(RESULTS)/1_synth.odb: $(NETLIST) $(PROJECT_DIR)/constraints/flow.sdc
@@ -38,11 +38,46 @@ $(RESULTS)/1_synth.odb: $(NETLIST) $(PROJECT_DIR)/constraints/flow.sdc
 	rm -f $@
 	$(ORFS) synth
 
+# Restarts
+# The flow reruns a stage when its database input, or the floorplan, pin,
+# tap, grid or global-route layer script, is newer than its result. It does
+# not watch the other hook scripts or config.mk, so a stage is restarted here
+# when one of its own hooks is newer than its result, and FROM=stage restarts
+# from that stage after a change in config.mk (FROM=route keeps global route).
+FLOW_SCRIPTS = $(PROJECT_DIR)/flow
+LOG_RESULTS = $(BUILD_DIR)/logs/asap7/akure_mce/base
+restart_if_newer = if [ -f $(1) ] && [ -n "$$(find $(2) -newer $(1))" ]; then $(3); fi
+restart_from = $(if $(filter $(1),$(FROM)),$(2))
+
 floorplan: layout-netlist
+	$(call restart_if_newer,$(RESULTS)/2_1_floorplan.odb,$(FLOW_SCRIPTS)/outline.tcl $(FLOW_SCRIPTS)/scan_swap.tcl,$(ORFS) clean_floorplan)
+	$(call restart_from,floorplan,$(ORFS) clean_floorplan)
 	$(TIME) $(ORFS) floorplan
 
 place: floorplan
+	$(call restart_from,place,$(ORFS) clean_place)
 	$(TIME) $(ORFS) place
+
+cts: place
+	$(call restart_if_newer,$(RESULTS)/4_1_cts.odb,$(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl,$(ORFS) clean_cts)
+	$(call restart_from,cts,$(ORFS) clean_cts)
+	$(TIME) $(ORFS) cts
+
+grt: cts
+	$(call restart_if_newer,$(RESULTS)/5_1_grt.odb,$(FLOW_SCRIPTS)/post_global_route.tcl,$(ORFS) clean_route)
+	$(call restart_from,grt,$(ORFS) clean_route)
+	$(TIME) $(ORFS) grt
+
+route: grt
+	$(call restart_from,route,rm -f $(RESULTS)/5_2_route.odb)
+	$(TIME) $(ORFS) route
+
+# The final report also writes the flow's DEF and the extracted SPEF; the
+# merge writes 6_final.gds.
+finish: route
+	$(call restart_if_newer,$(LOG_RESULTS)/6_report.log,$(FLOW_SCRIPTS)/pre_final_report.tcl,rm -f $(LOG_RESULTS)/6_report.log)
+	$(call restart_from,finish,$(ORFS) clean_finish)
+	$(TIME) $(ORFS) finish
 
 # Placed design as DEF, for sign-off and the pictures
 PLACED_DEF = $(BUILD_DIR)/akure_mce_placed.def
@@ -50,6 +85,13 @@ PLACED_DEF = $(BUILD_DIR)/akure_mce_placed.def
 .PHONY: placed-def
 placed-def:
 	DEF_OUT=$(PLACED_DEF) ODB_IN=$(RESULTS)/3_place.odb laypnr -exit $(PROJECT_DIR)/flow/write_def.tcl
+
+# Routed design as DEF, for sign-off and the pictures
+FINAL_DEF = $(BUILD_DIR)/akure_mce_final.def
+
+.PHONY: routed-def
+routed-def:
+	DEF_OUT=$(FINAL_DEF) ODB_IN=$(RESULTS)/6_final.odb laypnr -exit $(PROJECT_DIR)/flow/write_def.tcl
 
 # Early sign-off on the placed design
 .PHONY: early
@@ -60,6 +102,12 @@ early: placed-def
 .PHONY: picture
 picture: placed-def
 	DEF_IN=$(PLACED_DEF) IMAGE_OUT=$(BUILD_DIR)/akure_mce_placed.png \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(PROJECT_DIR)/flow/picture.tcl
+
+# Picture of the routed design, at 0.5 um a pixel (about 610 pixels tall)
+.PHONY: routed-picture
+routed-picture: routed-def
+	DEF_IN=$(FINAL_DEF) IMAGE_OUT=$(BUILD_DIR)/akure_mce_routed.png PICTURE_RESOLUTION=0.5 \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(PROJECT_DIR)/flow/picture.tcl
 
 # Equivalence of the placed netlist with the RTL
@@ -93,6 +141,15 @@ placed-timing:
 		laypnr -exit $(PROJECT_DIR)/flow/report_timing.tcl > $(BUILD_DIR)/timing_place_func_ss.txt
 	ODB_IN=$(RESULTS)/3_place.odb SDC_IN=$(PROJECT_DIR)/constraints/func.sdc CORNER_ROLE=fast \
 		laypnr -exit $(PROJECT_DIR)/flow/report_timing.tcl > $(BUILD_DIR)/timing_place_func_ff.txt
+
+# The routed reports keep the placed ones' format, on the final database
+# with the final report's extracted SPEF.
+.PHONY: routed-timing
+routed-timing:
+	ODB_IN=$(RESULTS)/6_final.odb SPEF_IN=$(RESULTS)/6_final.spef SDC_IN=$(PROJECT_DIR)/constraints/func.sdc \
+		CORNER_ROLE=slow laypnr -exit $(PROJECT_DIR)/flow/report_timing.tcl > $(BUILD_DIR)/timing_final_func_ss.txt
+	ODB_IN=$(RESULTS)/6_final.odb SPEF_IN=$(RESULTS)/6_final.spef SDC_IN=$(PROJECT_DIR)/constraints/func.sdc \
+		CORNER_ROLE=fast laypnr -exit $(PROJECT_DIR)/flow/report_timing.tcl > $(BUILD_DIR)/timing_final_func_ff.txt
 
 ir-estimate:
 	mkdir -p $(BUILD_DIR)/ir
