@@ -8,6 +8,8 @@ export PROJECT_DIR := $(CURDIR)
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/targets.mk
+include tools/views.mk
 
 .PHONY: all lint test model model-check check-floorplan signoff-quick signoff ci
 
@@ -37,10 +39,12 @@ signoff-quick:
 	signoff run signoff/akure_mce.toml --only lock,design,bench --out build/signoff/quick_func
 	signoff run signoff/akure_mce_shift.toml --only lock,design,bench --out build/signoff/quick_shift
 
-# The whole sign-off of both configurations
-signoff: place
+# The whole sign-off of both configurations, the project's own checks and the
+# hand-off views
+signoff: finish routed-def
 	signoff run signoff/akure_mce.toml
 	signoff run signoff/akure_mce_shift.toml
+	$(MAKE) check-targets views
 
 ci:
 	bash .ci/run

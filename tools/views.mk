@@ -1,0 +1,48 @@
+# Hand-off views of the routed block (laypnr), written into build/views
+# Include after flow.mk, which sets RESULTS and TIME.
+
+VIEWS_DIR = $(PROJECT_DIR)/build/views
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEW_CORNERS = SS TT FF
+VIEW_MODES = func shift capture
+
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/akure_mce,.gds .lef .v .spef) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/akure_mce_$(corner).lib) \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/akure_mce_$(mode).sdc)
+
+.PHONY: views
+views: $(VIEW_FILES)
+
+# Layout, netlist and parasitics
+$(VIEWS_DIR)/akure_mce.gds: $(RESULTS)/6_final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/akure_mce.spef: $(RESULTS)/6_final.spef
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/akure_mce.lef $(VIEWS_DIR)/akure_mce.v &: $(RESULTS)/6_final.odb $(PROJECT_DIR)/scripts/views_layout.tcl
+	mkdir -p $(VIEWS_WORK)
+	ODB_IN=$< LEF_OUT=$(VIEWS_DIR)/akure_mce.lef VERILOG_OUT=$(VIEWS_DIR)/akure_mce.v \
+		$(TIME) laypnr -threads 1 -exit $(PROJECT_DIR)/scripts/views_layout.tcl > $(VIEWS_WORK)/layout.log 2>&1 \
+		|| (tail -20 $(VIEWS_WORK)/layout.log; exit 1)
+
+# Liberty, one session a corner
+# write_timing_model counts an input's driving cell into every arc, so the
+# views are written from a copy of the functional SDC without it.
+$(VIEWS_WORK)/func_model.sdc: $(PROJECT_DIR)/constraints/func.sdc
+	mkdir -p $(VIEWS_WORK)
+	grep -v '^ *set_driving_cell' $< > $@
+	! grep -q set_driving_cell $@
+
+$(VIEWS_DIR)/akure_mce_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(VIEWS_WORK)/func_model.sdc \
+		$(PROJECT_DIR)/scripts/views_timing.tcl
+	VIEW_CORNER=$* ODB_IN=$< SPEF_IN=$(RESULTS)/6_final.spef SDC_IN=$(VIEWS_WORK)/func_model.sdc LIB_OUT=$@ \
+		$(TIME) laypnr -threads 1 -exit $(PROJECT_DIR)/scripts/views_timing.tcl > $(VIEWS_WORK)/timing_$*.log 2>&1 \
+		|| (tail -20 $(VIEWS_WORK)/timing_$*.log; rm -f $@; exit 1)
+
+# Constraints of each mode
+$(VIEWS_DIR)/akure_mce_%.sdc: $(PROJECT_DIR)/constraints/%.sdc
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
