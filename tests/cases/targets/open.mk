@@ -1,0 +1,1 @@
+export UTILIZATION_TARGET = 0.64
