@@ -59,8 +59,11 @@ def read_pending(path):
             fields = text.split(None, 1)
             if len(fields) < 2:
                 raise ReportError(f"{path}:{number}: row '{fields[0]}' has no reason")
+            # A key without a colon belongs to one of the project's own scripts.
+            if ":" not in fields[0]:
+                continue
             parts = fields[0].split(":", 2)
-            if len(parts) < 2:
+            if len(parts) < 2 or not all(parts):
                 raise ReportError(f"{path}:{number}: '{fields[0]}' is not NAME:CHECK or NAME:CHECK:ITEM")
             rows.append((parts[0], parts[1], parts[2] if len(parts) == 3 else None, fields[1]))
     return rows
