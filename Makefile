@@ -13,7 +13,7 @@ include tools/views.mk
 
 .PHONY: all lint test model model-check check-floorplan signoff-quick signoff ci
 
-all: place
+all: finish routed-def routed-timing
 
 # Reference model and its trace checker
 test:

@@ -9,31 +9,38 @@ are persistent on the peer. It also logs the peer's writes and replays them in o
 when the peer fails. It is one flat block in ASAP7, about 85,000 cells and 16 SRAMs,
 at 1.175 GHz (851 ps) at SS 0.63 V 100 C.
 
-<img src="runs/r17-placed.png" alt="placed akure_mce" height="300">
+<img src="runs/r18-routed.png" alt="routed akure_mce" height="300">
 
-The block is **not signed off**. It has been placed at full size and its RTL
-passes its testbench; clock tree, routing, scan stitching and the whole sign-off run
-are the next work.
+The block is **not signed off**. It has been routed to GDS at full size with no
+router violation, and its RTL passes its testbench; scan stitching, the stagger
+groups in the layout, RTL freeze and a clean run of the sign-off command are the
+next work.
 
 ## Targets and results
 
-Figures come from commit c2749c4 (RTL of d576ffd), run 07 in `runs/`, unless noted.
+Figures come from the routed database of run 08 in `runs/` (RTL of commit d576ffd,
+flow of commit 5cc7e1d), unless noted. Timing is the project's own report on the
+extracted parasitics in the functional mode; the sign-off command's own timing
+of all three modes is still to be read.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 851 ps, slack >= 0 | -39.5 ps at placement, ideal clocks (126 endpoints) | open |
-| hold at SS and FF | slack >= 0 | +19.0 ps SS, -12.1 ps FF before hold repair | open |
-| size | about 82,000 cells, 16 SRAMs | 84,863 synthesized cells, 16 SRAMs (OWT_ENTRIES = 42, run 05) | met |
+| core clock, setup at SS with 5% OCV | 851 ps, slack >= 0 | +15.8 ps, func, routed | met in func |
+| hold at SS and FF | slack >= 0 | +9.3 ps SS, +0.8 ps FF, func, routed | met in func |
+| shift and capture modes | closed | not yet timed on the routed database | open |
+| size | about 82,000 cells, 16 SRAMs | 84,863 synthesized, 107,196 routed (without taps and fill), 16 SRAMs (OWT_ENTRIES = 42, run 05) | met |
 | throughput | 1 beat per cycle, 4 KiB writes | 1.0 beats per cycle (bench run `test=workload`) | met |
-| utilization at RTL freeze | 64% | 60.6% at the floorplan, 66.2% placed | open (freeze pending) |
+| utilization at RTL freeze | 64% | 60.6% at the floorplan, 68.0% routed | open (freeze pending) |
 | outline | 1.6:1, taller than wide | core 188.14 x 301.05 um (1.600:1) | met |
-| SLVT cells | at most 25% | 3.5% of synthesized cells | met at synthesis |
-| hold buffers | under 7% of cell area | not measured (no hold repair yet) | open |
-| static IR drop, functional | 2.4% at the workload (3% at 1.25 times) | estimate 1.58% VDD, 1.63% VSS at placement, 142 mW planned | estimate only |
+| SLVT cells | at most 25% | 3.9% of standard cells, routed | met |
+| hold buffers | under 7% of cell area | 4.17% (8,594 buffers), routed | met |
+| stagger groups | at most a quarter of the scan flops each | all 25,966 flops on group 0 | open |
+| router and antenna violations | none | 0 and 0 | met |
+| static IR drop, functional | 2.4% at the workload (3% at 1.25 times) | estimate 1.58% VDD, 1.63% VSS at placement, 142 mW planned (run 07) | estimate only |
 | static IR drop, shift | 3% | not run | open |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | met |
-| equivalence, placed netlist to RTL | proved | proved in 37 s | met |
-| sign-off | SIGNOFF PASS in func and shift | not run on a routed database | open |
+| equivalence, routed netlist to RTL | proved | proved in 37 s | met |
+| sign-off | SIGNOFF PASS in func and shift | not yet passed | open |
 
 ## What is closed and what is open
 
@@ -41,15 +48,16 @@ Closed: the full-size RTL and its testbench (12 runs, all passing in both
 simulators), the reference model and trace checker, the two Murphi models with a
 directed test for each counterexample, constraints for the func, shift and capture
 modes, synthesis and the sizing of the table, the designed floorplan, grid, pins,
-taps and scan-flop swap, placement at 851 ps within 5% of the period, equivalence
-of the placed netlist, and the early sign-off of the placed design.
+taps and scan-flop swap, placement within 5% of the period, the clock tree,
+routing and GDS with functional timing met, equivalence of the routed netlist, and
+the early sign-off of the placed design.
 
-Open, each with its row in `signoff/pending` where the sign-off command judges it:
-placed setup and hold (the flow stops before the clock tree and hold repair), scan
-chain stitching and the stagger groups in the layout, clock trees, routing and GDS,
-the whole sign-off run in both configurations, IR drop at the shift activity,
-coverage (from RTL freeze on), and RTL freeze itself. The weaknesses found so far
-are listed in `doc/design_review.rst` and in the run records.
+Open, each with its row in `signoff/pending` where a check judges it: scan chain
+stitching and the stagger groups in the layout, timing of the shift and capture
+modes on the routed database, the whole sign-off run in both configurations, IR
+drop at the shift activity, coverage (from RTL freeze on), and RTL freeze itself.
+The weaknesses found so far are listed in `doc/design_review.rst` and in the run
+records.
 
 ## Building
 
@@ -61,8 +69,10 @@ are listed in `doc/design_review.rst` and in the run records.
 | `make bench` | the 12 testbench runs in the simulator |
 | `make model-check` | the traced bench runs against the reference model |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package `rumur`) |
-| `make place` | synthesis, floorplan, grid, scan-flop swap and placement |
-| `make placed-timing`, `make early`, `make check-floorplan`, `make eqcheck` | timing at placement, the early sign-off, the floorplan targets, equivalence |
+| `make place`, `make finish` | synthesis through placement; the clock tree, routing and the GDS |
+| `make placed-timing`, `make routed-timing`, `make early`, `make check-floorplan`, `make eqcheck` | timing at placement and after routing, the early sign-off, the floorplan targets, equivalence |
+| `make check-targets`, `make views` | the targets that sign-off does not measure; the hand-off views in `build/views` |
+| `make signoff` | the whole sign-off of both configurations, the target checks and the views |
 | `make signoff-quick` | the sign-off command's lock, design and bench checks on both configurations |
 | `make ci` | what CI runs (`.ci/run`) |
 
