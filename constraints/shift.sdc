@@ -31,6 +31,20 @@ set_case_analysis 1 [get_pins {u_clk_rst.g_group*.u_select/Q}]
 # where SI captures them.
 set ::sta_cond_default_arcs_enabled 0
 
+# Stagger groups
+# Groups 1 to 3 get a clock of their own at their mux, so that the checks
+# between groups can be named. Group 0 and the AXI group keep scan_clk, and
+# the port budgets below follow group 0, which holds every port register.
+# scan_clk itself is stopped just past those muxes, or it would reach their
+# flops too. Stopping it at the mux output would also hide the delay line from
+# the group clock's source latency.
+for {set group 1} {$group < 4} {incr group} {
+    set group_root [get_pins "u_clk_rst.g_group\\\[$group\\\].u_mode_mux.u_mux/Y"]
+    create_generated_clock -name scan_group$group -source [get_ports scan_clk] -divide_by 1 $group_root
+    set_sense -type clock -stop_propagation -clocks [get_clocks scan_clk] \
+        [get_pins -of_objects [get_nets -of_objects $group_root] -filter "direction == input"]
+}
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 3 [all_outputs]

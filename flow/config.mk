@@ -54,6 +54,7 @@ export IO_PLACER_V = M5 M7
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # Clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl

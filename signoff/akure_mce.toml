@@ -71,6 +71,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after placement"
 
+# Latches
+[[allow]]
+what = "latch"
+names = ["u_clk_rst.g_group*.u_select", "scan_lockup_*"]
+reason = "each stagger select is a latch open only while its clocks are low, so it changes only between pulses; each lockup latch holds a chain's bit for half a cycle where the chain enters a later stagger group"
+
 # Crossings
 [[crossing]]
 scheme = "other"
