@@ -159,3 +159,10 @@ ir-estimate:
 congestion:
 	ODB_IN=$(RESULTS)/3_place.odb REPORT_OUT=$(BUILD_DIR)/congestion.rpt \
 		laypnr -threads $(THREADS) -exit $(PROJECT_DIR)/flow/congestion.tcl > $(BUILD_DIR)/congestion.log
+
+# Scan chain definitions of the routed design (a hand-off view)
+.PHONY: scan-chains
+scan-chains:
+	ODB_IN=$(RESULTS)/6_final.odb CHAINS_OUT=$(BUILD_DIR)/scan_chains.txt \
+		laypnr -threads 1 -exit $(PROJECT_DIR)/flow/write_scan_chains.tcl > $(BUILD_DIR)/scan_chains.log 2>&1 \
+		|| (tail -20 $(BUILD_DIR)/scan_chains.log; exit 1)
