@@ -29,10 +29,12 @@ groups 1 to 3's muxes, which also took the delay line out of the generated
 clocks' latency, and the 12 returns to group 0 read -458 ps of hold at SS. The
 stop now sits at the loads of each group's root net. With scan_en held at 1 and
 the timer's unconditional arcs off, no functional D check is timed between
-groups: a run of the shift constraints without any exception on the routed
-database found only the 24 SI endpoints crossing groups (worst +139.5 ps at FF,
-from group 1 back to group 0), which is the check the plan asked for on the first
-placed database (review finding R7).
+groups. The first runs of the shift constraints also cut D between each pair of
+groups by exceptions, and gave the SS figures in the table; a run at FF of the
+committed constraints, which have no exception, gave the same worst hold (+8.6 ps)
+and found only the 24 SI endpoints crossing groups (worst +139.5 ps, from group 1
+back to group 0). This is the check the plan asked for on the first placed
+database (review finding R7); SS has not been rerun without the exceptions.
 
 .. code-block:: text
 
