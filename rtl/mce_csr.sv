@@ -230,12 +230,23 @@ module mce_csr (
     end
   end
 
+  // The response codes have a reset so that they are never unknown at the port.
   always_ff @(posedge aclk) begin
-    if (response_set && request_write) begin
-      s_axi_bresp <= response_code;
+    if (axi_rst) begin
+      s_axi_bresp <= 2'b00;
+      s_axi_rresp <= 2'b00;
+    end else begin
+      if (response_set && request_write) begin
+        s_axi_bresp <= response_code;
+      end
+      if (response_set && !request_write) begin
+        s_axi_rresp <= response_code;
+      end
     end
+  end
+
+  always_ff @(posedge aclk) begin
     if (response_set && !request_write) begin
-      s_axi_rresp <= response_code;
       s_axi_rdata <= response_data;
     end
   end

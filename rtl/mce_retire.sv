@@ -148,7 +148,8 @@ module mce_retire #(
   logic         port_load;
   logic         skid_q_valid;
   logic [20:0]  skid_q;
-  logic [20:0]  port_q;
+  logic [20:2]  port_q;
+  logic [1:0]   port_status_q;
   logic [3:0]   obligations;
 
   // ack check, first cycle: look up the entry's sequence
@@ -378,9 +379,18 @@ module mce_retire #(
     end
   end
 
+  // The status has a reset so that it is never unknown at the port.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_status_q <= 2'b00;
+    end else if (port_load) begin
+      port_status_q <= skid_q_valid ? skid_q[1:0] : to_port[1:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (port_load) begin
-      port_q <= skid_q_valid ? skid_q : to_port;
+      port_q <= skid_q_valid ? skid_q[20:2] : to_port[20:2];
     end
     if (skid_ready) begin
       skid_q <= to_port;
@@ -389,7 +399,7 @@ module mce_retire #(
 
   assign host_ack_tag = port_q[20:5];
   assign host_ack_queue = port_q[4:2];
-  assign host_ack_status = port_q[1:0];
+  assign host_ack_status = port_status_q;
 
   logic unused_ring_bits;
 
