@@ -39,7 +39,7 @@ BENCH_BIN := $(BENCH_DIR)/obj/V$(BENCH_TOP)
 
 $(BENCH_BIN): $(BENCH_SOURCES) $(DESIGN_SOURCES) $(MACRO_MODELS) tb/kit_cell_models.v
 	@mkdir -p $(BENCH_DIR)
-	$(POPPY) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+	$(POPPY) verilate --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style \
 		--top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj --build-jobs $(SIM_THREADS) \
 		$(BENCH_SOURCES) $(DESIGN_SOURCES) $(MACRO_MODELS) $(KIT_CELLS) > $(BENCH_DIR)/build.log 2>&1 \
 		|| { tail -20 $(BENCH_DIR)/build.log; exit 1; }
