@@ -152,7 +152,8 @@ proc output_net {iterm name} {
 }
 
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
-set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
 set group0_net [lindex $::scan_group_nets 0]
 set latches 0
 set ::scan_net_index 0
@@ -191,7 +192,9 @@ dict for {chain flops} $::scan_chains {
         set previous_group $group
     }
 
-    # The tie cell on scan_out goes, and a buffer from the tail drives the port.
+    # The tie cell on scan_out goes, and the tail drives the port through an AND
+    # with scan_mode. Chain tails are data flops without a reset, so in
+    # functional mode the port would otherwise be unknown after reset.
     set out_net [$scan_out getNet]
     foreach iterm [$out_net getITerms] {
         set tie [$iterm getInst]
@@ -200,8 +203,9 @@ dict for {chain flops} $::scan_chains {
         }
         odb::dbInst_destroy $tie
     }
-    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    set buffer [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
     [$buffer findITerm A] connect $previous
+    [$buffer findITerm B] connect $scan_mode_net
     [$buffer findITerm Y] connect $out_net
     lassign [centre [$block findInst [lindex $flops end]]] x y
     $buffer setLocation $x $y

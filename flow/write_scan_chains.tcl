@@ -13,6 +13,7 @@ proc pass_through {inst} {
     if {[regexp {^(BUF|HB)} $master]} { return {A Y 0} }
     if {[regexp {^INV} $master]} { return {A Y 1} }
     if {[string match scan_lockup_* [$inst getName]] && [string match DLL* $master]} { return {D Q 0} }
+    if {[string match scan_out_gate_* [$inst getName]] && [string match AND2* $master]} { return {A Y 0} }
     return {}
 }
 
