@@ -924,13 +924,15 @@ and the first shift pulse after capture is staggered again. The kit has no
 2:1 clock mux cell, so each mux is an INVx2 and an AO22x2, and group 0 goes
 through the same mux path as the others.
 
-The stagger unit simulation checks this at FF and SS. It sweeps the
-``scan_en`` edge across the clock period in 25 ps steps and across a 30 ns
-stopped-low clock (2 ps steps near the edges), in both directions, with 2,000
-scenarios per corner, and measures steps of 283 to 313 ps at FF and 582 to
-651 ps at SS. It passes at both corners and fails with the latch removed and
-with the late mux inputs removed. Each mode's SDC fixes the selects by case
-analysis, with a comment.
+The stagger unit simulation (``tests/stagger``, ``make stagger``) checks this
+at FF and SS, with delays taken from the kit's Liberty tables. It sweeps the
+``scan_en`` edge across the clock period in 25 ps steps and across the whole
+35 ns of a stopped-low clock, with 2 ps steps near every edge, in both
+directions, 8,584 scenarios per corner, and counts each group's edges. It
+measures steps of 283, 313 and 307 ps at FF and 582, 651 and 636 ps at SS. It
+passes at both corners and fails with the select latch bypassed and with the
+late mux inputs removed. Each mode's SDC fixes the selects by case analysis,
+with a comment.
 
 Group 0 is the undelayed group. It holds every port register, functional and
 scan, and the head and tail flop of every chain, so port timing and port skew
