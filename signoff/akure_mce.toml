@@ -77,6 +77,21 @@ what = "latch"
 names = ["u_clk_rst.g_group*.u_select", "scan_lockup_*"]
 reason = "each stagger select is a latch open only while its clocks are low, so it changes only between pulses; each lockup latch holds a chain's bit for half a cycle where the chain enters a later stagger group"
 
+[[allow]]
+what = "unread_input"
+names = ["host_in_pi[32]", "host_in_pi[33]", "host_in_pi[34]", "host_in_pi[35]", "host_in_pi[36]", "host_in_pi[37]", "host_in_pi[38]", "host_in_pi[39]", "host_in_pi[40]", "host_in_pi[41]", "host_in_pi[42]", "host_in_pi[43]", "host_in_pi[44]", "host_in_pi[45]", "host_in_pi[46]", "host_in_pi[47]"]
+reason = "the application tag of the protection information is not checked: the specification checks the guard and the reference tag only"
+
+[[allow]]
+what = "unread_input"
+names = ["host_in_first"]
+reason = "a write starts on the first beat after the previous write's last beat, so the first-beat flag carries nothing the engine needs"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "no writable register field lies above bit 10, so the upper write data bits and their byte strobes are not stored"
+
 # Crossings
 [[crossing]]
 scheme = "other"
