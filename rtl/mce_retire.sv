@@ -379,12 +379,19 @@ module mce_retire #(
     end
   end
 
-  // The status has a reset so that it is never unknown at the port.
+  // The status has a reset and loads 0 while no ack is offered, so that it is
+  // never unknown at the port.
   always_ff @(posedge clk) begin
     if (rst) begin
       port_status_q <= 2'b00;
     end else if (port_load) begin
-      port_status_q <= skid_q_valid ? skid_q[1:0] : to_port[1:0];
+      if (skid_q_valid) begin
+        port_status_q <= skid_q[1:0];
+      end else if (to_port_valid) begin
+        port_status_q <= to_port[1:0];
+      end else begin
+        port_status_q <= 2'b00;
+      end
     end
   end
 
