@@ -76,8 +76,9 @@ run (``test=...``), model run or sign-off run that checks each fix.
      - serious
      - The select of each group changes only while both clock inputs are low
        (made exact by S6).
-     - stagger unit simulation (``scan_en`` edge swept across the
-       period and a stopped clock, FF and SS), ``test=scan_shift``
+     - stagger unit simulation (``make stagger``, in CI: ``scan_en``
+       edge swept across the period and a stopped clock, FF and SS),
+       ``test=scan_shift``
    * - R6
      - AXI registers on ``clk`` with 850 ps of input delay on ``aclk`` are
        captured 851 ps after launch, so inputs miss setup by about 48 ps with
@@ -99,9 +100,9 @@ run (``test=...``), model run or sign-off run that checks each fix.
        lockup latches lead into later groups, each SRAM shares a group with
        its input registers, and the functional D checks between groups are
        removed exactly in shift.
-     - ``signoff run --only timing`` (shift, FF hold, clocks at SS) on
-       the first placed database, planned, after scan stitching;
-       ``test=scan_shift``
+     - shift timing of the routed, stitched database (run 09: only SI
+       paths cross groups, worst hold +8.6 ps at FF); ``signoff run
+       --only timing`` in shift, planned; ``test=scan_shift``
    * - R8
      - Row segments in the channels between facing SRAMs and at the ends of
        the staging row are closed at both ends, so stock tap insertion can
@@ -230,8 +231,9 @@ run (``test=...``), model run or sign-off run that checks each fix.
      - serious
      - Each select is held by a latch that is transparent only while both the
        undelayed and the group's delayed clock are low.
-     - stagger unit simulation (shift, capture, shift with ``scan_en``
-       changed while the clock is stopped low), ``test=scan_shift``
+     - stagger unit simulation (``make stagger``, in CI: shift, capture,
+       shift with ``scan_en`` changed while the clock is stopped low),
+       ``test=scan_shift``
    * - M1
      - A write ended by the peer's LINK_RESET still gets its ACK later,
        because the peer took and dropped its LOG. Its freed entry now holds a
