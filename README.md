@@ -11,53 +11,57 @@ at 1.175 GHz (851 ps) at SS 0.63 V 100 C.
 
 <img src="runs/r18-routed.png" alt="routed akure_mce" height="300">
 
-The block is **not signed off**. It has been routed to GDS at full size with no
-router violation, and its RTL passes its testbench; scan stitching, the stagger
-groups in the layout, RTL freeze and a clean run of the sign-off command are the
-next work.
+The block is **not signed off**. It has been routed to GDS at full size with its
+scan chains and stagger groups, with no router violation, and its RTL passes its
+testbench; the misses of the first whole sign-off run, RTL freeze and the shift
+configuration are the next work.
 
 ## Targets and results
 
-Figures come from the routed database of run 08 in `runs/` (RTL of commit d576ffd,
-flow of commit 5cc7e1d), unless noted. Timing is the project's own report on the
-extracted parasitics in the functional mode; the sign-off command's own timing
-of all three modes is still to be read.
+Figures come from the routed, stitched database of run 09 and the first whole
+sign-off run on it (run 10), unless noted; `runs/` holds both records. That
+database was built at commit ea73270; the later commits up to 05310d3 only added
+resets to the host-ack status and the AXI response codes and gated the scan
+outputs with scan_mode, for the four-state check. The picture is the routed
+design of run 08, before the chains were stitched.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 851 ps, slack >= 0 | +15.8 ps, func, routed | met in func |
-| hold at SS and FF | slack >= 0 | +9.3 ps SS, +0.8 ps FF, func, routed | met in func |
-| shift and capture modes | closed | not yet timed on the routed database | open |
-| size | about 82,000 cells, 16 SRAMs | 84,863 synthesized, 107,196 routed (without taps and fill), 16 SRAMs (OWT_ENTRIES = 42, run 05) | met |
+| core clock, setup at SS with 5% OCV | 851 ps, slack >= 0 | met in func and shift at every corner (sign-off); +6.8 ps func at SS (flow report) | met |
+| hold at SS and FF | slack >= 0 | met in func and shift (sign-off); capture misses -245 ps at SS on 2,711 port-register ends | open |
+| size | about 82,000 cells, 16 SRAMs | 84,950 synthesized at commit 05310d3, 16 SRAMs (OWT_ENTRIES = 42, run 05) | met |
 | throughput | 1 beat per cycle, 4 KiB writes | 1.0 beats per cycle (bench run `test=workload`) | met |
-| utilization at RTL freeze | 64% | 60.6% at the floorplan, 68.0% routed | open (freeze pending) |
-| outline | 1.6:1, taller than wide | core 188.14 x 301.05 um (1.600:1) | met |
-| SLVT cells | at most 25% | 3.9% of standard cells, routed | met |
-| hold buffers | under 7% of cell area | 4.17% (8,594 buffers), routed | met |
-| stagger groups | at most a quarter of the scan flops each | all 25,966 flops on group 0 | open |
+| utilization at RTL freeze | 64% | 60.6% at the floorplan, 69.4% routed | open (freeze pending) |
+| outline | 1.6:1, taller than wide | core 188.14 x 301.05 um (1.600:1), die 58,770 um2 | met |
+| SLVT cells | at most 25% | 3.8% of standard cells, routed | met |
+| hold buffers | under 7% of cell area | 8.98% (19,542 buffers), routed | open |
+| stagger groups | at most a quarter of the scan flops each, steps of 250 ps at FF | 6,492 / 6,492 / 6,492 / 6,490 flops; steps 283 to 313 ps at FF, 582 to 651 ps at SS (`make stagger`) | met |
+| port registers in group 0 | all | 3,076 of 3,393 (pass-through stage registers off group 0) | open |
 | router and antenna violations | none | 0 and 0 | met |
+| LVS, equivalence, RTL match, crossings | pass | pass (sign-off) | met |
 | static IR drop, functional | 2.4% at the workload (3% at 1.25 times) | estimate 1.58% VDD, 1.63% VSS at placement, 142 mW planned (run 07) | estimate only |
 | static IR drop, shift | 3% | not run | open |
+| coverage | 90% of lines and branches | pass (sign-off) | met |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | met |
-| equivalence, routed netlist to RTL | proved | proved in 37 s | met |
-| sign-off | SIGNOFF PASS in func and shift | not yet passed | open |
+| sign-off | SIGNOFF PASS in func and shift | not yet passed: capture hold, seven unbuffered pass_in bits, the project's target checks | open |
 
 ## What is closed and what is open
 
 Closed: the full-size RTL and its testbench (12 runs, all passing in both
-simulators), the reference model and trace checker, the two Murphi models with a
-directed test for each counterexample, constraints for the func, shift and capture
-modes, synthesis and the sizing of the table, the designed floorplan, grid, pins,
-taps and scan-flop swap, placement within 5% of the period, the clock tree,
-routing and GDS with functional timing met, equivalence of the routed netlist, and
-the early sign-off of the placed design.
+simulators with the RTL assertions on), the reference model and trace checker,
+the two Murphi models with a directed test for each counterexample, constraints
+for the func, shift and capture modes, synthesis and the sizing of the table,
+the designed floorplan, grid, pins and taps, the scan-flop swap, 16 stitched
+chains in four stagger groups, the clock tree, routing and GDS, equivalence of
+the routed netlist, the stagger simulation, and the four-state runs of the
+synthesized and routed netlists.
 
-Open, each with its row in `signoff/pending` where a check judges it: scan chain
-stitching and the stagger groups in the layout, timing of the shift and capture
-modes on the routed database, the whole sign-off run in both configurations, IR
-drop at the shift activity, coverage (from RTL freeze on), and RTL freeze itself.
-The weaknesses found so far are listed in `doc/design_review.rst` and in the run
-records.
+Open, each with its row in `signoff/pending`: hold in capture mode at the port
+registers, the port buffers of seven pass-through inputs, the hold-buffer share
+and the pass-through registers outside group 0, the shift-configuration sign-off
+run with its IR drop, the scan shift simulation through every chain, and RTL
+freeze on the 64% outline. The weaknesses found so far are listed in
+`doc/design_review.rst` and in the run records.
 
 ## Building
 
