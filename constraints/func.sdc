@@ -93,7 +93,12 @@ set_false_path -hold -from $async_inputs
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n por_n}] 1702
 
 # Scan ports
-# The chain inputs and outputs carry no functional data; the shift and
-# capture modes time them against scan_clk.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# The chain inputs and outputs carry no functional data here: scan_en holds
+# every flop on D and scan_mode gates each scan output to 0. They keep the
+# tester's budget against scan_clk, as in the test modes, so that no port is
+# left without a delay.
+set scan_edge [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_edge -max 4000 [get_ports scan_in*]
+set_input_delay {*}$scan_edge -min 0 [get_ports scan_in*]
+set_output_delay {*}$scan_edge -max 4000 [get_ports scan_out*]
+set_output_delay {*}$scan_edge -min 0 [get_ports scan_out*]

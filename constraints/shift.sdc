@@ -44,6 +44,8 @@ for {set group 1} {$group < 4} {incr group} {
     set_sense -type clock -stop_propagation -clocks [get_clocks scan_clk] \
         [get_pins -of_objects [get_nets -of_objects $group_root] -filter "direction == input"]
 }
+set_clock_uncertainty -setup 25 [get_clocks scan_group*]
+set_clock_uncertainty -hold 8 [get_clocks scan_group*]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -12,3 +12,4 @@ run,record,rtl,stage reached,setup WNS ps (SS),setup TNS ps,hold worst ps (FF),o
 08,08-first-route.rst,42 entries,GDS,+15.8,0,+0.8,none over real capacity,0,107196,38509,first route; 8594 hold buffers
 09,09-scan-stitch.rst,42 entries,GDS,+6.8,0,+6.8,,0,117318,,16 chains; hold buffers 8.98%
 10,10-first-signoff.rst,42 entries,sign-off,func and shift pass,,capture -245 (SS),,0,,,first whole sign-off run (partial)
+11,,42 entries (05310d3),GDS,-2.1,,-8.5,,0,,,CI rebuild with the stitched chains and the four-state fixes

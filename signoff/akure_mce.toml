@@ -30,6 +30,13 @@ modes = ["func"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
 
+# The stagger groups 1 to 3 have clocks of their own in shift.
+[[timing.clock]]
+name = "scan_group*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
 # The replay port and failover_active take the cache port's budget.
 [[timing.port]]
 name = "replay_*"

@@ -27,8 +27,8 @@ design of run 08, before the chains were stitched.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 851 ps, slack >= 0 | met in func and shift at every corner (sign-off); +6.8 ps func at SS (flow report) | met |
-| hold at SS and FF | slack >= 0 | met in func and shift (sign-off); capture misses -245 ps at SS on 2,711 port-register ends | open |
+| core clock, setup at SS with 5% OCV | 851 ps, slack >= 0 | met in func and shift at every corner (sign-off, run 10); the rebuild at commit 05310d3 misses by 2.1 ps on two u_tx ends (flow report) | open |
+| hold at SS and FF | slack >= 0 | met in func and shift (sign-off, run 10); capture misses -245 ps at SS on 2,711 port-register ends; the rebuild at 05310d3 misses -8.5 ps at FF on pass_in | open |
 | size | about 82,000 cells, 16 SRAMs | 84,950 synthesized at commit 05310d3, 16 SRAMs (OWT_ENTRIES = 42, run 05) | met |
 | throughput | 1 beat per cycle, 4 KiB writes | 1.0 beats per cycle (bench run `test=workload`) | met |
 | utilization at RTL freeze | 64% | 60.6% at the floorplan, 69.4% routed | open (freeze pending) |
@@ -56,8 +56,9 @@ chains in four stagger groups, the clock tree, routing and GDS, equivalence of
 the routed netlist, the stagger simulation, and the four-state runs of the
 synthesized and routed netlists.
 
-Open, each with its row in `signoff/pending`: hold in capture mode at the port
-registers, the port buffers of seven pass-through inputs, the hold-buffer share
+Open, each with its row in `signoff/pending`: the small setup and hold misses
+of the latest rebuild (the flow has no repair after detailed routing), hold in
+capture mode at the port registers, the port buffers of seven pass-through inputs, the hold-buffer share
 and the pass-through registers outside group 0, the shift-configuration sign-off
 run with its IR drop, the scan shift simulation through every chain, and RTL
 freeze on the 64% outline. The weaknesses found so far are listed in
