@@ -49,6 +49,18 @@ name = "failover_active"
 modes = ["func"]
 output_ns = [0.0, 0.380]
 
+# In func the chain ports carry nothing, and keep the tester's budget
+# against scan_clk that the test modes give them.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
 # In the test modes the tester drives and strobes every port at 4 ns of
 # the 10 ns scan clock.
 [[timing.port]]
