@@ -58,10 +58,24 @@ place: floorplan
 	$(call restart_from,place,$(ORFS) clean_place)
 	$(TIME) $(ORFS) place
 
+# Shift hold is repaired in a session of its own after the tree, against the
+# shift constraints, and its database then stands as the tree stage's result.
+# laypnr's exit status is lost in the flow's run target, so the result file
+# is the test.
+SHIFT_HOLD_ODB = $(RESULTS)/4_2_shift_hold.odb
+SHIFT_HOLD_INPUTS = $(RESULTS)/4_1_cts.odb $(FLOW_SCRIPTS)/shift_hold.tcl $(PROJECT_DIR)/constraints/shift.sdc
+
 cts: place
 	$(call restart_if_newer,$(RESULTS)/4_1_cts.odb,$(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl,$(ORFS) clean_cts)
 	$(call restart_from,cts,$(ORFS) clean_cts)
 	$(TIME) $(ORFS) cts
+	if [ ! -f $(SHIFT_HOLD_ODB) ] || [ -n "$$(find $(SHIFT_HOLD_INPUTS) -newer $(SHIFT_HOLD_ODB))" ]; then \
+		rm -f $(SHIFT_HOLD_ODB); \
+		$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
+			SHIFT_SDC=$(PROJECT_DIR)/constraints/shift.sdc SHIFT_HOLD_MARGIN=10 > /dev/null; \
+		test -f $(SHIFT_HOLD_ODB) || { tail -20 $(LOG_RESULTS)/4_2_shift_hold.log; exit 1; }; \
+		cp $(SHIFT_HOLD_ODB) $(RESULTS)/4_cts.odb; \
+	fi
 
 grt: cts
 	$(call restart_if_newer,$(RESULTS)/5_1_grt.odb,$(FLOW_SCRIPTS)/post_global_route.tcl,$(ORFS) clean_route)
