@@ -9,6 +9,7 @@ export PROJECT_DIR := $(CURDIR)
 include tools/flow.mk
 include tools/sim.mk
 include tools/checks.mk
+include tools/scanshift.mk
 include tools/targets.mk
 include tools/views.mk
 

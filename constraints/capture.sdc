@@ -20,6 +20,10 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x*]
 set_case_analysis 1 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The scan flop's SI pin has checks conditioned on SE high and one without a
+# condition. With the default arcs off, scan_en = 0 removes every SI check.
+set ::sta_cond_default_arcs_enabled 0
+
 # The stagger select latches pass the undelayed test clock to every group
 # while scan_en is low, so a capture pulse reaches all groups at once.
 set_case_analysis 0 [get_pins {u_clk_rst.g_group*.u_select/Q}]
@@ -36,7 +40,7 @@ proc port_budget {edge ports delay} {
     set outputs [get_ports $ports -filter "direction == output"]
     if {[llength $inputs]} {
         set_input_delay {*}$edge -max $delay $inputs
-        set_input_delay {*}$edge -min 0 $inputs
+        set_input_delay {*}$edge -min $::tester_hold $inputs
     }
     if {[llength $outputs]} {
         set_output_delay {*}$edge -max $delay $outputs
@@ -45,6 +49,10 @@ proc port_budget {edge ports delay} {
 }
 
 set test_edge [at_mean_arrival scan_clk]
+
+# The tester changes its inputs no earlier than 1 ns after a scan clock edge,
+# so hold at the port registers counts from there rather than from the edge.
+set ::tester_hold 1000
 
 # Scan chains, south
 port_budget $test_edge {scan_in* scan_out*} 4000

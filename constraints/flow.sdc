@@ -1,4 +1,4 @@
-# Akure-MCE layout constraints: functional clocks with scan_en free (ps, fF)
+# Akure-MCE layout constraints: functional clocks (ps, fF)
 
 # Clocks
 create_clock -name clk -period 851 [get_ports clk]
@@ -21,10 +21,19 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x*]
 
 # Test controls
-# The group clock muxes pass clk and aclk. scan_en is left free so that the
-# scan paths are timed at the core clock and get hold repair, and so that it
-# gets its own buffer tree.
+# The group clock muxes pass clk and aclk.
 set_case_analysis 0 [get_ports scan_mode]
+
+# The scan flops take D. scan_en is held low at their SE pins rather than at
+# the port, because the resizer builds no buffer tree on a constant net. With
+# the default arcs off, no SI check is timed or repaired here: shift hold is
+# repaired against the shift constraints after the clock tree.
+# There are no scan flops before the scan swap.
+set scan_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == SE"]
+if {[llength $scan_enables]} {
+    set_case_analysis 0 $scan_enables
+}
+set ::sta_cond_default_arcs_enabled 0
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -82,5 +91,5 @@ set_false_path -hold -from $async_inputs
 # synchronized release can end the reset.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n por_n}] 1702
 
-# Scan ports, timed at the core clock here
-port_budget $core_edge {scan_en scan_in* scan_out*} 300
+# Scan outputs, timed at the core clock here
+port_budget $core_edge {scan_out*} 300

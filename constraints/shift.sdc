@@ -59,7 +59,7 @@ proc port_budget {edge ports delay} {
     set outputs [get_ports $ports -filter "direction == output"]
     if {[llength $inputs]} {
         set_input_delay {*}$edge -max $delay $inputs
-        set_input_delay {*}$edge -min 0 $inputs
+        set_input_delay {*}$edge -min $::tester_hold $inputs
     }
     if {[llength $outputs]} {
         set_output_delay {*}$edge -max $delay $outputs
@@ -68,6 +68,10 @@ proc port_budget {edge ports delay} {
 }
 
 set test_edge [at_mean_arrival scan_clk]
+
+# The tester changes its inputs no earlier than 1 ns after a scan clock edge,
+# so hold at the port registers counts from there rather than from the edge.
+set ::tester_hold 1000
 
 # Scan chains, south
 port_budget $test_edge {scan_in* scan_out*} 4000

@@ -43,6 +43,9 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export UTILIZATION_TARGET = 0.64
+
+# The RTL is frozen: the placed design is held to the 64% target.
+export RTL_FROZEN = 1
 export ASPECT_TARGET = 1.6
 export MACRO_HALO = 1.0
 

@@ -2,3 +2,30 @@
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+
+# Port buffers
+# Timing repair can take a port's input buffer out. Each input that meets
+# logic directly gets one back here, ahead of the loads it reaches.
+set clock_ports {clk aclk scan_clk}
+set port_buffers 0
+foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] in $clock_ports} continue
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} continue
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^(BUF|HB)} [get_property $cell ref_name]]} continue
+        if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
+        lappend loads $pin
+    }
+    if {[llength $loads]} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_buffer_net \
+            -load_pins $loads
+        incr port_buffers
+    }
+}
+puts "Port buffers put back: $port_buffers"
+if {$port_buffers} {
+    detailed_placement
+}

@@ -96,12 +96,6 @@ proc join_units {a b} {
     if {$a ne $b} { dict set parent $b $a }
 }
 
-proc is_buffer {inst} {
-    set master [$inst getMaster]
-    if {[$master isSequential] || [$master isBlock]} { return 0 }
-    return [regexp {^(BUF|INV|HB)} [$master getName]]
-}
-
 # SRAM input cones
 # Every flop that reaches an SRAM input through logic shares the SRAM's group,
 # so that no shift hold check crosses a group into the SRAM.
@@ -145,39 +139,56 @@ dict for {id unit} $units {
 }
 
 # Port registers
-# A flop whose D comes from an input port, or whose QN reaches an output
-# port, through buffers and inverters only stays in group 0.
+# A flop reached from a data input port through logic alone, or reaching a
+# data output port through logic alone, stays in group 0. Clocks, resets and
+# the scan controls reach every flop, so they start no trace.
+set control_ports {clk aclk scan_clk rst_n por_n aresetn scan_en scan_mode}
+
+proc is_boundary {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} { return 1 }
+    return [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]
+}
+
 set port_flops {}
+set seen {}
+set pending {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net isSpecial]} continue
-    set pending [list $net]
-    set seen {}
-    while {[llength $pending]} {
-        set net [lindex $pending end]
-        set pending [lreplace $pending end end]
-        if {[dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            set pin [[$iterm getMTerm] getName]
-            if {[$bterm getIoType] eq "INPUT"} {
-                if {[$iterm isOutputSignal]} continue
-                if {[is_scan_flop $inst] && $pin eq "D"} {
+    if {[lindex [split [$bterm getName] "\["] 0] in $control_ports} continue
+    if {[$bterm getIoType] eq "INPUT"} { lappend pending [list forward $net] }
+    if {[$bterm getIoType] eq "OUTPUT"} { lappend pending [list back $net] }
+}
+while {[llength $pending]} {
+    lassign [lindex $pending end] direction net
+    set pending [lreplace $pending end end]
+    if {[dict exists $seen $direction [$net getName]]} continue
+    dict set seen $direction [$net getName] 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {$direction eq "forward"} {
+            if {[$iterm isOutputSignal]} continue
+            if {[is_boundary $inst]} {
+                if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] ne "CLK"} {
                     dict set port_flops [$inst getName] 1
-                } elseif {[is_buffer $inst]} {
-                    foreach output [$inst getITerms] {
-                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
-                    }
                 }
-            } else {
-                if {![$iterm isOutputSignal]} continue
-                if {[is_scan_flop $inst]} {
-                    dict set port_flops [$inst getName] 1
-                } elseif {[is_buffer $inst]} {
-                    foreach input [$inst getITerms] {
-                        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend pending [$input getNet] }
-                    }
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [list forward [$output getNet]]
+                }
+            }
+        } else {
+            if {![$iterm isOutputSignal]} continue
+            if {[is_boundary $inst]} {
+                if {[is_scan_flop $inst]} { dict set port_flops [$inst getName] 1 }
+                continue
+            }
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL" && ![[$input getNet] isSpecial]} {
+                    lappend pending [list back [$input getNet]]
                 }
             }
         }

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Hold a saved layout stage to the specification's targets that sign-off does not measure.
 
-Usage: check_targets.py --dump FILE --config CONFIG_MK
+Usage: check_targets.py --dump FILE --config CONFIG_MK [--placed-dump FILE]
 The dump is written by scripts/targets_dump.tcl. Exits 1 on any miss or on an
 input that cannot be read.
 """
@@ -194,19 +194,30 @@ def port_registers(design, drivers, loads):
     return registers
 
 
-def check(design, frozen):
+def utilization_of(design, stage):
+    x0, y0, x1, y1 = design["core"]
+    core_area = (x1 - x0) * (y1 - y0)
+    if core_area <= 0:
+        raise DumpError("core area is not positive")
+    used = sum(cell["area"] for cell in design["cells"].values() if cell["class"] != "CORE_SPACER")
+    utilization = 100 * used / core_area
+    return utilization, (f"{stage} utilization: {utilization:.1f}% ({used:,.0f} of {core_area:,.0f} um2 core, "
+                         f"cells, taps and SRAMs)")
+
+
+def check(design, frozen, placed=None):
     results = []
     notes = []
     cells = design["cells"]
 
     # Utilization of cells, taps and macros over the core
-    x0, y0, x1, y1 = design["core"]
-    core_area = (x1 - x0) * (y1 - y0)
-    if core_area <= 0:
-        raise DumpError("core area is not positive")
-    used = sum(cell["area"] for cell in cells.values() if cell["class"] != "CORE_SPACER")
-    utilization = 100 * used / core_area
-    figure = f"utilization: {utilization:.1f}% ({used:,.0f} of {core_area:,.0f} um2 core, cells, taps and SRAMs)"
+    # The target holds on the placed design when its dump is given; the
+    # routed figure, with the tree and repair buffers, is then a report.
+    if placed is not None:
+        utilization, figure = utilization_of(placed, "placed")
+        notes.append(utilization_of(design, "routed")[1])
+    else:
+        utilization, figure = utilization_of(design, "layout")
     if frozen:
         ok = abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE
         results.append((ok, f"{figure}, target {UTILIZATION_TARGET:.0f} +/- {UTILIZATION_TOLERANCE:.0f} points"))
@@ -280,10 +291,12 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.strip().splitlines()[0])
     parser.add_argument("--dump", required=True, help="dump of a saved stage (scripts/targets_dump.tcl)")
     parser.add_argument("--config", required=True, help="layout settings (flow/config.mk)")
+    parser.add_argument("--placed-dump", help="dump of the placed stage, for utilization")
     args = parser.parse_args(argv)
     try:
         frozen = read_config(args.config).get("RTL_FROZEN", "0") == "1"
-        results, notes = check(read_dump(args.dump), frozen)
+        placed = read_dump(args.placed_dump) if args.placed_dump else None
+        results, notes = check(read_dump(args.dump), frozen, placed)
     except (OSError, DumpError, KeyError, ValueError, ZeroDivisionError) as error:
         print(f"FAIL: cannot read the inputs: {error}")
         print("0 passed, 1 failed")

@@ -31,8 +31,8 @@ def test_good_design_meets_every_target():
 
 def test_utilization_is_only_reported_before_freeze():
     code, out = run(CASES / "bad.dump", "open.mk")
-    assert "REPORT utilization: 87.0%" in out
-    assert "FAIL utilization" not in out
+    assert "REPORT layout utilization: 87.0%" in out
+    assert "FAIL layout utilization" not in out
     code, out = run(CASES / "good.dump", "open.mk")
     assert code == 0, out
     assert "7 passed, 0 failed" in out
@@ -41,7 +41,7 @@ def test_utilization_is_only_reported_before_freeze():
 def test_bad_design_fails_every_target():
     code, out = run(CASES / "bad.dump")
     assert code == 1
-    for line in ["FAIL utilization: 87.0%", "FAIL SLVT share: 30.0%", "FAIL hold buffers: 11.54%",
+    for line in ["FAIL layout utilization: 87.0%", "FAIL SLVT share: 30.0%", "FAIL hold buffers: 11.54%",
                  "FAIL stagger group 0: 5 of 12 flops", "FAIL stagger groups: 1 flops whose clock",
                  "FAIL port registers: 2 of 3 on group 0, off group 0: u_intake.in_reg (1)"]:
         assert line in out
@@ -50,7 +50,7 @@ def test_bad_design_fails_every_target():
 
 def test_each_target_fails_alone(tmp_path):
     cases = {
-        "FAIL utilization: 61.0%": [("BLOCK 40.00000", "BLOCK 36.00000")],
+        "FAIL layout utilization: 61.0%": [("BLOCK 40.00000", "BLOCK 36.00000")],
         "FAIL SLVT share: 28.6%": [("AND2x2_ASAP7_75t_R", "AND2x2_ASAP7_75t_SL"),
                                    ("BUFx12_ASAP7_75t_L", "BUFx12_ASAP7_75t_SL"),
                                    ("input1 BUFx2_ASAP7_75t_R", "input1 BUFx2_ASAP7_75t_SL"),
@@ -95,3 +95,16 @@ def test_unreadable_inputs_fail(tmp_path):
     code, out = run(tmp_path / "absent.dump")
     assert code == 1
     assert "cannot read the inputs" in out
+
+
+def test_placed_dump_decides_utilization():
+    placed = ["--placed-dump", str(CASES / "good.dump")]
+    result = subprocess.run([sys.executable, str(SCRIPT), "--dump", str(CASES / "bad.dump"), "--config",
+                             str(CASES / "frozen.mk"), *placed], capture_output=True, text=True)
+    assert "PASS placed utilization: 65.0%" in result.stdout, result.stdout
+    assert "REPORT routed utilization: 87.0%" in result.stdout
+    result = subprocess.run([sys.executable, str(SCRIPT), "--dump", str(CASES / "good.dump"), "--config",
+                             str(CASES / "frozen.mk"), "--placed-dump", str(CASES / "bad.dump")],
+                            capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "FAIL placed utilization: 87.0%" in result.stdout

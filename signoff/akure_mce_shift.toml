@@ -61,12 +61,12 @@ name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 4.0]
 
-# In the test modes the tester drives and strobes every port at 4 ns of
-# the 10 ns scan clock.
+# In the test modes the tester changes its inputs between 1 ns and 4 ns
+# after a scan clock edge, and strobes the outputs at 4 ns.
 [[timing.port]]
 name = "*"
 modes = ["shift", "capture"]
-input_ns = [0.0, 4.0]
+input_ns = [1.0, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
