@@ -58,33 +58,62 @@ place: floorplan
 	$(call restart_from,place,$(ORFS) clean_place)
 	$(TIME) $(ORFS) place
 
-# Shift hold is repaired in a session of its own after the tree, against the
-# shift constraints, and its database then stands as the tree stage's result.
-# laypnr's exit status is lost in the flow's run target, so the result file
-# is the test.
-SHIFT_HOLD_ODB = $(RESULTS)/4_2_shift_hold.odb
-SHIFT_HOLD_INPUTS = $(RESULTS)/4_1_cts.odb $(FLOW_SCRIPTS)/shift_hold.tcl $(PROJECT_DIR)/constraints/shift.sdc
+# Hold in the test modes is repaired in sessions of their own after the tree,
+# shift first and then capture, and the last database then stands as the
+# tree stage's result. laypnr's exit status is lost in the flow's run target,
+# so the result file is the test.
+TEST_HOLD_SCRIPT = $(FLOW_SCRIPTS)/test_hold.tcl
+define test_hold_pass
+	if [ ! -f $(RESULTS)/$(3) ] || [ -n "$$(find $(RESULTS)/$(2) $(TEST_HOLD_SCRIPT) $(PROJECT_DIR)/constraints/$(1).sdc -newer $(RESULTS)/$(3))" ]; then \
+		rm -f $(RESULTS)/$(3); \
+		$(ORFS) run RUN_SCRIPT=$(TEST_HOLD_SCRIPT) RUN_LOG_NAME_STEM=$(basename $(3)) TEST_SDC=$(PROJECT_DIR)/constraints/$(1).sdc \
+			TEST_HOLD_IN=$(2) TEST_HOLD_OUT=$(3) TEST_HOLD_MARGIN=$(4) > /dev/null; \
+		test -f $(RESULTS)/$(3) || { tail -20 $(LOG_RESULTS)/$(basename $(3)).log; exit 1; }; \
+	fi
+endef
 
 cts: place
 	$(call restart_if_newer,$(RESULTS)/4_1_cts.odb,$(FLOW_SCRIPTS)/cts.tcl $(FLOW_SCRIPTS)/post_cts.tcl,$(ORFS) clean_cts)
 	$(call restart_from,cts,$(ORFS) clean_cts)
 	$(TIME) $(ORFS) cts
-	if [ ! -f $(SHIFT_HOLD_ODB) ] || [ -n "$$(find $(SHIFT_HOLD_INPUTS) -newer $(SHIFT_HOLD_ODB))" ]; then \
-		rm -f $(SHIFT_HOLD_ODB); \
-		$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold \
-			SHIFT_SDC=$(PROJECT_DIR)/constraints/shift.sdc SHIFT_HOLD_MARGIN=10 > /dev/null; \
-		test -f $(SHIFT_HOLD_ODB) || { tail -20 $(LOG_RESULTS)/4_2_shift_hold.log; exit 1; }; \
-		cp $(SHIFT_HOLD_ODB) $(RESULTS)/4_cts.odb; \
-	fi
+	$(call test_hold_pass,shift,4_1_cts.odb,4_2_shift_hold.odb,10)
+	$(call test_hold_pass,capture,4_2_shift_hold.odb,4_3_capture_hold.odb,10)
+	if [ $(RESULTS)/4_3_capture_hold.odb -nt $(RESULTS)/4_cts.odb ]; then cp $(RESULTS)/4_3_capture_hold.odb $(RESULTS)/4_cts.odb; fi
 
 grt: cts
 	$(call restart_if_newer,$(RESULTS)/5_1_grt.odb,$(FLOW_SCRIPTS)/post_global_route.tcl,$(ORFS) clean_route)
 	$(call restart_from,grt,$(ORFS) clean_route)
 	$(TIME) $(ORFS) grt
 
+# Detailed routing ends with the functional repair on the routed wires (a hook
+# of the flow). Hold in each test mode is then repaired on the routed wires in
+# a session of its own, and the result goes on to fill as the routed database.
+ROUTED_HOLD_DONE = $(RESULTS)/5_2_route_test_hold.done
+ROUTED_HOLD_INPUTS = $(RESULTS)/5_1_grt.odb $(FLOW_SCRIPTS)/post_detail_route.tcl $(FLOW_SCRIPTS)/routed_repair.tcl \
+	$(FLOW_SCRIPTS)/routed_hold.tcl $(PROJECT_DIR)/constraints/shift.sdc $(PROJECT_DIR)/constraints/capture.sdc
+define routed_hold_pass
+	rm -f $(RESULTS)/$(3)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_SCRIPTS)/routed_hold.tcl RUN_LOG_NAME_STEM=$(basename $(3)) \
+		TEST_SDC=$(PROJECT_DIR)/constraints/$(1).sdc ROUTED_HOLD_IN=$(2) ROUTED_HOLD_OUT=$(3) > /dev/null
+	test -f $(RESULTS)/$(3) || { tail -20 $(LOG_RESULTS)/$(basename $(3)).log; exit 1; }
+endef
+
+# The routed database is overwritten by the hold passes, so any change to
+# their inputs, or a pass that did not finish, routes again from global route.
 route: grt
-	$(call restart_from,route,rm -f $(RESULTS)/5_2_route.odb)
+	$(call restart_if_newer,$(ROUTED_HOLD_DONE),$(ROUTED_HOLD_INPUTS),rm -f $(ROUTED_HOLD_DONE))
+	$(call restart_from,route,rm -f $(ROUTED_HOLD_DONE))
+	[ -f $(ROUTED_HOLD_DONE) ] || rm -f $(RESULTS)/5_2_route.odb
+	$(TIME) $(ORFS) $(RESULTS)/5_2_route.odb
+	[ -f $(ROUTED_HOLD_DONE) ] || $(MAKE) --no-print-directory routed-hold
 	$(TIME) $(ORFS) route
+
+.PHONY: routed-hold
+routed-hold:
+	$(call routed_hold_pass,shift,5_2_route.odb,5_2_route_shift.odb)
+	$(call routed_hold_pass,capture,5_2_route_shift.odb,5_2_route_capture.odb)
+	cp $(RESULTS)/5_2_route_capture.odb $(RESULTS)/5_2_route.odb
+	touch $(ROUTED_HOLD_DONE)
 
 # The final report also writes the flow's DEF and the extracted SPEF; the
 # merge writes 6_final.gds.

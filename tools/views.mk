@@ -6,7 +6,7 @@ VIEWS_WORK = $(VIEWS_DIR)/work
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift capture
 
-VIEW_FILES = $(addprefix $(VIEWS_DIR)/akure_mce,.gds .lef .v .spef) \
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/akure_mce,.gds .lef .v .spef _scan.v _scan_chains.txt) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/akure_mce_$(corner).lib) \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/akure_mce_$(mode).sdc)
 
@@ -27,6 +27,20 @@ $(VIEWS_DIR)/akure_mce.lef $(VIEWS_DIR)/akure_mce.v &: $(RESULTS)/6_final.odb $(
 	ODB_IN=$< LEF_OUT=$(VIEWS_DIR)/akure_mce.lef VERILOG_OUT=$(VIEWS_DIR)/akure_mce.v \
 		$(TIME) laypnr -threads 1 -exit $(PROJECT_DIR)/scripts/views_layout.tcl > $(VIEWS_WORK)/layout.log 2>&1 \
 		|| (tail -20 $(VIEWS_WORK)/layout.log; exit 1)
+
+# Scan-inserted netlist and chain definitions
+# The scan-inserted netlist is the placed design with its chains stitched,
+# before the clock tree and repair; the chain definitions are traced from the
+# routed database, whose chains are the same.
+$(VIEWS_DIR)/akure_mce_scan.v: $(RESULTS)/3_place.odb $(PROJECT_DIR)/flow/write_netlist.tcl
+	mkdir -p $(VIEWS_WORK)
+	ODB_IN=$< VERILOG_OUT=$@ laypnr -threads 1 -exit $(PROJECT_DIR)/flow/write_netlist.tcl > $(VIEWS_WORK)/scan_netlist.log 2>&1 \
+		|| (tail -20 $(VIEWS_WORK)/scan_netlist.log; exit 1)
+
+$(VIEWS_DIR)/akure_mce_scan_chains.txt: $(RESULTS)/6_final.odb $(PROJECT_DIR)/flow/write_scan_chains.tcl
+	mkdir -p $(VIEWS_WORK)
+	ODB_IN=$< CHAINS_OUT=$@ laypnr -threads 1 -exit $(PROJECT_DIR)/flow/write_scan_chains.tcl > $(VIEWS_WORK)/scan_chains.log 2>&1 \
+		|| (tail -20 $(VIEWS_WORK)/scan_chains.log; exit 1)
 
 # Liberty, one session a corner
 # write_timing_model counts an input's driving cell into every arc, so the

@@ -1,0 +1,28 @@
+# Stagger steps at the flops of the routed layout, timed by laypnr in shift mode
+#
+#   make stagger-routed   clock arrival of every stagger group at FF and SS, and the step check
+
+STAGGER_LAYOUT_DIR      ?= build/stagger_layout
+STAGGER_LAYOUT_ODB      ?= build/flow/results/asap7/akure_mce/base/6_final.odb
+STAGGER_LAYOUT_SPEF     ?= $(basename $(STAGGER_LAYOUT_ODB)).spef
+STAGGER_LAYOUT_THREADS  ?= 4
+STAGGER_LAYOUT_MIN_STEP ?= 250
+
+# The reports are written on every call, so that a changed database is never
+# checked against an older report. A run that stops early leaves a report
+# without its end line, which the checker fails.
+.PHONY: stagger-routed
+stagger-routed:
+	@mkdir -p $(STAGGER_LAYOUT_DIR)
+	@status=0; for run in FF:fast SS:slow; do \
+		corner=$${run%%:*}; \
+		ODB_IN=$(abspath $(STAGGER_LAYOUT_ODB)) SPEF_IN=$(abspath $(STAGGER_LAYOUT_SPEF)) \
+			SDC_IN=$(abspath constraints/shift.sdc) CORNER_ROLE=$${run##*:} \
+			laypnr -threads $(STAGGER_LAYOUT_THREADS) -exit flow/report_stagger.tcl \
+			> $(STAGGER_LAYOUT_DIR)/stagger_$$corner.txt 2>&1 \
+			|| { status=1; echo "$$corner: laypnr failed, see $(STAGGER_LAYOUT_DIR)/stagger_$$corner.txt"; }; \
+	done; \
+	python3 scripts/check_layout_stagger.py --min-step-ps $(STAGGER_LAYOUT_MIN_STEP) \
+		--report FF=$(STAGGER_LAYOUT_DIR)/stagger_FF.txt --report SS=$(STAGGER_LAYOUT_DIR)/stagger_SS.txt \
+		|| status=1; \
+	exit $$status
