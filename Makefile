@@ -12,6 +12,7 @@ include tools/checks.mk
 include tools/scanshift.mk
 include tools/targets.mk
 include tools/views.mk
+include tools/stagger_layout.mk
 
 .PHONY: all lint test model model-check check-floorplan signoff-quick signoff ci
 

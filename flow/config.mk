@@ -81,6 +81,12 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
 
+# Routed repair
+# Setup after detailed routing came out up to 23 ps short of the global-route
+# estimate, on paths that repair cannot see before the wires exist. The last
+# misses are repaired on the extracted wires and routed again.
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_detail_route.tcl
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/pre_final_report.tcl
 

@@ -34,3 +34,30 @@ foreach inst [[ord::get_db_block] getInsts] {
     $pin disconnect
 }
 puts "SRAM clock pins taken off before the tree: [dict size $::sram_clock_nets]"
+
+# Mode muxes beside the stagger muxes
+# In the test modes each group's clock runs from its stagger mux into its
+# mode mux, and group 0's also into the AXI mode mux. Placement pulls a mode
+# mux towards its tree, which once left group 0's test clock on an unbuffered
+# 73 um wire, so each goes next to the stagger mux that feeds it.
+set block [ord::get_db_block]
+set clock_unit u_clk_rst
+foreach group {0 1 2 3} {
+    set stagger [$block findInst "$clock_unit.g_group\[$group\].u_stagger_mux.u_mux"]
+    set followers [list [$block findInst "$clock_unit.g_group\[$group\].u_mode_mux.u_mux"]]
+    if {$group == 0} {
+        lappend followers [$block findInst "$clock_unit.u_axi_mode_mux.u_mux"]
+    }
+    foreach mux [list $stagger {*}$followers] {
+        if {$mux eq "NULL"} {
+            utl::error FLW 403 "a clock mux of stagger group $group is missing"
+        }
+    }
+    lassign [$stagger getLocation] x y
+    foreach mux $followers {
+        $mux setLocation $x $y
+        $mux setPlacementStatus PLACED
+    }
+}
+detailed_placement
+

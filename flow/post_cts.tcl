@@ -83,6 +83,76 @@ puts [format "aclk delayed by %d buffers: mean arrival %.1f against %.1f for clk
     $axi_delays [mean_clock_arrival aclk slow] $core_arrival]
 detailed_placement
 
+# Test clock balance
+# In functional mode the tree above the mode muxes balances the groups, and
+# the AXI delay does the same for aclk. In the test modes the clock enters at
+# each mux's test input instead, below that balance, so the groups would be
+# clocked apart by the difference in their own insertion delay under the mux.
+# Each test input gets buffers for its group's shortfall against the deepest
+# group, so that capture clocks every group together and shift keeps the
+# delay lines' steps.
+proc clock_sinks {net} {
+    set sinks {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lreplace $pending end end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+                lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+            }
+        }
+    }
+    return $sinks
+}
+
+proc insertion_delay {mux} {
+    set output [$mux findITerm Y]
+    set total 0.0
+    set sinks [clock_sinks [$output getNet]]
+    foreach sink $sinks {
+        set total [expr {$total + [get_property [get_pins $sink] arrival_max_rise]}]
+    }
+    set root [get_property [get_pins "[$mux getName]/Y"] arrival_max_rise]
+    return [expr {$total / [llength $sinks] - $root}]
+}
+
+set test_muxes {}
+foreach group {0 1 2 3} {
+    dict set test_muxes "group $group" [$block findInst "u_clk_rst.g_group\\\[$group\\\].u_mode_mux.u_mux"]
+}
+dict set test_muxes AXI [$block findInst u_clk_rst.u_axi_mode_mux.u_mux]
+set insertion {}
+dict for {name mux} $test_muxes {
+    dict set insertion $name [insertion_delay $mux]
+}
+set deepest [tcl::mathfunc::max {*}[dict values $insertion]]
+
+# One BUFx4 adds about 25 ps at the slow corner.
+set step 25.0
+dict for {name mux} $test_muxes {
+    set count [expr {round(([dict get $insertion $name] - $deepest) / -$step)}]
+    if {$count > 0} {
+        set test_input [[$mux findITerm B1] getNet]
+        $mux setDoNotTouch 0
+        for {set buffer 0} {$buffer < $count} {incr buffer} {
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -buffer_name test_clock_delay -net_name test_clock_delay_net \
+                -load_pins [get_pins "[$mux getName]/B1"]
+        }
+        $mux setDoNotTouch 1
+    }
+    puts [format "Test clock of %s: insertion %.1f ps under the mux, %d delay buffers" \
+        $name [dict get $insertion $name] $count]
+}
+detailed_placement
+
 # Port budgets against the built tree
 source $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]

@@ -4,8 +4,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # Port buffers
-# Timing repair can take a port's input buffer out. Each input that meets
-# logic directly gets one back here, ahead of the loads it reaches.
+# Timing repair can take a port's buffer out, and the gated scan outputs never
+# had one. Each input that meets logic directly gets a buffer ahead of the
+# loads it reaches, and each output driven by logic one behind its driver.
 set clock_ports {clk aclk scan_clk}
 set port_buffers 0
 foreach port [get_ports -filter "direction == input"] {
@@ -24,6 +25,17 @@ foreach port [get_ports -filter "direction == input"] {
             -load_pins $loads
         incr port_buffers
     }
+}
+foreach port [get_ports -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $port]
+    if {$net eq ""} continue
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1} continue
+    set cell [get_cells -of_objects $drivers]
+    if {[regexp {^(BUF|HB)} [get_property $cell ref_name]]} continue
+    if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
+    insert_buffer -net $net -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_buffer_net
+    incr port_buffers
 }
 puts "Port buffers put back: $port_buffers"
 if {$port_buffers} {

@@ -137,8 +137,8 @@ reason = "the pins also assert their resets at once, as a synchronous reset at e
 [power]
 # 4.0 mW specified - 3.29 mW from Liberty (2 x 1.345 pJ x 1.175 GHz + 0.129 mW leakage)
 macro_mw.fakeram_256x128 = 0.71
-# 2.5 mW specified, below the 3.29 mW that Liberty alone gives, so nothing is added
-macro_mw.fakeram_256x64 = 0
+# fakeram_256x64: 2.5 mW specified, below the 3.29 mW that Liberty alone
+# gives, so nothing is added and the macro has no entry.
 
 # Feed points on the M9 straps under each bump, from scripts/bump_sources.py
 # on the placed DEF.
