@@ -36,6 +36,12 @@ foreach port [get_ports -filter "direction == output"] {
     if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
     insert_buffer -net $net -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_buffer_net
     incr port_buffers
+
+    # The buffer goes to the pin, so that the long wire lies on the inner
+    # net, which repair can buffer, rather than on the port's own net.
+    set buffer [sta::sta_to_db_inst [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]]
+    set pin_box [[[ord::get_db_block] findBTerm [get_full_name $port]] getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
 }
 puts "Port buffers put back: $port_buffers"
 if {$port_buffers} {
