@@ -1318,8 +1318,9 @@ package akure_mce_tb_env;
       pass_d1 = v;
     endtask
 
+    // In the test modes the AXI outputs carry scan data, so the master rests.
     task automatic axi_port();
-      if (!vif.aresetn) begin
+      if (!vif.aresetn || vif.scan_mode) begin
         vif.s_axi_awvalid = 1'b0;
         vif.s_axi_wvalid = 1'b0;
         vif.s_axi_arvalid = 1'b0;
