@@ -14,7 +14,7 @@ include tools/targets.mk
 include tools/views.mk
 include tools/stagger_layout.mk
 
-.PHONY: all lint test model model-check check-floorplan signoff-quick signoff ci
+.PHONY: all lint test model model-check check-floorplan signoff-quick signoff ir-maps ci
 
 all: finish routed-def routed-timing
 
@@ -42,12 +42,17 @@ signoff-quick:
 	signoff run signoff/akure_mce.toml --only lock,design,bench --out build/signoff/quick_func
 	signoff run signoff/akure_mce_shift.toml --only lock,design,bench --out build/signoff/quick_shift
 
-# The whole sign-off of both configurations, the project's own checks and the
-# hand-off views
+# The whole sign-off of both configurations, one at a time, the project's own
+# checks on the routed design, the IR maps of both runs and the hand-off views
 signoff: finish routed-def
-	signoff run signoff/akure_mce.toml
-	signoff run signoff/akure_mce_shift.toml
-	$(MAKE) check-targets views
+	signoff run signoff/akure_mce.toml -j $(THREADS)
+	signoff run signoff/akure_mce_shift.toml -j $(THREADS)
+	$(MAKE) check-targets stagger-routed scan-shift fourstate-routed ir-maps views
+
+# IR-drop maps of both sign-off runs, from their own voltage files
+ir-maps:
+	python3 scripts/ir_map.py --signoff build/signoff/akure_mce --out build/ir_maps --name func
+	python3 scripts/ir_map.py --signoff build/signoff/akure_mce_shift --out build/ir_maps --name shift
 
 ci:
 	bash .ci/run

@@ -6,8 +6,10 @@ import sys
 BUMP_PITCH = 50.0
 # Outer pad centres stay this far inside the die edge, with room for their straps.
 BUMP_MARGIN = 20.0
-# M9 strap centres under a bump column's pads, from flow/pdn.tcl: two VDD straps
-# west of the centre line and two VSS straps east of it.
+# Strap centres under a bump's 16 um pad, from flow/pdn.tcl: two VDD straps
+# west of the column's centre line on M9 and two south of the row's on M8,
+# and two VSS straps east and north. A bump feeds its net at the four
+# crossings of these straps under its pad, where the M8 to M9 vias stand.
 STRAP_OFFSETS = (2.2, 6.6)
 
 
@@ -38,8 +40,9 @@ def feed_points(width, height):
             y = round(start_y + row * BUMP_PITCH, 3)
             net = "VDD" if (column + row) % 2 == 0 else "VSS"
             side = -1 if net == "VDD" else 1
-            for offset in STRAP_OFFSETS:
-                points[net].append((round(x + side * offset, 3), y))
+            for x_offset in STRAP_OFFSETS:
+                for y_offset in STRAP_OFFSETS:
+                    points[net].append((round(x + side * x_offset, 3), round(y + side * y_offset, 3)))
             row += 1
         column += 1
     return points
@@ -48,7 +51,8 @@ def feed_points(width, height):
 def main():
     width, height = die_size(sys.argv[1])
     points = feed_points(width, height)
-    print(f"# {len(points['VDD']) // len(STRAP_OFFSETS)} VDD and {len(points['VSS']) // len(STRAP_OFFSETS)} VSS bumps on a die of {width:.3f} x {height:.3f} um")
+    per_bump = len(STRAP_OFFSETS) ** 2
+    print(f"# {len(points['VDD']) // per_bump} VDD and {len(points['VSS']) // per_bump} VSS bumps on a die of {width:.3f} x {height:.3f} um")
     for net in ("VDD", "VSS"):
         entries = ", ".join(f'["M9", {x}, {y}]' for x, y in points[net])
         print(f"sources.{net} = [{entries}]")

@@ -199,8 +199,10 @@ def draw_map(rail, drops, points, worst, supply, die, macros, source, bin_um):
     y_um = die_height - (np.arange(map_height) + 0.5) / scale
     pixel_bins = bins[np.clip((y_um / bin_um).astype(int), 0, rows - 1)[:, None],
                       np.clip((x_um / bin_um).astype(int), 0, columns - 1)[None, :]]
-    top_scale = worst[1] if worst[1] > 0 else 1.0
-    levels = np.clip(np.nan_to_num(pixel_bins, neginf=0) / top_scale, 0, 1)
+    # The scale spans the least to the worst drop, because a scale from zero leaves the spread in one colour.
+    least = min(float(drops.min()), worst[1])
+    span = max(worst[1] - least, 1e-9)
+    levels = np.clip((np.nan_to_num(pixel_bins, neginf=least) - least) / span, 0, 1)
     map_image = np.where(np.isfinite(pixel_bins), RAMP + np.round(levels * (RAMP_LEVELS - 1)), GREY).astype(np.uint8)
 
     # Title lines
@@ -212,7 +214,7 @@ def draw_map(rail, drops, points, worst, supply, die, macros, source, bin_um):
     margin = 16
     map_top = margin + len(lines) * line_height + 8
     bar_left = margin + map_width + 24
-    labels = [f"{worst[1] * 1e3 * share:.3g} mV" for share in (1, 0.5, 0)]
+    labels = [f"{(least + span * share) * 1e3:.3g} mV" for share in (1, 0.5, 0)]
     width = max(bar_left + 28 + max(map(text_width, labels)), margin + max(map(text_width, lines))) + margin
     height = map_top + map_height + margin
     image = np.full((height, width), WHITE, np.uint8)

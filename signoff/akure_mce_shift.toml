@@ -140,8 +140,8 @@ macro_mw.fakeram_256x128 = 0.71
 # fakeram_256x64: 2.5 mW specified, below the 3.29 mW that Liberty alone
 # gives, so nothing is added and the macro has no entry.
 
-# Feed points on the M9 straps under each bump, from scripts/bump_sources.py
-# on the placed DEF.
+# Feed points at the crossings of the M8 and M9 straps under each bump's
+# pad, four a bump, from scripts/bump_sources.py on the placed DEF.
 # 12 VDD and 12 VSS bumps on a die of 192.456 x 305.370 um
-sources.VDD = [["M9", 19.028, 27.685], ["M9", 14.628, 27.685], ["M9", 19.028, 127.685], ["M9", 14.628, 127.685], ["M9", 19.028, 227.685], ["M9", 14.628, 227.685], ["M9", 69.028, 77.685], ["M9", 64.628, 77.685], ["M9", 69.028, 177.685], ["M9", 64.628, 177.685], ["M9", 69.028, 277.685], ["M9", 64.628, 277.685], ["M9", 119.028, 27.685], ["M9", 114.628, 27.685], ["M9", 119.028, 127.685], ["M9", 114.628, 127.685], ["M9", 119.028, 227.685], ["M9", 114.628, 227.685], ["M9", 169.028, 77.685], ["M9", 164.628, 77.685], ["M9", 169.028, 177.685], ["M9", 164.628, 177.685], ["M9", 169.028, 277.685], ["M9", 164.628, 277.685]]
-sources.VSS = [["M9", 23.428, 77.685], ["M9", 27.828, 77.685], ["M9", 23.428, 177.685], ["M9", 27.828, 177.685], ["M9", 23.428, 277.685], ["M9", 27.828, 277.685], ["M9", 73.428, 27.685], ["M9", 77.828, 27.685], ["M9", 73.428, 127.685], ["M9", 77.828, 127.685], ["M9", 73.428, 227.685], ["M9", 77.828, 227.685], ["M9", 123.428, 77.685], ["M9", 127.828, 77.685], ["M9", 123.428, 177.685], ["M9", 127.828, 177.685], ["M9", 123.428, 277.685], ["M9", 127.828, 277.685], ["M9", 173.428, 27.685], ["M9", 177.828, 27.685], ["M9", 173.428, 127.685], ["M9", 177.828, 127.685], ["M9", 173.428, 227.685], ["M9", 177.828, 227.685]]
+sources.VDD = [["M9", 19.028, 25.485], ["M9", 19.028, 21.085], ["M9", 14.628, 25.485], ["M9", 14.628, 21.085], ["M9", 19.028, 125.485], ["M9", 19.028, 121.085], ["M9", 14.628, 125.485], ["M9", 14.628, 121.085], ["M9", 19.028, 225.485], ["M9", 19.028, 221.085], ["M9", 14.628, 225.485], ["M9", 14.628, 221.085], ["M9", 69.028, 75.485], ["M9", 69.028, 71.085], ["M9", 64.628, 75.485], ["M9", 64.628, 71.085], ["M9", 69.028, 175.485], ["M9", 69.028, 171.085], ["M9", 64.628, 175.485], ["M9", 64.628, 171.085], ["M9", 69.028, 275.485], ["M9", 69.028, 271.085], ["M9", 64.628, 275.485], ["M9", 64.628, 271.085], ["M9", 119.028, 25.485], ["M9", 119.028, 21.085], ["M9", 114.628, 25.485], ["M9", 114.628, 21.085], ["M9", 119.028, 125.485], ["M9", 119.028, 121.085], ["M9", 114.628, 125.485], ["M9", 114.628, 121.085], ["M9", 119.028, 225.485], ["M9", 119.028, 221.085], ["M9", 114.628, 225.485], ["M9", 114.628, 221.085], ["M9", 169.028, 75.485], ["M9", 169.028, 71.085], ["M9", 164.628, 75.485], ["M9", 164.628, 71.085], ["M9", 169.028, 175.485], ["M9", 169.028, 171.085], ["M9", 164.628, 175.485], ["M9", 164.628, 171.085], ["M9", 169.028, 275.485], ["M9", 169.028, 271.085], ["M9", 164.628, 275.485], ["M9", 164.628, 271.085]]
+sources.VSS = [["M9", 23.428, 79.885], ["M9", 23.428, 84.285], ["M9", 27.828, 79.885], ["M9", 27.828, 84.285], ["M9", 23.428, 179.885], ["M9", 23.428, 184.285], ["M9", 27.828, 179.885], ["M9", 27.828, 184.285], ["M9", 23.428, 279.885], ["M9", 23.428, 284.285], ["M9", 27.828, 279.885], ["M9", 27.828, 284.285], ["M9", 73.428, 29.885], ["M9", 73.428, 34.285], ["M9", 77.828, 29.885], ["M9", 77.828, 34.285], ["M9", 73.428, 129.885], ["M9", 73.428, 134.285], ["M9", 77.828, 129.885], ["M9", 77.828, 134.285], ["M9", 73.428, 229.885], ["M9", 73.428, 234.285], ["M9", 77.828, 229.885], ["M9", 77.828, 234.285], ["M9", 123.428, 79.885], ["M9", 123.428, 84.285], ["M9", 127.828, 79.885], ["M9", 127.828, 84.285], ["M9", 123.428, 179.885], ["M9", 123.428, 184.285], ["M9", 127.828, 179.885], ["M9", 127.828, 184.285], ["M9", 123.428, 279.885], ["M9", 123.428, 284.285], ["M9", 127.828, 279.885], ["M9", 127.828, 284.285], ["M9", 173.428, 29.885], ["M9", 173.428, 34.285], ["M9", 177.828, 29.885], ["M9", 177.828, 34.285], ["M9", 173.428, 129.885], ["M9", 173.428, 134.285], ["M9", 177.828, 129.885], ["M9", 177.828, 134.285], ["M9", 173.428, 229.885], ["M9", 173.428, 234.285], ["M9", 177.828, 229.885], ["M9", 177.828, 234.285]]
