@@ -189,10 +189,12 @@ placed-timing:
 # with the final report's extracted SPEF.
 .PHONY: routed-timing
 routed-timing:
-	ODB_IN=$(RESULTS)/6_final.odb SPEF_IN=$(RESULTS)/6_final.spef SDC_IN=$(PROJECT_DIR)/constraints/func.sdc \
-		CORNER_ROLE=slow laypnr -exit $(PROJECT_DIR)/flow/report_timing.tcl > $(BUILD_DIR)/timing_final_func_ss.txt
-	ODB_IN=$(RESULTS)/6_final.odb SPEF_IN=$(RESULTS)/6_final.spef SDC_IN=$(PROJECT_DIR)/constraints/func.sdc \
-		CORNER_ROLE=fast laypnr -exit $(PROJECT_DIR)/flow/report_timing.tcl > $(BUILD_DIR)/timing_final_func_ff.txt
+	for mode in func shift capture; do \
+		ODB_IN=$(RESULTS)/6_final.odb SPEF_IN=$(RESULTS)/6_final.spef SDC_IN=$(PROJECT_DIR)/constraints/$$mode.sdc \
+			CORNER_ROLE=slow laypnr -exit $(PROJECT_DIR)/flow/report_timing.tcl > $(BUILD_DIR)/timing_final_$${mode}_ss.txt || exit 1; \
+		ODB_IN=$(RESULTS)/6_final.odb SPEF_IN=$(RESULTS)/6_final.spef SDC_IN=$(PROJECT_DIR)/constraints/$$mode.sdc \
+			CORNER_ROLE=fast laypnr -exit $(PROJECT_DIR)/flow/report_timing.tcl > $(BUILD_DIR)/timing_final_$${mode}_ff.txt || exit 1; \
+	done
 
 ir-estimate:
 	mkdir -p $(BUILD_DIR)/ir
