@@ -30,9 +30,10 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x*]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# The scan flop's SI pin has checks conditioned on SE high and one without a
-# condition. With the default arcs off, scan_en = 0 removes every SI check.
-set ::sta_cond_default_arcs_enabled 0
+# scan_en holds every scan flop on D here. The kit's scan flop also carries
+# setup and hold checks on SI with no condition, which the case analysis
+# cannot turn off, so they are disabled: SI is not captured in this mode.
+set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
 
 # The stagger select latches hold scan_en, which is 0 here, so each select
 # stays on the undelayed test clock. The timer cannot carry a constant through

@@ -25,11 +25,13 @@ set_case_analysis 1 [get_ports scan_en]
 # are low, so the value is taken as fixed for the whole mode.
 set_case_analysis 1 [get_pins {u_clk_rst.g_group*.u_select/Q}]
 
-# The scan flop's D pin has setup and hold checks conditioned on SE low and
-# one without a condition. With the default arcs off, scan_en = 1 removes
-# every functional D check, so paths between stagger groups are timed only
-# where SI captures them.
-set ::sta_cond_default_arcs_enabled 0
+# scan_en holds every scan flop on SI and every clock gate open through its
+# test enable. The kit's scan flop also carries setup and hold checks on D
+# with no condition, and the clock gate on its enable, which the case analysis
+# cannot turn off, so they are disabled: paths between stagger groups are
+# then timed only where SI captures them.
+set_disable_timing -from CLK -to D [get_lib_cells */SDFH*]
+set_disable_timing -from CLK -to ENA [get_lib_cells */ICG*]
 
 # Stagger groups
 # Groups 1 to 3 get a clock of their own at their mux, so that the checks

@@ -119,12 +119,15 @@ The block has three modes: functional (``scan_mode`` = 0), shift (``scan_mode``
 ``scan_mode`` must be static within a test. It has 16 scan chains from
 ``scan_in[15:0]`` to ``scan_out[15:0]``, which the scan netlist's chain
 definitions describe, each with its head and tail flop on the undelayed clock.
-``scan_in``, ``scan_en`` and ``scan_out`` have 2.5 ns budgets against
-``scan_clk``.
+In both test modes the tester must change every input between 1 ns and 4 ns
+after a rising edge of ``scan_clk`` and strobe the outputs 4 ns after it. The
+constraints of the test modes and the hand-off SDC give exactly these
+budgets.
 
 Shift edges are staggered inside the block into four groups at least 250 ps
 apart at FF (at most about 2.3 ns from the first group to the last at SS), so no more
-than a quarter of the scan flops switch on one edge. The tester needs nothing
+than a quarter of the scan flops switch on one edge. On the routed block the
+mean arrivals of the four groups lie 276, 303 and 311 ps apart at FF. The tester needs nothing
 for this, and ``scan_en`` may change with the clock running or stopped low.
 Capture is a slow stuck-at capture with every group on the undelayed clock,
 and no at-speed test is planned. SRAM reads and writes are blocked in

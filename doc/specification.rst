@@ -954,12 +954,35 @@ return to group 0 needs no latch, because the later group launches after group
 
 In ``shift`` a scan flop captures SI, so the functional D paths between groups
 must not be timed. The case analysis on ``scan_en`` turns off the scan flop's
-conditional D checks. The kit's SDFHx1 also carries an unconditional D check,
-so the shift SDC removes the D checks between groups by exceptions that name
-each pair of groups, with a written reason. That this removes exactly those
-checks and nothing else will be shown with ``signoff run --only timing`` on the
-first placed database once the chains are stitched. That run is planned and
-has not been done yet.
+conditional D checks. The kit's SDFHx1 also carries checks without a
+condition on D and on SI, and the clock gate on its enable, which case
+analysis cannot turn off. Each mode's SDC therefore disables the checks that
+its ``scan_en`` value makes meaningless, with a comment: the SI checks in
+``func`` and ``capture``, and the D and clock-gate enable checks in
+``shift``. ``shift`` then times SI alone between groups. On the stitched
+design only the 24 SI paths of the chain crossings are timed between groups
+(run 09). The layout's own SDC turns the timer's default arcs off instead, which
+the router's timer applies only where a conditional arc stands beside the
+default one. The sign-off timer also drops the kit's state-dependent arcs
+that stand alone, so in the mode SDCs the same setting left 52,814 endpoints
+untimed (run 21), and the checks are disabled by name there.
+
+Test clock balance
+~~~~~~~~~~~~~~~~~~
+
+In ``func`` the part of the tree above the mode muxes balances the groups: the
+deepest group tree, group 0's, which holds the port registers all round the
+edge, is fed earliest. In the test modes the clock enters at each mux's test
+input instead, below that balance. Without a correction the groups would be
+clocked apart by the difference in their insertion delay under the mux, which
+in run 12 made capture miss hold by 145 ps and cut the step from group 0 to
+group 1 at the flops to 164 ps at FF. The layout therefore places each mode
+mux, and the AXI mode mux, next to the stagger mux that feeds it, and after
+the tree puts BUFx4 delay buffers on each test input for its group's shortfall
+against the deepest group, about 25 ps each at SS. On the routed block the
+mean arrivals at the flops lie 276, 303 and 311 ps apart at FF and 604, 610 and
+625 ps apart at SS, and the AXI flops lie within 6 ps of group 0 at FF
+(``make stagger-routed``).
 
 Resets
 ------

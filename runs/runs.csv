@@ -12,4 +12,11 @@ run,record,rtl,stage reached,setup WNS ps (SS),setup TNS ps,hold worst ps (FF),o
 08,08-first-route.rst,42 entries,GDS,+15.8,0,+0.8,none over real capacity,0,107196,38509,first route; 8594 hold buffers
 09,09-scan-stitch.rst,42 entries,GDS,+6.8,0,+6.8,,0,117318,,16 chains; hold buffers 8.98%
 10,10-first-signoff.rst,42 entries,sign-off,func and shift pass,,capture -245 (SS),,0,,,first whole sign-off run (partial)
-11,,42 entries (05310d3),GDS,-2.1,,-8.5,,0,,,CI rebuild with the stitched chains and the four-state fixes
+11,12-test-mode-hold.rst,42 entries (05310d3),GDS,-2.1,,-8.5,,0,,,CI rebuild with the stitched chains and the four-state fixes
+12,12-test-mode-hold.rst,42 entries (frozen),GDS,-22.7,,+12.8,,0,,,shift hold pass; hold buffers 6.90%; capture -145 SS
+13,13-test-clock-balance.rst,42 entries (frozen),GDS,+25.3,,+15.9,,0,,,test clock balanced; capture -16.1 SS
+14,13-test-clock-balance.rst,42 entries (frozen),GDS,+23.9,,+14.6,,0,,,capture hold pass; capture -3.0 FF
+15,13-test-clock-balance.rst,42 entries (frozen),GDS,+20.3,,+18.3,,0,,,capture margin 25; hold buffers 7.20% (dropped)
+16,13-test-clock-balance.rst,42 entries (frozen),GDS,-2.3,,+14.6,,0,,,routed capture repair padded 1679 buffers
+17,13-test-clock-balance.rst,42 entries (frozen),GDS,+23.9,,+14.6,,0,,,routed repair up to zero; hold buffers 5.70%
+18,13-test-clock-balance.rst,42 entries (frozen),GDS,+31.2,0,+15.3,,0,,,scan outputs buffered; stages at 6 and 8 threads
