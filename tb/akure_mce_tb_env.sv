@@ -120,6 +120,9 @@ package akure_mce_tb_env;
     // Bench state
 
     bit checks_on = 1'b0;
+    // Set in test mode and cleared by the next AXI reset: the AXI registers
+    // hold scan data until then.
+    bit axi_scan_data = 1'b0;
 
     // Reset tracking (cycles of the edge that first sees the new level)
     longint core_fall = -1;
@@ -1318,9 +1321,14 @@ package akure_mce_tb_env;
       pass_d1 = v;
     endtask
 
-    // In the test modes the AXI outputs carry scan data, so the master rests.
+    // In the test modes, and until the next AXI reset after them, the AXI
+    // outputs carry scan data, so the master rests.
     task automatic axi_port();
-      if (!vif.aresetn || vif.scan_mode) begin
+      if (vif.scan_mode)
+        axi_scan_data = 1'b1;
+      if (!vif.aresetn)
+        axi_scan_data = 1'b0;
+      if (!vif.aresetn || axi_scan_data) begin
         vif.s_axi_awvalid = 1'b0;
         vif.s_axi_wvalid = 1'b0;
         vif.s_axi_arvalid = 1'b0;
