@@ -11,7 +11,9 @@ first reading (R1 to R16). A second reading of the fixed plan found six more
 cases (S1 to S6), all of which held, and their fixes are part of the
 specification. Once the RTL was written, the two protocol models found five
 more holes in the fixed protocol (M1 to M5), described in the Akure-MCE
-specification, section Protocol models. The last column names the testbench
+specification, section Protocol models. The layout found a fault in the test
+clocking (L1), and the fix got a reading of its own by a reader who had no
+part in it (L2 to L4). The last column names the testbench
 run (``test=...``), model run or sign-off run that checks each fix.
 
 .. list-table::
@@ -88,8 +90,8 @@ run (``test=...``), model run or sign-off run that checks each fix.
      - The AXI slave and its port registers run on ``aclk``. Side effects reach
        ``clk`` once, on the edge aligned with ``aclk``, found from an ``aclk``
        toggle flop.
-     - ``test=registers``, ``test=axi_reset``; ``signoff run --only
-       timing`` (func, SS, ``s_axi_*``) on the routed database, planned
+     - ``test=registers``, ``test=axi_reset``; slack of the whole sign-off
+       runs on the routed database (run 23, func at SS, ``s_axi_*``)
    * - R7
      - In shift, functional port registers spread over four groups sit up to
        805 ps from the mean clock arrival at SS, input hold fails by about
@@ -101,8 +103,8 @@ run (``test=...``), model run or sign-off run that checks each fix.
        its input registers, and the functional D checks between groups are
        removed exactly in shift.
      - shift timing of the routed, stitched database (run 09: only SI
-       paths cross groups, worst hold +8.6 ps at FF); ``signoff run
-       --only timing`` in shift, planned; ``test=scan_shift``
+       paths cross groups, worst hold +8.6 ps at FF); slack in shift of the
+       whole sign-off runs (run 23); ``test=scan_shift``
    * - R8
      - Row segments in the channels between facing SRAMs and at the ends of
        the staging row are closed at both ends, so stock tap insertion can
@@ -119,8 +121,8 @@ run (``test=...``), model run or sign-off run that checks each fix.
      - The specification derives the usable time per flop threshold voltage
        (640 ps between RVT scan flops, 676 ps between LVT ones), and the RTL
        is pipelined for 640 ps.
-     - placed-timing check in CI (insert path at SS); ``signoff run
-       --only timing`` on the routed database, planned
+     - placed-timing check in CI (insert path at SS); routed timing in CI;
+       slack of the whole sign-off runs (run 23)
    * - R10
      - Sign-off adds the per-SRAM power setting on top of the kit Liberty's
        own 3.3 mW, so a naive 4 mW setting counts 7.3 mW, and for the 256x64
@@ -128,8 +130,10 @@ run (``test=...``), model run or sign-off run that checks each fix.
      - minor
      - The setting adds only what the Liberty lacks (0.71 mW per 256x128,
        none per 256x64), and the Liberty figure stands for the 256x64.
-     - ``signoff run --only power`` on the routed database, SRAM rows
-       of ``power/instances.tsv``, planned
+     - power check of the whole sign-off runs (run 23): each SRAM reads
+       3.29 mW from its Liberty in ``power/instances.tsv``, and the setting
+       adds 0.71 mW to each 256x128. The sign-off command refuses a zero
+       setting, so the 256x64 has none.
    * - R11
      - A youngest-overlap field keeps the index of an entry that has retired,
        and after the entry is reused it names a younger write.
@@ -280,3 +284,43 @@ run (``test=...``), model run or sign-off run that checks each fix.
        HELD reply. A repeated tag sends nothing again.
      - ``test=peer_reset`` (the peer's LINK_RESET during our link-down),
        message model (``lost_link_reset``)
+   * - L1
+     - In the test modes the clock enters each stagger group at its mode mux,
+       below the part of the tree that balances the groups in func, so each
+       group is clocked early or late by its own insertion delay under the
+       mux. Run 12: capture hold -145 ps at SS on 1,982 endpoints, and the
+       step from group 0 to group 1 at the flops 164 ps at FF.
+     - serious
+     - Each mode mux sits next to its stagger mux, and each test input gets
+       delay buffers for its group's shortfall against the deepest group.
+       Hold is repaired in shift and capture after the tree and on the
+       routed wires.
+     - ``make stagger-routed`` and routed timing of all three modes (CI);
+       slack of the whole sign-off runs (run 23)
+   * - L2
+     - The tester changes ``scan_en`` 1 ns after a shift edge, which the test
+       budget allowed. Groups 1 to 3 take that edge up to 2.6 ns after the pin
+       at SS, so their flops take D on the last shift pulse: hold at the SE
+       pins fails by up to 1,147 ps at SS and 87 ps at FF.
+     - serious
+     - ``scan_en`` may change only with ``scan_clk`` stopped low or 3 ns to
+       4 ns after a rising edge (integration notes, section Test).
+     - none yet: the mode constraints hold ``scan_en`` by case analysis, so
+       no timed check covers the window (open)
+   * - L3
+     - The test clock delay buffers go in as BUFx4 at about 25 ps each, and a
+       later repair resized all ten to BUFx2. The AXI group then lies +5.7 ps
+       from group 0 at FF but +40.2 ps at SS.
+     - minor
+     - None yet. The measured steps at the routed flops stay above 250 ps;
+       the buffers should be kept from repair.
+     - ``make stagger-routed`` (the AXI offset is printed, not checked)
+   * - L4
+     - The lockup latches into groups 1 to 3 hold their bit for the high
+       phase of ``scan_clk``; with a 1 ns high pulse the latch into group 3
+       reopens before group 3 takes the bit at SS.
+     - minor
+     - ``scan_clk`` stays high for at least 3 ns (integration notes,
+       section Test); the SDC times the 50% waveform.
+     - shift timing of the whole sign-off runs (at 5 ns high only)
+

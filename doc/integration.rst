@@ -120,15 +120,27 @@ The block has three modes: functional (``scan_mode`` = 0), shift (``scan_mode``
 ``scan_in[15:0]`` to ``scan_out[15:0]``, which the scan netlist's chain
 definitions describe, each with its head and tail flop on the undelayed clock.
 In both test modes the tester must change every input between 1 ns and 4 ns
-after a rising edge of ``scan_clk`` and strobe the outputs 4 ns after it. The
-constraints of the test modes and the hand-off SDC give exactly these
-budgets.
+after a rising edge of ``scan_clk`` and strobe the outputs 4 ns after it. As
+for the functional ports, these times count from the mean clock arrival at
+the port registers in group 0, about 0.4 ns after the pin edge at FF and
+0.7 ns at SS. The constraints of the test modes and the hand-off SDC give
+exactly these budgets. ``scan_en`` is the exception. It reaches every scan
+flop, and groups 1 to 3 take each edge up to 2.6 ns after the pin at SS, so
+it must change either with ``scan_clk`` stopped low or between 3 ns and 4 ns
+after a rising edge. An earlier change would make the later groups take D
+on the last shift pulse. ``scan_clk`` must also stay high for at least 3 ns,
+because the lockup latches into groups 1 to 3 hold their bit for the high
+phase.
 
 Shift edges are staggered inside the block into four groups at least 250 ps
 apart at FF (at most about 2.3 ns from the first group to the last at SS), so no more
 than a quarter of the scan flops switch on one edge. On the routed block the
-mean arrivals of the four groups lie 276, 303 and 311 ps apart at FF. The tester needs nothing
-for this, and ``scan_en`` may change with the clock running or stopped low.
+mean arrivals of the four groups lie 277, 301 and 312 ps apart at FF. Each
+group's flops spread over up to 23 ps at FF, and with the 5% early and late
+derates against each other the earliest flop of a group can clock as little
+as 96 ps after the latest of the group before. The tester needs nothing
+for this, and the stagger selects never cut or add a pulse when ``scan_en`` changes
+within the window above.
 Capture is a slow stuck-at capture with every group on the undelayed clock,
 and no at-speed test is planned. SRAM reads and writes are blocked in
 ``scan_mode``, so the SRAMs are not tested through the chains and need their own

@@ -75,19 +75,19 @@ Ports
      - in
      - 1
      - ``scan_clk``
-     - 2.5 ns
+     - 3 to 4 ns, or clock stopped low
      - shift enable
    * - ``scan_in``
      - in
      - 16
      - ``scan_clk``
-     - 2.5 ns
+     - 1 to 4 ns
      - chain inputs
    * - ``scan_out``
      - out
      - 16
      - ``scan_clk``
-     - 2.5 ns
+     - 4 ns
      - chain outputs, 0 before scan insertion
 
 .. list-table:: Host intake and host ack (west)

@@ -705,8 +705,10 @@ The link output is the tightest at 160 um. The floorplan keeps every port
 register within 30 um of its pin, except the pass-through stages, which sit
 about 110 um from their pins and have the most room. Asynchronous inputs
 (``rst_n``, ``por_n``, ``aresetn``, ``failover_req``) are bounded at 600 ps from
-the pin to the first synchronizer flop, and test ports use 2.5 ns of the 10 ns
-``scan_clk`` period.
+the pin to the first synchronizer flop. In the test modes every input may
+change from 1 ns to 4 ns after a ``scan_clk`` edge and the outputs are
+strobed at 4 ns, with ``scan_en`` held to 3 to 4 ns (see Test in the
+integration notes).
 
 Floorplan
 ---------
@@ -980,9 +982,9 @@ group 1 at the flops to 164 ps at FF. The layout therefore places each mode
 mux, and the AXI mode mux, next to the stagger mux that feeds it, and after
 the tree puts BUFx4 delay buffers on each test input for its group's shortfall
 against the deepest group, about 25 ps each at SS. On the routed block the
-mean arrivals at the flops lie 276, 303 and 311 ps apart at FF and 604, 610 and
-625 ps apart at SS, and the AXI flops lie within 6 ps of group 0 at FF
-(``make stagger-routed``).
+mean arrivals at the flops lie 277, 301 and 312 ps apart at FF and 607, 607 and
+627 ps apart at SS, and the AXI flops lie within 6 ps of group 0 at FF
+(``make stagger-routed``, run 22).
 
 Resets
 ------

@@ -20,3 +20,6 @@ run,record,rtl,stage reached,setup WNS ps (SS),setup TNS ps,hold worst ps (FF),o
 16,13-test-clock-balance.rst,42 entries (frozen),GDS,-2.3,,+14.6,,0,,,routed capture repair padded 1679 buffers
 17,13-test-clock-balance.rst,42 entries (frozen),GDS,+23.9,,+14.6,,0,,,routed repair up to zero; hold buffers 5.70%
 18,13-test-clock-balance.rst,42 entries (frozen),GDS,+31.2,0,+15.3,,0,,,scan outputs buffered; stages at 6 and 8 threads
+20,14-signoff.rst,42 entries (frozen),GDS,+31.3,0,+15.0,,0,110289,,clean rebuild at 8 threads; scan output buffers at their pins
+21,14-signoff.rst,42 entries (frozen),GDS,-0.4,,+15.4,,0,116925,,layout SDC without default arcs; hold buffers 8.73% (dropped)
+22,14-signoff.rst,42 entries (frozen),GDS,+22.4,0,+12.4,,0,110163,,run 20 tree stage with the final mode SDCs; reproduced by CI

@@ -1,6 +1,10 @@
 include = "signoff/akure_mce.limits.toml"
 design = "designs/akure_mce.json"
 
+# The timing audit of the routed design (sdc, exceptions, clocks and
+# constrained) did not finish within the default hour a mode and corner.
+patience = 3
+
 # aclk is clk divided by two with rising edges aligned
 related_clocks = [["clk", "aclk"]]
 

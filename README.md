@@ -6,63 +6,82 @@ guards, orders overlapping writes in a 42-entry open-write table, mirrors each g
 write to the peer controller over a credit-based link while writing it to the local
 cache, and returns the host ack once the write and every earlier overlapping write
 are persistent on the peer. It also logs the peer's writes and replays them in order
-when the peer fails. It is one flat block in ASAP7, about 85,000 cells and 16 SRAMs,
-at 1.175 GHz (851 ps) at SS 0.63 V 100 C.
+when the peer fails. It is one flat block in ASAP7, 84,950 synthesized cells and 16
+SRAMs, at 1.175 GHz (851 ps) at SS 0.63 V 100 C, with staggered-shift scan.
 
-<img src="runs/r18-routed.png" alt="routed akure_mce" height="300">
+<img src="runs/run18-routed.png" alt="routed akure_mce" height="300">
 
-The block is **not signed off**. It has been routed to GDS at full size with its
-scan chains and stagger groups, with no router violation, and its RTL passes its
-testbench; the misses of the first whole sign-off run, RTL freeze and the shift
-configuration are the next work.
+The RTL is frozen. The block is routed to GDS at full size, with 16 scan chains
+in four stagger groups, and the whole sign-off of the functional configuration passes every check
+but four timing-audit checks, which ran out of time, and the record of a
+`--record` run. It is **not signed off**.
 
 ## Targets and results
 
-Figures come from the routed, stitched database of run 09 and the first whole
-sign-off run on it (run 10), unless noted; `runs/` holds both records. That
-database was built at commit ea73270; the later commits up to 05310d3 only added
-resets to the host-ack status and the AXI response codes and gated the scan
-outputs with scan_mode, for the four-state check. The picture is the routed
-design of run 08, before the chains were stitched.
+Layout figures come from run 22, the database that `make` rebuilds from
+commit 51003d0 and that CI rebuilt with the same slacks. The sign-off figures
+come from the whole runs of both configurations on it (run 23); `runs/` holds
+the records. The picture is run 18, whose layout differs from run 22 only in
+the test-mode hold buffers and the scan output buffers.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 851 ps, slack >= 0 | met in func and shift at every corner (sign-off, run 10); the rebuild at commit 05310d3 misses by 2.1 ps on two u_tx ends (flow report) | open |
-| hold at SS and FF | slack >= 0 | met in func and shift (sign-off, run 10); capture misses -245 ps at SS on 2,711 port-register ends; the rebuild at 05310d3 misses -8.5 ps at FF on pass_in | open |
-| size | about 82,000 cells, 16 SRAMs | 84,950 synthesized at commit 05310d3, 16 SRAMs (OWT_ENTRIES = 42, run 05) | met |
+| core clock, setup at SS with 5% OCV | 851 ps, slack >= 0 | func +20.6 ps at SS (sign-off, run 23) | met |
+| hold at SS and FF, every mode | slack >= 0 | func +13.1 ps, shift +4.8 ps, capture +6.9 ps, all at FF (sign-off, run 23) | met |
+| size | about 82,000 cells, 16 SRAMs | 84,950 synthesized, 110,163 placed and routed standard cells, 16 SRAMs (OWT_ENTRIES = 42, run 05) | met |
 | throughput | 1 beat per cycle, 4 KiB writes | 1.0 beats per cycle (bench run `test=workload`) | met |
-| utilization at RTL freeze | 64% | 60.6% at the floorplan, 69.4% routed | open (freeze pending) |
-| outline | 1.6:1, taller than wide | core 188.14 x 301.05 um (1.600:1), die 58,770 um2 | met |
-| SLVT cells | at most 25% | 3.8% of standard cells, routed | met |
-| hold buffers | under 7% of cell area | 8.98% (19,542 buffers), routed | open |
-| stagger groups | at most a quarter of the scan flops each, steps of 250 ps at FF | 6,492 / 6,492 / 6,492 / 6,490 flops; steps 283 to 313 ps at FF, 582 to 651 ps at SS (`make stagger`) | met |
-| port registers in group 0 | all | 3,076 of 3,393 (pass-through stage registers off group 0) | open |
-| router and antenna violations | none | 0 and 0 | met |
-| LVS, equivalence, RTL match, crossings | pass | pass (sign-off) | met |
-| static IR drop, functional | 2.4% at the workload (3% at 1.25 times) | estimate 1.58% VDD, 1.63% VSS at placement, 142 mW planned (run 07) | estimate only |
-| static IR drop, shift | 3% | not run | open |
-| coverage | 90% of lines and branches | pass (sign-off) | met |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | met |
-| sign-off | SIGNOFF PASS in func and shift | not yet passed: capture hold, seven unbuffered pass_in bits, the project's target checks | open |
+| utilization at RTL freeze | 64% | 65.9% placed (cells, taps and SRAMs over the core), 68.5% routed | met (64 +/- 2) |
+| outline | 1.6:1, taller than wide | core 188.14 x 301.05 um (1.600:1), die 192.456 x 305.370 um = 58,770 um2 | met |
+| SLVT cells | at most 25% | 2.8% of standard cells | met |
+| hold buffers | under 7% of cell area | 5.71% (12,457 buffers) | met |
+| stagger groups | at most a quarter of the scan flops each, edges at least 250 ps apart | 6,492 / 6,492 / 6,492 / 6,490 flops; at the flops of the routed design 277, 301 and 312 ps apart at FF (607, 607, 627 at SS); delay lines alone 283 to 313 ps at FF | met |
+| port registers in group 0 | all | 3,391 of 3,391 | met |
+| static IR drop, functional | 2.4% at the workload (3% at 1.25 times) | VDD 1.77%, VSS 1.37% at 123.4 mW (sign-off, run 23; maps in `runs/ir/`) | met |
+| static IR drop, shift | 3% | the shift configuration's whole run was still going at this commit | open |
+| router violations | none | 0 | met |
+| scan shift through all 16 chains, routed netlist | every bit | 16 of 16 chains, 3,314 shift cycles (`make scan-shift`) | met |
+| LVS, equivalence, RTL match, crossings | pass | pass (sign-off, run 23) | met |
+| coverage | 90% of lines and branches | pass (sign-off, in CI) | met |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 18 of 20 (90.0%) in control (sign-off, run 23) | met |
+| sign-off | SIGNOFF PASS in func and shift | func: SIGNOFF FAIL, 24 checks pass, sdc, exceptions, clocks and constrained ran out of time and no `--record` run exists (run 23); shift: running | open |
 
 ## What is closed and what is open
 
-Closed: the full-size RTL and its testbench (12 runs, all passing in both
-simulators with the RTL assertions on), the reference model and trace checker,
-the two Murphi models with a directed test for each counterexample, constraints
-for the func, shift and capture modes, synthesis and the sizing of the table,
-the designed floorplan, grid, pins and taps, the scan-flop swap, 16 stitched
-chains in four stagger groups, the clock tree, routing and GDS, equivalence of
-the routed netlist, the stagger simulation, and the four-state runs of the
-synthesized and routed netlists.
+Closed: the full-size RTL, frozen, and its testbench (12 runs, passing in both
+simulators with the RTL assertions on, and 24 gate-level runs in sign-off), the
+reference model and trace checker, the two Murphi models with a directed test
+for each counterexample, constraints for the func, shift and capture modes,
+synthesis, the designed floorplan, grid, pins and taps, the scan-flop swap, 16
+stitched chains in four stagger groups, the clock trees with the test clock
+balanced across the groups, hold repair in every mode after the tree and on
+the routed wires, routing and GDS, equivalence of the routed netlist, the
+stagger steps at the routed flops, the scan shift simulation through every
+chain, the four-state runs, the layout targets, and the functional IR drop.
 
-Open, each with its row in `signoff/pending`: the small setup and hold misses
-of the latest rebuild (the flow has no repair after detailed routing), hold in
-capture mode at the port registers, the port buffers of seven pass-through inputs, the hold-buffer share
-and the pass-through registers outside group 0, the shift-configuration sign-off
-run with its IR drop, the scan shift simulation through every chain, and RTL
-freeze on the 64% outline. The weaknesses found so far are listed in
-`doc/design_review.rst` and in the run records.
+Open, each with its row in `signoff/pending`: the four timing-audit checks of
+the functional configuration (sdc, exceptions, clocks, constrained), which ran
+out of their hour for func at SS in the whole run while the shift run shared
+the cores; they pass in the early sign-off, and the configurations now allow
+three times as long. No whole run has been made with `--record`. The shift
+configuration's whole run had not ended at this commit.
+
+Weaknesses found and left: the tester must change `scan_en` only with the
+scan clock stopped low or 3 ns to 4 ns after an edge, and no timed check
+covers that window (review L2); the test clock delay buffers are resized by a
+later repair, so the AXI group lies 40 ps from group 0 at SS (L3); the SRAM
+views are typical only, so paths and power through them are estimates; eqcheck
+and the RTL check take the RTL's x values as free, and 128 compare points rest
+on random cycles; four mutant survivors are out of reach from the ports; the
+ACK-to-host-ack latency is 8 cycles, not 5, when an insert is in flight at
+the same time. `doc/design_review.rst` and the run records list the rest.
+
+## RTL freeze
+
+The RTL is frozen as it stands at commit 05310d3; the freeze was declared with
+commit f0d5c76, and no RTL file has changed since. The outline is derived from the frozen
+netlist at a 64% target and is die 192.456 x 305.370 um (core 188.14 x 301.05
+um, 1.6:1), which gives 65.9% utilization on the placed design. Any later RTL
+change needs a reason from a report, a review finding or a failing test.
 
 ## Building
 
@@ -74,18 +93,18 @@ freeze on the 64% outline. The weaknesses found so far are listed in
 | `make bench` | the 12 testbench runs in the simulator |
 | `make model-check` | the traced bench runs against the reference model |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package `rumur`) |
-| `make place`, `make finish` | synthesis through placement; the clock tree, routing and the GDS |
-| `make placed-timing`, `make routed-timing`, `make early`, `make check-floorplan`, `make eqcheck` | timing at placement and after routing, the early sign-off, the floorplan targets, equivalence |
-| `make check-targets`, `make views` | the targets that sign-off does not measure; the hand-off views in `build/views` |
-| `make signoff` | the whole sign-off of both configurations, the target checks and the views |
-| `make signoff-quick` | the sign-off command's lock, design and bench checks on both configurations |
+| `make place`, `make finish` | synthesis through placement; the clock tree, the test-mode hold passes, routing with its repair on the routed wires, and the GDS |
+| `make placed-timing`, `make routed-timing`, `make early`, `make check-floorplan`, `make eqcheck` | timing at placement and after routing in all three modes, the early sign-off, the floorplan targets, equivalence |
+| `make check-targets`, `make stagger-routed`, `make scan-shift`, `make fourstate-routed` | the targets that sign-off does not measure, the stagger steps at the routed flops, the scan shift simulation and the four-state run of the routed netlist |
+| `make signoff` | the whole sign-off of both configurations, the project's own checks on the routed design, the IR maps and the hand-off views |
+| `make ir-maps`, `make views` | IR-drop pictures from the sign-off runs' voltage files; the hand-off views in `build/views` (GDS, LEF, Liberty per corner, routed and scan-inserted netlists, chain definitions, SPEF, SDC per mode) |
 | `make ci` | what CI runs (`.ci/run`) |
 
 The project needs the sign-off command `signoff` (configurations in `signoff/`;
 only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7 platform,
-KLayout, Verilator and Python 3 with pytest. The synthesis, layout, simulation and
-equivalence tools, their versions and the steps each one runs are described in
-`tools/README.rst`.
+OpenROAD and KLayout for pictures, Verilator and Python 3 with NumPy and pytest.
+The synthesis, layout, simulation and equivalence tools, their versions and the
+steps each one runs are described in `tools/README.rst`.
 
 ## Contents
 
@@ -95,11 +114,11 @@ equivalence tools, their versions and the steps each one runs are described in
 | `tb/` | self-checking testbench and behavioural SRAM models |
 | `model/` | reference model and trace checker |
 | `murphi/` | protocol models of the link and the table pipeline |
-| `constraints/` | SDC by mode (func, shift, capture) and the flow's SDC |
-| `flow/` | layout settings and hooks (floorplan, grid, pins, taps, scan swap) |
+| `constraints/` | SDC by mode (func, shift, capture) and the layout's SDC |
+| `flow/` | layout settings and hooks (floorplan, grid, pins, taps, scan, clock tree, repair) |
 | `tools/` | synthesis script and the tools' make includes |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, review table, integration notes |
-| `runs/` | run table (`runs.csv`) and a record of each run that decided something |
-| `scripts/` | the project's own checks (floorplan targets, placed slack, bump feed points) |
+| `runs/` | run table (`runs.csv`), a record of each run that decided something, pictures and IR maps |
+| `scripts/` | the project's own checks and generators |
 | `tests/` | test inputs: `cases/` written here, `fixtures/` taken from elsewhere |
