@@ -72,11 +72,26 @@ The four audit checks ran out of time for func at SS while the shift
 configuration shared the cores. They passed in the early sign-off of the
 placed design, and the configurations now give every tool three times the
 time (``patience = 3``). The record check needs a whole run with
-``--record``, which has not been made. The shift configuration's whole run
-and a separate run of the four audit checks are in the next lines of this
-record once they end.
+``--record``, which has not been made. Run 23, shift configuration (``signoff/akure_mce_shift.toml``, 6 cores,
+started before the patience change), as far as it had gone when this record
+was written:
+
+.. code-block:: text
+
+   PASS  lock design size placement structure grid equiv lvs crossings bench
+         coverage parasitics electrical slack (54 of 54) corners rtl power
+         macros ir routing gatesim (24 of 24) drc mutants
+   still running: sdc, exceptions, clocks, constrained (then goals, record)
+
+The shift-activity IR drop is 0.81% on VDD and 0.71% on VSS at 67.5 mW,
+against a limit of 3%. A separate run of the four audit checks on the func
+configuration at ``patience = 3`` was also still running when this was
+written.
 
 .. image:: ir/func_VDD.png
+   :height: 300
+
+.. image:: ir/shift_VDD.png
    :height: 300
 
 Not checked here: TT-corner hold in the test modes is in the report but was

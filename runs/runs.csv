@@ -23,3 +23,4 @@ run,record,rtl,stage reached,setup WNS ps (SS),setup TNS ps,hold worst ps (FF),o
 20,14-signoff.rst,42 entries (frozen),GDS,+31.3,0,+15.0,,0,110289,,clean rebuild at 8 threads; scan output buffers at their pins
 21,14-signoff.rst,42 entries (frozen),GDS,-0.4,,+15.4,,0,116925,,layout SDC without default arcs; hold buffers 8.73% (dropped)
 22,14-signoff.rst,42 entries (frozen),GDS,+22.4,0,+12.4,,0,110163,,run 20 tree stage with the final mode SDCs; reproduced by CI
+23,14-signoff.rst,42 entries (frozen),sign-off,+20.6,,+4.8 (shift),,0,110163,,whole runs of both configurations on run 22; audit checks out of time

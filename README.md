@@ -37,13 +37,13 @@ the test-mode hold buffers and the scan output buffers.
 | stagger groups | at most a quarter of the scan flops each, edges at least 250 ps apart | 6,492 / 6,492 / 6,492 / 6,490 flops; at the flops of the routed design 277, 301 and 312 ps apart at FF (607, 607, 627 at SS); delay lines alone 283 to 313 ps at FF | met |
 | port registers in group 0 | all | 3,391 of 3,391 | met |
 | static IR drop, functional | 2.4% at the workload (3% at 1.25 times) | VDD 1.77%, VSS 1.37% at 123.4 mW (sign-off, run 23; maps in `runs/ir/`) | met |
-| static IR drop, shift | 3% | the shift configuration's whole run was still going at this commit | open |
+| static IR drop, shift | 3% | VDD 0.81%, VSS 0.71% at 67.5 mW, the scan shift run's activity (sign-off, run 23; maps in `runs/ir/`) | met |
 | router violations | none | 0 | met |
 | scan shift through all 16 chains, routed netlist | every bit | 16 of 16 chains, 3,314 shift cycles (`make scan-shift`) | met |
 | LVS, equivalence, RTL match, crossings | pass | pass (sign-off, run 23) | met |
 | coverage | 90% of lines and branches | pass (sign-off, in CI) | met |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 18 of 20 (90.0%) in control (sign-off, run 23) | met |
-| sign-off | SIGNOFF PASS in func and shift | func: SIGNOFF FAIL, 24 checks pass, sdc, exceptions, clocks and constrained ran out of time and no `--record` run exists (run 23); shift: running | open |
+| sign-off | SIGNOFF PASS in func and shift | func: SIGNOFF FAIL, 24 checks pass, sdc, exceptions, clocks and constrained ran out of time and no `--record` run exists (run 23); shift: 24 checks pass (slack, power, ir, gatesim, routing, drc, mutants among them), and its four timing-audit checks were still running when this was written (run 23) | open |
 
 ## What is closed and what is open
 
@@ -56,14 +56,17 @@ stitched chains in four stagger groups, the clock trees with the test clock
 balanced across the groups, hold repair in every mode after the tree and on
 the routed wires, routing and GDS, equivalence of the routed netlist, the
 stagger steps at the routed flops, the scan shift simulation through every
-chain, the four-state runs, the layout targets, and the functional IR drop.
+chain, the four-state runs, the layout targets, the IR drop of both cases with
+their maps, and the hand-off views (`make views`).
 
 Open, each with its row in `signoff/pending`: the four timing-audit checks of
 the functional configuration (sdc, exceptions, clocks, constrained), which ran
 out of their hour for func at SS in the whole run while the shift run shared
 the cores; they pass in the early sign-off, and the configurations now allow
 three times as long. No whole run has been made with `--record`. The shift
-configuration's whole run had not ended at this commit.
+configuration's whole run passed every other check, and its four audit
+checks were still running when this was written; they stand in the pending
+list too.
 
 Weaknesses found and left: the tester must change `scan_en` only with the
 scan clock stopped low or 3 ns to 4 ns after an edge, and no timed check
