@@ -6,8 +6,8 @@ import re
 import sys
 
 SCENARIOS = re.compile(r"^RESULT scenarios (\d+) failures (\d+) either_mode (\d+)$", re.M)
-WIDTHS = re.compile(r"^RESULT min_high_ns ([0-9.]+) min_low_ns ([0-9.]+)$", re.M)
-STEP = re.compile(r"^RESULT step (\d) ns ([0-9.]+) ([0-9.]+)$", re.M)
+WIDTHS = re.compile(r"^RESULT min_high_ns (-?[0-9.]+) min_low_ns (-?[0-9.]+)$", re.M)
+STEP = re.compile(r"^RESULT step (\d) ns (-?[0-9.]+) (-?[0-9.]+)$", re.M)
 END = re.compile(r"^RESULT end$", re.M)
 
 

@@ -1,4 +1,4 @@
-// Testbench of the shift stagger in mce_clk_rst, with the kit cells annotated from an SDF file
+// Testbench of the shift stagger in mce_clk_rst or its routed cone, with the kit cells annotated from an SDF file
 `timescale 1ns/1ps
 
 module tb_stagger #(
@@ -27,6 +27,18 @@ module tb_stagger #(
   logic [7:0] epoch;
   logic       failover_start;
 
+`ifdef STAGGER_ROUTED
+  // cone of the routed design, from the ports to the group clocks
+  mce_stagger_cone u_dut (
+    .clk(clk),
+    .aclk(aclk),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .core_clk(core_clk),
+    .axi_clk(axi_clk)
+  );
+`else
   mce_clk_rst #(
     .SKEW_CELLS(SKEW_CELLS)
   ) u_dut (
@@ -50,12 +62,14 @@ module tb_stagger #(
     .epoch(epoch),
     .failover_start(failover_start)
   );
+`endif
 
   // Edge records
   logic [GROUPS-1:0] group_clk;
   real               rise_time[GROUPS][$];
   real               fall_time[GROUPS][$];
   real               scan_rise[$];
+  real               scenario_start;
 
   assign group_clk = {axi_clk, core_clk};
 
@@ -83,6 +97,19 @@ module tb_stagger #(
   real min_low = 1.0e9;
   real step_min[1:3];
   real step_max[1:3];
+  real capture_offset[GROUPS] = '{default: 0.0};
+  bit  trace_modes;
+
+  // One line a scenario with +trace_modes: the staggered groups (3 to 1) of
+  // every pulse, for the scan_en window.
+  task automatic trace(string name, real switch_time, string masks, bit failed);
+    string rises;
+    if (!trace_modes) return;
+    rises = "";
+    foreach (scan_rise[k]) rises = {rises, $sformatf("%s%0.3f", k ? "," : "", scan_rise[k])};
+    $display("MODES %0.3f %0.3f %0.3f %s %s %s %s", switch_time, scenario_start, $realtime, rises,
+             masks == "" ? "-" : masks, failed ? "failed" : "clean", name);
+  endtask
 
   task automatic clear_records();
     for (int g = 0; g < GROUPS; g++) begin
@@ -90,6 +117,7 @@ module tb_stagger #(
       fall_time[g].delete();
     end
     scan_rise.delete();
+    scenario_start = $realtime;
   endtask
 
   task automatic pulse();
@@ -103,7 +131,9 @@ module tb_stagger #(
   task automatic check(string name, real switch_time, bit new_mode);
     int pulses;
     bit failed;
+    string masks;
     failed = 1'b0;
+    masks = "";
     pulses = scan_rise.size();
     scenarios++;
 
@@ -135,6 +165,7 @@ module tb_stagger #(
     end
     if (failed) begin
       failures++;
+      trace(name, switch_time, masks, failed);
       return;
     end
 
@@ -154,11 +185,13 @@ module tb_stagger #(
         known = 1'b0;
         either_mode++;
       end
-      for (int g = 1; g < 4; g++) begin
+      masks = {masks, k ? "," : ""};
+      for (int g = 3; g > 0; g--) begin
         real offset;
         bit  delayed;
-        offset = rise_time[g][k] - rise_time[0][k];
+        offset = rise_time[g][k] - rise_time[0][k] - capture_offset[g];
         delayed = offset > 0.1 * g;
+        masks = {masks, delayed ? "1" : "0"};
         all_delayed &= delayed;
         if (!delayed && (offset > 0.05 || offset < -0.05)) begin
           $error("%s: group %0d pulse %0d is %0.3f ns off group 0 without stagger", name, g, k, offset);
@@ -173,18 +206,20 @@ module tb_stagger #(
       if (all_delayed) begin
         for (int g = 1; g < 4; g++) begin
           real step;
-          step = rise_time[g][k] - rise_time[g-1][k];
+          step = rise_time[g][k] - capture_offset[g] - rise_time[g-1][k] + capture_offset[g-1];
           if (step < step_min[g]) step_min[g] = step;
           if (step > step_max[g]) step_max[g] = step;
         end
       end
-      if (rise_time[4][k] - rise_time[0][k] > 0.05 || rise_time[0][k] - rise_time[4][k] > 0.05) begin
+      if (rise_time[4][k] - rise_time[0][k] - capture_offset[4] > 0.05
+          || rise_time[0][k] - rise_time[4][k] + capture_offset[4] > 0.05) begin
         $error("%s: aclk group pulse %0d at %0.3f ns, group 0 at %0.3f ns",
                name, k, rise_time[4][k], rise_time[0][k]);
         failed = 1'b1;
       end
     end
     if (failed) failures++;
+    trace(name, switch_time, masks, failed);
   endtask
 
   // Free-running clock, scan_en changes phase ns after the third rising edge
@@ -243,13 +278,36 @@ module tb_stagger #(
     if (!$value$plusargs("step_running=%f", step_running)) step_running = 0.025;
     if (!$value$plusargs("step_stopped=%f", step_stopped)) step_stopped = 0.25;
     if (!$value$plusargs("step_fine=%f", step_fine)) step_fine = 0.002;
+    trace_modes = $test$plusargs("trace_modes");
 
 `ifdef BYPASS_SELECT_LATCH
     // Fault for the test of this bench: the selects follow scan_en directly.
+    // The routed cone has no select bus, so its latches are held open.
+`ifdef STAGGER_ROUTED
+    force u_dut.\u_clk_rst.g_group[0].u_select .CLK = 1'b0;
+    force u_dut.\u_clk_rst.g_group[1].u_select .CLK = 1'b0;
+    force u_dut.\u_clk_rst.g_group[2].u_select .CLK = 1'b0;
+    force u_dut.\u_clk_rst.g_group[3].u_select .CLK = 1'b0;
+`else
     force u_dut.stagger_select = {4{scan_en}};
+`endif
 `endif
 
     #(5 * PERIOD);
+`ifdef STAGGER_ROUTED
+    // The routed cone balances the trees below the group clocks with delay
+    // buffers ahead of the mode muxes, so every offset and step is taken
+    // against the group's own offset in capture.
+    scan_en = 1'b0;
+    #(3 * PERIOD);
+    clear_records();
+    repeat (2) pulse();
+    for (int g = 1; g < GROUPS; g++) begin
+      if (rise_time[g].size() != 2 || rise_time[0].size() != 2) $fatal(1, "group %0d has no capture pulses", g);
+      capture_offset[g] = rise_time[g][1] - rise_time[0][1];
+      $display("RESULT capture_offset %0d ns %0.3f", g, capture_offset[g]);
+    end
+`endif
     for (int direction = 0; direction < 2; direction++) begin
       // whole period and whole stop
       for (real phase = 0.0; phase < PERIOD; phase += step_running) begin
