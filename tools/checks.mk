@@ -3,6 +3,7 @@
 #   make -f tools/checks.mk stagger            stagger unit simulation at FF and SS
 #   make -f tools/checks.mk fourstate          four-state run of the synthesized netlist
 #   make -f tools/checks.mk fourstate-routed   the same on a netlist written from 6_final.odb
+#   make -f tools/checks.mk stagger-routed-sweep   stagger sweep on the routed cone at FF and SS
 
 POPPY          ?= poppy
 CHECKS_THREADS ?= 4
@@ -82,3 +83,63 @@ $(FOURSTATE_DIR)/routed.v: $(FOURSTATE_ODB) flow/write_netlist.tcl
 
 fourstate-routed: $(FOURSTATE_DIR)/kit_vt_models.v $(FOURSTATE_DIR)/routed.v
 	$(call run_fourstate,routed,$(FOURSTATE_DIR)/routed.v)
+
+# Stagger sweep on the routed design
+# The test-clock cone is cut from the routed database and annotated with the
+# router's own delays, one corner a session. STAGGER_ROUTED_DELAYS picks the
+# SDF's late (max) or early (min) values. STAGGER_ROUTED_DEFINES=BYPASS_SELECT_LATCH
+# holds the select latches open, the fault that the bench must catch. The
+# latch checks only report, so that a change inside the setup window shows up
+# in the window result and not as an unknown clock.
+STAGGER_ROUTED_DIR     ?= build/stagger_routed_sweep
+STAGGER_ROUTED_ODB     ?= build/flow/results/asap7/akure_mce/base/6_final.odb
+STAGGER_ROUTED_SPEF    ?= $(basename $(STAGGER_ROUTED_ODB)).spef
+STAGGER_ROUTED_CORNERS ?= FF SS
+STAGGER_ROUTED_DELAYS  ?= max
+STAGGER_ROUTED_THREADS ?= 2
+STAGGER_ROUTED_DEFINES ?=
+STAGGER_ROUTED_ARGS    ?=
+
+$(STAGGER_ROUTED_DIR)/kit_vt_models.v: scripts/kit_vt_models.py
+	@mkdir -p $(STAGGER_ROUTED_DIR)
+	python3 scripts/kit_vt_models.py --out $@ $(KIT_MODELS)
+
+# The design's whole SDF is large, so it is removed once the cone's is cut.
+# poppy names the SDF entries that it could not apply only in a warning, so
+# that warning fails the run.
+.PHONY: stagger-routed-sweep
+stagger-routed-sweep: $(STAGGER_ROUTED_DIR)/kit_vt_models.v
+	@status=0; \
+	for corner in $(STAGGER_ROUTED_CORNERS); do \
+		STAGGER_CORNER=$$corner OUT_DIR=$(abspath $(STAGGER_ROUTED_DIR)) ODB_IN=$(abspath $(STAGGER_ROUTED_ODB)) \
+			SPEF_IN=$(abspath $(STAGGER_ROUTED_SPEF)) laypnr -threads $(STAGGER_ROUTED_THREADS) \
+			-exit scripts/stagger_routed_cone.tcl > $(STAGGER_ROUTED_DIR)/cone_$$corner.log 2>&1 \
+			&& grep -q '^RESULT end' $(STAGGER_ROUTED_DIR)/cone_$$corner.log \
+			|| { tail -5 $(STAGGER_ROUTED_DIR)/cone_$$corner.log; echo "$$corner: laypnr failed"; exit 1; }; \
+		python3 scripts/stagger_routed_sdf.py --sdf $(STAGGER_ROUTED_DIR)/design_$$corner.sdf \
+			--arcs $(STAGGER_ROUTED_DIR)/arcs_$$corner.txt --out $(STAGGER_ROUTED_DIR)/cone_$$corner.sdf \
+			> $(STAGGER_ROUTED_DIR)/sdf_$$corner.txt; \
+		cut=$$?; sed "s/^/$$corner: /" $(STAGGER_ROUTED_DIR)/sdf_$$corner.txt; \
+		rm -f $(STAGGER_ROUTED_DIR)/design_$$corner.sdf; \
+		[ $$cut -eq 0 ] || exit 1; \
+		cmp -s $(STAGGER_ROUTED_DIR)/cone_$$corner.v $(STAGGER_ROUTED_DIR)/cone_$(firstword $(STAGGER_ROUTED_CORNERS)).v \
+			|| { echo "$$corner: the cone differs between corners"; exit 1; }; \
+		for delays in $(STAGGER_ROUTED_DELAYS); do \
+			run=$(STAGGER_ROUTED_DIR)/$${corner}_$$delays; \
+			rm -f $$run.log $$run.status $$run.tchk; \
+			timeout $(CHECKS_TIMEOUT) $(POPPY) sim tests/stagger/tb_stagger.sv $(STAGGER_ROUTED_DIR)/cone_$$corner.v \
+				-v $(STAGGER_ROUTED_DIR)/kit_vt_models.v $(addprefix -v ,$(KIT_MODELS)) \
+				--top tb_stagger --threads 1 -DSTAGGER_ROUTED $(addprefix -D,$(STAGGER_ROUTED_DEFINES)) \
+				+sdf=$(STAGGER_ROUTED_DIR)/cone_$$corner.sdf -sdf_mtm $$delays +no_notifier -tchk_report $$run.tchk \
+				+trace_modes $(STAGGER_ROUTED_ARGS) > $$run.log 2>&1; \
+			echo $$? > $$run.status; \
+			if grep 'entries were not applied' $$run.log; then status=1; fi; \
+		done; \
+	done; \
+	python3 scripts/check_stagger.py --min-step-ps $(STAGGER_MIN_STEP) \
+		$(foreach corner,$(STAGGER_ROUTED_CORNERS),$(foreach delays,$(STAGGER_ROUTED_DELAYS), \
+		--run $(corner)_$(delays)=$(STAGGER_ROUTED_DIR)/$(corner)_$(delays))) || status=1; \
+	python3 scripts/stagger_routed_window.py \
+		$(foreach corner,$(STAGGER_ROUTED_CORNERS),$(foreach delays,$(STAGGER_ROUTED_DELAYS), \
+		--run $(corner)_$(delays)=$(STAGGER_ROUTED_DIR)/$(corner)_$(delays))) || status=1; \
+	exit $$status

@@ -57,6 +57,24 @@ $(VIEWS_DIR)/akure_mce_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(V
 		|| (tail -20 $(VIEWS_WORK)/timing_$*.log; rm -f $@; exit 1)
 
 # Constraints of each mode
-$(VIEWS_DIR)/akure_mce_%.sdc: $(PROJECT_DIR)/constraints/%.sdc
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
+# The mode SDCs set the port budgets against the tree's mean arrival with the
+# sign-off command's helper, so the view is written out after reading them on
+# the routed design, with each budget on its reference register pin. Library
+# names lose their corner, and the view must give the same worst slacks as
+# its source when read back.
+$(VIEWS_DIR)/akure_mce_%.sdc: $(PROJECT_DIR)/constraints/%.sdc $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef \
+		$(PROJECT_DIR)/scripts/views_sdc.tcl
+	mkdir -p $(VIEWS_WORK)
+	ODB_IN=$(RESULTS)/6_final.odb SPEF_IN=$(RESULTS)/6_final.spef SDC_IN=$< SDC_OUT=$(VIEWS_WORK)/$*_written.sdc \
+		$(TIME) laypnr -threads 1 -exit $(PROJECT_DIR)/scripts/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*.log 2>&1 \
+		|| (tail -20 $(VIEWS_WORK)/sdc_$*.log; exit 1)
+	sed -E 's#get_lib_cells \{[^/}]*/#get_lib_cells {*/#g' $(VIEWS_WORK)/$*_written.sdc > $(VIEWS_WORK)/$*_resolved.sdc
+	ODB_IN=$(RESULTS)/6_final.odb SPEF_IN=$(RESULTS)/6_final.spef SDC_IN=$(VIEWS_WORK)/$*_resolved.sdc \
+		$(TIME) laypnr -threads 1 -exit $(PROJECT_DIR)/scripts/views_sdc.tcl > $(VIEWS_WORK)/sdc_$*_check.log 2>&1 \
+		|| (tail -20 $(VIEWS_WORK)/sdc_$*_check.log; exit 1)
+	grep '^worst slack' $(VIEWS_WORK)/sdc_$*.log > $(VIEWS_WORK)/sdc_$*.slack
+	grep '^worst slack' $(VIEWS_WORK)/sdc_$*_check.log > $(VIEWS_WORK)/sdc_$*_check.slack
+	test $$(wc -l < $(VIEWS_WORK)/sdc_$*.slack) -eq 2
+	diff $(VIEWS_WORK)/sdc_$*.slack $(VIEWS_WORK)/sdc_$*_check.slack
+	! grep -n '^ *source ' $(VIEWS_WORK)/$*_resolved.sdc
+	cp $(VIEWS_WORK)/$*_resolved.sdc $@
