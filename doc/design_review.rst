@@ -305,8 +305,12 @@ run (``test=...``), model run or sign-off run that checks each fix.
      - serious
      - ``scan_en`` may change only with ``scan_clk`` stopped low or 3 ns to
        4 ns after a rising edge (integration notes, section Test).
-     - none yet: the mode constraints hold ``scan_en`` by case analysis, so
-       no timed check covers the window (open)
+     - ``make scan-en-window`` (CI) times every path from ``scan_en`` on the
+       routed design in shift and capture at FF and SS with the change
+       between 3 ns and 4 ns: worst hold +1,446 ps at SS (an SE pin in
+       shift), and -554 ps when the change may come at 1 ns.
+       ``make stagger-routed-sweep`` (CI) shows that the select latches take
+       any change up to 0.16 ns before a rising edge.
    * - L3
      - The test clock delay buffers go in as BUFx4 at about 25 ps each, and a
        later repair resized all ten to BUFx2. The AXI group then lies +5.7 ps
