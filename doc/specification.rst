@@ -242,12 +242,15 @@ is dropped and counted in ACK_DROPS.
 An entry is released with status 0 once it is acked and its match vector is
 clear. Release clears the entry's column in every match vector, invalidates
 every youngest-overlap field that names it, frees its ring slot and the entry,
-and reads the ring slot for the host ack's tag and queue. For an ACK that
-finds its entry releasable at once, the ring is read in the second cycle of
-the check on the guess that the entry will be released, and the host ack
-leaves 5 cycles after the ACK reaches the pins. An entry that becomes
-releasable later, when an older overlap leaves, is found by a search one cycle
-behind and takes two or three cycles more.
+and reads the ring slot for the host ack's tag and queue. The table frees the
+entry, its column and its youngest fields a cycle after the ring slot (edges
+t + 4 and t + 5 in the table Ack to host ack). Until then the entry still
+counts as taken, but it is neither released again nor ended by a LINK_RESET.
+For an ACK that finds its entry releasable at once, the ring is read in the
+second cycle of the check on the guess that the entry will be released, and
+the host ack leaves 5 cycles after the ACK reaches the pins. An entry that
+becomes releasable later, when an older overlap leaves, is found by a search
+one cycle behind and takes two or three cycles more.
 
 The host ack port takes one ack per cycle into a 4-place buffer ahead of its
 port registers. The table comes first: aborts (status 3), then delayed
@@ -581,7 +584,12 @@ full-rate figure above.
 
 The ack path takes at most 5 cycles without contention. Contention comes from
 another release or abort, a message ahead in the receive queue, a ring write
-in the same cycle, a full host ack buffer or ``host_ack_ready`` held low.
+in the same cycle, a full host ack buffer or ``host_ack_ready`` held low. A
+ring write comes with every insert, so an ACK checked while an insert writes
+the ring misses the early ring read. Its entry is then found by the search one
+cycle behind, like a delayed release, and the host ack leaves 7 or 8 cycles
+after the ACK.
+
 Timing budgets
 --------------
 
@@ -1082,12 +1090,15 @@ and deadlock (a calm run always drains to an idle, linked state).
 The pipeline model follows one engine's insert and ack pipelines cycle by
 cycle, with the table, match vectors, youngest fields, scoreboard
 read-modify-write, host ack port, guard-fail acks and a LINK_RESET, and only
-the stalls and bypasses stated in this specification. It checks that no entry,
-ring slot or sequence is taken twice, that the scoreboard never reads and
-writes in one cycle, that match vectors and youngest fields are exact, that an
-ACK marks only its own write, that no status 0 host ack overtakes an older
-overlapping write, that no write ended by LINK_RESET gets status 0, and
-deadlock.
+the stalls and bypasses stated in this specification. A write lands in the
+table three cycles after its issue, and a released entry frees in the table a
+cycle after its release. It checks that no entry, ring slot or sequence is
+taken twice, that the scoreboard never reads and writes in one cycle, that
+match vectors and youngest fields are exact, that an ACK marks only its own
+write, that no status 0 host ack overtakes an older overlapping write, that no
+write ended by LINK_RESET gets status 0, and deadlock. Its clock rule is always
+enabled, so deadlock is checked as a liveness property, which requires that a
+calm, drained state can be reached from every state.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -1103,18 +1114,18 @@ deadlock.
        sequence, 2-place log, credit pool and receive queue of 1, at most 2
        core resets, epoch 0 to 10
      - 10,135,594
-     - 93 to 109 s
+     - 95 to 105 s
      - no error
    * - pipeline model
      - 3 entries, 2 volumes in one scoreboard word, 1-bit sequence, 1 host
        queue of 3 ring slots, 1 LINK_RESET
-     - 957,196
-     - 29 to 33 s
+     - 1,119,604
+     - 143 to 152 s
      - no error
    * - 15 variants, one fix off each
      - as above, 1 thread
-     - 39 to 30,843 each
-     - about 7 min in all
+     - 50 to 21,362 each
+     - about 6 to 7 min in all
      - 15 counterexamples, as expected
 
 The models leave some things out. In the message model only one engine takes
@@ -1123,14 +1134,16 @@ only in the variant that drops LOGs during replay), the scoreboard clears take
 no time, a write is one link cycle, the epoch never wraps and a run has at
 most two core resets. The pipeline model has no block ranges (writes overlap
 when their volumes are equal), one host queue, no core reset and a 1-bit
-sequence. The testbench covers the range compare, the replay walk and the
-wrap.
+sequence. It steps the epoch and ends the SENT writes in one cycle, and it
+releases an entry whose last older overlap has left a few cycles earlier than
+the search does. The testbench covers the range compare, the replay walk and
+the wrap.
 
 Each counterexample is summarized under its name in ``tests/cases/murphi/``.
 Twelve of them are repeated as directed cases in the testbench runs below. The
-last three need two events in one exact cycle, which no directed case sets up
-yet. Their rules are stated as assertions in the RTL, but the testbench build
-does not enable assertions, so the bench does not check them yet.
+last three need two events in one exact cycle, which the ports cannot place, so
+the bench moves one event a cycle at a time across the other. Their rules are
+also stated as assertions in the RTL, which the testbench build enables.
 
 .. list-table:: Counterexamples and the testbench
    :header-rows: 1
@@ -1179,10 +1192,11 @@ does not enable assertions, so the bench does not check them yet.
      - ``test=ordering``, back-to-back inserts after a full table
    * - ``insert_meets_free``
      - an entry freed in the landing cycle is left out
-     - none yet
+     - ``test=ordering``, an ACK moved across an overlapping insert;
+       ``test=peer_reset``, an overlapping insert as the entry ends
    * - ``send_meets_link_reset``
      - the abort takes the header leaving in its cycle
-     - none yet
+     - ``test=peer_reset``, LINK_RESET moved across a header
    * - ``ack_meets_abort``
      - an ACK checked in the abort cycle is dropped
-     - none yet
+     - ``test=peer_reset``, ACK and LINK_RESET back to back in both orders

@@ -21,7 +21,8 @@ type
   Sequence: 0..SEQUENCES-1;
   Word: array [Volume] of Sequence;
 
-  EntryState: enum { FREE, WAIT_SEQUENCE, READY, SENT, ACKED, ABORTING };
+  -- FREEING is the cycle between the release on the host ack port and the free in the table
+  EntryState: enum { FREE, READY, SENT, ACKED, ABORTING, FREEING };
 
   TableEntry: record
     state: EntryState;
@@ -36,9 +37,17 @@ type
 
   Lookup: record
     valid: boolean;
-    entry: Entry;
+    queue: Queue;
     volume: Volume;
     word: Word;
+  end;
+
+  Landing: record
+    valid: boolean;
+    entry: Entry;
+    queue: Queue;
+    volume: Volume;
+    sequence: Sequence;
   end;
 
   AckToken: record
@@ -67,6 +76,7 @@ var
   scoreboard: Word;
   read_stage: Lookup;
   capture_stage: Lookup;
+  landing: Landing;
   write_back: Word;
   write_back_valid: boolean;
   write_back_due: boolean;
@@ -95,10 +105,7 @@ end;
 -- the entry written by this cycle's insert takes its match vector from the compare, not from the clear
 procedure free_slot(e: Entry; inserted: 0..ENTRIES);
 begin
-  assert table[e].state != FREE "entry freed twice";
-  assert ring_used[table[e].queue] > 0 "ring slot freed twice";
-  ring_used[table[e].queue] := ring_used[table[e].queue] - 1;
-  doomed[e] := false;
+  assert table[e].state = FREEING "entry freed twice";
   for i: Entry do
     if table[i].state != FREE & i != inserted then
       table[i].match[e] := false;
@@ -109,12 +116,6 @@ begin
     end;
     older[e][i] := false;
     older[i][e] := false;
-  end;
-  if acks[e].valid then
-    acks[e].stale := true;
-  end;
-  if ack_stage.valid & ack_stage.entry = e then
-    ack_stage.stale := true;
   end;
   undefine table[e];
   table[e].state := FREE;
@@ -143,6 +144,8 @@ begin
   read_stage.valid := false;
   undefine capture_stage;
   capture_stage.valid := false;
+  undefine landing;
+  landing.valid := false;
   undefine write_back;
   write_back_valid := false;
   write_back_due := false;
@@ -161,66 +164,95 @@ rule "clock"
   & (!link_reset | (resets_left > 0 & !calm))
 ==>
 var before: array [Entry] of TableEntry;
+var freeing: 0..ENTRIES;
 var released: 0..ENTRIES;
 var inserted: 0..ENTRIES;
 var sent: 0..ENTRIES;
+var taken: 0..ENTRIES + 3;
 var queue: Queue;
 var volume: Volume;
 var base: Word;
-var reading: boolean;
+var issuing: boolean;
 var n: Entry;
 var e: Entry;
-var found: boolean;
 begin
   before := table;
   if arrival != 0 then
     head := arrival;
   end;
 
-  -- host ack port: one per cycle, table first
+  -- table free, a cycle after the release
+  freeing := ENTRIES;
+  for i: Entry do
+    if before[i].state = FREEING then
+      freeing := i;
+    end;
+  end;
+
+  -- host ack port: one per cycle, aborts first, then releases, then a guard fail
   released := ENTRIES;
   for i: Entry do
-    if released = ENTRIES then
-      if before[i].state = ACKED & forall j: Entry do !before[i].match[j] end then
-        for j: Entry do
-          assert !(open_entry(j) & older[j][i] & overlaps(before[j], before[i].volume))
-            "host ack ahead of an earlier overlapping write";
-        end;
-        assert !doomed[i] "write ended by LINK_RESET acknowledged OK";
-        released := i;
-      elsif before[i].state = ABORTING then
-        released := i;
+    if released = ENTRIES & before[i].state = ABORTING then
+      released := i;
+    end;
+  end;
+  for i: Entry do
+    if released = ENTRIES & before[i].state = ACKED & forall j: Entry do !before[i].match[j] end then
+      for j: Entry do
+        assert !(open_entry(j) & older[j][i] & overlaps(before[j], before[i].volume))
+          "host ack ahead of an earlier overlapping write";
       end;
+      assert !doomed[i] "write ended by LINK_RESET acknowledged OK";
+      released := i;
     end;
   end;
   if released = ENTRIES & head = 1 then
     head := 0;
   end;
 
-  -- insert: one every two cycles, in arrival order
-  inserted := ENTRIES;
-  reading := false;
+  -- issue: one every two cycles, in arrival order, counting the writes on their way into the table
+  issuing := false;
+  taken := 0;
+  for i: Entry do
+    if before[i].state != FREE then
+      taken := taken + 1;
+    end;
+  end;
+  if read_stage.valid then
+    taken := taken + 1;
+  end;
+  if capture_stage.valid then
+    taken := taken + 1;
+  end;
+  if landing.valid then
+    taken := taken + 1;
+  end;
   if head >= 2 then
     queue := (head - 2) / 2;
     volume := (head - 2) % 2;
   end;
   if head >= 2 & !insert_wait & ring_used[queue] < RING_SLOTS & !(WRITE_BACK_STALL & write_back_due)
-     & exists i: Entry do before[i].state = FREE end then
-    n := 0;
-    while before[n].state != FREE do
-      n := n + 1;
-    end;
-    inserted := n;
+     & taken < ENTRIES then
     head := 0;
     ring_used[queue] := ring_used[queue] + 1;
-    table[n].state := WAIT_SEQUENCE;
-    table[n].queue := queue;
-    table[n].volume := volume;
+    issuing := true;
+  end;
+
+  -- landing: overlap compare against the table, leaving out the entry that frees now
+  inserted := ENTRIES;
+  if landing.valid then
+    n := landing.entry;
+    assert before[n].state = FREE "entry taken twice";
+    inserted := n;
+    table[n].state := READY;
+    table[n].queue := landing.queue;
+    table[n].volume := landing.volume;
+    table[n].sequence := landing.sequence;
     table[n].youngest_valid := false;
     for j: Entry do
-      table[n].match[j] := j != n & before[j].state != FREE & (j != released | !EXCLUDE_FREEING)
-                           & overlaps(before[j], volume);
-      older[j][n] := j != n & before[j].state != FREE & (j != released | !EXCLUDE_FREEING);
+      table[n].match[j] := j != n & before[j].state != FREE & (before[j].state != FREEING | !EXCLUDE_FREEING)
+                           & overlaps(before[j], landing.volume);
+      older[j][n] := j != n & before[j].state != FREE & (before[j].state != FREEING | !EXCLUDE_FREEING);
       older[n][j] := false;
     end;
     for j: Entry do
@@ -229,70 +261,69 @@ begin
         table[n].youngest := j;
       end;
     end;
-    reading := true;
   end;
 
-  -- release after the insert has seen the entry as freeing
+  -- release: ring slot back now, entry freed in the next cycle
   if released != ENTRIES then
-    free_slot(released, inserted);
+    assert ring_used[before[released].queue] > 0 "ring slot freed twice";
+    ring_used[before[released].queue] := ring_used[before[released].queue] - 1;
+    table[released].state := FREEING;
+    doomed[released] := false;
+    if acks[released].valid then
+      acks[released].stale := true;
+    end;
+    if ack_stage.valid & ack_stage.entry = released then
+      ack_stage.stale := true;
+    end;
+  end;
+  if freeing != ENTRIES then
+    free_slot(freeing, inserted);
   end;
 
   -- sequence take: read, capture, modify into the write-back register, write
   if write_back_due then
-    assert !reading "scoreboard read and write in one cycle";
+    assert !issuing "scoreboard read and write in one cycle";
     scoreboard := write_back;
     write_back_due := false;
   end;
+  undefine landing;
+  landing.valid := false;
   if capture_stage.valid then
     if SCOREBOARD_BYPASS & write_back_valid then
       base := write_back;
     else
       base := capture_stage.word;
     end;
-    e := capture_stage.entry;
     assert base[capture_stage.volume] = issued[capture_stage.volume] "sequence taken twice";
     issued[capture_stage.volume] := (issued[capture_stage.volume] + 1) % SEQUENCES;
-    table[e].sequence := base[capture_stage.volume];
-    table[e].state := READY;
+
+    -- lowest entry free at the start of this cycle
+    n := 0;
+    while n < ENTRIES - 1 & before[n].state != FREE do
+      n := n + 1;
+    end;
+    landing.valid := true;
+    landing.entry := n;
+    landing.queue := capture_stage.queue;
+    landing.volume := capture_stage.volume;
+    landing.sequence := base[capture_stage.volume];
+
     base[capture_stage.volume] := (base[capture_stage.volume] + 1) % SEQUENCES;
     write_back := base;
     write_back_valid := true;
     write_back_due := true;
   end;
   capture_stage := read_stage;
-  if reading then
+  if issuing then
     read_stage.valid := true;
-    read_stage.entry := inserted;
+    read_stage.queue := queue;
     read_stage.volume := volume;
     read_stage.word := scoreboard;
   else
     undefine read_stage;
     read_stage.valid := false;
   end;
-  insert_wait := inserted != ENTRIES;
-
-  -- transmit in insert order; a header waits for its sequence
-  sent := ENTRIES;
-  if send then
-    found := false;
-    for i: Entry do
-      if !found & (before[i].state = WAIT_SEQUENCE | before[i].state = READY)
-         & forall j: Entry do !(older[j][i] & (before[j].state = WAIT_SEQUENCE | before[j].state = READY)) end then
-        found := true;
-        if before[i].state = READY then
-          sent := i;
-        end;
-      end;
-    end;
-    if sent != ENTRIES then
-      table[sent].state := SENT;
-      table[sent].epoch := epoch;
-      acks[sent].valid := true;
-      acks[sent].sequence := table[sent].sequence;
-      acks[sent].epoch := epoch;
-      acks[sent].stale := false;
-    end;
-  end;
+  insert_wait := issuing;
 
   -- remote ack: compare in this cycle, mark in the next
   if ack_stage.valid & ack_stage.hit then
@@ -315,16 +346,34 @@ begin
     ack_stage.valid := false;
   end;
 
+  -- Transmit in insert order. It comes after the ack intake, which takes the token owed at the start of
+  -- the cycle, so that a header sent now keeps the token it creates.
+  sent := ENTRIES;
+  if send then
+    for i: Entry do
+      if sent = ENTRIES & before[i].state = READY
+         & forall j: Entry do !(older[j][i] & before[j].state = READY) end then
+        sent := i;
+      end;
+    end;
+    if sent != ENTRIES then
+      table[sent].state := SENT;
+      table[sent].epoch := epoch;
+      acks[sent].valid := true;
+      acks[sent].sequence := table[sent].sequence;
+      acks[sent].epoch := epoch;
+      acks[sent].stale := false;
+    end;
+  end;
+
   -- LINK_RESET from the peer ends every write whose header has left
   if link_reset then
     resets_left := resets_left - 1;
     epoch := !epoch;
     for i: Entry do
       if table[i].state = SENT | table[i].state = ACKED then
-        if i != released then
-          table[i].state := ABORTING;
-          doomed[i] := true;
-        end;
+        table[i].state := ABORTING;
+        doomed[i] := true;
       end;
     end;
     if sent != ENTRIES & !ABORT_SAME_CYCLE_SEND then
@@ -337,8 +386,9 @@ begin
 end;
 end;
 
--- Once calm, nothing more arrives and no link reset comes. Calm runs are finite, so a calm state with no
--- rule enabled that still holds work is a deadlock (run with stuck detection).
+-- Once calm, nothing more arrives and no link reset comes. The clock rule is always enabled, so stuck
+-- detection never fires in this model. The liveness property below requires instead that a calm, drained
+-- state can be reached from every state.
 rule "environment calms"
   !calm
 ==>
@@ -346,23 +396,25 @@ begin
   calm := true;
 end;
 
-rule "drained"
-  calm & head = 0 & forall e: Entry do !open_entry(e) end & !read_stage.valid & !capture_stage.valid & !write_back_due
-  & !ack_stage.valid & forall e: Entry do !acks[e].valid end
-==>
-begin
-end;
-
 -- properties
 
-function ring_owners(q: Queue): 0..ENTRIES;
-var count: 0..ENTRIES;
+function ring_owners(q: Queue): 0..ENTRIES + 3;
+var count: 0..ENTRIES + 3;
 begin
   count := 0;
   for e: Entry do
-    if open_entry(e) & table[e].queue = q then
+    if open_entry(e) & table[e].state != FREEING & table[e].queue = q then
       count := count + 1;
     end;
+  end;
+  if read_stage.valid & read_stage.queue = q then
+    count := count + 1;
+  end;
+  if capture_stage.valid & capture_stage.queue = q then
+    count := count + 1;
+  end;
+  if landing.valid & landing.queue = q then
+    count := count + 1;
   end;
   return count;
 end;
@@ -391,3 +443,7 @@ invariant "age order is strict"
   forall i: Entry do
     !older[i][i] & forall j: Entry do !(older[i][j] & older[j][i]) & (!older[i][j] | (open_entry(i) & open_entry(j))) end
   end;
+
+liveness "deadlock"
+  calm & head = 0 & forall e: Entry do !open_entry(e) end & !read_stage.valid & !capture_stage.valid & !landing.valid
+  & !write_back_due & !ack_stage.valid & forall e: Entry do !acks[e].valid end;

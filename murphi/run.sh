@@ -37,7 +37,8 @@ build() {
   { echo "FAIL $name: cannot build, see $work/$name.rumur.log and $name.cc.log"; return 1; }
 }
 
-# run one verifier under the time limit; sets status (0 clean, 1 error found, 2 other) and the log
+# run one verifier under the time limit; sets status (0 clean, 1 error found, 2 other), the log and the
+# messages of the errors found
 verify() {
   local name=$1 start end code
   start=$(date +%s)
@@ -46,12 +47,16 @@ verify() {
   end=$(date +%s)
   seconds=$((end - start))
   states=$(grep -Eo '[0-9]+ states, [0-9]+ rules fired' "$work/$name.log" | tail -1)
+
+  # an invariant, assertion or stuck state comes with "error trace for", a liveness property with "violated"
+  found=$({ grep -A2 'error trace for' "$work/$name.log" | sed -n '3~4p'
+            grep -o 'liveness property ".*" violated' "$work/$name.log"; } | sed 's/^[[:space:]]*//')
   if [ "$code" -eq 124 ]; then
     status=2
     echo "FAIL $name: time limit of $limit s reached"
   elif [ "$code" -eq 0 ] && grep -q 'No error found' "$work/$name.log"; then
     status=0
-  elif grep -q 'error trace for' "$work/$name.log"; then
+  elif [ -n "$found" ]; then
     status=1
   else
     status=2
@@ -68,7 +73,7 @@ check() {
       passed=$((passed + 1))
       return
     elif [ "$status" -eq 1 ]; then
-      echo "FAIL $name: $(grep -A2 'error trace for the error' "$work/$name.log" | sed -n 3p | sed 's/^[[:space:]]*//')"
+      echo "FAIL $name: $(echo "$found" | head -1)"
       echo "     trace in $work/$name.log"
     fi
   fi
@@ -86,7 +91,7 @@ counterexample() {
   fi
   if build "$name" "$model" 1 "$errors" "$@"; then
     verify "$name"
-    if [ "$status" -eq 1 ] && grep -A2 'error trace for' "$work/$name.log" | grep -q "$expected"; then
+    if [ "$status" -eq 1 ] && echo "$found" | grep -q "$expected"; then
       echo "PASS $name: $expected"
       passed=$((passed + 1))
       return

@@ -5,14 +5,14 @@ With the table at 42 entries, placement at 851 ps (SS, func, placement parasitic
 ideal clocks) still missed by 93 ps. Each placement below followed changes to the
 RTL that the previous placement's worst paths called for.
 
-=====  ==========================  ==============  ========  ==========  ===========================================
-place  RTL                         cells / regs    WNS       TNS         failing endpoints
-=====  ==========================  ==============  ========  ==========  ===========================================
-1      42 entries, as sized        82,581 / 25,498 -93.0 ps  -3,696 ps   126: u_owt 121, u_replay 2, u_seq_local 2, u_tx 1
-2      compare in thirds, landing  84,349 / 25,970 -62.6 ps  -148 ps     13: u_replay 11, u_seq_local 2
+=====  ==========================  ===============  ========  ==========  ==================================================
+place  RTL                         cells / regs     WNS       TNS         failing endpoints
+=====  ==========================  ===============  ========  ==========  ==================================================
+1      42 entries, as sized        82,581 / 25,498  -93.0 ps  -3,696 ps   126: u_owt 121, u_replay 2, u_seq_local 2, u_tx 1
+2      compare in thirds, landing  84,349 / 25,970  -62.6 ps  -148 ps     13: u_replay 11, u_seq_local 2
        register, later free
-3      sequence increment split    84,863 / 25,970 -39.5 ps  -2,403 ps   126: u_desc_ring 99, u_replay 23, u_tx 3, u_owt 1
-=====  ==========================  ==============  ========  ==========  ===========================================
+3      sequence increment split    84,863 / 25,970  -39.5 ps  -2,403 ps   126: u_desc_ring 99, u_replay 23, u_tx 3, u_owt 1
+=====  ==========================  ===============  ========  ==========  ==================================================
 
 .. code-block:: text
 

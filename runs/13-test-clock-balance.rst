@@ -32,19 +32,19 @@ the tree stage on its placement at 6 threads, and run 18 from global route at
 8 threads. The slacks are the flow's own reports on the extracted 6_final
 wires, one corner a session, in ps.
 
-===  ==========================================  ======  ======  =====  ===========  ======  ======
-run  change                                      func    func    shift  capture      hold    step
-                                                 setup   hold    hold   hold         buf.    1-0
-                                                 SS      FF      FF     SS / FF      %       FF
-===  ==========================================  ======  ======  =====  ===========  ======  ======
-12   (before)                                    -22.7   +12.8   +2.3   -145 / -84   6.90    163.6
-13   mux placement, test clock delay buffers     +25.3   +15.9   +6.0   -16.1 / -0.8 5.83    275.7
-14   capture hold pass after the tree (10 ps)    +23.9   +14.6   +6.5   +3.8 / -3.0  5.70
-15   capture margin 25 ps                        +20.3   +18.3   +6.5   +20.3 / +5.5 7.20
-16   margin 10, routed capture repair at +2 ps   -2.3    +14.6   +6.6   +27.3 / +16.9 6.40
-17   routed repair only up to zero               +23.9   +14.6   +6.5   +11.5 / +4.9 5.70
-18   buffers on the gated scan outputs           +31.2   +15.3   +6.6   +10.7 / +4.6 5.79    275.8
-===  ==========================================  ======  ======  =====  ===========  ======  ======
+===  ==========================================  ======  ======  =====  =============  ======  ======
+run  change                                      func    func    shift  capture        hold    step
+                                                 setup   hold    hold   hold           buf.    1-0
+                                                 SS      FF      FF     SS / FF        %       FF
+===  ==========================================  ======  ======  =====  =============  ======  ======
+12   (before)                                    -22.7   +12.8   +2.3   -145 / -84     6.90    163.6
+13   mux placement, test clock delay buffers     +25.3   +15.9   +6.0   -16.1 / -0.8   5.83    275.7
+14   capture hold pass after the tree (10 ps)    +23.9   +14.6   +6.5   +3.8 / -3.0    5.70
+15   capture margin 25 ps                        +20.3   +18.3   +6.5   +20.3 / +5.5   7.20
+16   margin 10, routed capture repair at +2 ps   -2.3    +14.6   +6.6   +27.3 / +16.9  6.40
+17   routed repair only up to zero               +23.9   +14.6   +6.5   +11.5 / +4.9   5.70
+18   buffers on the gated scan outputs           +31.2   +15.3   +6.6   +10.7 / +4.6   5.79    275.8
+===  ==========================================  ======  ======  =====  =============  ======  ======
 
 Run 15 met capture hold with a larger margin but took the hold buffers over the
 7% limit, so it was dropped. In run 16 the resizer, given a hold margin above
