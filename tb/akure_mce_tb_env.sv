@@ -1869,6 +1869,7 @@ package akure_mce_tb_env;
 
     task automatic test_scan_shift();
       int hacks_before;
+      logic [575:0] capture_pass [3];
       power_on();
       wait_link_up();
       for (int i = 0; i < 6; i++)
@@ -1888,13 +1889,23 @@ package akure_mce_tb_env;
         vif.scan_in = 16'($urandom);
       end
       $display("FIGURE shift_end_ns %0.3f", $realtime);
-      // Shift, capture, shift with scan_en moved while scan_clk rests low
+
+      // Capture, then shift again, with scan_en moved while scan_clk rests low.
+      // In capture every group takes the undelayed scan_clk, so pass_out
+      // follows pass_in two scan_clk pulses later, strobed 4 ns after the rise.
       #3.0;
       vif.scan_en = 1'b0;
-      #3.0;
-      vif.scan_clk = 1'b1;
-      #5.0;
-      vif.scan_clk = 1'b0;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 3; i++) begin
+        capture_pass[i] = random_pass();
+        #2.0 vif.pass_in = capture_pass[i];
+        #3.0 vif.scan_clk = 1'b1;
+        #4.0;
+        if (i > 0 && vif.pass_out != capture_pass[i-1])
+          fail($sformatf("capture pulse %0d: pass_out low word %h, expected %h from pass_in two scan_clk pulses before",
+                         i + 1, vif.pass_out[31:0], capture_pass[i-1][31:0]));
+        #1.0 vif.scan_clk = 1'b0;
+      end
       #3.0;
       vif.scan_en = 1'b1;
       #3.0;
@@ -2414,7 +2425,13 @@ package akure_mce_tb_env;
         send(random_write(0, 3, 64, 4, 0));
       wait_idle(4000, "after the power-on reset");
       expect_reg(REG_EPOCH, 32'(epoch_por), 32'hFF, "after power-on");
+
+      // CONTROL as the last access before a core reset: INTAKE_EN returns to
+      // its reset value of 1, and the write acts once, not again after the reset
+      axi_write(REG_CONTROL, 32'h0);
+      wait_cycles(20);
       core_reset(8);
+      expect_reg(REG_CONTROL, 32'h1, 32'h1, "INTAKE_EN after a core reset that followed a CONTROL write of 0");
       for (int i = 0; i < 5; i++)
         send(random_write(0, 3, 64, 4, 0));
       wait_idle(4000, "after the last core reset");
