@@ -1,19 +1,17 @@
 Akure-MCE design review
 =======================
 
-Before any design work, the plan was given, with the customer's requirements
-and nothing else, to independent readers who had no part in writing it. Each
-worked concrete cases through the plan step by step (area and pins against the
-floorplan, timing budgets across boundaries and corners, the clock and power
-plans, and the design's own hazards), recomputed its budgets and reported only
-faults that it could show with a failing case. The plan was fixed after the
-first reading (R1 to R16). A second reading of the fixed plan found six more
-cases (S1 to S6), all of which held, and their fixes are part of the
-specification. Once the RTL was written, the two protocol models found five
-more holes in the fixed protocol (M1 to M5), described in the Akure-MCE
-specification, section Protocol models. The layout found a fault in the test
-clocking (L1), and the fix got a reading of its own by a reader who had no
-part in it (L2 to L4). The last column names the testbench
+The plan was reviewed before any design work. The review worked concrete
+cases through the plan step by step (area and pins against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards), recomputed its budgets and reported only faults
+that it could show with a failing case. The plan was fixed after the first
+reading (R1 to R16). A second reading of the fixed plan found six more cases
+(S1 to S6), all of which held, and their fixes are part of the specification.
+Once the RTL was written, the two protocol models found five more holes in
+the fixed protocol (M1 to M5), described in the Akure-MCE specification,
+section Protocol models. The layout found a fault in the test clocking (L1),
+and a reading of its fix found three more (L2 to L4). The last column names the testbench
 run (``test=...``), model run or sign-off run that checks each fix.
 
 .. list-table::
@@ -236,8 +234,9 @@ run (``test=...``), model run or sign-off run that checks each fix.
      - Each select is held by a latch that is transparent only while both the
        undelayed and the group's delayed clock are low.
      - stagger unit simulation (``make stagger``, in CI: shift, capture,
-       shift with ``scan_en`` changed while the clock is stopped low),
-       ``test=scan_shift``
+       shift with ``scan_en`` changed while the clock is stopped low), the
+       same sweep on the routed delays (``make stagger-routed-sweep``, in
+       CI), ``test=scan_shift``
    * - M1
      - A write ended by the peer's LINK_RESET still gets its ACK later,
        because the peer took and dropped its LOG. Its freed entry now holds a
