@@ -11,7 +11,8 @@ reading (R1 to R16). A second reading of the fixed plan found six more cases
 Once the RTL was written, the two protocol models found five more holes in
 the fixed protocol (M1 to M5), described in the Akure-MCE specification,
 section Protocol models. The layout found a fault in the test clocking (L1),
-and a reading of its fix found three more (L2 to L4). The last column names the testbench
+and a reading of its fix found three more (L2 to L4). The routed stagger sweep
+found L5. The last column names the testbench
 run (``test=...``), model run or sign-off run that checks each fix.
 
 .. list-table::
@@ -326,4 +327,14 @@ run (``test=...``), model run or sign-off run that checks each fix.
      - ``scan_clk`` stays high for at least 3 ns (integration notes,
        section Test); the SDC times the 50% waveform.
      - shift timing of the whole sign-off runs (at 5 ns high only)
+   * - L5
+     - With the early delays of the routed SDF at FF, the first delay-line
+       step at the group muxes is 245 ps, under the 250 ps that the stagger
+       needs. The late delays give 265 ps there and 277 ps between the mean
+       arrivals at the flops.
+     - minor
+     - None. The early values take every cell's reduction for coupling and
+       inputs switching together at once, so they bound the step from below.
+       A longer delay line would be an RTL change.
+     - ``make stagger-routed-sweep STAGGER_ROUTED_DELAYS=min`` (not in CI)
 
