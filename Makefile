@@ -47,12 +47,15 @@ signoff-quick:
 signoff: finish routed-def
 	signoff run signoff/akure_mce.toml -j $(THREADS)
 	signoff run signoff/akure_mce_shift.toml -j $(THREADS)
-	$(MAKE) check-targets stagger-routed stagger-routed-sweep scan-en-window scan-shift fourstate-routed ir-maps views
+	$(MAKE) routed-setup-check check-targets stagger-routed stagger-routed-sweep scan-en-window scan-shift fourstate-routed ir-maps views
 
 # IR-drop maps of both sign-off runs, from their own voltage files
+IR_FUNC_RUN ?= build/signoff/akure_mce
+IR_SHIFT_RUN ?= build/signoff/akure_mce_shift
+
 ir-maps:
-	python3 scripts/ir_map.py --signoff build/signoff/akure_mce --out build/ir_maps --name func
-	python3 scripts/ir_map.py --signoff build/signoff/akure_mce_shift --out build/ir_maps --name shift
+	python3 scripts/ir_map.py --signoff $(IR_FUNC_RUN) --out build/ir_maps --name func
+	python3 scripts/ir_map.py --signoff $(IR_SHIFT_RUN) --out build/ir_maps --name shift
 
 ci:
 	bash .ci/run
