@@ -196,6 +196,20 @@ routed-timing:
 			CORNER_ROLE=fast laypnr -exit $(PROJECT_DIR)/flow/report_timing.tcl > $(BUILD_DIR)/timing_final_$${mode}_ff.txt || exit 1; \
 	done
 
+# The timer's setup check of the test modes on the routed design, at FF and
+# SS side by side. It stands in for the sign-off audit of these modes, which
+# searches from every input bit alone. clk and aclk are idle in both.
+.PHONY: routed-setup-check
+routed-setup-check:
+	@mkdir -p $(BUILD_DIR)/setup_check
+	@for mode in shift capture; do for run in FF:fast SS:slow; do \
+		ODB_IN=$(RESULTS)/6_final.odb SPEF_IN=$(RESULTS)/6_final.spef SDC_IN=$(PROJECT_DIR)/constraints/$$mode.sdc \
+			CORNER_ROLE=$${run##*:} laypnr -threads 1 -exit $(PROJECT_DIR)/flow/check_setup.tcl \
+			> $(BUILD_DIR)/setup_check/$${mode}_$${run%%:*}.txt 2>&1 & \
+	done; done; wait
+	python3 scripts/check_setup_report.py --idle-input clk --idle-input aclk \
+		$(foreach mode,shift capture,$(foreach corner,FF SS,--report $(BUILD_DIR)/setup_check/$(mode)_$(corner).txt))
+
 ir-estimate:
 	mkdir -p $(BUILD_DIR)/ir
 	ODB_IN=$(RESULTS)/3_place.odb SDC_IN=$(PROJECT_DIR)/constraints/func.sdc PLANNED_MW=$(PLANNED_MW) \
