@@ -316,8 +316,12 @@ run (``test=...``), model run or sign-off run that checks each fix.
        later repair resized all ten to BUFx2. The AXI group then lies +5.7 ps
        from group 0 at FF but +40.2 ps at SS.
      - minor
-     - None yet. The measured steps at the routed flops stay above 250 ps;
-       the buffers should be kept from repair.
+     - None. The measured steps at the routed flops stay above 250 ps. Run
+       25 kept the buffers from repair and the AXI group still lay +37.4 ps
+       from group 0 at SS (+4.6 ps at FF), so the offset does not come from
+       the resizing. The AXI tree under its mode mux, with the eight
+       ``aclk`` delay buffers, was matched to group 0 only on the tree
+       stage's estimate. Run 25 was not kept.
      - ``make stagger-routed`` (the AXI offset is printed, not checked)
    * - L4
      - The lockup latches into groups 1 to 3 hold their bit for the high
