@@ -24,3 +24,5 @@ run,record,rtl,stage reached,setup WNS ps (SS),setup TNS ps,hold worst ps (FF),o
 21,14-signoff.rst,42 entries (frozen),GDS,-0.4,,+15.4,,0,116925,,layout SDC without default arcs; hold buffers 8.73% (dropped)
 22,14-signoff.rst,42 entries (frozen),GDS,+22.4,0,+12.4,,0,110163,,run 20 tree stage with the final mode SDCs; reproduced by CI
 23,14-signoff.rst,42 entries (frozen),sign-off,+20.6,,+4.8 (shift),,0,110163,,whole runs of both configurations on run 22; audit checks out of time
+24,15-signoff-record.rst,42 entries (frozen),sign-off,+20.6,,+4.8 (shift),,0,110163,,whole runs of both configurations on run 22 with --record; shift-mode audit out of time
+25,15-signoff-record.rst,42 entries (frozen),GDS,+17.8,0,+1.9 (shift),,0,113528,,delay buffers kept from repair (L3 trial); AXI offset unchanged at SS; hold buffers 7.11% (dropped)

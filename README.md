@@ -12,22 +12,24 @@ SRAMs, at 1.175 GHz (851 ps) at SS 0.63 V 100 C, with staggered-shift scan.
 <img src="runs/run18-routed.png" alt="routed akure_mce" height="300">
 
 The RTL is frozen. The block is routed to GDS at full size, with 16 scan chains
-in four stagger groups, and the whole sign-off of the functional configuration passes every check
-but four timing-audit checks, which ran out of time, and the record of a
-`--record` run. It is **not signed off**.
+in four stagger groups. Every sign-off check that ran to its end in both
+configurations passed. The timing audit of shift mode cannot end within a run:
+the sign-off command searches from each of the block's input bits alone, about
+11 hours in that mode, so its four audit checks stay open in both
+configurations. It is **not signed off**.
 
 ## Targets and results
 
 Layout figures come from run 22, the database that `make` rebuilds from
 commit 51003d0 and that CI rebuilt with the same slacks. The sign-off figures
-come from the whole runs of both configurations on it (run 23); `runs/` holds
-the records. The picture is run 18, whose layout differs from run 22 only in
-the test-mode hold buffers and the scan output buffers.
+come from the runs on it: run 23, and run 24 with `--record` (`runs/` holds the
+records and `runs/signoff.csv`). The picture is run 18, whose layout differs
+from run 22 only in the test-mode hold buffers and the scan output buffers.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 851 ps, slack >= 0 | func +20.6 ps at SS (sign-off, run 23) | met |
-| hold at SS and FF, every mode | slack >= 0 | func +13.1 ps, shift +4.8 ps, capture +6.9 ps, all at FF (sign-off, run 23) | met |
+| core clock, setup at SS with 5% OCV | 851 ps, slack >= 0 | func +20.6 ps at SS (sign-off, runs 23 and 24) | met |
+| hold at SS and FF, every mode | slack >= 0 | func +13.1 ps, shift +4.8 ps, capture +6.9 ps, all at FF (sign-off, runs 23 and 24) | met |
 | size | about 82,000 cells, 16 SRAMs | 84,950 synthesized, 110,163 placed and routed standard cells, 16 SRAMs (OWT_ENTRIES = 42, run 05) | met |
 | throughput | 1 beat per cycle, 4 KiB writes | 1.0 beats per cycle (bench run `test=workload`) | met |
 | utilization at RTL freeze | 64% | 65.9% placed (cells, taps and SRAMs over the core), 68.5% routed | met (64 +/- 2) |
@@ -36,14 +38,16 @@ the test-mode hold buffers and the scan output buffers.
 | hold buffers | under 7% of cell area | 5.71% (12,457 buffers) | met |
 | stagger groups | at most a quarter of the scan flops each, edges at least 250 ps apart | 6,492 / 6,492 / 6,492 / 6,490 flops; at the flops of the routed design 277, 301 and 312 ps apart at FF (607, 607, 627 at SS); delay lines alone 283 to 313 ps at FF | met |
 | port registers in group 0 | all | 3,391 of 3,391 | met |
-| static IR drop, functional | 2.4% at the workload (3% at 1.25 times) | VDD 1.77%, VSS 1.37% at 123.4 mW (sign-off, run 23; maps in `runs/ir/`) | met |
-| static IR drop, shift | 3% | VDD 0.81%, VSS 0.71% at 67.5 mW, the scan shift run's activity (sign-off, run 23; maps in `runs/ir/`) | met |
+| static IR drop, functional | 2.4% at the workload (3% at 1.25 times) | VDD 1.77%, VSS 1.37% at 123.4 mW (sign-off, run 24; maps in `runs/ir/`) | met |
+| static IR drop, shift | 3% | VDD 0.80%, VSS 0.70% at 66.9 mW, the scan shift run's activity (sign-off, run 24; maps in `runs/ir/`) | met |
 | router violations | none | 0 | met |
 | scan shift through all 16 chains, routed netlist | every bit | 16 of 16 chains, 3,314 shift cycles (`make scan-shift`) | met |
-| LVS, equivalence, RTL match, crossings | pass | pass (sign-off, run 23) | met |
+| stagger selects, routed delays | every pulse clean, steps at least 250 ps | 8,584 `scan_en` scenarios a corner, no failure; steps 265/292/288 ps at FF, 539/607/596 at SS (`make stagger-routed-sweep`) | met |
+| `scan_en` in its tester window (3 ns to 4 ns after an edge) | setup and hold met | 26,013 endpoints in shift and capture at FF and SS; worst hold +1,446.5 ps (`make scan-en-window`) | met |
+| LVS, equivalence, RTL match, crossings | pass | pass (sign-off, runs 23 and 24) | met |
 | coverage | 90% of lines and branches | pass (sign-off, in CI) | met |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 (93.3%), 18 of 20 (90.0%) in control (sign-off, run 23) | met |
-| sign-off | SIGNOFF PASS in func and shift | func: SIGNOFF FAIL, 24 checks pass, sdc, exceptions, clocks and constrained ran out of time and no `--record` run exists (run 23); shift: 24 checks pass (slack, power, ir, gatesim, routing, drc, mutants among them), and its four timing-audit checks were still running when this was written (run 23) | open |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 19 of 20 (95.0%) in control (sign-off, run 24, shift configuration) | met |
+| sign-off | SIGNOFF PASS in func and shift | shift: SIGNOFF FAIL, 24 checks pass, and sdc, exceptions, clocks and constrained fail because the shift-mode audit cannot end (run 24); func: all 24 checks that ran passed, the whole run was killed for memory before its audit checks were judged, and a second run of every other check passed all 24 (SIGNOFF PARTIAL, run 24) | open |
 
 ## What is closed and what is open
 
@@ -55,28 +59,40 @@ synthesis, the designed floorplan, grid, pins and taps, the scan-flop swap, 16
 stitched chains in four stagger groups, the clock trees with the test clock
 balanced across the groups, hold repair in every mode after the tree and on
 the routed wires, routing and GDS, equivalence of the routed netlist, the
-stagger steps at the routed flops, the scan shift simulation through every
-chain, the four-state runs, the layout targets, the IR drop of both cases with
-their maps, and the hand-off views (`make views`).
+stagger steps at the routed flops, the stagger selects swept on the routed
+delays, the `scan_en` window timed on the routed design, the scan shift
+simulation through every chain, the four-state runs, the layout targets, the
+IR drop of both cases with their maps, and the hand-off views (`make views`,
+with self-contained mode SDCs).
 
-Open, each with its row in `signoff/pending`: the four timing-audit checks of
-the functional configuration (sdc, exceptions, clocks, constrained), which ran
-out of their hour for func at SS in the whole run while the shift run shared
-the cores; they pass in the early sign-off, and the configurations now allow
-three times as long. No whole run has been made with `--record`. The shift
-configuration's whole run passed every other check, and its four audit
-checks were still running when this was written; they stand in the pending
-list too.
+Open, each with its row in `signoff/pending`: the four timing-audit checks
+(sdc, exceptions, clocks, constrained) of shift mode in both configurations.
+In a whole run the sign-off command searches from each input bit alone, and
+in shift mode, where no input reaches a timed check, one search takes about
+7 s on this design, so the audit needs about 11 hours and never ends within a
+run. This is a limit of the command on this design (`tool:` rows). The
+project's `make routed-setup-check` (the timer's setup check of shift and
+capture on the routed design) and `make scan-en-window` stand in for it, and
+the early sign-off in CI runs sdc, exceptions and constrained in all three
+modes on the placed design and passes. Pending rows cannot name sdc,
+exceptions or constrained for the functional configuration, since the early
+run in CI judges them and passes; its row for clocks names all four.
+The functional configuration's whole run (run 24) was killed by the kernel for
+memory after 24 passing checks, when the shift run started beside it; a
+second run of every check but the four audit checks passed (run 24,
+SIGNOFF PARTIAL with 24 passing).
 
-Weaknesses found and left: the tester must change `scan_en` only with the
-scan clock stopped low or 3 ns to 4 ns after an edge, and no timed check
-covers that window (review L2); the test clock delay buffers are resized by a
-later repair, so the AXI group lies 40 ps from group 0 at SS (L3); the SRAM
-views are typical only, so paths and power through them are estimates; eqcheck
-and the RTL check take the RTL's x values as free, and 128 compare points rest
-on random cycles; four mutant survivors are out of reach from the ports; the
-ACK-to-host-ack latency is 8 cycles, not 5, when an insert is in flight at
-the same time. `doc/design_review.rst` and the run records list the rest.
+Weaknesses found and left: the AXI group lies 37 to 40 ps from group 0 at SS
+in the test modes (review L3; run 25 showed that keeping the delay buffers
+from repair does not remove it); with the early delays of the routed SDF the
+first stagger step at FF is 245 ps (L5); the SRAM views are typical only, so
+paths and power through them are estimates; eqcheck and the RTL check take
+the RTL's x values as free, and 128 compare points rest on random cycles; two
+mutant survivors remain, one equivalent and one that changes `host_ack_tag`
+and `host_ack_queue` only while `host_ack_valid` is low, where the interface
+defines no value; the pipeline model picks the entry to release from the
+present state, while the RTL searches a cycle behind. `doc/design_review.rst`
+and the run records list the rest.
 
 ## RTL freeze
 
@@ -99,6 +115,7 @@ change needs a reason from a report, a review finding or a failing test.
 | `make place`, `make finish` | synthesis through placement; the clock tree, the test-mode hold passes, routing with its repair on the routed wires, and the GDS |
 | `make placed-timing`, `make routed-timing`, `make early`, `make check-floorplan`, `make eqcheck` | timing at placement and after routing in all three modes, the early sign-off, the floorplan targets, equivalence |
 | `make check-targets`, `make stagger-routed`, `make scan-shift`, `make fourstate-routed` | the targets that sign-off does not measure, the stagger steps at the routed flops, the scan shift simulation and the four-state run of the routed netlist |
+| `make stagger-routed-sweep`, `make scan-en-window`, `make routed-setup-check` | the stagger selects swept on the routed delays, every path from `scan_en` timed in its tester window, and the timer's setup check of the test modes on the routed design |
 | `make signoff` | the whole sign-off of both configurations, the project's own checks on the routed design, the IR maps and the hand-off views |
 | `make ir-maps`, `make views` | IR-drop pictures from the sign-off runs' voltage files; the hand-off views in `build/views` (GDS, LEF, Liberty per corner, routed and scan-inserted netlists, chain definitions, SPEF, SDC per mode) |
 | `make ci` | what CI runs (`.ci/run`) |
