@@ -210,6 +210,22 @@ routed-setup-check:
 	python3 scripts/check_setup_report.py --idle-input clk --idle-input aclk \
 		$(foreach mode,shift capture,$(foreach corner,FF SS,--report $(BUILD_DIR)/setup_check/$(mode)_$(corner).txt))
 
+# Clock trees on the routed design in every mode at SS, FF and TT: port
+# registers near each clock's mean arrival, clock-pin slew at TT, a tree at
+# every clock port (flow/check_clocks.tcl, judged by
+# scripts/check_clocks_report.py). Three timer sessions at a time.
+.PHONY: routed-clock-check
+routed-clock-check:
+	@mkdir -p $(BUILD_DIR)/clock_check
+	@for corner in SS FF TT; do for mode in func shift capture; do \
+		ODB_IN=$(RESULTS)/6_final.odb SPEF_IN=$(RESULTS)/6_final.spef SDC_IN=$(PROJECT_DIR)/constraints/$$mode.sdc \
+			CORNER=$$corner laypnr -threads 1 -exit $(PROJECT_DIR)/flow/check_clocks.tcl \
+			> $(BUILD_DIR)/clock_check/$${mode}_$$corner.txt 2>&1 & \
+	 done; wait; done
+	python3 scripts/check_clocks_report.py \
+		$(foreach mode,func shift capture,$(foreach corner,SS FF TT,--report $(BUILD_DIR)/clock_check/$(mode)_$(corner).txt)) \
+		> $(BUILD_DIR)/clock_check/summary.txt; status=$$?; cat $(BUILD_DIR)/clock_check/summary.txt; exit $$status
+
 ir-estimate:
 	mkdir -p $(BUILD_DIR)/ir
 	ODB_IN=$(RESULTS)/3_place.odb SDC_IN=$(PROJECT_DIR)/constraints/func.sdc PLANNED_MW=$(PLANNED_MW) \
