@@ -47,7 +47,7 @@ signoff-quick:
 signoff: finish routed-def
 	signoff run signoff/akure_mce.toml -j $(THREADS)
 	signoff run signoff/akure_mce_shift.toml -j $(THREADS)
-	$(MAKE) routed-setup-check check-targets stagger-routed stagger-routed-sweep scan-en-window scan-shift fourstate-routed ir-maps views
+	$(MAKE) routed-setup-check routed-clock-check check-targets stagger-routed stagger-routed-sweep scan-en-window scan-shift fourstate-routed ir-maps views
 
 # IR-drop maps of both sign-off runs, from their own voltage files
 IR_FUNC_RUN ?= build/signoff/akure_mce
