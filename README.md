@@ -9,7 +9,7 @@ are persistent on the peer. It also logs the peer's writes and replays them in o
 when the peer fails. It is one flat block in ASAP7, 84,950 synthesized cells and 16
 SRAMs, at 1.175 GHz (851 ps) at SS 0.63 V 100 C, with staggered-shift scan.
 
-<img src="runs/run18-routed.png" alt="routed akure_mce" height="300">
+<img src="runs/run22-routed.png" alt="routed akure_mce, run 22" height="300">
 
 The RTL is frozen. The block is routed to GDS at full size, with 16 scan chains
 in four stagger groups. Every sign-off check that ran to its end in both
@@ -115,7 +115,7 @@ change needs a reason from a report, a review finding or a failing test.
 | `make place`, `make finish` | synthesis through placement; the clock tree, the test-mode hold passes, routing with its repair on the routed wires, and the GDS |
 | `make placed-timing`, `make routed-timing`, `make early`, `make check-floorplan`, `make eqcheck` | timing at placement and after routing in all three modes, the early sign-off, the floorplan targets, equivalence |
 | `make check-targets`, `make stagger-routed`, `make scan-shift`, `make fourstate-routed` | the targets that sign-off does not measure, the stagger steps at the routed flops, the scan shift simulation and the four-state run of the routed netlist |
-| `make stagger-routed-sweep`, `make scan-en-window`, `make routed-setup-check` | the stagger selects swept on the routed delays, every path from `scan_en` timed in its tester window, and the timer's setup check of the test modes on the routed design |
+| `make stagger-routed-sweep`, `make scan-en-window`, `make routed-setup-check`, `make routed-clock-check` | the stagger selects swept on the routed delays, every path from `scan_en` timed in its tester window, the timer's setup check of the test modes on the routed design, and the clock trees of the routed design in every mode at SS, FF and TT |
 | `make signoff` | the whole sign-off of both configurations, the project's own checks on the routed design, the IR maps and the hand-off views |
 | `make ir-maps`, `make views` | IR-drop pictures from the sign-off runs' voltage files; the hand-off views in `build/views` (GDS, LEF, Liberty per corner, routed and scan-inserted netlists, chain definitions, SPEF, SDC per mode) |
 | `make ci` | what CI runs (`.ci/run`) |
