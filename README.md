@@ -6,31 +6,31 @@ guards, orders overlapping writes in a 42-entry open-write table, mirrors each g
 write to the peer controller over a credit-based link while writing it to the local
 cache, and returns the host ack once the write and every earlier overlapping write
 are persistent on the peer. It also logs the peer's writes and replays them in order
-when the peer fails. It is one flat block in ASAP7, 84,950 synthesized cells and 16
-SRAMs, at 1.175 GHz (851 ps) at SS 0.63 V 100 C, with staggered-shift scan.
+when the peer fails. It is one flat block in ASAP7, 84,950 synthesized cells (84,934 standard
+cells and 16 SRAMs), at 1.175 GHz (851 ps) at SS 0.63 V 100 C, with staggered-shift scan.
 
 <img src="runs/run22-routed.png" alt="routed akure_mce, run 22" height="300">
 
 The RTL is frozen. The block is routed to GDS at full size, with 16 scan chains
-in four stagger groups. Every sign-off check that ran to its end in both
-configurations passed. The timing audit of shift mode cannot end within a run:
-the sign-off command searches from each of the block's input bits alone, about
-11 hours in that mode, so its four audit checks stay open in both
-configurations. It is **not signed off**.
+in four stagger groups. The functional configuration's whole run ends in
+SIGNOFF OPEN (run 27): 24 checks pass, and the four timing-audit checks stay
+open because the audit of shift mode cannot end within a run. The sign-off
+command searches from each of the block's 3,390 port bits alone, twice, at
+about 7 s a search in that mode, some 13 hours. It is **not signed off**.
 
 ## Targets and results
 
 Layout figures come from run 22, the database that `make` rebuilds from
-commit 51003d0 and that CI rebuilt with the same slacks. The sign-off figures
-come from the runs on it: run 23, and run 24 with `--record` (`runs/` holds the
-records and `runs/signoff.csv`). The picture is run 18, whose layout differs
-from run 22 only in the test-mode hold buffers and the scan output buffers.
+commit 51003d0, that CI rebuilt with the same slacks, and that `make finish`
+rebuilt on a new machine for run 27 with the same sign-off figures. The sign-off figures
+come from the runs on it: run 23, run 24, and run 27 with `--record` (`runs/` holds the
+records and `runs/signoff.csv`). The picture is run 22's routed layout.
 
 | target | specification | measured | status |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 851 ps, slack >= 0 | func +20.6 ps at SS (sign-off, runs 23 and 24) | met |
-| hold at SS and FF, every mode | slack >= 0 | func +13.1 ps, shift +4.8 ps, capture +6.9 ps, all at FF (sign-off, runs 23 and 24) | met |
-| size | about 82,000 cells, 16 SRAMs | 84,950 synthesized, 110,163 placed and routed standard cells, 16 SRAMs (OWT_ENTRIES = 42, run 05) | met |
+| core clock, setup at SS with 5% OCV | 851 ps, slack >= 0 | func +20.6 ps at SS (sign-off, runs 23, 24 and 27) | met |
+| hold at SS and FF, every mode | slack >= 0 | func +13.1 ps, shift +4.8 ps, capture +6.9 ps, all at FF (sign-off, runs 23, 24 and 27) | met |
+| size | about 82,000 cells, 16 SRAMs | 84,934 synthesized standard cells and 16 SRAMs, 110,163 placed and routed standard cells, 16 SRAMs (OWT_ENTRIES = 42, run 05) | met |
 | throughput | 1 beat per cycle, 4 KiB writes | 1.0 beats per cycle (bench run `test=workload`) | met |
 | utilization at RTL freeze | 64% | 65.9% placed (cells, taps and SRAMs over the core), 68.5% routed | met (64 +/- 2) |
 | outline | 1.6:1, taller than wide | core 188.14 x 301.05 um (1.600:1), die 192.456 x 305.370 um = 58,770 um2 | met |
@@ -38,16 +38,17 @@ from run 22 only in the test-mode hold buffers and the scan output buffers.
 | hold buffers | under 7% of cell area | 5.71% (12,457 buffers) | met |
 | stagger groups | at most a quarter of the scan flops each, edges at least 250 ps apart | 6,492 / 6,492 / 6,492 / 6,490 flops; at the flops of the routed design 277, 301 and 312 ps apart at FF (607, 607, 627 at SS); delay lines alone 283 to 313 ps at FF | met |
 | port registers in group 0 | all | 3,391 of 3,391 | met |
-| static IR drop, functional | 2.4% at the workload (3% at 1.25 times) | VDD 1.77%, VSS 1.37% at 123.4 mW (sign-off, run 24; maps in `runs/ir/`) | met |
+| static IR drop, functional | 2.4% at the workload (3% at 1.25 times) | VDD 1.77%, VSS 1.37% at 123.4 mW (sign-off, runs 24 and 27; maps in `runs/ir/`) | met |
 | static IR drop, shift | 3% | VDD 0.80%, VSS 0.70% at 66.9 mW, the scan shift run's activity (sign-off, run 24; maps in `runs/ir/`) | met |
 | router violations | none | 0 | met |
 | scan shift through all 16 chains, routed netlist | every bit | 16 of 16 chains, 3,314 shift cycles (`make scan-shift`) | met |
 | stagger selects, routed delays | every pulse clean, steps at least 250 ps | 8,584 `scan_en` scenarios a corner, no failure; steps 265/292/288 ps at FF, 539/607/596 at SS (`make stagger-routed-sweep`) | met |
 | `scan_en` in its tester window (3 ns to 4 ns after an edge) | setup and hold met | 26,013 endpoints in shift and capture at FF and SS; worst hold +1,446.5 ps (`make scan-en-window`) | met |
-| LVS, equivalence, RTL match, crossings | pass | pass (sign-off, runs 23 and 24) | met |
+| LVS, equivalence, RTL match, crossings | pass | pass (sign-off, runs 23, 24 and 27) | met |
 | coverage | 90% of lines and branches | pass (sign-off, in CI) | met |
 | mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 19 of 20 (95.0%) in control (sign-off, run 24, shift configuration) | met |
-| sign-off | SIGNOFF PASS in func and shift | shift: SIGNOFF FAIL, 24 checks pass, and sdc, exceptions, clocks and constrained fail because the shift-mode audit cannot end (run 24); func: all 24 checks that ran passed, the whole run was killed for memory before its audit checks were judged, and a second run of every other check passed all 24 (SIGNOFF PARTIAL, run 24) | open |
+| clock trees, routed design | port registers within 5% of the period (30 ps at least) of the mean arrival in every mode and corner, clock-pin slew at TT at most 60 ps | func 18.3 ps (SS), shift 39.4 ps (SS), capture 29.9 ps (SS); slew 31.0 ps (`make routed-clock-check` on run 22, standing in for the sign-off clocks check) | met |
+| sign-off | SIGNOFF PASS in func and shift | func: SIGNOFF OPEN, 24 checks pass, and sdc, exceptions, clocks and constrained are open because the shift-mode audit cannot end (run 27, whole); shift: SIGNOFF FAIL in its last whole run (run 24), whose failing items, the same four audit checks, have been listed as `tool:` rows since | open |
 
 ## What is closed and what is open
 
@@ -66,21 +67,21 @@ IR drop of both cases with their maps, and the hand-off views (`make views`,
 with self-contained mode SDCs).
 
 Open, each with its row in `signoff/pending`: the four timing-audit checks
-(sdc, exceptions, clocks, constrained) of shift mode in both configurations.
-In a whole run the sign-off command searches from each input bit alone, and
-in shift mode, where no input reaches a timed check, one search takes about
-7 s on this design, so the audit needs about 11 hours and never ends within a
-run. This is a limit of the command on this design (`tool:` rows). The
-project's `make routed-setup-check` (the timer's setup check of shift and
-capture on the routed design) and `make scan-en-window` stand in for it, and
+(sdc, exceptions, clocks, constrained) of both configurations. In a whole run
+the sign-off command searches from each port bit alone, once with the SDC as
+written and once with its exceptions held back. In shift mode, where no input
+reaches a timed check, one search takes about 7 s on this design in the
+command's timer (under 3 ms in the flow's, on the same layout and SDC, run
+26), so the shift audit needs about 13 hours and stops at its time-out; the
+four checks then report no item of any mode. This is a limit of the command
+on this design (`tool:` rows, tried again with version 1.6d in run 27). Stand-ins on the routed design, all in CI: `make routed-clock-check`
+(port-register arrivals against each clock's mean and clock-pin slew, every
+mode and corner), `make routed-setup-check` (the timer's setup check of shift
+and capture, no unconstrained endpoint or port) and `make scan-en-window`;
 the early sign-off in CI runs sdc, exceptions and constrained in all three
-modes on the placed design and passes. Pending rows cannot name sdc,
-exceptions or constrained for the functional configuration, since the early
-run in CI judges them and passes; its row for clocks names all four.
-The functional configuration's whole run (run 24) was killed by the kernel for
-memory after 24 passing checks, when the shift run started beside it; a
-second run of every check but the four audit checks passed (run 24,
-SIGNOFF PARTIAL with 24 passing).
+modes on the placed design and passes. In run 27 the func audit ended and
+the capture audit did not; their findings were not judged, since the checks
+report nothing once one mode is out of time.
 
 Weaknesses found and left: the AXI group lies 37 to 40 ps from group 0 at SS
 in the test modes (review L3; run 25 showed that keeping the delay buffers
