@@ -1,16 +1,16 @@
-Runs 26 and 27: the whole sign-off runs of the functional configuration, and the port search timed in both timers
-=================================================================================================================
+Runs 26 to 28: the whole sign-off runs of both configurations, and the port search timed in both timers
+=======================================================================================================
 
 Run 26 started the functional sign-off configuration whole on run 22 (4
 cores, ``--record``). The machine was shut down while its timing audit ran,
 so it wrote no verdict, and its 24 checks that had passed by then are not
 counted here. The port-search probe below comes from the same layout.
 
-Run 27 ran the functional configuration whole with sign-off version 1.6d,
+Runs 27 and 28 ran the two configurations whole with sign-off version 1.6d,
 on the layout that ``make finish`` rebuilt on a new machine from commit
 64214d7. No input of the flow has changed since commit 51003d0 (run 22); the
 later commits add check scripts only, and the sign-off figures below equal
-run 24's. Before it started, the pending list named the four audit checks
+run 24's. Before they started, the pending list named the four audit checks
 of both configurations by their time-out item (``run``), as ``tool:`` rows.
 
 .. image:: run22-routed.png
@@ -58,6 +58,39 @@ searched every port once and 2,486 of them a second time, and the shift
 session had searched 1,196 ports once. As in runs 23 and 24, a time-out in one
 mode leaves the four checks with no item of any mode, so the func session's
 findings were not judged.
+
+Run 28: shift configuration
+---------------------------
+
+Run 28 was started beside run 27's audit sessions, once run 27's other
+checks had ended (8 cores, ``--record``); memory in use peaked at 42 of the
+machine's 47 GB. It took 3 h 35 min; every check but the four audit checks
+had passed within 1 h 44 min.
+
+.. code-block:: text
+
+   PASS  lock design size bench placement structure grid coverage crossings
+         equiv macros lvs parasitics electrical slack (54 of 54) corners
+         rtl power ir gatesim (24 of 24) routing drc mutants goals
+   OPEN  sdc, exceptions, constrained, clocks: 0 of 1 items passed
+         error run: openroad had not finished after 180 minutes (patience = 3
+         triples every time-out); see .../timing/shift/SS/audit.log
+         [open: tool: the shift-mode timing audit had not finished ...]
+   N/A   frozen antenna rebuilt levels faults; record: 16 figures were
+         written to runs/signoff.csv, not compared
+   SIGNOFF OPEN akure_mce_shift (not signed off): 24 passed; open: clocks,
+         sdc, constrained, exceptions
+
+.. code-block:: text
+
+   ir drop/VDD   0.795% (at most 3), 5.56 mV at sram_clock_buffer_9
+   ir drop/VSS   0.700% (at most 3), 4.9 mV at clkbuf_leaf_16__027888_
+   power         66.9 mW on test=scan_shift, mode shift, TT
+   mutants       all 96.7% (29 of 30), control 95.0% (19 of 20)
+
+The recorded figures again equal run 24's. Here the func and capture audit
+sessions both ended; the shift session had searched 1,956 of the 3,390 ports
+once when it reached its time-out.
 
 The port search in both timers
 ------------------------------

@@ -28,3 +28,4 @@ run,record,rtl,stage reached,setup WNS ps (SS),setup TNS ps,hold worst ps (FF),o
 25,15-signoff-record.rst,42 entries (frozen),GDS,+17.8,0,+1.9 (shift),,0,113528,,delay buffers kept from repair (L3 trial); AXI offset unchanged at SS; hold buffers 7.11% (dropped)
 26,16-whole-runs.rst,42 entries (frozen),sign-off,,,,,0,110163,,port search timed in both timers on run 22; whole func run stopped by the machine's shutdown (no verdict)
 27,16-whole-runs.rst,42 entries (frozen),sign-off,+20.6,,+4.8 (shift),,0,110163,,whole func configuration on run 22 rebuilt (signoff 1.6d); SIGNOFF OPEN; shift-mode audit out of time
+28,16-whole-runs.rst,42 entries (frozen),sign-off,+20.6,,+4.8 (shift),,0,110163,,whole shift configuration on run 22 rebuilt (signoff 1.6d); SIGNOFF OPEN; shift-mode audit out of time

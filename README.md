@@ -12,8 +12,8 @@ cells and 16 SRAMs), at 1.175 GHz (851 ps) at SS 0.63 V 100 C, with staggered-sh
 <img src="runs/run22-routed.png" alt="routed akure_mce, run 22" height="300">
 
 The RTL is frozen. The block is routed to GDS at full size, with 16 scan chains
-in four stagger groups. The functional configuration's whole run ends in
-SIGNOFF OPEN (run 27): 24 checks pass, and the four timing-audit checks stay
+in four stagger groups. Both configurations' whole runs end in SIGNOFF
+OPEN (runs 27 and 28): 24 checks pass in each, and the four timing-audit checks stay
 open because the audit of shift mode cannot end within a run. The sign-off
 command searches from each of the block's 3,390 port bits alone, twice, at
 about 7 s a search in that mode, some 13 hours. It is **not signed off**.
@@ -22,8 +22,8 @@ about 7 s a search in that mode, some 13 hours. It is **not signed off**.
 
 Layout figures come from run 22, the database that `make` rebuilds from
 commit 51003d0, that CI rebuilt with the same slacks, and that `make finish`
-rebuilt on a new machine for run 27 with the same sign-off figures. The sign-off figures
-come from the runs on it: run 23, run 24, and run 27 with `--record` (`runs/` holds the
+rebuilt on a new machine for runs 27 and 28 with the same sign-off figures. The sign-off figures
+come from the runs on it: run 23, run 24, and runs 27 and 28 with `--record` (`runs/` holds the
 records and `runs/signoff.csv`). The picture is run 22's routed layout.
 
 | target | specification | measured | status |
@@ -39,16 +39,16 @@ records and `runs/signoff.csv`). The picture is run 22's routed layout.
 | stagger groups | at most a quarter of the scan flops each, edges at least 250 ps apart | 6,492 / 6,492 / 6,492 / 6,490 flops; at the flops of the routed design 277, 301 and 312 ps apart at FF (607, 607, 627 at SS); delay lines alone 283 to 313 ps at FF | met |
 | port registers in group 0 | all | 3,391 of 3,391 | met |
 | static IR drop, functional | 2.4% at the workload (3% at 1.25 times) | VDD 1.77%, VSS 1.37% at 123.4 mW (sign-off, runs 24 and 27; maps in `runs/ir/`) | met |
-| static IR drop, shift | 3% | VDD 0.80%, VSS 0.70% at 66.9 mW, the scan shift run's activity (sign-off, run 24; maps in `runs/ir/`) | met |
+| static IR drop, shift | 3% | VDD 0.80%, VSS 0.70% at 66.9 mW, the scan shift run's activity (sign-off, runs 24 and 28; maps in `runs/ir/`) | met |
 | router violations | none | 0 | met |
 | scan shift through all 16 chains, routed netlist | every bit | 16 of 16 chains, 3,314 shift cycles (`make scan-shift`) | met |
 | stagger selects, routed delays | every pulse clean, steps at least 250 ps | 8,584 `scan_en` scenarios a corner, no failure; steps 265/292/288 ps at FF, 539/607/596 at SS (`make stagger-routed-sweep`) | met |
 | `scan_en` in its tester window (3 ns to 4 ns after an edge) | setup and hold met | 26,013 endpoints in shift and capture at FF and SS; worst hold +1,446.5 ps (`make scan-en-window`) | met |
 | LVS, equivalence, RTL match, crossings | pass | pass (sign-off, runs 23, 24 and 27) | met |
 | coverage | 90% of lines and branches | pass (sign-off, in CI) | met |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 19 of 20 (95.0%) in control (sign-off, run 24, shift configuration) | met |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 19 of 20 (95.0%) in control (sign-off, runs 24, 27 and 28) | met |
 | clock trees, routed design | port registers within 5% of the period (30 ps at least) of the mean arrival in every mode and corner, clock-pin slew at TT at most 60 ps | func 18.3 ps (SS), shift 39.4 ps (SS), capture 29.9 ps (SS); slew 31.0 ps (`make routed-clock-check` on run 22, standing in for the sign-off clocks check) | met |
-| sign-off | SIGNOFF PASS in func and shift | func: SIGNOFF OPEN, 24 checks pass, and sdc, exceptions, clocks and constrained are open because the shift-mode audit cannot end (run 27, whole); shift: SIGNOFF FAIL in its last whole run (run 24), whose failing items, the same four audit checks, have been listed as `tool:` rows since | open |
+| sign-off | SIGNOFF PASS in func and shift | func: SIGNOFF OPEN, 24 checks pass, and sdc, exceptions, clocks and constrained are open because the shift-mode audit cannot end (run 27, whole); shift: SIGNOFF OPEN, 24 checks pass, and the same four checks are open (run 28, whole) | open |
 
 ## What is closed and what is open
 
@@ -74,7 +74,8 @@ reaches a timed check, one search takes about 7 s on this design in the
 command's timer (under 3 ms in the flow's, on the same layout and SDC, run
 26), so the shift audit needs about 13 hours and stops at its time-out; the
 four checks then report no item of any mode. This is a limit of the command
-on this design (`tool:` rows, tried again with version 1.6d in run 27). Stand-ins on the routed design, all in CI: `make routed-clock-check`
+on this design (`tool:` rows, tried again with version 1.6d in runs 27 and
+28). Stand-ins on the routed design, all in CI: `make routed-clock-check`
 (port-register arrivals against each clock's mean and clock-pin slew, every
 mode and corner), `make routed-setup-check` (the timer's setup check of shift
 and capture, no unconstrained endpoint or port) and `make scan-en-window`;
