@@ -2,12 +2,13 @@
 # audit makes it for every input bit of the block (run 26).
 #
 # Runs in openroad (the sign-off command's timer) or in laypnr (the flow's):
-#   ODB_IN=... SPEF_IN=... SDC_IN=constraints/shift.sdc openroad -no_splash -no_init -threads 1 -exit scripts/probe_port_search.tcl
+#   ODB_IN=... SPEF_IN=... SDC_IN=constraints/shift.sdc openroad -no_splash -no_init -threads 1 -exit tools/probe_port_search.tcl
 # Each tool reads only a database that it wrote itself: openroad the layout
 # that a sign-off run exports (build/signoff/NAME/layout/final.odb), laypnr
-# the flow's 6_final.odb, which holds the same layout. The session is set up as the audit sets up its own: slow corner,
-# propagated clocks, on-chip variation, recovery, removal and clock-gating
-# checks. PORT_INDICES picks ports from [get_ports *]; outputs are skipped.
+# the flow's 6_final.odb, which holds the same layout. The session is set up
+# as the audit sets up its own: slow corner, propagated clocks, on-chip
+# variation, recovery, removal and clock-gating checks. PORT_INDICES picks
+# ports from [get_ports *]; outputs are skipped.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach vt {LVT RVT SLVT} {
