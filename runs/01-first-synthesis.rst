@@ -3,15 +3,17 @@ Run 01: first synthesis of the full design
 
 The first synthesis of the whole RTL (64 open-write entries) at 851 ps with the SS
 Liberty gave 104,600 cells, 32,497 of them registers, and 37,047 um2 of area, of
-which 21,068 um2 is SRAM. Synthesis judged the clock out of reach and relaxed it
-for the whole design:
+which 21,068 um2 is SRAM. Synthesis reported the clock missed by 339 ps, judged
+it out of reach and relaxed it for the whole design. The worst endpoints were:
 
-.. code-block:: text
+============================  ============================  ==========
+endpoint                      from                          slack (ps)
+============================  ============================  ==========
+u_retire.slow_q_index[0]/D    u_retire.slow_q_index[1]/CLK  -455.9
+u_owt.overlap_q[9]/D          u_owt.nw_first[0]/CLK         -445.6
+============================  ============================  ==========
 
-   Note: [FLOW-040] 104600 cells, 32497 of them registers, area 37046.9; the clock of 851 ps is missed by 339 ps
-   Note: [FLOW-042] the clock is out of reach, so gatesyn aims at what is in reach ...
-   Endpoint u_retire.slow_q_index[0]/D, slack -455.9, from u_retire.slow_q_index[1]/CLK
-   Endpoint u_owt.overlap_q[9]/D,        slack -445.6, from u_owt.nw_first[0]/CLK
+The log lines are kept with the tools (log excerpts, section Run 01).
 
 Cause. The release search in the ack retire unit was a loop through a 6-to-64
 decode and a 64-to-6 priority encode in one cycle. Because one path was out of

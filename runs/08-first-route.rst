@@ -7,13 +7,14 @@ routing, fill and the GDS merge. The whole run from macro placement takes about
 route 48 s and 2.5 GB).
 
 Clock tree. The tree builder did not relate the aclk tree to clk, because aclk is
-generated on its own port, and built it 245 ps early:
+generated on its own port, and built it 245 ps early (log excerpts, section Run 08):
 
-.. code-block:: text
-
-   [INFO CTS-0901]  Latency 428.3 - 449.5 ps, skew 21.2 ps, largest slew at a register 43.4 ps  (clk)
-   [INFO CTS-0901]  Latency 193.1 - 194.4 ps, skew 1.2 ps ...                                   (aclk)
-   [WARNING STA-1062] generated clock aclk has a pin with no way from its master clk
+============  ===================  ========  ============================
+clock         latency (ps)         skew      largest slew at a register
+============  ===================  ========  ============================
+clk           428.3 to 449.5       21.2 ps   43.4 ps
+aclk          193.1 to 194.4       1.2 ps
+============  ===================  ========  ============================
 
 Hold before repair was then -199 ps at u_csr. The post-tree hook now puts delay
 buffers ahead of the aclk root until its mean arrival matches clk's (12 buffers).

@@ -97,29 +97,33 @@ The port search in both timers
 
 In a whole run the audit searches from every input bit alone, once with the
 SDC as written and once with its exceptions held back.
-``scripts/probe_port_search.tcl`` times that search with the audit's session
+``tools/probe_port_search.tcl`` times that search with the audit's session
 set-up, at SS on the routed layout, with the shift and func constraints, in
 the sign-off command's timer (openroad, on the layout that sign-off exports)
-and in the flow's (laypnr, on ``6_final.odb``), with the same SPEF:
+and in the flow's timer (on ``6_final.odb``), with the same SPEF. In shift
+mode it searched from ``host_in_data[404]``, ``host_in_data[104]``,
+``link_rx_msg[124]``, ``pass_in[440]`` and ``pass_in[40]``, in func mode from
+``host_in_data[404]`` and ``pass_in[440]`` (times in that order):
 
-.. code-block:: text
+=====  ==================================  =================  ==========
+mode   sign-off timer (ms)                 flow's timer (ms)  paths each
+=====  ==================================  =================  ==========
+shift  6,914  6,720  6,876  7,964  8,299   5  0  0  0  0      0
+func   2,023  2,152                        2  1               2
+=====  ==================================  =================  ==========
 
-   shift, openroad   host_in_data[404] 6914 ms   host_in_data[104] 6720 ms
-                     link_rx_msg[124]  6876 ms   pass_in[440]      7964 ms
-                     pass_in[40]       8299 ms   (0 paths each)
-   shift, laypnr     the same five inputs: 5, 0, 0, 0, 0 ms (0 paths each)
-   func,  openroad   host_in_data[404] 2023 ms   pass_in[440] 2152 ms (2 paths each)
-   func,  laypnr     host_in_data[404]    2 ms   pass_in[440]    1 ms (2 paths each)
+The probe's lines for each input are kept with the tools (log excerpts,
+section Run 26).
 
 An earlier form of the probe (not committed; the timer's own search command
 with an unbounded path count, two inputs) turned off on-chip variation, the
 recovery and removal checks and the clock-gating checks in openroad, each in
 turn: the shift search still took 6.8 to 7.8 s. With the generated group
 clocks taken out of a copy of the shift constraints it took 3.6 to 3.8 s, and
-with the func constraints 1.6 to 1.8 s. At about 7 s a
-search, the block's 3,390 ports, searched twice, take about 13 h; laypnr does
-the same searches in seconds. The slowness lies in the sign-off command's
-timer on this design, so the four audit checks stay ``tool:`` rows in both
+with the func constraints 1.6 to 1.8 s. At about 7 s a search, the block's
+3,390 ports, searched twice, take about 13 h, while the flow's timer does the
+same searches in seconds. The slowness lies in the sign-off command's timer on
+this design, so the four audit checks stay ``tool:`` rows in both
 configurations.
 
 A stand-in for the clocks check
