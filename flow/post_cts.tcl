@@ -151,6 +151,16 @@ dict for {name mux} $test_muxes {
     puts [format "Test clock of %s: insertion %.1f ps under the mux, %d delay buffers" \
         $name [dict get $insertion $name] $count]
 }
+
+# In func the test inputs carry no clock, so timing repair takes these
+# buffers for idle ones and removes them (all but 3 of 13 went in the first
+# layout with ten-cell delay lines). Without them group 0's deeper tree ate
+# 100 ps of the first stagger step at FF.
+foreach inst [$block getInsts] {
+    if {[string match test_clock_delay* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 detailed_placement
 
 # Port budgets against the built tree

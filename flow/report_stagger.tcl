@@ -107,12 +107,46 @@ foreach {group mux} $roots {
         }
     }
     set mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
-    puts [format "RESULT group %s flops %d mean_ps %.1f min_ps %.1f max_ps %.1f early_min_ps %.1f" \
+    set early_mean [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]
+    puts [format "RESULT group %s flops %d mean_ps %.1f min_ps %.1f max_ps %.1f early_mean_ps %.1f early_min_ps %.1f" \
         $group [llength $flops] $mean [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] \
-        [tcl::mathfunc::min {*}$early]]
+        $early_mean [tcl::mathfunc::min {*}$early]]
 
     set ends {}
     foreach other [dict get $sinks others] { dict incr ends $other }
     puts "Group $group other clock ends: [expr {[dict size $ends] ? $ends : "none"}]"
+}
+# Common clock path of neighbouring groups
+# Groups g-1 and g share the scan clock up to the net that enters delay line
+# g. Its driver's late and early arrivals give the common path credit that
+# the step takes back, as the timer's common path pessimism removal does:
+# the derates apply only where the two clocks run apart.
+foreach g {1 2 3} {
+    set first [$block findInst "u_clk_rst.g_step\\\[$g\\\].u_step.g_cell\\\[0\\\].u_buf"]
+    if {$first eq "NULL"} {
+        utl::error FLW 606 "The first cell of delay line $g is not in the database."
+    }
+    set net [[$first findITerm A] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+    }
+    if {$driver eq ""} {
+        foreach bterm [$net getBTerms] { set driver [$bterm getName] }
+        set pin [get_ports $driver]
+    } else {
+        set pin [get_pins $driver]
+    }
+    if {$driver eq ""} {
+        utl::error FLW 607 "The net into delay line $g has no driver."
+    }
+    set late_common [get_property $pin arrival_max_rise]
+    set early_common [get_property $pin arrival_min_rise]
+    foreach time [list $late_common $early_common] {
+        if {![string is double -strict $time] || !(abs($time) < 1e6)} {
+            utl::error FLW 608 "$driver, the common point of groups [expr {$g - 1}] and $g, has no clock arrival."
+        }
+    }
+    puts [format "RESULT common %d late_ps %.1f early_ps %.1f pin %s" $g $late_common $early_common $driver]
 }
 puts "RESULT end"

@@ -5,10 +5,13 @@
 // synchronous reset, together with the epoch, core_ready and the synchronized
 // failover start.
 
-// Seven HB4 cells make a stagger step of at least 280 ps at the fast corner
-// (570 to 740 ps at the slow one), above the 250 ps that shift timing needs.
+// Ten HB4 cells make a stagger step. Review finding L5: with seven, on-chip
+// variation taken against the step (early on the later group's clock, late on
+// the earlier group's) left 175 ps between groups 0 and 1 at the fast corner
+// of the routed layout, under the 250 ps that the specification asks. Each
+// cell adds about 42 ps to that step at FF.
 module mce_clk_rst #(
-  parameter int STEP_CELLS = 7,
+  parameter int STEP_CELLS = 10,
   parameter int SKEW_CELLS = 2
 ) (
   input  logic       clk,

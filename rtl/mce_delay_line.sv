@@ -1,7 +1,7 @@
 // Clock delay line of kit hold buffers
 
 module mce_delay_line #(
-  parameter int CELLS = 7
+  parameter int CELLS = 10
 ) (
   input  logic clk_in,
   output logic clk_out

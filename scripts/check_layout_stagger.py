@@ -1,5 +1,12 @@
 #!/usr/bin/env python3
-"""Check the stagger steps at the flops of the routed layout, one report per corner."""
+"""Check the stagger steps at the flops of the routed layout, one report per corner.
+
+A step is taken with on-chip variation against it: the early mean arrival of
+the later group's flops less the late mean arrival of the earlier group's,
+plus the common path credit (late less early arrival at the last pin that the
+two clocks share), as the timer's common path pessimism removal gives it.
+The step between the plain late means and the tightest edge gap are printed
+for information."""
 import argparse
 import math
 import pathlib
@@ -10,7 +17,8 @@ GROUPS = ("0", "1", "2", "3", "axi")
 NUMBER = r"(-?[0-9]+(?:\.[0-9]+)?)"
 CORNER = re.compile(r"^RESULT corner (\S+) database (\S+)$")
 GROUP = re.compile(rf"^RESULT group (\S+) flops (\d+) mean_ps {NUMBER} min_ps {NUMBER} max_ps {NUMBER} "
-                   rf"early_min_ps {NUMBER}$")
+                   rf"early_mean_ps {NUMBER} early_min_ps {NUMBER}$")
+COMMON = re.compile(rf"^RESULT common ([123]) late_ps {NUMBER} early_ps {NUMBER} pin (\S+)$")
 END = "RESULT end"
 
 
@@ -19,13 +27,15 @@ class ReportError(Exception):
 
 
 def read_report(path, corner):
-    """Database name and {group: (flops, mean, min, max, early_min)} of one report."""
+    """Database name, {group: (flops, mean, min, max, early_mean, early_min)} and
+    {step: (late, early)} at the common pin of one report."""
     try:
         lines = pathlib.Path(path).read_text(errors="replace").splitlines()
     except OSError as error:
         raise ReportError(f"cannot read {path}: {error.strerror}")
     database = None
     groups = {}
+    commons = {}
     ended = False
     for number, line in enumerate(lines, 1):
         if not line.startswith("RESULT"):
@@ -43,6 +53,16 @@ def read_report(path, corner):
             if match.group(1) != corner:
                 raise ReportError(f"{where}: the report is of corner {match.group(1)}, not {corner}")
             database = match.group(2)
+            continue
+        match = COMMON.match(line)
+        if match:
+            step = int(match.group(1))
+            if step in commons:
+                raise ReportError(f"{where}: common point of step {step} given twice")
+            late, early = float(match.group(2)), float(match.group(3))
+            if not (math.isfinite(late) and math.isfinite(early)) or early > late:
+                raise ReportError(f"{where}: common point of step {step} has no arrival, or an early one after the late")
+            commons[step] = (late, early)
             continue
         match = GROUP.match(line)
         if not match or match.group(1) not in GROUPS:
@@ -62,38 +82,44 @@ def read_report(path, corner):
     missing = [group for group in GROUPS if group not in groups]
     if missing:
         raise ReportError(f"{path}: no line for group {', '.join(missing)}")
-    return database, groups
+    absent = [str(step) for step in (1, 2, 3) if step not in commons]
+    if absent:
+        raise ReportError(f"{path}: no common point line for step {', '.join(absent)}")
+    return database, groups, commons
 
 
 def check_corner(corner, path, min_step_ps):
     """Returns (passed, failed, lines) for one corner's report."""
     try:
-        database, groups = read_report(path, corner)
+        database, groups, commons = read_report(path, corner)
     except ReportError as error:
         return 0, 1, [f"FAIL {corner}: {error}"]
 
     lines = [f"{corner}: {database}"]
     for group in GROUPS:
-        flops, mean, earliest, latest, _ = groups[group]
+        flops, mean, earliest, latest, _, _ = groups[group]
         lines.append(f"{corner}: group {group:3} {flops:5d} flops, mean {mean:7.1f} ps, spread {latest - earliest:5.1f} ps")
     offset = groups["axi"][1] - groups["0"][1]
     lines.append(f"{corner}: AXI group mean {offset:+.1f} ps from group 0 (information)")
 
-    # Steps between group means, and the worst case edge to edge
+    # Steps with on-chip variation against them, between group means
     passed = 0
     failed = 0
     for group in (1, 2, 3):
         later, earlier = groups[str(group)], groups[str(group - 1)]
-        step = later[1] - earlier[1]
+        late_common, early_common = commons[group]
+        credit = late_common - early_common
+        step = later[4] - earlier[1] + credit
         if step >= min_step_ps:
             passed += 1
             verdict = "ok"
         else:
             failed += 1
             verdict = "FAIL"
-        gap = later[4] - earlier[3]
-        lines.append(f"{corner}: step {group}-{group - 1} {step:6.1f} ps (at least {min_step_ps:.0f}) {verdict}, "
-                     f"tightest edge gap {gap:6.1f} ps (information)")
+        plain = later[1] - earlier[1]
+        gap = later[5] - earlier[3] + credit
+        lines.append(f"{corner}: step {group}-{group - 1} {step:6.1f} ps with variation (at least {min_step_ps:.0f}) {verdict}; "
+                     f"common path credit {credit:5.1f} ps, late means {plain:6.1f} ps, tightest edge gap {gap:6.1f} ps (information)")
     return passed, failed, lines
 
 

@@ -196,7 +196,7 @@ def write_sdf(corner, step_cells, skew_cells, out):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--corner", required=True, choices=sorted(PIN_SLEW))
-    parser.add_argument("--step-cells", type=int, default=7)
+    parser.add_argument("--step-cells", type=int, required=True, help="HB4 cells in each delay step (STEP_CELLS of mce_clk_rst)")
     parser.add_argument("--skew-cells", type=int, default=2)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()

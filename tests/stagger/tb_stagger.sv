@@ -10,7 +10,11 @@ module tb_stagger #(
   localparam real STOP = 3 * PERIOD;
   localparam real STOPPED_LOW = PERIOD - HIGH + STOP;
   localparam real MIN_HIGH = 4.0;
-  localparam real MIN_LOW = 2.0;
+  // The shortest low comes once, where a delayed group goes back to the
+  // undelayed clock: the high phase less that group's lag, 1.7 ns for group 3
+  // at SS with ten-cell steps. 1 ns is still many times the flops' and
+  // latches' minimum pulse width (about 56 ps at SS).
+  localparam real MIN_LOW = 1.0;
   localparam real GUARD = 0.3;
   localparam int GROUPS = 5;
 
