@@ -18,6 +18,7 @@ STAGGER_DIR        ?= build/stagger
 STAGGER_CORNERS    ?= FF SS
 STAGGER_MIN_STEP   ?= 250
 STAGGER_SKEW_CELLS ?= 2
+STAGGER_STEP_CELLS := $(shell sed -n 's/^ *parameter int STEP_CELLS = \([0-9]*\).*/\1/p' rtl/mce_clk_rst.sv)
 STAGGER_DEFINES    ?=
 STAGGER_ARGS       ?=
 
@@ -32,7 +33,7 @@ STAGGER_SOURCES := tests/stagger/tb_stagger.sv rtl/mce_clk_rst.sv rtl/mce_clk_mu
 stagger:
 	@mkdir -p $(STAGGER_DIR)
 	@for corner in $(STAGGER_CORNERS); do \
-		python3 scripts/stagger_sdf.py --corner $$corner --skew-cells $(STAGGER_SKEW_CELLS) \
+		python3 scripts/stagger_sdf.py --corner $$corner --step-cells $(STAGGER_STEP_CELLS) --skew-cells $(STAGGER_SKEW_CELLS) \
 			--out $(STAGGER_DIR)/clk_rst_$$corner.sdf || exit 1; \
 		timeout $(CHECKS_TIMEOUT) $(POPPY) sim $(STAGGER_SOURCES) --top tb_stagger --threads 1 -G SKEW_CELLS=$(STAGGER_SKEW_CELLS) \
 			$(addprefix -D,$(STAGGER_DEFINES)) +sdf=$(STAGGER_DIR)/clk_rst_$$corner.sdf $(STAGGER_ARGS) \
