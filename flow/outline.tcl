@@ -1,4 +1,4 @@
-# Die and core outline from the netlist's area, before the floorplan is made
+# Die and core outline, before the floorplan is made
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -36,19 +36,19 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The core holds cells and macros at the target utilization, taller than wide
-# by the target ratio. Width snaps to the site and height to whole rows.
-set site_width 0.054
-set row_height 0.270
-set margin [expr {8 * $row_height}]
-set core_area [expr {($cell_area + $macro_area) / $::env(UTILIZATION_TARGET)}]
-set core_width [expr {sqrt($core_area / $::env(ASPECT_TARGET))}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $::env(ASPECT_TARGET) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+# The outline is frozen with the RTL: die 192.456 x 305.370 um, the core
+# eight rows in from each edge. It was sized when the RTL froze, for the
+# cells and macros of that netlist at 64% utilization and 1.6:1, and it no
+# longer follows the netlist, so a later netlist change leaves it as it is.
+# The utilization of this netlist over the frozen core is printed.
+set margin [expr {8 * 0.270}]
+set die_width 192.456
+set die_height 305.370
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %s" \
-    $cell_area $macro_area $core_width $core_height $::env(DIE_AREA)]
+puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %s, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height $::env(DIE_AREA) [expr {100 * $utilization}]]

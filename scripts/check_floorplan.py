@@ -14,7 +14,6 @@ import sys
 TAP_RULE_UM = 30.0
 MIN_CHANNEL_UM = 8.0
 SIGNAL_LAYERS = {"M2", "M3", "M4", "M5", "M6", "M7"}
-UTILIZATION_TOLERANCE = (0.01, 0.06)
 ASPECT_TOLERANCE = 0.02
 
 # Edge and share of that edge (from, to) for each interface, as flow/io.tcl places them
@@ -99,6 +98,7 @@ def read_def(path):
 def check(def_path, config_path, lef_dir):
     problems = []
     passed = []
+    reports = []
     settings = read_config(config_path)
     sizes = read_lef_sizes(lef_dir)
     design = read_def(def_path)
@@ -149,11 +149,10 @@ def check(def_path, config_path, lef_dir):
         problems.append(f"placement: {len(unplaced)} cells are not placed, such as {unplaced[:3]}")
     if unknown:
         problems.append(f"cells: no LEF size for {', '.join(sorted(unknown)[:5])}")
+    # The target holds on the netlist before placement (make check-targets),
+    # so the placed figure, with taps and buffers, is a report.
     utilization = area / (core_width * core_height)
-    if not target - UTILIZATION_TOLERANCE[0] <= utilization <= target + UTILIZATION_TOLERANCE[1]:
-        problems.append(f"utilization: {100 * utilization:.1f}% against a target of {100 * target:.0f}%")
-    else:
-        passed.append(f"utilization: {100 * utilization:.1f}% (target {100 * target:.0f}%)")
+    reports.append(f"placed utilization: {100 * utilization:.1f}% (the netlist is held to {100 * target:.0f}% by make check-targets)")
 
     # SRAM orientation: pins on the left edge in N, on the right in FN. Each
     # pin edge faces open core or the pin edge of a facing SRAM across a
@@ -274,7 +273,7 @@ def check(def_path, config_path, lef_dir):
         problems.append(f"scan: {len(plain)} flops without scan, such as {plain[:3]}; {len(scan)} scan flops")
     else:
         passed.append(f"scan: all {len(scan)} flops are scan flops")
-    return problems, passed
+    return problems, passed, reports
 
 
 def main(argv=None):
@@ -285,10 +284,12 @@ def main(argv=None):
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef"))
     args = parser.parse_args(argv)
     try:
-        problems, passed = check(args.def_path, args.config, args.lef_dir)
+        problems, passed, reports = check(args.def_path, args.config, args.lef_dir)
     except (OSError, AttributeError, ValueError) as error:
         print(f"FAIL: cannot read the inputs: {error}")
         return 1
+    for line in reports:
+        print(f"report: {line}")
     for line in passed:
         print(f"pass: {line}")
     for line in problems:

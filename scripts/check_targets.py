@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Hold a saved layout stage to the specification's targets that sign-off does not measure.
 
-Usage: check_targets.py --dump FILE --config CONFIG_MK [--placed-dump FILE]
+Usage: check_targets.py --dump FILE --config CONFIG_MK [--floorplan-dump FILE] [--placed-dump FILE]
 The dump is written by scripts/targets_dump.tcl. Exits 1 on any miss or on an
 input that cannot be read.
 """
@@ -10,8 +10,8 @@ import math
 import re
 import sys
 
-UTILIZATION_TARGET = 64.0
-UTILIZATION_TOLERANCE = 2.0
+# The specification gives 64% at RTL freeze, to the whole percent.
+UTILIZATION_TARGET = 64
 SLVT_LIMIT = 25.0
 HOLD_BUFFER_LIMIT = 7.0
 GROUPS = 4
@@ -194,36 +194,37 @@ def port_registers(design, drivers, loads):
     return registers
 
 
-def utilization_of(design, stage):
+def utilization_of(design, stage, what="cells, taps and SRAMs"):
     x0, y0, x1, y1 = design["core"]
     core_area = (x1 - x0) * (y1 - y0)
     if core_area <= 0:
         raise DumpError("core area is not positive")
     used = sum(cell["area"] for cell in design["cells"].values() if cell["class"] != "CORE_SPACER")
     utilization = 100 * used / core_area
-    return utilization, (f"{stage} utilization: {utilization:.1f}% ({used:,.0f} of {core_area:,.0f} um2 core, "
-                         f"cells, taps and SRAMs)")
+    return utilization, f"{stage} utilization: {utilization:.1f}% ({used:,.0f} of {core_area:,.0f} um2 core, {what})"
 
 
-def check(design, frozen, placed=None):
+def check(design, frozen, placed=None, floorplan=None):
     results = []
     notes = []
     cells = design["cells"]
 
-    # Utilization of cells, taps and macros over the core
-    # The target holds on the placed design when its dump is given; the
-    # routed figure, with the tree and repair buffers, is then a report.
+    # Utilization
+    # By its definition the figure is the netlist's cells, as the scan twins
+    # that replace the flops, and its SRAMs over the core: the floorplan
+    # after the scan swap, before taps and buffers. The placed and routed
+    # figures, with taps, tree and repair buffers, are reports.
     if placed is not None:
-        utilization, figure = utilization_of(placed, "placed")
-        notes.append(utilization_of(design, "routed")[1])
-    else:
-        utilization, figure = utilization_of(design, "layout")
-    if frozen:
-        ok = abs(utilization - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE
-        results.append((ok, f"{figure}, target {UTILIZATION_TARGET:.0f} +/- {UTILIZATION_TOLERANCE:.0f} points"))
-    else:
-        notes.append(f"{figure}, report only until RTL_FROZEN = 1 in the layout settings "
-                     f"(then {UTILIZATION_TARGET:.0f} +/- {UTILIZATION_TOLERANCE:.0f} points)")
+        notes.append(utilization_of(placed, "placed")[1])
+    notes.append(utilization_of(design, "routed" if placed is not None else "layout")[1])
+    if floorplan is not None:
+        utilization, figure = utilization_of(floorplan, "netlist", "cells as scan twins and SRAMs")
+        if frozen:
+            results.append((round(utilization) == UTILIZATION_TARGET, f"{figure}, target {UTILIZATION_TARGET}%"))
+        else:
+            notes.append(f"{figure}, report only until RTL_FROZEN = 1 in the layout settings (then {UTILIZATION_TARGET}%)")
+    elif frozen:
+        results.append((False, "netlist utilization: no floorplan dump was given, so the target is not judged"))
 
     # Threshold voltage mix of the standard cells
     standard = {name: cell for name, cell in cells.items()
@@ -291,12 +292,14 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.strip().splitlines()[0])
     parser.add_argument("--dump", required=True, help="dump of a saved stage (scripts/targets_dump.tcl)")
     parser.add_argument("--config", required=True, help="layout settings (flow/config.mk)")
-    parser.add_argument("--placed-dump", help="dump of the placed stage, for utilization")
+    parser.add_argument("--placed-dump", help="dump of the placed stage, for its utilization")
+    parser.add_argument("--floorplan-dump", help="dump of the floorplan after the scan swap, for the utilization target")
     args = parser.parse_args(argv)
     try:
         frozen = read_config(args.config).get("RTL_FROZEN", "0") == "1"
         placed = read_dump(args.placed_dump) if args.placed_dump else None
-        results, notes = check(read_dump(args.dump), frozen, placed)
+        floorplan = read_dump(args.floorplan_dump) if args.floorplan_dump else None
+        results, notes = check(read_dump(args.dump), frozen, placed, floorplan)
     except (OSError, DumpError, KeyError, ValueError, ZeroDivisionError) as error:
         print(f"FAIL: cannot read the inputs: {error}")
         print("0 passed, 1 failed")

@@ -15,7 +15,8 @@ def run(*args):
 def test_bad_floorplan_fails_every_target():
     code, out = run("--def", CASE / "placed.def", "--config", CASE / "config.mk")
     assert code == 1
-    assert "0 passed, 15 failed" in out
+    assert "0 passed, 14 failed" in out
+    assert "report: placed utilization:" in out
 
 
 def test_missing_def_fails(tmp_path):

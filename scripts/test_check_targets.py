@@ -7,8 +7,9 @@ SCRIPT = ROOT / "scripts" / "check_targets.py"
 CASES = ROOT / "tests" / "cases" / "targets"
 
 
-def run(dump, config="frozen.mk"):
-    result = subprocess.run([sys.executable, str(SCRIPT), "--dump", str(dump), "--config", str(CASES / config)],
+def run(dump, config="frozen.mk", floorplan=CASES / "floorplan.dump"):
+    extra = ["--floorplan-dump", str(floorplan)] if floorplan else []
+    result = subprocess.run([sys.executable, str(SCRIPT), "--dump", str(dump), "--config", str(CASES / config), *extra],
                             capture_output=True, text=True)
     return result.returncode, result.stdout
 
@@ -26,13 +27,16 @@ def edited(tmp_path, *changes):
 def test_good_design_meets_every_target():
     code, out = run(CASES / "good.dump")
     assert code == 0, out
+    assert "PASS netlist utilization: 64.0% (64 of 100 um2 core, cells as scan twins and SRAMs), target 64%" in out
+    assert "REPORT layout utilization: 65.0%" in out
     assert "8 passed, 0 failed" in out
 
 
 def test_utilization_is_only_reported_before_freeze():
     code, out = run(CASES / "bad.dump", "open.mk")
     assert "REPORT layout utilization: 87.0%" in out
-    assert "FAIL layout utilization" not in out
+    assert "REPORT netlist utilization: 64.0%" in out
+    assert "FAIL netlist utilization" not in out
     code, out = run(CASES / "good.dump", "open.mk")
     assert code == 0, out
     assert "7 passed, 0 failed" in out
@@ -41,16 +45,16 @@ def test_utilization_is_only_reported_before_freeze():
 def test_bad_design_fails_every_target():
     code, out = run(CASES / "bad.dump")
     assert code == 1
-    for line in ["FAIL layout utilization: 87.0%", "FAIL SLVT share: 30.0%", "FAIL hold buffers: 11.54%",
+    for line in ["FAIL SLVT share: 30.0%", "FAIL hold buffers: 11.54%",
                  "FAIL stagger group 0: 5 of 12 flops", "FAIL stagger groups: 1 flops whose clock",
                  "FAIL port registers: 2 of 3 on group 0, off group 0: u_intake.in_reg (1)"]:
         assert line in out
-    assert "3 passed, 6 failed" in out
+    assert "REPORT layout utilization: 87.0%" in out
+    assert "4 passed, 5 failed" in out
 
 
 def test_each_target_fails_alone(tmp_path):
     cases = {
-        "FAIL layout utilization: 61.0%": [("BLOCK 40.00000", "BLOCK 36.00000")],
         "FAIL SLVT share: 28.6%": [("AND2x2_ASAP7_75t_R", "AND2x2_ASAP7_75t_SL"),
                                    ("BUFx12_ASAP7_75t_L", "BUFx12_ASAP7_75t_SL"),
                                    ("input1 BUFx2_ASAP7_75t_R", "input1 BUFx2_ASAP7_75t_SL"),
@@ -97,14 +101,25 @@ def test_unreadable_inputs_fail(tmp_path):
     assert "cannot read the inputs" in out
 
 
-def test_placed_dump_decides_utilization():
-    placed = ["--placed-dump", str(CASES / "good.dump")]
+def test_netlist_utilization_is_the_target(tmp_path):
+    """Only the floorplan's cells and SRAMs count; taps, placement and repair are reports."""
+    code, out = run(CASES / "good.dump", floorplan=CASES / "good.dump")
+    assert code == 1
+    assert "FAIL netlist utilization: 65.0%" in out
+    small = tmp_path / "small.dump"
+    small.write_text((CASES / "floorplan.dump").read_text().replace("BLOCK 40.00000", "BLOCK 36.00000"))
+    code, out = run(CASES / "good.dump", floorplan=small)
+    assert code == 1
+    assert "FAIL netlist utilization: 60.0%" in out
+    code, out = run(CASES / "good.dump", floorplan=None)
+    assert code == 1
+    assert "FAIL netlist utilization: no floorplan dump was given" in out
+
+
+def test_placed_and_routed_utilization_are_reports():
     result = subprocess.run([sys.executable, str(SCRIPT), "--dump", str(CASES / "bad.dump"), "--config",
-                             str(CASES / "frozen.mk"), *placed], capture_output=True, text=True)
-    assert "PASS placed utilization: 65.0%" in result.stdout, result.stdout
+                             str(CASES / "frozen.mk"), "--placed-dump", str(CASES / "good.dump"),
+                             "--floorplan-dump", str(CASES / "floorplan.dump")], capture_output=True, text=True)
+    assert "REPORT placed utilization: 65.0%" in result.stdout, result.stdout
     assert "REPORT routed utilization: 87.0%" in result.stdout
-    result = subprocess.run([sys.executable, str(SCRIPT), "--dump", str(CASES / "good.dump"), "--config",
-                             str(CASES / "frozen.mk"), "--placed-dump", str(CASES / "bad.dump")],
-                            capture_output=True, text=True)
-    assert result.returncode == 1
-    assert "FAIL placed utilization: 87.0%" in result.stdout
+    assert "PASS netlist utilization: 64.0%" in result.stdout
