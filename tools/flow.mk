@@ -140,6 +140,7 @@ routed-def:
 .PHONY: early
 early: placed-def
 	signoff run signoff/akure_mce.toml -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD_DIR)/early
+	signoff run signoff/akure_mce_shift.toml -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD_DIR)/early_shift
 
 # Picture of the placed design
 .PHONY: picture
@@ -153,26 +154,32 @@ routed-picture: routed-def
 	DEF_IN=$(FINAL_DEF) IMAGE_OUT=$(BUILD_DIR)/akure_mce_routed.png PICTURE_RESOLUTION=0.5 \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(PROJECT_DIR)/flow/picture.tcl
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence of a placed or routed netlist with the RTL
 # The checker refuses paths through links and inputs in its own folder, so
-# it runs in the build folder's real path with its inputs one folder below.
-# The scan outputs come off both sides: the RTL ties them low and the chains
-# drive them once stitched.
-EQ_DIR = $(realpath $(BUILD_DIR))/eqcheck
+# it runs in the build folder's real path (cd -P) with its inputs one folder
+# below. The scan outputs come off both sides: the RTL ties them low and the
+# chains drive them once stitched.
+EQ_DIR ?= $(abspath $(BUILD_DIR))/equivalence
 EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(firstword $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))) \
 	$(foreach view,fakeram_256x128 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(view).lib)
 EQ_ODB ?= $(RESULTS)/3_place.odb
+EQ_BUDGET_S ?= 300
 
-.PHONY: eqcheck
-eqcheck:
+# The checker ends with exit 2 where it finds neither a proof nor a
+# difference, and that includes a real fault. Only exit 0 with every
+# compare point proved in its report passes.
+.PHONY: equivalence
+equivalence:
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top akure_mce $(foreach lib,$(EQ_LIBS),--lib $(lib)) \
 		--remove-port scan_out --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL_FILES)
 	ODB_IN=$(EQ_ODB) VERILOG_OUT=$(EQ_DIR)/in/net_full.v laypnr -exit $(PROJECT_DIR)/flow/write_netlist.tcl
 	python3 $(PROJECT_DIR)/scripts/drop_output.py scan_out $(EQ_DIR)/in/net_full.v $(EQ_DIR)/in/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	sed "s|LIBERTY_FILES|$(foreach lib,$(EQ_LIBS),'$(lib)',)|; s|,\]|]|" $(PROJECT_DIR)/tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && $(TIME) eqcheck --config job.yaml
+	sed "s|LIBERTY_FILES|$(foreach lib,$(EQ_LIBS),'$(lib)',)|; s|,\]|]|; s|THREAD_COUNT|$(THREADS)|; s|BUDGET_S|$(EQ_BUDGET_S)|" \
+		$(PROJECT_DIR)/tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	status=0; (cd -P $(EQ_DIR) && $(TIME) eqcheck --config job.yaml) || status=$$?; \
+		python3 $(PROJECT_DIR)/scripts/check_equivalence.py --report $(EQ_DIR)/report.json --exit-status $$status
 
 # Reports on the placed database: timing at each corner, static IR at the
 # planned power, congestion by a trial global route
