@@ -71,3 +71,9 @@ top_layer = "M7"
 [[goal]]
 figure = "bench_intake_beats_per_cycle"
 min = 1.0
+
+# The outline frozen with the RTL: cells and SRAMs of the frozen netlist at 64%
+# utilization, 1.6:1, die 192.456 x 305.370 um.
+[[goal]]
+figure = "die_area_um2"
+max = 58771
