@@ -1961,8 +1961,12 @@ package akure_mce_tb_env;
         wait_cycles(80);
         release_ack(iso[i]);
         wait_hacked(iso[i], 200);
-        if (iso[i].hack_cycle - iso[i].rack_cycle > 6)
-          fail($sformatf("ACK at edge %0d reached the host at edge %0d", iso[i].rack_cycle, iso[i].hack_cycle));
+        // rack_cycle is the edge that loads the ACK into the port register, and
+        // hack_cycle the edge that takes the host ack, one after the edge that
+        // raises host_ack_valid because host_ack_ready stays high here.
+        if (iso[i].hack_cycle - 1 - iso[i].rack_cycle > HOST_ACK_LATENCY)
+          fail($sformatf("ACK sampled at edge %0d, host_ack_valid high only after edge %0d (limit %0d edges)",
+                         iso[i].rack_cycle, iso[i].hack_cycle - 1, HOST_ACK_LATENCY));
       end
 
       // Youngest-overlap field across an entry reuse

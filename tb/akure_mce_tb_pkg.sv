@@ -13,6 +13,8 @@ package akure_mce_tb_pkg;
   // Cycles a reset needs to reach the port registers through its synchronizer
   localparam int CORE_GRACE   = 6;
   localparam int AXI_GRACE    = 10;
+  // Edges from an ACK at link_rx to host_ack_valid, with no contention
+  localparam int HOST_ACK_LATENCY = 5;
 
   typedef enum int {ACK_RANDOM, ACK_FROM_FIRST, ACK_HOLD} ack_mode_e;
 
