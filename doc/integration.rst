@@ -4,41 +4,180 @@ Akure-MCE integration notes
 Akure-MCE is one flat hard block, ``akure_mce``, placed once per controller
 chip, with the same block in the peer controller. It sits between the host DMA
 on its west edge, the cache memory controller on its east edge and the
-switch's nontransparent port on its north edge, with firmware access and test
-on the south edge. These notes give what the chip must provide around it. The
-ports, formats and registers are in the Akure-MCE interface document.
+switch's nontransparent port on its north edge, with firmware access, clocks,
+resets and test on the south edge. The block is 192.456 um wide and 305.370
+um tall, and its own power grid takes M8 and M9 over the whole outline. These
+notes give what the chip must provide around it. The ports, formats and
+registers are in the Akure-MCE interface document.
+
+Pins and budgets
+----------------
+
+Every functional input and output is registered next to its pin. A budget is
+the external delay that the chip may spend on its side of the pin, counted
+from the mean clock arrival at our port registers, so the block itself keeps
+the rest of the period. For example, a ``host_in_data`` bit launched by the
+host DMA must reach our pin within 340 ps of that edge, and a
+``link_tx_data`` bit leaves our pin with 465 ps left for the wiring to the
+switch and its setup. In the functional mode the minimum delay is 0 on every
+budget. Signal pins are on M4 and M6 on the side edges and on M5 and M7 on
+the north and south edges.
+
+.. list-table:: Pins by side
+   :header-rows: 1
+   :widths: 20 34 8 22 16
+
+   * - side
+     - ports
+     - pins
+     - budget
+     - timed by
+   * - west, upper two thirds
+     - ``host_in_*``, ``host_ack_*``
+     - 731
+     - 340 ps
+     - ``clk``
+   * - west, lower third
+     - ``pass_in``
+     - 576
+     - 300 ps
+     - ``clk``
+   * - east, upper 45%
+     - ``cache_wr_*``
+     - 538
+     - 380 ps
+     - ``clk``
+   * - east, middle
+     - ``replay_*``
+     - 130
+     - 380 ps
+     - ``clk``
+   * - east, lower third
+     - ``pass_out``
+     - 576
+     - 300 ps
+     - ``clk``
+   * - north
+     - ``link_tx_*``, ``link_rx_*``
+     - 772
+     - 465 ps
+     - ``clk``
+   * - south, middle three fifths
+     - ``s_axi_*``
+     - 106
+     - 850 ps
+     - ``aclk``
+   * -
+     - ``failover_active``
+     - 1
+     - 380 ps
+     - ``clk``
+   * -
+     - ``failover_req``, ``aresetn``
+     - 2
+     - 600 ps to the first synchronizer flop
+     - none (asynchronous)
+   * -
+     - ``rst_n``, ``por_n``
+     - 2
+     - 600 ps to the first synchronizer flop, 1,702 ps to every flop
+     - none (asynchronous)
+   * -
+     - ``clk``, ``aclk``, ``scan_clk``
+     - 3
+     - clock pins
+     -
+   * -
+     - ``scan_mode``
+     - 1
+     - static
+     -
+   * -
+     - ``scan_en``
+     - 1
+     - changes 3 ns to 4 ns after an edge
+     - ``scan_clk``
+   * -
+     - ``scan_in``, ``scan_out``
+     - 32
+     - inputs change 1 ns to 4 ns after an edge, outputs strobed at 4 ns
+     - ``scan_clk``
+
+That makes 3,471 signal pins, and the supply pins ``VDD`` and ``VSS`` come on
+top. The AXI budgets are of the 1,702 ps ``aclk`` period. In the test modes
+every other port is driven and strobed by the tester against ``scan_clk``
+with the budgets of the last row.
 
 Clocks
 ------
 
-``clk`` is the 851 ps core clock. ``aclk`` must be ``clk`` divided by two in the
-chip's clock generator, delivered on its own pin with its rising edges
-coinciding with rising edges of ``clk`` at our pins. Paths between the two are
-timed inside the block as one synchronous core cycle, so the phase error at
-our pins must fit within the clock uncertainty the block is signed off with
-(25 ps for setup, 8 ps for hold). ``aclk`` must not be derived inside the
-block, and it must not be gated independently of ``clk``.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 14 22
 
-``scan_clk`` comes from a test pin at up to 100 MHz and is asynchronous to both.
-Both functional clocks must run while any reset is asserted, because every
-reset inside the block is synchronous after its synchronizer.
+   * - clock
+     - source
+     - period
+     - clocks
+   * - ``clk``
+     - the chip's clock generator
+     - 851 ps
+     - everything but the AXI slave
+   * - ``aclk``
+     - ``clk`` divided by two in the chip's clock generator, on its own pin
+     - 1,702 ps
+     - the AXI slave and its port registers
+   * - ``scan_clk``
+     - the tester, through the chip's test port, asynchronous to both
+     - 10 ns
+     - every flop in the test modes
 
-Resets and their order
-----------------------
+The rising edges of ``aclk`` must coincide with rising edges of ``clk`` at our
+pins. Paths between the two are timed inside the block as one synchronous
+core cycle, so the phase error at our pins must fit within the clock
+uncertainty the block is signed off with (25 ps for setup, 8 ps for hold).
+``aclk`` must not be derived inside the block, and it must not be gated
+independently of ``clk``. Both functional clocks must run while any reset is
+asserted, because every reset inside the block is synchronous after its
+synchronizer.
 
-At power-up, ``por_n`` is asserted, with ``clk`` and ``aclk`` running for at
-least 16 cycles in reset. ``por_n`` also resets the core and the AXI slave, so
-``rst_n`` may be released before or with it. ``por_n`` clears the epoch, which
-every later core reset and every LINK_RESET from the peer advance, and EPOCH
-reads 1 after power-up. ``por_n`` must not be pulsed at any other time,
-because the epoch is what keeps acks from before a reset from matching later
-writes. ``aresetn`` must be held low for at least 16 ``aclk`` cycles and can
-be asserted alone.
+Resets
+------
 
-``rst_n`` and ``por_n`` assert their resets straight from the pins and release
-them through two-flop synchronizers, so both pins must be free of glitches.
-``aresetn`` goes through its synchronizer both ways. In ``scan_mode`` the
-synchronizers are bypassed and the tester drives all three resets directly.
+All three resets are active low and asynchronous at the pins. ``rst_n`` and
+``por_n`` assert their resets straight from the pins and release them through
+two-flop synchronizers, so both pins must be free of glitches. ``aresetn``
+goes through its synchronizer both ways. In ``scan_mode`` the synchronizers
+are bypassed and the tester drives all three resets directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - pin
+     - hold low for
+     - resets
+   * - ``por_n``
+     - 16 ``clk`` and ``aclk`` cycles, with both running
+     - the epoch, and through the core and AXI resets everything else
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - everything on ``clk`` but the epoch
+   * - ``aresetn``
+     - 16 ``aclk`` cycles
+     - the AXI slave and its port registers
+
+Power-on reset
+~~~~~~~~~~~~~~
+
+``por_n`` is asserted at power-up and must not be pulsed at any other time.
+It also resets the core and the AXI slave, so ``rst_n`` may be released
+before or with it. The epoch is cleared while ``por_n`` is low and advances
+when the core reset ends, so EPOCH reads 1 after power-up. The epoch is what
+keeps acks from before a reset from matching later writes.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
 
 A core reset (``rst_n``) alone is a link-down event for both engines. The chip
 must reset the switch's port for this engine together with the engine. The
@@ -47,14 +186,22 @@ by ``link_tx_credit`` pulses. Writes that were open at the reset get no host
 ack, and the host DMA must treat them as aborted and resume at a write
 boundary. A core reset drops ``cache_wr_valid`` in the middle of a write, and
 the cache controller must accept a partial burst for a write that the host
-then treats as aborted.
+then treats as aborted. ``pass_out`` is 0 while the core is in reset.
 
-After a core reset the engine keeps its ports closed for about 260 cycles while
-it clears its sequence scoreboards. It then grants its receive credits, sends
-LINK_RESET and waits for the HELD that answers it before mirroring again. Firmware sees the peer's resets in the
-PEER_RESET event. An engine's own core reset empties its log of the peer's
-records, so firmware must assume that the peer's writes acknowledged before
-that reset are not protected by this engine's log.
+After a core reset the engine keeps its ports closed for about 260 cycles
+while it clears its sequence scoreboards. It then grants its receive credits,
+sends LINK_RESET and waits for the HELD that answers it before mirroring
+again. An engine's own core reset empties its log of the peer's records, so
+firmware must assume that the peer's writes acknowledged before that reset
+are not protected by this engine's log.
+
+AXI reset alone
+~~~~~~~~~~~~~~~
+
+``aresetn`` can be asserted alone. The AXI ports accept nothing while it lasts,
+and the core keeps running with its registers unchanged. An access that was
+handed to the core just before the reset still takes effect once, and its
+response is lost with the reset.
 
 Link
 ----
@@ -111,98 +258,356 @@ reset its sequences start again at 0 while its older records stay in the log,
 so the consumer of ``replay_desc`` must keep arrival order and use the
 record's epoch field to tell the two lives apart.
 
-Test
-----
-
-The block has three modes: functional (``scan_mode`` = 0), shift (``scan_mode``
-= 1, ``scan_en`` = 1) and capture (``scan_mode`` = 1, ``scan_en`` = 0).
-``scan_mode`` must be static within a test. It has 16 scan chains from
-``scan_in[15:0]`` to ``scan_out[15:0]``, which the scan netlist's chain
-definitions describe, each with its head and tail flop on the undelayed clock.
-In both test modes the tester must change every input between 1 ns and 4 ns
-after a rising edge of ``scan_clk`` and strobe the outputs 4 ns after it. As
-for the functional ports, these times count from the mean clock arrival at
-the port registers in group 0, about 0.4 ns after the pin edge at FF and
-0.7 ns at SS. The constraints of the test modes and the hand-off SDC give
-exactly these budgets. ``scan_en`` is the exception. It reaches every scan
-flop, and groups 1 to 3 take each edge up to 2.6 ns after the pin at SS, so
-it must change either with ``scan_clk`` stopped low or between 3 ns and 4 ns
-after a rising edge. An earlier change would make the later groups take D
-on the last shift pulse. ``scan_clk`` must also stay high for at least 3 ns,
-because the lockup latches into groups 1 to 3 hold their bit for the high
-phase.
-
-Shift edges are staggered inside the block into four groups at least 250 ps
-apart at FF (at most about 2.3 ns from the first group to the last at SS), so no more
-than a quarter of the scan flops switch on one edge. On the routed block the
-mean arrivals of the four groups lie 277, 301 and 312 ps apart at FF. Each
-group's flops spread over up to 23 ps at FF, and with the 5% early and late
-derates against each other the earliest flop of a group can clock as little
-as 96 ps after the latest of the group before. The tester needs nothing
-for this, and the stagger selects never cut or add a pulse when ``scan_en`` changes
-within the window above. On the routed block, every path from ``scan_en`` meets
-setup and hold with the change anywhere in that window. Its hold slack at SS
-leaves about 1.4 ns to spare, so the window's start at 3 ns is not tight.
-Capture is a slow stuck-at capture with every group on the undelayed clock,
-and no at-speed test is planned. SRAM reads and writes are blocked in
-``scan_mode``, so the SRAMs are not tested through the chains and need their own
-test if the chip requires one.
-
-The pass-through registers are in our scan chains, so ``pass_out`` carries scan
-data in the test modes, and the cache controller must ignore it then.
-
 Pass-through
 ------------
 
 The cache controller's 576-bit write bus enters on ``pass_in`` on the lower
 third of the west edge and leaves on ``pass_out`` on the lower third of the
-east edge, exactly two ``clk`` cycles later, through two register stages. Each
-side has a 300 ps budget against the mean clock arrival at our port registers,
-so the chip's wiring on each side must deliver within 300 ps of its own launch
-or capture edge. ``pass_out`` is 0 while our core is in reset.
+east edge, two ``clk`` cycles later, through two register stages. Each side
+has a 300 ps budget, so the chip's wiring on each side must deliver within
+300 ps of its own launch or capture edge. The pass-through registers are in
+our scan chains, so ``pass_out`` carries scan data in the test modes, and the
+cache controller must ignore it then.
 
-Power and bumps
----------------
+Test
+----
 
-A first estimate of the block's functional power is about 142 mW at the typical
-corner, including 62.6 mW of SRAMs. It rests on the SRAMs' typical-only models
-and is an estimate. VDD and VSS bumps must alternate at a 50 um pitch over the
-whole block, landing on the block's M9 supply pins. Signals use M1 to M7 only,
-so M8 and M9 over the block are ours.
+The block has three modes. ``scan_mode`` must be static within a test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks
+   * - functional
+     - 0
+     - 0
+     - ``clk`` and ``aclk``
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk``, staggered into four groups
+   * - capture
+     - 1
+     - 0
+     - ``scan_clk``, every group on the undelayed clock
+
+Tester timing
+~~~~~~~~~~~~~
+
+In both test modes the tester must change every input between 1 ns and 4 ns
+after a rising edge of ``scan_clk`` and strobe the outputs 4 ns after it. As
+for the functional ports, these times count from the mean clock arrival at
+the port registers, which are all in group 0. That arrival was about 0.4 ns
+after the pin edge at FF and 0.7 ns at SS in run 22. The constraints of the
+test modes and the hand-off SDC give these budgets.
+
+``scan_en`` is the exception, because it reaches every scan flop and the later
+groups take each edge well after group 0. It must change either with
+``scan_clk`` stopped low or between 3 ns and 4 ns after a rising edge. An
+earlier change would make the later groups take D on the last shift pulse.
+``make scan-en-window`` times every path from ``scan_en`` on the routed design
+in shift and capture at FF and SS with the change anywhere in that window. In
+run 22 its worst hold slack at SS was +1,446.5 ps.
+
+``scan_clk`` must stay high for at least 4 ns. Group 3 lags group 0 by about
+2.7 ns at SS, and the lockup latch into group 3, which is transparent while
+group 0's clock is low, must stay closed until group 3 has taken its bit. The
+seven-cell delay lines of run 22 needed 3 ns. The timing of the views
+assumes the 50% waveform of a 10 ns period.
+
+Chains
+~~~~~~
+
+There are 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, with 25,966
+scan flops and 12 lockup latches. Each chain's head and tail flop is in group
+0, and its body is in one stagger group. A chain that passes from group 0
+into a later group goes through a lockup latch (``scan_lockup_N`` on chain N).
+The return to group 0 needs no latch, because the later group launches after
+group 0's edge. The lengths below come from the chain definitions of the
+read-back run, and a full load takes 1,625 shift pulses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - chains
+     - body in group
+     - length (flops)
+     - lockup latch
+   * - 0 to 3
+     - 0
+     - 1,617
+     - none
+   * - 4 to 7
+     - 1
+     - 1,625
+     - one a chain
+   * - 8 to 11
+     - 2
+     - 1,625
+     - one a chain
+   * - 12 and 14
+     - 3
+     - 1,624
+     - one a chain
+   * - 13 and 15
+     - 3
+     - 1,625
+     - one a chain
+
+The scan flops have QN only, so every flop holds the complement of the bit
+before it. The chain definitions give each flop's parity, which is 1 where
+the flop holds the ``scan_in`` bit inverted, and every hop that inverts. The
+read-back run's chains have no inverting hop. A flop line reads as follows:
+
+.. code-block:: text
+
+   chain chain_4 scan_in scan_in[4] scan_out scan_out[4] length 1625 scan_out_parity 1
+         1 u_passthru.stage[118]$_SDFF_PP0_ 0 group 0 hop 0
+     latch scan_lockup_4
+         2 u_owt.match_q[334]$_SDFF_PP0_ 1 group 1 hop 0
+
+The fields are the position, the flop, its parity, its stagger group and
+whether the hop from the previous flop's QN (or from ``scan_in``) inverts.
+``scan_out_parity`` is 1 where a bit leaves at ``scan_out`` inverted from the
+way it entered.
+
+Stagger groups
+~~~~~~~~~~~~~~
+
+Shift edges are staggered inside the block so that no more than a quarter of
+the scan flops switch on one edge. Group g takes ``scan_clk`` delayed by g
+steps of ten HB4xp67 cells, which give at least 250 ps at FF with on-chip
+variation taken against the step. The tester needs nothing for this, and the
+stagger selects never cut or add a pulse when ``scan_en`` changes within its
+window. Group 0 holds every port register and the AXI flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - group 0
+     - group 1
+     - group 2
+     - group 3
+   * - 6,492 flops
+     - 6,492 flops
+     - 6,492 flops
+     - 6,490 flops
+
+.. list-table:: Steps between groups (ps), run 22, seven-cell delay lines
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - step
+     - at the routed flops, FF
+     - at the routed flops, SS
+     - stagger sweep, FF
+     - stagger sweep, SS
+   * - 0 to 1
+     - 277
+     - 607
+     - 265
+     - 539
+   * - 1 to 2
+     - 301
+     - 607
+     - 292
+     - 607
+   * - 2 to 3
+     - 312
+     - 627
+     - 288
+     - 596
+
+The first two columns are the steps between the groups' mean clock arrivals
+at their flops (``make stagger-routed``), and the last two the steps at the
+group muxes in the sweep of the stagger selects on the routed delays
+(``make stagger-routed-sweep``).
+
+Shift and capture
+~~~~~~~~~~~~~~~~~
+
+A pattern is loaded with ``scan_mode`` and ``scan_en`` high by 1,625 pulses
+of ``scan_clk``. The tester then lowers ``scan_en`` with the clock stopped
+low, or within its window, gives one capture pulse and raises ``scan_en``
+again for the unload, which overlaps the next load. Capture is a slow
+stuck-at capture with every group on the undelayed clock, and no at-speed
+test is planned. SRAM reads and writes are blocked in ``scan_mode``, so the
+SRAMs are not tested through the chains and need their own test if the chip
+requires one.
+
+Power and IR drop
+-----------------
+
+VDD and VSS bumps alternate at a 50 um pitch over the whole block. There are
+24 of them, 4 columns by 6 rows, centred at x = 21.228 + 50 i um and y =
+27.685 + 50 j um from the lower left corner of the die, with VDD where i + j
+is even. Each bump lands on the block's M9 supply pins of its own net, which
+are 16 straps 2 um wide for each of ``VDD`` and ``VSS``. Signals use M1 to M7
+only, and M8 and M9 over the block carry the block's grid alone.
 
 The block is signed off at 3% static drop per rail at 1.25 times its
-full-rate power, measured from the bump landing sites. That limit covers the
-block's grid only. In a hierarchy the drops of the levels add, so the package,
-bumps and any chip-level grid must be budgeted on top of it.
+full-rate power, which is 2.4% at the workload's own power, and at 3% in
+shift. The drop is measured from the bump landing sites and covers the
+block's grid only. In a hierarchy the drops of the levels add, so the
+package, bumps and any chip-level grid must be budgeted on top of it.
+
+.. list-table:: Static IR drop, sign-off on run 22
+   :header-rows: 1
+   :widths: 14 30 14 12 12 18
+
+   * - case
+     - activity
+     - power
+     - VDD
+     - VSS
+     - runs
+   * - functional
+     - the bench's workload run (``test=workload``)
+     - 123.4 mW
+     - 1.77%
+     - 1.37%
+     - 24 and 27
+   * - shift
+     - the scan shift run (``test=scan_shift``), TT
+     - 66.9 mW
+     - 0.80%
+     - 0.70%
+     - 24 and 28
+
+The maps of both cases are drawn from the whole sign-off runs' own voltage
+files.
+
+SRAM views
+----------
+
+The 16 SRAMs (14 ``fakeram_256x128`` and 2 ``fakeram_256x64``) come with a
+typical Liberty view only, which serves every corner. The mode SDCs derate
+their arcs by 10% each way, twice the derate of the cells. Every figure that
+passes through an SRAM is therefore an estimate: the timing of paths into
+and out of the SRAMs in the SS and FF views, the SRAMs' share of the power
+(62.6 mW of the estimated 142 mW at TT) and the IR drop that follows from it.
+The kit's SRAMs are abstracts without layout, so the GDS view holds their
+cells empty, and the SRAM layouts must be merged into those cells by name in
+the chip's GDS.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
+``make views`` writes every view into ``build/views`` from the final routed
+database, reads each one back with a tool that consumes it and draws the IR
+maps. ``make views-files`` writes the views alone and ``make views-read-back``
+writes and reads them. The IR maps need the whole sign-off runs of both
+configurations (``make signoff``), and ``make views-ir-maps`` stops with the
+name of the missing file without them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 30 48
 
    * - view
-     - contents
+     - file
+     - read back by
    * - GDS
-     - final layout, merged with the kit's cell and SRAM layouts
-   * - LEF
-     - abstract with pins, obstructions and supply pins
+     - ``akure_mce.gds``
+     - KLayout: one top cell, outline equal to the LEF's, 16 SRAMs, no
+       cell without layout but the SRAM abstracts
+   * - LEF abstract
+     - ``akure_mce.lef``
+     - the router's LEF reader: class BLOCK, the netlist's ports as pins on
+       the die edge, ``VDD`` and ``VSS`` on M9, M1 to M9 obstructed over the
+       whole outline
    * - Liberty
-     - timing model of the block at SS (0.63 V, 100 C), TT and FF
-   * - netlist
-     - final gate-level Verilog
-   * - scan netlist
-     - scan-inserted netlist with the definitions of its 16 chains
+     - ``akure_mce_SS.lib``, ``akure_mce_TT.lib``, ``akure_mce_FF.lib``
+     - the timer, one corner a session: one cell, the netlist's ports,
+       setup, hold and clock-to-output arcs
+   * - routed netlist
+     - ``akure_mce.v``
+     - the timer, linked from the kit's Liberty, with the SPEF and each SDC
    * - SPEF
-     - parasitics extracted from the routed layout
+     - ``akure_mce.spef``
+     - the timer: every net with a load annotated
    * - SDC
-     - one per mode, ``func``, ``shift`` and ``capture``
-   * - IR maps
-     - static drop at the workload's activity and at shift activity
+     - ``akure_mce_func.sdc``, ``akure_mce_shift.sdc``,
+       ``akure_mce_capture.sdc``
+     - the timer: the same worst slacks at SS as the routed database with the
+       source constraints
+   * - scan netlist
+     - ``akure_mce_scan.v``
+     - the router, which traces its chains again
+   * - chain definitions
+     - ``akure_mce_scan_chains.txt``
+     - equal to the chains traced in the scan netlist, groups and latches as
+       in Test above
    * - scan shift simulation
-     - shift through every chain on the final netlist
-   * - routed database
-     - the database that the views come from
+     - ``akure_mce_scan_shift.log``
+     - the simulator, on the routed netlist view with the chain view: every
+       bit of all 16 chains
+   * - IR maps
+     - ``ir/func_VDD.png``, ``ir/func_VSS.png``, ``ir/shift_VDD.png``,
+       ``ir/shift_VSS.png``
+     -
+
+The netlist leaves out fill, decap and tap cells, which have no function.
+One SPEF serves SS, TT and FF, because the kit's extraction rules hold one RC
+corner, as in sign-off. The Liberty views are of the functional mode, written
+from its SDC without the driving cells, so that the chip's own drivers time
+the inputs. There ``scan_mode``, ``scan_en`` and the chain ports carry no
+arc, and neither do the inputs that the block does not use
+(``host_in_first``, ``host_in_pi[47:32]``, ``s_axi_wdata[31:11]`` and
+``s_axi_wstrb[3:2]``). Each mode's SDC stands alone, with every port budget
+set on its reference register pin, so it needs no helper script. The scan
+netlist is the placed design with its chains stitched, before the clock tree
+and repair.
+
+The views were built and read back on the layout with ten-cell delay lines
+and the test clock delay buffers kept from repair
+(``build/views/read_back/summary.txt``). All 49 checks passed. The timer
+found the same worst slacks at SS from the views as from the database: func
+setup +14.1 ps and hold +44.3 ps, shift hold +14.9 ps and capture hold
++25.6 ps. A copy of the LEF with its obstructions cut out, and a copy of the
+SPEF without 200 of its nets, each made the read-back fail. Truncated copies
+of the GDS, the LEF and the SPEF stop their readers. The IR maps of this
+layout were not drawn, since its whole sign-off runs have not been made.
+
+Open items
+----------
+
+The block is not signed off. Both sign-off configurations end in SIGNOFF OPEN
+(runs 27 and 28, on run 22). 24 checks pass in each, and the four timing-audit
+checks (sdc, exceptions, clocks and constrained) stay open in both. In a
+whole run the audit searches from each of the block's 3,390 port bits alone,
+twice, and in shift mode, where no input reaches a timed check, one search takes about 7 s
+in the sign-off command's timer (under 3 ms in the flow's), so the shift
+audit needs about 13 hours and stops at its time-out. This is a limit of the
+command on this design. On the routed design, ``make routed-clock-check``,
+``make routed-setup-check``, ``make scan-en-window`` and
+``make stagger-routed`` stand in for those checks, and the early sign-off
+passes sdc, exceptions and constrained in all three modes on the placed
+design.
+
+The figures of run 22 in these notes (the steps, the ``scan_en`` window and
+the IR drop) come from the layout with seven-cell delay lines, and the final
+run's figures replace them. The IR maps need that run's whole sign-off.
+
+These weaknesses are known and left:
+
+* The AXI group's flops lie 37 ps to 40 ps from group 0 at SS in the test
+  modes (review finding L3). Keeping the test clock delay buffers from repair
+  did not remove the offset (run 25).
+* With the early delays of the routed SDF, the first stagger step at FF was
+  245 ps in run 22 (review finding L5). The ten-cell delay lines are the fix.
+* The SRAM views are typical only, so paths and power through the SRAMs are
+  estimates (see SRAM views).
+* The equivalence checker and the sign-off command's RTL check take the RTL's
+  x values as free, and 128 compare points rest on random cycles.
+* Two mutants survive. One is equivalent, and the other changes
+  ``host_ack_tag`` and ``host_ack_queue`` only while ``host_ack_valid`` is
+  low, where the interface defines no value.
+* The pipeline model picks the entry to release from the present state, while
+  the RTL searches a cycle behind.

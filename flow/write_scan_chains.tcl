@@ -1,7 +1,17 @@
-# Scan chain definitions traced from a saved database (ODB_IN) into CHAINS_OUT
+# Scan chain definitions traced from a saved database (ODB_IN) or a linked netlist into CHAINS_OUT
 
-read_db $::env(ODB_IN)
+# Without ODB_IN the design must already be loaded, as from a netlist.
+if {[info exists ::env(ODB_IN)]} {
+    read_db $::env(ODB_IN)
+    set source [file tail $::env(ODB_IN)]
+} else {
+    set source [file tail $::env(NETLIST_IN)]
+}
 set block [ord::get_db_block]
+if {$block eq "NULL"} {
+    utl::error FLW 530 "no design is loaded"
+}
+set detail [expr {[info exists ::env(CHAINS_DETAIL)] && $::env(CHAINS_DETAIL)}]
 
 proc is_scan_flop {inst} {
     return [string match SDFH* [[$inst getMaster] getName]]
@@ -58,6 +68,69 @@ proc next_stop {net parity} {
     return [lindex $found 0]
 }
 
+# Stagger group of every scan flop
+# The clock is followed forward from each group's mode mux through every cell
+# but flops, latches and macros, and through a clock gate only from its CLK
+# pin. The AXI group takes the undelayed test clock, so its flops count as
+# group 0.
+proc clocked_flops {root_net} {
+    set flops {}
+    set seen [dict create [$root_net getName] 1]
+    set nets [list $root_net]
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set pin [[$iterm getMTerm] getName]
+            if {[is_scan_flop $inst]} {
+                if {$pin eq "CLK"} { lappend flops [$inst getName] }
+                continue
+            }
+            set is_gate [string match ICG* [$master getName]]
+            if {$is_gate && $pin ne "CLK"} continue
+            if {!$is_gate && ([$master isSequential] || [$master isBlock])} continue
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal]} continue
+                set next [$output getNet]
+                if {$next eq "NULL" || [dict exists $seen [$next getName]]} continue
+                dict set seen [$next getName] 1
+                lappend nets $next
+            }
+        }
+    }
+    return $flops
+}
+
+set group_of {}
+if {$detail} {
+    set roots {
+        0 {u_clk_rst.g_group\[0\].u_mode_mux.u_mux}
+        1 {u_clk_rst.g_group\[1\].u_mode_mux.u_mux}
+        2 {u_clk_rst.g_group\[2\].u_mode_mux.u_mux}
+        3 {u_clk_rst.g_group\[3\].u_mode_mux.u_mux}
+        0 {u_clk_rst.u_axi_mode_mux.u_mux}
+    }
+    foreach {group mux} $roots {
+        set inst [$block findInst $mux]
+        if {$inst eq "NULL"} {
+            utl::error FLW 538 "clock mux $mux of group $group is not in the design"
+        }
+        set root [[$inst findITerm Y] getNet]
+        if {$root eq "NULL"} {
+            utl::error FLW 539 "clock mux $mux of group $group drives no net"
+        }
+        foreach flop [clocked_flops $root] {
+            if {[dict exists $group_of $flop]} {
+                utl::error FLW 540 "$flop is clocked from the muxes of groups [dict get $group_of $flop] and $group"
+            }
+            dict set group_of $flop $group
+        }
+    }
+}
+
 set instance_count [llength [$block getInsts]]
 set chains {}
 set total 0
@@ -71,6 +144,7 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
     set parity 0
     set length 0
     while {1} {
+        set arriving $parity
         lassign [next_stop $net $parity] kind name parity latches
         foreach latch $latches {
             lappend entries "  latch $latch"
@@ -78,7 +152,14 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
         }
         if {$kind eq "port"} break
         incr length
-        lappend entries [format "  %5d %s %d" $length [string map {\\ ""} $name] $parity]
+        set entry [format "  %5d %s %d" $length [string map {\\ ""} $name] $parity]
+        if {$detail} {
+            if {![dict exists $group_of $name]} {
+                utl::error FLW 541 "chain $chain: $name is below no group's clock mux"
+            }
+            append entry [format " group %d hop %d" [dict get $group_of $name] [expr {$parity ^ $arriving}]]
+        }
+        lappend entries $entry
         set flop [$block findInst $name]
         set net [[$flop findITerm QN] getNet]
         if {$net eq "NULL"} {
@@ -109,9 +190,13 @@ if {$flops != $total} {
 }
 
 set out [open $::env(CHAINS_OUT) w]
-puts $out "# Scan chains of [$block getName], written by flow/write_scan_chains.tcl from [file tail $::env(ODB_IN)]"
+puts $out "# Scan chains of [$block getName], written by flow/write_scan_chains.tcl from $source"
 puts $out "# A flop's parity is 1 where it loads the scan_in bit inverted (the scan flops have QN only)."
 puts $out "# Lockup latches are listed in place and are not counted in the length."
+if {$detail} {
+    puts $out "# After the parity come the flop's stagger group and whether the hop into its SI inverts"
+    puts $out "# (hop 1), counted from scan_in or from the QN of the flop before."
+}
 foreach entry $chains {
     lassign $entry chain length parity entries
     puts $out ""
@@ -121,3 +206,10 @@ foreach entry $chains {
 }
 close $out
 puts "Scan chains: [llength $chains] chains, $total flops, $latch_count lockup latches, written to $::env(CHAINS_OUT)"
+if {$detail} {
+    set counts {}
+    dict for {flop group} $group_of { dict incr counts $group }
+    foreach group [lsort [dict keys $counts]] {
+        puts "Stagger group $group: [dict get $counts $group] flops"
+    }
+}
