@@ -14,7 +14,7 @@ include tools/targets.mk
 include tools/views.mk
 include tools/stagger_layout.mk
 
-.PHONY: all lint test model model-check check-floorplan signoff-quick signoff ir-maps ci
+.PHONY: all lint test model model-check check-floorplan floorplan-picture signoff-quick signoff ir-maps ci
 
 all: finish routed-def routed-timing
 
@@ -37,25 +37,32 @@ model-check: bench-trace
 check-floorplan: placed-def
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk
 
+# The README's floorplan picture, from the placed DEF
+floorplan-picture: placed-def
+	python3 scripts/floorplan_picture.py --def $(PLACED_DEF) --out doc/floorplan.png
+
 # Function checks of the sign-off command, both configurations
 signoff-quick:
 	signoff run signoff/akure_mce.toml --only lock,design,bench --out build/signoff/quick_func
 	signoff run signoff/akure_mce_shift.toml --only lock,design,bench --out build/signoff/quick_shift
 
-# The whole sign-off of both configurations, one at a time, the project's own
-# checks on the routed design, the IR maps of both runs and the hand-off views
+# The whole sign-off of both configurations, side by side since each takes
+# about 4 h, then the project's own checks on the routed design, the IR maps
+# of both runs and the hand-off views
 signoff: finish routed-def
-	signoff run signoff/akure_mce.toml -j $(THREADS)
-	signoff run signoff/akure_mce_shift.toml -j $(THREADS)
-	$(MAKE) routed-setup-check routed-clock-check check-targets stagger-routed stagger-routed-sweep scan-en-window scan-shift fourstate-routed ir-maps views
+	@mkdir -p build/signoff
+	@status=0; \
+	signoff run signoff/akure_mce.toml -j $(THREADS) > build/signoff/akure_mce.log 2>&1 & func=$$!; \
+	sleep 60; \
+	signoff run signoff/akure_mce_shift.toml -j $(THREADS) > build/signoff/akure_mce_shift.log 2>&1 & shift=$$!; \
+	wait $$func || status=1; wait $$shift || status=1; \
+	tail -1 build/signoff/akure_mce.log build/signoff/akure_mce_shift.log; \
+	$(MAKE) routed-setup-check routed-clock-check check-targets stagger-routed stagger-routed-sweep scan-en-window scan-shift fourstate-routed views \
+		|| status=1; \
+	exit $$status
 
 # IR-drop maps of both sign-off runs, from their own voltage files
-IR_FUNC_RUN ?= build/signoff/akure_mce
-IR_SHIFT_RUN ?= build/signoff/akure_mce_shift
-
-ir-maps:
-	python3 scripts/ir_map.py --signoff $(IR_FUNC_RUN) --out build/ir_maps --name func
-	python3 scripts/ir_map.py --signoff $(IR_SHIFT_RUN) --out build/ir_maps --name shift
+ir-maps: views-ir-maps
 
 ci:
 	bash .ci/run
