@@ -22,15 +22,11 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
 
 # In shift the tester changes its inputs between 1 ns and 4 ns after a scan
-# clock edge, and strobes the outputs at 4 ns.
+# clock edge, and strobes the outputs at 4 ns. Shift mode only moves the
+# chains, so the crossing check does not search it and it needs no crossing
+# of its own.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [1.0, 4.0]
 output_ns = [0.0, 4.0]
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "por_n", "aresetn", "failover_req"]
-modes = ["shift"]
-reason = "in the test modes the resets bypass their synchronizers and the tester drives them and failover_req in step with scan_clk"
