@@ -6,30 +6,38 @@ const
   RING_SLOTS: 3;
   SEQUENCES: 2;
   LINK_RESETS: 1;
+  DRAIN_CYCLES: 60;
+  DRAIN_CHECK: true;
 
   -- set false to show the counterexample each one answers
   SCOREBOARD_BYPASS: true;
   WRITE_BACK_STALL: true;
   EXCLUDE_FREEING: true;
   ABORT_SAME_CYCLE_SEND: true;
-  ACK_RECHECK: true;
+  ABORT_QUIET: true;
+  SEARCH_SKIPS_PICKS: true;
+  CANDIDATES_SKIP_LEAVING: true;
+
+  -- false as the RTL has it, where a slow pick made in the abort cycle leaves with status 0
+  ABORT_ENDS_PICK: false;
 
 type
   Entry: 0..ENTRIES-1;
+  Slot: 0..ENTRIES;
   Volume: 0..1;
   Queue: 0..QUEUES-1;
   Sequence: 0..SEQUENCES-1;
   Word: array [Volume] of Sequence;
 
-  -- FREEING is the cycle between the release on the host ack port and the free in the table
-  EntryState: enum { FREE, READY, SENT, ACKED, ABORTING, FREEING };
+  -- RELEASED and FREEING are the two cycles between the release decision and the free in the table
+  EntryState: enum { FREE, READY, SENT, ENDED, RELEASED, FREEING };
 
   TableEntry: record
     state: EntryState;
+    acked: boolean;
     queue: Queue;
     volume: Volume;
     sequence: Sequence;
-    epoch: boolean;
     match: array [Entry] of boolean;
     youngest_valid: boolean;
     youngest: Entry;
@@ -57,12 +65,14 @@ type
     stale: boolean;
   end;
 
-  AckStage: record
+  AckCheck: record
     valid: boolean;
     entry: Entry;
-    hit: boolean;
+    equal: boolean;
     stale: boolean;
   end;
+
+  Candidates: array [Entry] of boolean;
 
   -- environment input of one cycle: 0 none, 1 guard fail, 2.. good write (queue, volume)
   Arrival: 0..1 + 2 * QUEUES;
@@ -72,6 +82,7 @@ var
   older: array [Entry] of array [Entry] of boolean;
   ring_used: array [Queue] of 0..RING_SLOTS;
   insert_wait: boolean;
+  ring_write: boolean;
 
   scoreboard: Word;
   read_stage: Lookup;
@@ -83,11 +94,19 @@ var
 
   epoch: boolean;
   acks: array [Entry] of AckToken;
-  ack_stage: AckStage;
+  ack_check: AckCheck;
   resets_left: 0..LINK_RESETS;
+  abort_in: 0..3;
+
+  abort_pending: Candidates;
+  slow_candidates: Candidates;
+  abort_candidates: Candidates;
+  slow_pick: Slot;
+  abort_pick: Slot;
+  release: Slot;
+  release_abort: boolean;
 
   head: Arrival;
-  calm: boolean;
   issued: array [Volume] of Sequence;
   doomed: array [Entry] of boolean;
 
@@ -102,8 +121,18 @@ begin
   return table[e].state != FREE;
 end;
 
+function lowest(c: Candidates): Slot;
+begin
+  for i: Entry do
+    if c[i] then
+      return i;
+    end;
+  end;
+  return ENTRIES;
+end;
+
 -- the entry written by this cycle's insert takes its match vector from the compare, not from the clear
-procedure free_slot(e: Entry; inserted: 0..ENTRIES);
+procedure free_slot(e: Entry; inserted: Slot);
 begin
   assert table[e].state = FREEING "entry freed twice";
   for i: Entry do
@@ -128,6 +157,9 @@ begin
     table[e].state := FREE;
     acks[e].valid := false;
     doomed[e] := false;
+    abort_pending[e] := false;
+    slow_candidates[e] := false;
+    abort_candidates[e] := false;
     for j: Entry do
       older[e][j] := false;
     end;
@@ -136,6 +168,7 @@ begin
     ring_used[q] := 0;
   end;
   insert_wait := false;
+  ring_write := false;
   for v: Volume do
     scoreboard[v] := 0;
     issued[v] := 0;
@@ -150,38 +183,46 @@ begin
   write_back_valid := false;
   write_back_due := false;
   epoch := false;
-  undefine ack_stage;
-  ack_stage.valid := false;
+  undefine ack_check;
+  ack_check.valid := false;
   resets_left := LINK_RESETS;
+  abort_in := 0;
+  slow_pick := ENTRIES;
+  abort_pick := ENTRIES;
+  release := ENTRIES;
+  release_abort := false;
   head := 0;
-  calm := false;
 end;
 
-ruleset arrival: Arrival; ack_choice: 0..ENTRIES; send: boolean; link_reset: boolean do
-rule "clock"
-  (arrival = 0 | (head = 0 & !calm))
-  & (ack_choice = 0 | acks[ack_choice - 1].valid)
-  & (!link_reset | (resets_left > 0 & !calm))
-==>
+procedure cycle(arrival: Arrival; ack_choice: 0..ENTRIES; send: boolean; link_reset: boolean);
 var before: array [Entry] of TableEntry;
-var freeing: 0..ENTRIES;
-var released: 0..ENTRIES;
-var inserted: 0..ENTRIES;
-var sent: 0..ENTRIES;
+var pending: Candidates;
+var search: Candidates;
+var freeing: Slot;
+var inserted: Slot;
+var leaving: Slot;
+var sent: Slot;
 var taken: 0..ENTRIES + 3;
 var queue: Queue;
 var volume: Volume;
 var base: Word;
 var issuing: boolean;
+var hit: boolean;
+var fast: boolean;
+var aborting: boolean;
+var picked: boolean;
+var slow_before: Slot;
+var abort_before: Slot;
 var n: Entry;
 var e: Entry;
 begin
   before := table;
+  aborting := abort_in = 1;
   if arrival != 0 then
     head := arrival;
   end;
 
-  -- table free, a cycle after the release
+  -- table free, two cycles after the release decision
   freeing := ENTRIES;
   for i: Entry do
     if before[i].state = FREEING then
@@ -189,24 +230,64 @@ begin
     end;
   end;
 
-  -- host ack port: one per cycle, aborts first, then releases, then a guard fail
-  released := ENTRIES;
-  for i: Entry do
-    if released = ENTRIES & before[i].state = ABORTING then
-      released := i;
+  -- ACK check, second cycle: entry state, mark and the fast release
+  hit := false;
+  fast := false;
+  if ack_check.valid then
+    e := ack_check.entry;
+    hit := before[e].state = SENT & ack_check.equal & !(ABORT_QUIET & aborting);
+    fast := hit & !before[e].acked & !abort_pending[e] & forall j: Entry do !before[e].match[j] end;
+  end;
+
+  -- Release choice: abort pick, then slow pick, then the fresh ACK. The ring read port is taken by the
+  -- descriptor write in the cycle after each insert, and a release waits for it.
+  leaving := ENTRIES;
+  picked := abort_pick != ENTRIES | slow_pick != ENTRIES;
+  slow_before := slow_pick;
+  abort_before := abort_pick;
+  if !ring_write then
+    if abort_pick != ENTRIES then
+      leaving := abort_pick;
+    elsif slow_pick != ENTRIES then
+      leaving := slow_pick;
+    elsif fast then
+      leaving := ack_check.entry;
     end;
   end;
-  for i: Entry do
-    if released = ENTRIES & before[i].state = ACKED & forall j: Entry do !before[i].match[j] end then
+  if leaving != ENTRIES then
+    assert before[leaving].state = SENT | before[leaving].state = ENDED "release of an entry not open or already released";
+    if abort_pick != ENTRIES then
+      assert before[leaving].state = ENDED "status 3 release of a write not ended";
+    else
+      assert before[leaving].acked | before[leaving].state = ENDED | fast "status 0 release of a write not acked";
+    end;
+  end;
+
+  -- released entry on the host ack port, ring slot freed
+  if release != ENTRIES then
+    e := release;
+    assert before[e].state = RELEASED "entry freed twice";
+    if !release_abort then
       for j: Entry do
-        assert !(open_entry(j) & older[j][i] & overlaps(before[j], before[i].volume))
+        assert !(before[j].state != FREE & older[j][e] & overlaps(before[j], before[e].volume))
           "host ack ahead of an earlier overlapping write";
       end;
-      assert !doomed[i] "write ended by LINK_RESET acknowledged OK";
-      released := i;
+      assert !doomed[e] "write ended by LINK_RESET acknowledged OK";
+    end;
+    assert ring_used[before[e].queue] > 0 "ring slot freed twice";
+    ring_used[before[e].queue] := ring_used[before[e].queue] - 1;
+    table[e].state := FREEING;
+    doomed[e] := false;
+    if acks[e].valid then
+      acks[e].stale := true;
+    end;
+    if ack_check.valid & ack_check.entry = e then
+      ack_check.stale := true;
     end;
   end;
-  if released = ENTRIES & head = 1 then
+
+  -- guard-fail ack only while the table has nothing on the way to the port
+  if head = 1 & freeing = ENTRIES & abort_pick = ENTRIES & slow_pick = ENTRIES & !ack_check.valid then
     head := 0;
   end;
 
@@ -245,6 +326,7 @@ begin
     assert before[n].state = FREE "entry taken twice";
     inserted := n;
     table[n].state := READY;
+    table[n].acked := false;
     table[n].queue := landing.queue;
     table[n].volume := landing.volume;
     table[n].sequence := landing.sequence;
@@ -262,20 +344,8 @@ begin
       end;
     end;
   end;
+  ring_write := landing.valid;
 
-  -- release: ring slot back now, entry freed in the next cycle
-  if released != ENTRIES then
-    assert ring_used[before[released].queue] > 0 "ring slot freed twice";
-    ring_used[before[released].queue] := ring_used[before[released].queue] - 1;
-    table[released].state := FREEING;
-    doomed[released] := false;
-    if acks[released].valid then
-      acks[released].stale := true;
-    end;
-    if ack_stage.valid & ack_stage.entry = released then
-      ack_stage.stale := true;
-    end;
-  end;
   if freeing != ENTRIES then
     free_slot(freeing, inserted);
   end;
@@ -325,25 +395,24 @@ begin
   end;
   insert_wait := issuing;
 
-  -- remote ack: compare in this cycle, mark in the next
-  if ack_stage.valid & ack_stage.hit then
-    e := ack_stage.entry;
-    if before[e].state = SENT | (!ACK_RECHECK & before[e].state = ABORTING) then
-      assert !ack_stage.stale "ACK released a write it was not sent for";
-      table[e].state := ACKED;
-    end;
+  -- ACK mark, and the ACK check's first cycle: sequence and epoch compared, the epoch as it is after
+  -- this cycle's step
+  if hit then
+    assert !ack_check.stale "ACK released a write it was not sent for";
+    table[ack_check.entry].acked := true;
   end;
   if ack_choice != 0 then
     e := ack_choice - 1;
-    ack_stage.valid := true;
-    ack_stage.entry := e;
-    ack_stage.hit := before[e].state = SENT & before[e].sequence = acks[e].sequence & before[e].epoch = acks[e].epoch;
-    ack_stage.stale := acks[e].stale;
+    ack_check.valid := true;
+    ack_check.entry := e;
+    ack_check.equal := before[e].state != FREE & before[e].sequence = acks[e].sequence
+                       & acks[e].epoch = (epoch != aborting);
+    ack_check.stale := acks[e].stale;
     undefine acks[e];
     acks[e].valid := false;
   else
-    undefine ack_stage;
-    ack_stage.valid := false;
+    undefine ack_check;
+    ack_check.valid := false;
   end;
 
   -- Transmit in insert order. It comes after the ack intake, which takes the token owed at the start of
@@ -358,7 +427,6 @@ begin
     end;
     if sent != ENTRIES then
       table[sent].state := SENT;
-      table[sent].epoch := epoch;
       acks[sent].valid := true;
       acks[sent].sequence := table[sent].sequence;
       acks[sent].epoch := epoch;
@@ -366,34 +434,198 @@ begin
     end;
   end;
 
-  -- LINK_RESET from the peer ends every write whose header has left
+  -- A LINK_RESET taken from the peer ends, three cycles later, every write whose header has left,
+  -- except a release already decided. A fresh ACK checked in the abort cycle decides nothing.
   if link_reset then
     resets_left := resets_left - 1;
+    abort_in := 3;
+  elsif abort_in > 0 then
+    abort_in := abort_in - 1;
+  end;
+  -- The RTL keeps the acked bit of an ended entry, but an ended entry is never a slow candidate, so
+  -- clearing it here only merges states.
+  if aborting then
     epoch := !epoch;
     for i: Entry do
-      if table[i].state = SENT | table[i].state = ACKED then
-        table[i].state := ABORTING;
+      if before[i].state = SENT & !(i = leaving & picked) then
         doomed[i] := true;
+        if i != leaving then
+          table[i].state := ENDED;
+          table[i].acked := false;
+        end;
       end;
-    end;
-    if sent != ENTRIES & !ABORT_SAME_CYCLE_SEND then
-      table[sent].state := SENT;
     end;
     if sent != ENTRIES then
       doomed[sent] := true;
+      if ABORT_SAME_CYCLE_SEND then
+        table[sent].state := ENDED;
+        table[sent].acked := false;
+      end;
     end;
   end;
+
+  -- Candidate lists, registered from this cycle's table and searched in the next cycle. The picks are
+  -- registered too, so a release is named two cycles after the state it was found in.
+  for i: Entry do
+    pending[i] := abort_pending[i]
+                  | (aborting & before[i].state != FREE
+                     & (before[i].state = SENT | (ABORT_SAME_CYCLE_SEND & i = sent)));
+    if CANDIDATES_SKIP_LEAVING & (i = leaving | before[i].state = RELEASED | before[i].state = FREEING) then
+      pending[i] := false;
+    end;
+  end;
+  for i: Entry do
+    search[i] := slow_candidates[i] & !(SEARCH_SKIPS_PICKS & (i = slow_before | i = abort_before))
+                 & !(ABORT_ENDS_PICK & pending[i]);
+  end;
+  slow_pick := lowest(search);
+  for i: Entry do
+    search[i] := abort_candidates[i] & !(SEARCH_SKIPS_PICKS & (i = abort_before | i = slow_before));
+  end;
+  abort_pick := lowest(search);
+  for i: Entry do
+    slow_candidates[i] := before[i].state != FREE & before[i].acked & !pending[i]
+                          & forall j: Entry do !before[i].match[j] end
+                          & !(CANDIDATES_SKIP_LEAVING
+                              & (i = leaving | before[i].state = RELEASED | before[i].state = FREEING));
+    abort_candidates[i] := pending[i] & before[i].state != FREE;
+  end;
+  abort_pending := pending;
+
+  if leaving != ENTRIES then
+    table[leaving].state := RELEASED;
+    release_abort := abort_before != ENTRIES;
+  else
+    release_abort := false;
+  end;
+  release := leaving;
+end;
+
+function drained(): boolean;
+begin
+  return head = 0 & abort_in = 0 & !read_stage.valid & !capture_stage.valid & !landing.valid & !write_back_due
+         & !ring_write & !ack_check.valid & slow_pick = ENTRIES & abort_pick = ENTRIES
+         & forall e: Entry do
+             !open_entry(e) & !acks[e].valid & !slow_candidates[e] & !abort_candidates[e]
+           end;
+end;
+
+ruleset arrival: Arrival; ack_choice: 0..ENTRIES; send: boolean; link_reset: boolean do
+rule "clock"
+  (arrival = 0 | head = 0)
+  & (ack_choice = 0 | (acks[ack_choice - 1].valid & !(ABORT_QUIET & (link_reset | abort_in > 1))))
+  & (!link_reset | (resets_left > 0 & abort_in = 0))
+==>
+begin
+  cycle(arrival, ack_choice, send, link_reset);
 end;
 end;
 
--- Once calm, nothing more arrives and no link reset comes. The clock rule is always enabled, so stuck
--- detection never fires in this model. The liveness property below requires instead that a calm, drained
--- state can be reached from every state.
-rule "environment calms"
-  !calm
+-- From every state, the run with no more arrivals or link resets, every header sent and every owed ACK
+-- delivered at once, must drain within DRAIN_CYCLES. The run is taken inside the rule and the state put
+-- back, so no state is added.
+rule "drain"
+  DRAIN_CHECK
 ==>
+var saved_table: array [Entry] of TableEntry;
+var saved_older: array [Entry] of array [Entry] of boolean;
+var saved_ring_used: array [Queue] of 0..RING_SLOTS;
+var saved_insert_wait: boolean;
+var saved_ring_write: boolean;
+var saved_scoreboard: Word;
+var saved_read_stage: Lookup;
+var saved_capture_stage: Lookup;
+var saved_landing: Landing;
+var saved_write_back: Word;
+var saved_write_back_valid: boolean;
+var saved_write_back_due: boolean;
+var saved_epoch: boolean;
+var saved_acks: array [Entry] of AckToken;
+var saved_ack_check: AckCheck;
+var saved_resets_left: 0..LINK_RESETS;
+var saved_abort_in: 0..3;
+var saved_abort_pending: Candidates;
+var saved_slow_candidates: Candidates;
+var saved_abort_candidates: Candidates;
+var saved_slow_pick: Slot;
+var saved_abort_pick: Slot;
+var saved_release: Slot;
+var saved_release_abort: boolean;
+var saved_head: Arrival;
+var saved_issued: array [Volume] of Sequence;
+var saved_doomed: array [Entry] of boolean;
+var choice: 0..ENTRIES;
 begin
-  calm := true;
+  saved_table := table;
+  saved_older := older;
+  saved_ring_used := ring_used;
+  saved_insert_wait := insert_wait;
+  saved_ring_write := ring_write;
+  saved_scoreboard := scoreboard;
+  saved_read_stage := read_stage;
+  saved_capture_stage := capture_stage;
+  saved_landing := landing;
+  saved_write_back := write_back;
+  saved_write_back_valid := write_back_valid;
+  saved_write_back_due := write_back_due;
+  saved_epoch := epoch;
+  saved_acks := acks;
+  saved_ack_check := ack_check;
+  saved_resets_left := resets_left;
+  saved_abort_in := abort_in;
+  saved_abort_pending := abort_pending;
+  saved_slow_candidates := slow_candidates;
+  saved_abort_candidates := abort_candidates;
+  saved_slow_pick := slow_pick;
+  saved_abort_pick := abort_pick;
+  saved_release := release;
+  saved_release_abort := release_abort;
+  saved_head := head;
+  saved_issued := issued;
+  saved_doomed := doomed;
+
+  for step: 1..DRAIN_CYCLES do
+    if !drained() then
+      choice := 0;
+      if !(ABORT_QUIET & abort_in > 1) then
+        for e: Entry do
+          if choice = 0 & acks[e].valid then
+            choice := e + 1;
+          end;
+        end;
+      end;
+      cycle(0, choice, true, false);
+    end;
+  end;
+  assert drained() "deadlock";
+
+  table := saved_table;
+  older := saved_older;
+  ring_used := saved_ring_used;
+  insert_wait := saved_insert_wait;
+  ring_write := saved_ring_write;
+  scoreboard := saved_scoreboard;
+  read_stage := saved_read_stage;
+  capture_stage := saved_capture_stage;
+  landing := saved_landing;
+  write_back := saved_write_back;
+  write_back_valid := saved_write_back_valid;
+  write_back_due := saved_write_back_due;
+  epoch := saved_epoch;
+  acks := saved_acks;
+  ack_check := saved_ack_check;
+  resets_left := saved_resets_left;
+  abort_in := saved_abort_in;
+  abort_pending := saved_abort_pending;
+  slow_candidates := saved_slow_candidates;
+  abort_candidates := saved_abort_candidates;
+  slow_pick := saved_slow_pick;
+  abort_pick := saved_abort_pick;
+  release := saved_release;
+  release_abort := saved_release_abort;
+  head := saved_head;
+  issued := saved_issued;
+  doomed := saved_doomed;
 end;
 
 -- properties
@@ -444,6 +676,3 @@ invariant "age order is strict"
     !older[i][i] & forall j: Entry do !(older[i][j] & older[j][i]) & (!older[i][j] | (open_entry(i) & open_entry(j))) end
   end;
 
-liveness "deadlock"
-  calm & head = 0 & forall e: Entry do !open_entry(e) end & !read_stage.valid & !capture_stage.valid & !landing.valid
-  & !write_back_due & !ack_stage.valid & forall e: Entry do !acks[e].valid end;
