@@ -139,8 +139,12 @@ routed-def:
 # Early sign-off on the placed design
 .PHONY: early
 early: placed-def
-	signoff run signoff/akure_mce.toml -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD_DIR)/early
-	signoff run signoff/akure_mce_shift.toml -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD_DIR)/early_shift
+	@status=0; \
+	signoff run signoff/akure_mce.toml -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD_DIR)/early > $(BUILD_DIR)/early.log 2>&1 & func=$$!; \
+	signoff run signoff/akure_mce_shift.toml -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD_DIR)/early_shift > $(BUILD_DIR)/early_shift.log 2>&1 & shift=$$!; \
+	wait $$func || status=1; wait $$shift || status=1; \
+	cat $(BUILD_DIR)/early.log $(BUILD_DIR)/early_shift.log; \
+	exit $$status
 
 # Picture of the placed design
 .PHONY: picture
