@@ -20,4 +20,5 @@ check-targets:
 		|| (tail -20 $(TARGETS_DIR)/dump_floorplan.log; exit 1)
 	set -o pipefail; python3 $(PROJECT_DIR)/scripts/check_targets.py --dump $(TARGETS_DIR)/akure_mce.dump \
 		--placed-dump $(TARGETS_DIR)/akure_mce_placed.dump --floorplan-dump $(TARGETS_DIR)/akure_mce_floorplan.dump \
+		--pending $(PROJECT_DIR)/signoff/pending \
 		--config $(PROJECT_DIR)/flow/config.mk | tee $(TARGETS_DIR)/check_targets.txt
