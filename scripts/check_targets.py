@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Hold a saved layout stage to the specification's targets that sign-off does not measure.
 
-Usage: check_targets.py --dump FILE --config CONFIG_MK [--floorplan-dump FILE] [--placed-dump FILE]
-The dump is written by scripts/targets_dump.tcl. Exits 1 on any miss or on an
-input that cannot be read.
+Usage: check_targets.py --dump FILE --config CONFIG_MK [--floorplan-dump FILE] [--placed-dump FILE] [--pending FILE]
+The dump is written by scripts/targets_dump.tcl. Exits 1 on any miss that the
+pending list does not name, on a pending row under which nothing fails, or on
+an input that cannot be read. A miss is named by its target in lower case with
+dashes and no colon, such as hold-buffers.
 """
 import argparse
 import math
@@ -288,29 +290,62 @@ def check(design, frozen, placed=None, floorplan=None):
     return results, notes
 
 
+def target_key(text):
+    return re.sub(r"[^a-z0-9]+", "-", text.split(":", 1)[0].lower()).strip("-")
+
+
+def read_pending(path):
+    """{key: reason} of the rows that belong to this script: keys without a colon."""
+    rows = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            fields = text.split(None, 1)
+            if len(fields) < 2:
+                raise DumpError(f"{path}:{number}: row '{fields[0]}' has no reason")
+            if ":" not in fields[0]:
+                rows[fields[0]] = fields[1]
+    return rows
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__.strip().splitlines()[0])
     parser.add_argument("--dump", required=True, help="dump of a saved stage (scripts/targets_dump.tcl)")
     parser.add_argument("--config", required=True, help="layout settings (flow/config.mk)")
     parser.add_argument("--placed-dump", help="dump of the placed stage, for its utilization")
     parser.add_argument("--floorplan-dump", help="dump of the floorplan after the scan swap, for the utilization target")
+    parser.add_argument("--pending", help="the pending list, whose rows without a colon may name a miss")
     args = parser.parse_args(argv)
     try:
         frozen = read_config(args.config).get("RTL_FROZEN", "0") == "1"
         placed = read_dump(args.placed_dump) if args.placed_dump else None
         floorplan = read_dump(args.floorplan_dump) if args.floorplan_dump else None
         results, notes = check(read_dump(args.dump), frozen, placed, floorplan)
+        pending = read_pending(args.pending) if args.pending else {}
     except (OSError, DumpError, KeyError, ValueError, ZeroDivisionError) as error:
         print(f"FAIL: cannot read the inputs: {error}")
         print("0 passed, 1 failed")
         return 1
     for note in notes:
         print(f"REPORT {note}")
+    passed = failed = listed = 0
     for ok, text in results:
-        print(f"{'PASS' if ok else 'FAIL'} {text}")
-    passed = sum(1 for ok, text in results if ok)
-    failed = len(results) - passed
-    print(f"{passed} passed, {failed} failed")
+        key = target_key(text)
+        if ok:
+            passed += 1
+            print(f"PASS {text}")
+            if key in pending:
+                failed += 1
+                print(f"FAIL {key}: the pending row names a target that is met; remove it")
+        elif key in pending:
+            listed += 1
+            print(f"OPEN {text} (pending: {pending[key]})")
+        else:
+            failed += 1
+            print(f"FAIL {text}")
+    print(f"{passed} passed, {failed} failed" + (f", {listed} open (pending)" if listed else ""))
     return 1 if failed else 0
 
 

@@ -123,3 +123,26 @@ def test_placed_and_routed_utilization_are_reports():
     assert "REPORT placed utilization: 65.0%" in result.stdout, result.stdout
     assert "REPORT routed utilization: 87.0%" in result.stdout
     assert "PASS netlist utilization: 64.0%" in result.stdout
+
+
+def test_pending_row_opens_a_miss(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("akure_mce:slack:setup/func/SS  another script's row\n"
+                       "hold-buffers                    over the limit, cause not found\n")
+    bad_hold = edited(tmp_path, ("hold1 BUFx2_ASAP7_75t_R CORE 1.00000", "hold1 BUFx2_ASAP7_75t_R CORE 2.00000"))
+    result = subprocess.run([sys.executable, str(SCRIPT), "--dump", str(bad_hold), "--config", str(CASES / "frozen.mk"),
+                             "--floorplan-dump", str(CASES / "floorplan.dump"), "--pending", str(pending)],
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout
+    assert "OPEN hold buffers: 8.00%" in result.stdout
+    assert "7 passed, 0 failed, 1 open (pending)" in result.stdout
+
+
+def test_pending_row_of_a_met_target_fails(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("hold-buffers  over the limit\n")
+    result = subprocess.run([sys.executable, str(SCRIPT), "--dump", str(CASES / "good.dump"), "--config",
+                             str(CASES / "frozen.mk"), "--floorplan-dump", str(CASES / "floorplan.dump"),
+                             "--pending", str(pending)], capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "FAIL hold-buffers: the pending row names a target that is met; remove it" in result.stdout
