@@ -307,38 +307,45 @@ run (``test=...``), model run or sign-off run that checks each fix.
        4 ns after a rising edge (integration notes, section Test).
      - ``make scan-en-window`` (CI) times every path from ``scan_en`` on the
        routed design in shift and capture at FF and SS with the change
-       between 3 ns and 4 ns: worst hold +1,446 ps at SS (an SE pin in
-       shift), and -554 ps when the change may come at 1 ns.
+       between 3 ns and 4 ns: worst hold +641 ps at SS with ten-cell steps
+       (run 30; +1,446 ps in run 22), and -554 ps in run 22 when the change
+       may come at 1 ns.
        ``make stagger-routed-sweep`` (CI) shows that the select latches take
        any change up to 0.16 ns before a rising edge.
    * - L3
-     - The test clock delay buffers go in as BUFx4 at about 25 ps each, and a
-       later repair resized all ten to BUFx2. The AXI group then lies +5.7 ps
-       from group 0 at FF but +40.2 ps at SS.
+     - In the test modes the AXI group lies +40.2 ps from group 0 at SS but
+       +5.7 ps at FF (run 22).
      - minor
-     - None. The measured steps at the routed flops stay above 250 ps. Run
-       25 kept the buffers from repair and the AXI group still lay +37.4 ps
-       from group 0 at SS (+4.6 ps at FF), so the offset does not come from
-       the resizing. The AXI tree under its mode mux, with the eight
-       ``aclk`` delay buffers, was matched to group 0 only on the tree
-       stage's estimate. Run 25 was not kept.
-     - ``make stagger-routed`` (the AXI offset is printed, not checked)
+     - None needed. The AXI mode mux drives the ``aclk`` delay chain over an
+       unbuffered 54 um wire, a slow stage that costs about 40 ps more than
+       group 0's mux stage at SS and 17 ps at FF, and group 0's tree carries
+       50 to 63 ps of wire delay, which does not shrink at FF. The test clock
+       balance measures from the mux output and does not see that stage. The
+       offset is within the 500 ps port skew limit of the test modes and hold
+       is repaired on the routed clocks. Run 30: -12.1 ps at FF, +14.9 ps at
+       SS.
+     - ``make stagger-routed`` (offset printed, not checked);
+       ``scripts/trace_axi_clock.tcl`` (stage by stage)
    * - L4
      - The lockup latches into groups 1 to 3 hold their bit for the high
        phase of ``scan_clk``; with a 1 ns high pulse the latch into group 3
        reopens before group 3 takes the bit at SS.
      - minor
-     - ``scan_clk`` stays high for at least 3 ns (integration notes,
-       section Test); the SDC times the 50% waveform.
+     - ``scan_clk`` stays high for at least 4 ns (integration notes,
+       section Test), since with ten-cell steps group 3 lags group 0 by
+       about 2.7 ns at SS; the SDC times the 50% waveform.
      - shift timing of the whole sign-off runs (at 5 ns high only)
    * - L5
-     - With the early delays of the routed SDF at FF, the first delay-line
-       step at the group muxes is 245 ps, under the 250 ps that the stagger
-       needs. The late delays give 265 ps there and 277 ps between the mean
-       arrivals at the flops.
-     - minor
-     - None. The early values take every cell's reduction for coupling and
-       inputs switching together at once, so they bound the step from below.
-       A longer delay line would be an RTL change.
-     - ``make stagger-routed-sweep STAGGER_ROUTED_DELAYS=min`` (not in CI)
-
+     - With seven cells a step, on-chip variation taken against the step
+       (the later group early, the earlier one late, less the shared clock
+       path) leaves 175 ps from group 0 to group 1 at FF on the routed block,
+       under the 250 ps the specification asks. The early delays of the
+       routed SDF gave 245 ps at the group muxes.
+     - serious
+     - Ten HB4xp67 cells a step (RTL), and the test clock delay buffers kept
+       from repair, which had removed them because they drive no clock in
+       ``func`` (run 29 lost 100 ps of the first step that way). Run 30: 279,
+       324 and 328 ps at FF with variation, 585 ps and more at SS.
+     - ``make stagger-routed`` (CI), which measures the step with variation
+       and fails on the seven-cell layout and on a 245 ps case;
+       ``make stagger`` and ``make stagger-routed-sweep`` (CI)

@@ -301,8 +301,8 @@ Tester timing
 In both test modes the tester must change every input between 1 ns and 4 ns
 after a rising edge of ``scan_clk`` and strobe the outputs 4 ns after it. As
 for the functional ports, these times count from the mean clock arrival at
-the port registers, which are all in group 0. That arrival was about 0.4 ns
-after the pin edge at FF and 0.7 ns at SS in run 22. The constraints of the
+the port registers, which are all in group 0. That arrival is about 0.4 ns
+after the pin edge at FF and 0.7 ns at SS (run 30). The constraints of the
 test modes and the hand-off SDC give these budgets.
 
 ``scan_en`` is the exception, because it reaches every scan flop and the later
@@ -310,8 +310,9 @@ groups take each edge well after group 0. It must change either with
 ``scan_clk`` stopped low or between 3 ns and 4 ns after a rising edge. An
 earlier change would make the later groups take D on the last shift pulse.
 ``make scan-en-window`` times every path from ``scan_en`` on the routed design
-in shift and capture at FF and SS with the change anywhere in that window. In
-run 22 its worst hold slack at SS was +1,446.5 ps.
+in shift and capture at FF and SS with the change anywhere in that window. On
+run 30 its worst hold slack at SS is +641 ps, at the select latch of group 3
+(+1,446.5 ps in run 22, whose steps were shorter).
 
 ``scan_clk`` must stay high for at least 4 ns. Group 3 lags group 0 by about
 2.7 ns at SS, and the lockup latch into group 3, which is transparent while
@@ -399,34 +400,41 @@ window. Group 0 holds every port register and the AXI flops.
      - 6,492 flops
      - 6,490 flops
 
-.. list-table:: Steps between groups (ps), run 22, seven-cell delay lines
+.. list-table:: Steps between groups (ps), run 30
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 16 17 17 17 16 17
 
    * - step
-     - at the routed flops, FF
-     - at the routed flops, SS
-     - stagger sweep, FF
-     - stagger sweep, SS
+     - routed flops, FF
+     - with variation, FF
+     - routed flops, SS
+     - sweep, FF
+     - sweep, SS
    * - 0 to 1
-     - 277
-     - 607
-     - 265
-     - 539
+     - 401
+     - 279
+     - 840
+     - 390
+     - 803
    * - 1 to 2
-     - 301
-     - 607
-     - 292
-     - 607
+     - 447
+     - 324
+     - 925
+     - 419
+     - 868
    * - 2 to 3
-     - 312
-     - 627
-     - 288
-     - 596
+     - 449
+     - 328
+     - 910
+     - 417
+     - 867
 
-The first two columns are the steps between the groups' mean clock arrivals
-at their flops (``make stagger-routed``), and the last two the steps at the
-group muxes in the sweep of the stagger selects on the routed delays
+The routed-flop columns are the steps between the groups' mean clock
+arrivals at their flops (``make stagger-routed``). The step with variation
+takes the later group's early arrival, the earlier group's late arrival and
+the credit of their shared clock path, and the specification asks at least
+250 ps of it at FF. The sweep columns are the steps at the group muxes in the
+sweep of the stagger selects on the routed delays
 (``make stagger-routed-sweep``).
 
 Shift and capture

@@ -724,8 +724,14 @@ Floorplan
 The outline is 1.6:1, taller than wide. At 64% utilization, with 21,067 um2 of
 SRAM (14 macros of 16.72 x 84 um and 2 of 16.72 x 42 um) and an estimated
 16,000 um2 of placed cells and taps, the core is about 58,000 um2, which gives
-about 190 x 305 um (3,520 sites by 1,130 rows). The exact outline is set at RTL
-freeze from the synthesized area. Each SRAM has every signal pin on one
+about 190 x 305 um (3,520 sites by 1,130 rows). The outline was frozen with
+the RTL at a die of 192.456 x 305.370 um (58,770 um2) and a core eight rows in
+from each edge, 188.136 x 301.050 um (56,638 um2), and the floorplan no longer
+derives it from the netlist. Utilization is the netlist's cells, counted as
+the scan twins that replace the flops, and its SRAMs over the core: 64.1% for
+the netlist with ten-cell delay steps (15,248 um2 of cells and 21,067 um2 of
+SRAM), and 66.1% placed and 69.4% routed once taps, the clock tree and the
+repair buffers are in (run 30). Each SRAM has every signal pin on one
 vertical edge on M4 and blocks M1 to M4 over its area, so SRAMs stand in facing
 pairs (one mirrored) with a channel of about 10 um between them for the read
 capture flops, the write registers and the hold buffers.
@@ -913,10 +919,15 @@ Shift stagger
 
 In ``shift`` the scan flops are split into four stagger groups, and each group
 holds at most a quarter of them (rounded up). Group g is clocked by
-``scan_clk`` delayed by g steps. A step is seven HB4xp67 cells in
-``mce_delay_line``, 282 to 343 ps at FF and 571 to 761 ps at SS by the kit's
-Liberty, above the 250 ps that shift timing needs. Group 3 therefore lags by
-at most about 2.3 ns at SS, well inside the 5 ns high phase. In ``capture``
+``scan_clk`` delayed by g steps. A step is ten HB4xp67 cells in
+``mce_delay_line``, 412 to 442 ps at FF and 849 to 918 ps at SS by the kit's
+Liberty. The step must be at least 250 ps at FF with on-chip variation taken
+against it, that is the later group's early arrival less the earlier group's
+late arrival, each with the 5% derate, plus the credit of the clock path the
+two groups share. Seven cells gave only 175 ps that way on the routed block
+(run 29 gave 210 ps with ten cells, before the test clock delay buffers were
+kept, see below), so the steps were lengthened. Group 3 lags group 0 by about
+2.7 ns at SS, inside the 5 ns high phase. In ``capture``
 every group takes the undelayed ``scan_clk``, so functional paths see no
 stagger. The ``aclk`` group takes the undelayed test
 clock in both test modes, so the AXI flops belong to group 0.
@@ -939,8 +950,10 @@ at FF and SS, with delays taken from the kit's Liberty tables. It sweeps the
 ``scan_en`` edge across the clock period in 25 ps steps and across the whole
 35 ns of a stopped-low clock, with 2 ps steps near every edge, in both
 directions, 8,584 scenarios per corner, and counts each group's edges. It
-measures steps of 283, 313 and 307 ps at FF and 582, 651 and 636 ps at SS. It
-passes at both corners and fails with the select latch bypassed and with the
+measures steps of 412, 442 and 436 ps at FF and 849, 918 and 903 ps at SS.
+The shortest low phase, 1.6 ns at SS, comes where a delayed group goes back to
+the undelayed clock, and the bench asks at least 1 ns. It passes at both
+corners and fails with the select latch bypassed and with the
 late mux inputs removed. Each mode's SDC fixes the selects by case analysis,
 with a comment.
 
@@ -989,10 +1002,22 @@ in run 12 made capture miss hold by 145 ps and cut the step from group 0 to
 group 1 at the flops to 164 ps at FF. The layout therefore places each mode
 mux, and the AXI mode mux, next to the stagger mux that feeds it, and after
 the tree puts BUFx4 delay buffers on each test input for its group's shortfall
-against the deepest group, about 25 ps each at SS. On the routed block the
-mean arrivals at the flops lie 277, 301 and 312 ps apart at FF and 607, 607 and
-627 ps apart at SS, and the AXI flops lie within 6 ps of group 0 at FF
-(``make stagger-routed``, run 22).
+against the deepest group, about 25 ps each at SS. In ``func`` these buffers
+drive no clock, and timing repair removed all but three of thirteen (run 29),
+so they are kept from repair. On the routed block the mean arrivals at the
+flops lie 401, 447 and 449 ps apart at FF and 840, 925 and 910 ps apart at SS,
+and with variation against them the steps at FF are 279, 324 and 328 ps
+(``make stagger-routed``, run 30).
+
+The AXI flops lie 12 ps before group 0 at FF and 15 ps after it at SS in the
+test modes (run 30; 6 and 40 ps after it in run 22). The AXI mode mux drives
+the ``aclk`` delay chain over an unbuffered 54 um wire, a slow stage that
+costs about 40 ps more than group 0's mux stage at SS and 17 ps at FF, while
+group 0's tree carries 50 to 63 ps of wire delay, which does not shrink at FF
+as the cells do. The test clock balance measures from the mux output, so it
+does not see the mux stage. The offset is well inside the test modes' port
+skew limit of 500 ps and hold is repaired on the routed clocks
+(``scripts/trace_axi_clock.tcl``).
 
 Resets
 ------

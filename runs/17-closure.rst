@@ -1,0 +1,117 @@
+Runs 29 to 32: ten-cell stagger steps, the frozen outline, and the whole sign-off runs
+=======================================================================================
+
+The stagger check now takes on-chip variation against each step: the later
+group's early mean arrival less the earlier group's late mean arrival, each
+with the 5% derate, plus the credit of the clock path the two share (the
+late less early arrival at the driver of the net into the delay line). On
+run 22's layout that gave 175, 202 and 216 ps at FF, so the seven-cell delay
+lines missed the specification's 250 ps (review L5). The first two runs below
+lengthen the steps and find what the layout did with them. Both rebuild from
+synthesis on 8 threads, with the die now taken as frozen (192.456 x
+305.370 um) instead of derived from the netlist.
+
+Run 29: ten cells a step
+------------------------
+
+``STEP_CELLS`` went from 7 to 10. Synthesis gave 83,883 cells (84,950 before)
+for the same logic, and the floorplan printed the new netlist at 64.1% of the
+frozen core. The routed steps at FF came out uneven:
+
+.. code-block:: text
+
+   FF: step 1-0  209.7 ps with variation (at least 250) FAIL; common path credit   0.0 ps, late means  323.4 ps
+   FF: step 2-1  370.5 ps with variation (at least 250) ok; common path credit  70.5 ps, late means  490.9 ps
+   FF: step 3-2  311.2 ps with variation (at least 250) ok; common path credit 140.3 ps, late means  426.9 ps
+
+Three added cells should add about 125 ps to every step, but the first step
+gained only 35 ps. Arrivals along the clock path showed why. The test clock
+delay buffers that the tree stage puts on each mode mux's test input (13 of
+them, for the shortfall of groups 1 to 3 against group 0's deeper tree) were
+gone: only 3 were left in the routed netlist, and the test input of group 1
+was 13 ps behind its stagger mux at FF instead of 62 ps in run 22. In
+``func`` those nets carry no clock, so the timing repair after the tree takes
+the buffers for idle ones and removes them. Group 0's tree, 100 ps deeper than
+group 1's at FF, then eats into the first step.
+
+Run 30: delay buffers kept
+--------------------------
+
+The tree stage now marks the test clock delay buffers dont_touch after it
+puts them in. The run restarted at the tree from run 29's placement.
+
+====================================  ========================  ============================
+check                                 run 29                    run 30
+====================================  ========================  ============================
+steps at FF with variation            209.7, 370.5, 311.2 ps    279.3, 323.8, 328.0 ps
+steps at SS with variation            467.0, 740.8, 623.5 ps    584.9, 662.3, 658.0 ps
+late means at FF                      323, 491, 427 ps          401, 447, 449 ps
+AXI group from group 0, FF / SS       -10.3 / +17.4 ps          -12.1 / +14.9 ps
+func setup, SS                                                  +13.1 ps (link_rx_msg[19])
+global route, edges over capacity                               29, all with free tracks
+hold at FF, func / shift / capture                              +12.4 / +5.5 / +5.8 ps
+router violations                                               0
+hold buffers, share of cell area                                7.84% (limit under 7%)
+====================================  ========================  ============================
+
+Every other check of CI passes on run 30: the routed setup check of shift
+and capture, the routed clock trees (func port registers 18.2 ps from the
+mean at FF, limit 42.6; clock-pin slew 31.4 ps at TT), the scan shift
+simulation and the four-state simulation on the routed netlist (16 chains,
+25,966 flops, 12 lockup latches), and ``scan_en`` in its window (worst hold
++641 ps at SS, at the select latch of group 3; +1,446 ps in run 22, because
+group 3 now takes each edge about 2.7 ns after the pin). The netlist is at
+64.1% of the core by the target's definition, 66.1% placed and 69.4% routed.
+
+The routed stagger sweep failed at first on the bench's own limit, not on a
+pulse:
+
+.. code-block:: text
+
+   SS_max: 8584 scenarios, 2652 failed, 778 pulses within the guard, shortest high 5.043 ns, shortest low 1.715 ns
+
+Where a delayed group goes back to the undelayed clock, its low phase is the
+high phase less its lag, 1.7 ns for group 3 at SS. The bench asked 2 ns, a
+margin set with seven-cell steps. It now asks 1 ns, many times the cells'
+minimum pulse width (56 ps at SS), and the sweep passes at both corners with
+every pulse taking its expected mode. The unit stagger bench had been running
+the longer steps with only seven cells annotated, since its SDF writer
+assumed seven; it now takes the count from the RTL and measures 412, 442 and
+436 ps at FF and 849, 918 and 903 ps at SS.
+
+Hold buffers. Run 30 carries 17,058 hold buffers (7.84% of the standard-cell
+area) where run 22 had 12,457 (5.71%). Sorted by the stage that put them in
+and by the pin at the end of each chain:
+
+==================================  =========  ==========================================
+stage                               buffers    ends at
+==================================  =========  ==========================================
+after the tree, func                6,718      D 3,867, input inverters 1,306, ports 285
+shift hold pass                     3,752      SI 3,702
+capture hold pass                   2,295      output ports 1,312, D 668
+global route, func                  4,338      D 3,804
+==================================  =========  ==========================================
+
+Run 22's numbering suggests about 900 in the capture pass and 1,200 at global
+route. The capture outputs come from the kept delay buffers: with groups 1 to
+3 no longer early, group 0's output registers sit at the mean arrival, and
+the capture pass (10 ps margin) pads every output whose hold slack with the
+5% derates is under 10 ps, 4 ps for example on ``link_tx_data[5]`` at FF. The
+rise at global route is not explained yet. Run 29's settings rebuilt in a
+folder of their own took even more (18,361), so the kept buffers are not the
+whole cause. A trial with the func hold margin at 8 ps and the capture margin
+at 5 ps was stopped at the shift pass to keep memory for the sign-off runs;
+the tree stage had put in 6,400 instead of 6,718. Run 33 repeated that trial
+to the end, on 3 threads in a folder of its own: it took more hold buffers in
+all (6,400 after the tree, 3,868 in shift, 2,445 in capture and 5,730 at
+global route, 18,443 against 17,103), since what the earlier passes leave the
+global-route pass puts in. It was not kept. Most hold buffers sit on input
+paths into the port registers, which are on group 0's tree, the deepest, and
+so clock up to 18 ps after the mean arrival that the port budgets count from
+(``u_intake`` and ``u_passthru`` alone took 3,028 at global route, against
+798 in run 22). The miss is listed in the pending file.
+
+.. image:: run30-routed.png
+   :height: 300
+
+The picture is run 30's routed DEF (``make routed-picture``).
