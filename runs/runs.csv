@@ -29,3 +29,6 @@ run,record,rtl,stage reached,setup WNS ps (SS),setup TNS ps,hold worst ps (FF),o
 26,16-whole-runs.rst,42 entries (frozen),sign-off,,,,,0,110163,,port search timed in both timers on run 22; whole func run stopped by the machine's shutdown (no verdict)
 27,16-whole-runs.rst,42 entries (frozen),sign-off,+20.6,,+4.8 (shift),,0,110163,,whole func configuration on run 22 rebuilt (signoff 1.6d); SIGNOFF OPEN; shift-mode audit out of time
 28,16-whole-runs.rst,42 entries (frozen),sign-off,+20.6,,+4.8 (shift),,0,110163,,whole shift configuration on run 22 rebuilt (signoff 1.6d); SIGNOFF OPEN; shift-mode audit out of time
+29,17-closure.rst,42 entries (ten-cell steps),GDS,,,,,,,,ten-cell delay lines; repair removed 10 of 13 test clock delay buffers; first step 209.7 ps at FF with variation (fails 250)
+30,17-closure.rst,42 entries (ten-cell steps),GDS,+13.1,0,+5.5 (shift),29 edges (free tracks),0,113843,,test clock delay buffers kept; steps 279/324/328 ps at FF with variation; hold buffers 7.84% (over 7%)
+33,17-closure.rst,42 entries (ten-cell steps),GDS,,,,,,,,func hold margin 8 ps and capture margin 5 ps; 18443 hold buffers against 17103 (dropped)
