@@ -2,9 +2,9 @@ include = ["signoff/akure_mce_shift.limits.toml", "signoff/akure_mce_common.toml
 
 # The shift case times shift, and func beside it so that scan_mode and
 # scan_en are each timed at both values. The shift audit needs about 13 h
-# and stops at its time-out. 3.5 h lets the func audit end (just under 3 h in
-# run 27).
-patience = 3.5
+# and stops at its time-out. 3 h is what the func audit took in run 27 (just under 3 h,
+# with three audits side by side; here it has one beside it).
+patience = 3
 
 [[mode]]
 name = "func"
