@@ -2885,6 +2885,76 @@ package akure_mce_tb_env;
       final_checks();
     endtask
 
+    // W2 overlaps W1 and is acked while it waits for W1. The peer's LINK_RESET
+    // comes two link cycles after W1's ACK, so W1 leaves by the fast path and
+    // the abort cycle (edges t + 6 to t + 7) is the first cycle in which the
+    // slow search sees W2 clear. The abort ends W2, so it must leave with
+    // status 3 and count in ABORTS (tests/cases/murphi/abort_meets_slow_pick.txt).
+    // The second pass sends W2's ACK early, right after its last beat.
+    task automatic test_abort_meets_pick();
+      host_write first;
+      host_write second;
+      longint ack_edge;
+      int aborts_before;
+      int drops_before;
+      power_on();
+      wait_link_up();
+
+      /*verilator unroll_disable*/
+      for (int pass = 0; pass < 2; pass++) begin
+        first = new_write(7, 48'h100 + 48'h1000 * pass, 8);
+        first.hold_ack = 1'b1;
+        second = new_write(7, 48'h104 + 48'h1000 * pass, 8);
+        second.hold_ack = 1'b1;
+        send(first);
+        send(second);
+        while (second.last_send_cycle < 0)
+          @(negedge vif.clk);
+        wait_rx_drained();
+        read_counters();
+        aborts_before = cnt_seen[CNT_ABORT];
+        drops_before = cnt_seen[CNT_ACK];
+
+        // ACK(W1) at link_rx on edge t, ACK(W2) on t + 1 (or earlier), LINK_RESET on t + 2
+        ack_edge = now + 4;
+        if (pass == 1) begin
+          release_ack(second);
+          wait_cycles(4);
+          ack_edge = now + 4;
+        end
+        release_ack(first, int'(ack_edge - now));
+        if (pass == 0)
+          release_ack(second, int'(ack_edge + 1 - now));
+        rx_push(make_link_reset(), ack_edge + 2);
+        wait_hacked(first, 300);
+        wait_hacked(second, 300);
+        note($sformatf("pass %0d: ACK of tag %0d at edge %0d, LINK_RESET at edge %0d, host acks after edges %0d (tag %0d, status %0d) and %0d (tag %0d, status %0d)",
+                       pass, first.tag, ack_edge, ack_edge + 2, first.hack_cycle - 1, first.tag, first.ack_status,
+                       second.hack_cycle - 1, second.tag, second.ack_status));
+        if (first.hack_cycle - 1 != ack_edge + HOST_ACK_LATENCY)
+          fail($sformatf("pass %0d: W1 (tag %0d) host ack after edge %0d, expected %0d by the fast path", pass,
+                         first.tag, first.hack_cycle - 1, ack_edge + HOST_ACK_LATENCY));
+        if (first.ack_status != 0)
+          fail($sformatf("pass %0d: W1 (tag %0d), released before the abort, acked with status %0d", pass,
+                         first.tag, first.ack_status));
+        if (second.ack_status != 3)
+          fail($sformatf("pass %0d: W2 (tag %0d), acked but waiting for W1 when the abort ended it, acked with status %0d after edge %0d, expected 3",
+                         pass, second.tag, second.ack_status, second.hack_cycle - 1));
+        while (held_expect.size() > 0)
+          @(negedge vif.clk);
+        wait_cycles(20);
+        read_counters();
+        if (cnt_seen[CNT_ACK] != drops_before)
+          fail($sformatf("pass %0d: %0d ACKs dropped, so W2 was not acked before the abort", pass,
+                         cnt_seen[CNT_ACK] - drops_before));
+        if (cnt_seen[CNT_ABORT] - aborts_before != 1)
+          fail($sformatf("pass %0d: ABORTS counted %0d write_aborted pulses, expected 1 for W2", pass,
+                         cnt_seen[CNT_ABORT] - aborts_before));
+        check_state($sformatf("after pass %0d", pass));
+      end
+      final_checks();
+    endtask
+
     task automatic test_backpressure();
       int started;
       power_on();
@@ -3142,6 +3212,7 @@ package akure_mce_tb_env;
         "axi_reset":    test_axi_reset();
         "replay":       test_replay();
         "peer_reset":   test_peer_reset();
+        "abort_meets_pick": test_abort_meets_pick();
         "backpressure": test_backpressure();
         "registers":    test_registers();
         "random":       test_random();
