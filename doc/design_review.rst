@@ -12,7 +12,8 @@ Once the RTL was written, the two protocol models found five more holes in
 the fixed protocol (M1 to M5), described in the Akure-MCE specification,
 section Protocol models. The layout found a fault in the test clocking (L1),
 and a reading of its fix found three more (L2 to L4). The routed stagger sweep
-found L5. The last column names the testbench
+found L5. The closure of the sign-off found C1 to C6, and the pipeline model,
+once it picked releases as the RTL does, found M6. The last column names the testbench
 run (``test=...``), model run or sign-off run that checks each fix.
 
 .. list-table::
@@ -349,3 +350,74 @@ run (``test=...``), model run or sign-off run that checks each fix.
      - ``make stagger-routed`` (CI), which measures the step with variation
        and fails on the seven-cell layout and on a 245 ps case;
        ``make stagger`` and ``make stagger-routed-sweep`` (CI)
+   * - M6
+     - Two overlapping writes are acked and a LINK_RESET follows in the next
+       link cycle. The second write waits for the first when the abort ends
+       it, but the slow search, working from a list registered before the
+       abort, picks it in the abort cycle and it leaves with status 0 after
+       the PEER_RESET event.
+     - serious
+     - The slow search leaves out the entries that the abort takes in its
+       cycle (RTL). Found by the pipeline model once it picked releases from
+       candidate lists a cycle behind the table, as the RTL does.
+     - pipeline model, case ``abort_meets_slow_pick``; ``test=abort_meets_pick``;
+       the planted fault ``abort_meets_pick``
+   * - C1
+     - A whole run searches from every port bit alone, and the shift-mode
+       audit needs about 13 h. A time-out in one mode leaves the four audit
+       checks with no item of any mode, so the func and capture audits,
+       which end, were never judged (runs 27 and 28).
+     - serious
+     - The functional configuration times func and capture with patience 5,
+       the shift configuration func and shift, and only the shift-mode audit
+       is left to its time-out. The functional configuration then holds
+       ``scan_en`` at 0 in both its modes, which the constrained check
+       fails; that row is open as a tool row, since the mode that sets it
+       to 1 is the one whose audit cannot end.
+     - whole runs 31 and 32; early sign-off of both configurations (CI)
+   * - C2
+     - Run 27's func audit listed ``rst_n``, ``por_n``, ``aresetn`` and
+       ``failover_req`` without an input delay and their synchronizers'
+       first stages as unconstrained endpoints.
+     - minor
+     - None needed. The audit lists them, and the constrained check takes
+       them as timed, because ``set_max_delay -ignore_clock_latency`` bounds
+       each pin to its first stage (600 ps) and ``set_false_path -hold``
+       cuts its hold; the check notes them as timed by set_max_delay alone.
+     - whole run 31 (constrained, func and capture); early sign-off (CI)
+   * - C3
+     - The outline was derived from the netlist, so any netlist change after
+       the RTL freeze would have moved the die.
+     - minor
+     - The floorplan takes the frozen die of 192.456 x 305.370 um; the
+       locked limits hold it as a goal (at most 58,771 um2), and the target
+       check holds the netlist's cells and SRAMs to 64% of the core, with no
+       tolerance of its own.
+     - ``make check-targets`` (CI), goals of the whole runs
+   * - C4
+     - The sign-off rtl check leaves 128 compare points (``u_intake.c1_part``)
+       to 20,000 random cycles.
+     - minor
+     - The equivalence step proves the routed netlist equal to the RTL with
+       every one of its 4,182 compare points decided, and fails on a time-out,
+       an open point or a cut report. The rtl check's note is the sign-off
+       command's own.
+     - ``make equivalence`` (CI), six kept cases of its report check
+   * - C5
+     - Hold buffers take 7.84% of the cell area on the ten-cell layout
+       (run 30), over the 7% the specification allows; run 22 had 5.71%.
+     - minor
+     - None yet. Most sit on input paths into the port registers on group
+       0's deep tree and on capture-mode output paths; lower repair margins
+       took more (run 33). Listed in the pending file.
+     - ``make check-targets`` (CI, open as pending)
+   * - C6
+     - The remote-ack check of the testbench allowed 6 between its stamps,
+       where the specification gives at most 5 cycles.
+     - minor
+     - The stamps are taken at the edge that samples the ACK and at the
+       edge after ``host_ack_valid`` rises, so 6 is the 5 cycles; the check
+       now states the specification's bound. A planted extra register on the
+       ack path fails it.
+     - ``test=ordering``; the planted fault ``ack_extra_stage`` (faults,
+       whole run 31)

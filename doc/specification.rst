@@ -1116,14 +1116,28 @@ The pipeline model follows one engine's insert and ack pipelines cycle by
 cycle, with the table, match vectors, youngest fields, scoreboard
 read-modify-write, host ack port, guard-fail acks and a LINK_RESET, and only
 the stalls and bypasses stated in this specification. A write lands in the
-table three cycles after its issue, and a released entry frees in the table a
-cycle after its release. It checks that no entry, ring slot or sequence is
-taken twice, that the scoreboard never reads and writes in one cycle, that
-match vectors and youngest fields are exact, that an ACK marks only its own
-write, that no status 0 host ack overtakes an older overlapping write, that no
-write ended by LINK_RESET gets status 0, and deadlock. Its clock rule is always
-enabled, so deadlock is checked as a liveness property, which requires that a
-calm, drained state can be reached from every state.
+table three cycles after its issue. An ACK is checked over two cycles and
+releases its entry at once when it can. Otherwise the entry is found by the
+slow search, whose candidate list is registered a cycle behind the table and
+whose pick is registered again, and aborted entries go through an abort list
+of the same timing. The ring read waits in the cycle after each insert, and a
+LINK_RESET is taken three cycles before its abort, with no ACK checked in
+between. A released entry leaves on the host ack port a cycle after the
+decision and frees in the table a cycle later. The model checks that no
+entry, ring slot or sequence is taken twice, and that no entry is released
+twice or after it has left. It checks that a status 0 release is acked and a
+status 3 release was ended, that the scoreboard never reads and writes in one
+cycle, that match vectors and youngest fields are exact, that an ACK marks
+only its own write, that no status 0 host ack overtakes an older overlapping
+write, and that no write ended by LINK_RESET gets status 0. Deadlock is
+checked from every state by a run with no more input, every header sent and
+every ACK delivered at once, which must drain within 60 cycles.
+
+Once it picked releases this way, the model found a fault in the RTL: a slow
+pick made in the abort cycle, from a list registered before the abort, left
+with status 0 although the abort had ended its entry
+(``abort_meets_slow_pick``). The slow search now leaves out the entries that
+the abort takes in its cycle.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -1144,31 +1158,34 @@ calm, drained state can be reached from every state.
    * - pipeline model
      - 3 entries, 2 volumes in one scoreboard word, 1-bit sequence, 1 host
        queue of 3 ring slots, 1 LINK_RESET
-     - 1,119,604
-     - 143 to 152 s
+     - 1,733,005
+     - 257 to 296 s (2 threads)
      - no error
-   * - 15 variants, one fix off each
+   * - 18 variants, one fix off each
      - as above, 1 thread
-     - 50 to 21,362 each
-     - about 6 to 7 min in all
-     - 15 counterexamples, as expected
+     - 45 to 133,167 each
+     - about 6 min in all
+     - 18 counterexamples, as expected
 
 The models leave some things out. In the message model only one engine takes
 host writes, the replay walk itself is not modelled (failover is exercised
 only in the variant that drops LOGs during replay), the scoreboard clears take
 no time, a write is one link cycle, the epoch never wraps and a run has at
 most two core resets. The pipeline model has no block ranges (writes overlap
-when their volumes are equal), one host queue, no core reset and a 1-bit
-sequence. It steps the epoch and ends the SENT writes in one cycle, and it
-releases an entry whose last older overlap has left a few cycles earlier than
-the search does. The testbench covers the range compare, the replay walk and
-the wrap.
+when their volumes are equal), one host queue, one LINK_RESET, no core
+reset, no HELD reply, no host ack buffer (with ``host_ack_ready`` high its
+room never stalls a release) and a 1-bit sequence. The testbench covers the
+range compare, the replay walk and the wrap.
 
 Each counterexample is summarized under its name in ``tests/cases/murphi/``.
-Twelve of them are repeated as directed cases in the testbench runs below. The
-last three need two events in one exact cycle, which the ports cannot place, so
-the bench moves one event a cycle at a time across the other. Their rules are
-also stated as assertions in the RTL, which the testbench build enables.
+Thirteen of them are repeated as directed cases in the testbench runs below.
+Three more (``insert_meets_free``, ``send_meets_link_reset`` and
+``ack_meets_abort``) need two events in one exact cycle, which the ports
+cannot place, so the bench moves one event a cycle at a time across the
+other, and their rules are also stated as assertions in the RTL, which the
+testbench build enables. ``search_meets_pick`` and ``candidate_meets_release``
+are rules of the model's own search, which the RTL states as the exclusions
+of its search and candidate lists, and have no directed case.
 
 .. list-table:: Counterexamples and the testbench
    :header-rows: 1
@@ -1225,3 +1242,14 @@ also stated as assertions in the RTL, which the testbench build enables.
    * - ``ack_meets_abort``
      - an ACK checked in the abort cycle is dropped
      - ``test=peer_reset``, ACK and LINK_RESET back to back in both orders
+   * - ``search_meets_pick``
+     - each search leaves out the entries picked in its cycle
+     - none (a rule of the model's own search, which the RTL states as its
+       exclusions)
+   * - ``candidate_meets_release``
+     - the candidate lists leave out entries on their way out
+     - none (as above)
+   * - ``abort_meets_slow_pick``
+     - the abort ends an entry the slow search picks in its cycle
+     - ``test=abort_meets_pick``, ACK, ACK and LINK_RESET in consecutive
+       link cycles, in two passes

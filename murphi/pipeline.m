@@ -17,9 +17,7 @@ const
   ABORT_QUIET: true;
   SEARCH_SKIPS_PICKS: true;
   CANDIDATES_SKIP_LEAVING: true;
-
-  -- false as the RTL has it, where a slow pick made in the abort cycle leaves with status 0
-  ABORT_ENDS_PICK: false;
+  ABORT_ENDS_PICK: true;
 
 type
   Entry: 0..ENTRIES-1;

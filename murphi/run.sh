@@ -108,9 +108,6 @@ case $mode in
   check)
     check messages "$here/messages.m"
     check pipeline "$here/pipeline.m"
-    # The RTL releases a slow pick made in the abort cycle with status 0, which the pipeline check
-    # above finds (abort_meets_slow_pick). This run ends that pick instead and checks the rest.
-    check pipeline_ended_pick "$here/pipeline.m" ABORT_ENDS_PICK=true
     ;;
   cases)
     counterexample case1_epoch_reset "$here/messages.m" "ACK released a write it was not sent for" ERRORS=20 KEEP_EPOCH=false MAX_RESETS=1
@@ -123,15 +120,14 @@ case $mode in
     counterexample write_before_link_reset "$here/messages.m" "peer log count matches the peer log" DROP_BEFORE_HELD=false
     counterexample write_before_held_reply "$here/messages.m" "peer log count matches the peer log" HELD_BEFORE_WRITE=false
     counterexample lost_link_reset "$here/messages.m" "deadlock" RESEND_RESET=false
-    # Pipeline cases end the slow pick made in the abort cycle, so that only the fix under test is off.
     # The drain check is off where a safety check is expected, which keeps the trace cycle by cycle.
-    counterexample scoreboard_bypass "$here/pipeline.m" "sequence taken twice" ABORT_ENDS_PICK=true DRAIN_CHECK=false SCOREBOARD_BYPASS=false
-    counterexample write_back_port "$here/pipeline.m" "scoreboard read and write in one cycle" ABORT_ENDS_PICK=true DRAIN_CHECK=false WRITE_BACK_STALL=false
-    counterexample insert_meets_free "$here/pipeline.m" "match vector holds every open older overlapping entry" ABORT_ENDS_PICK=true DRAIN_CHECK=false EXCLUDE_FREEING=false
-    counterexample send_meets_link_reset "$here/pipeline.m" "deadlock" ABORT_ENDS_PICK=true ABORT_SAME_CYCLE_SEND=false
-    counterexample ack_meets_abort "$here/pipeline.m" "write ended by LINK_RESET acknowledged OK" ABORT_ENDS_PICK=true DRAIN_CHECK=false ABORT_QUIET=false
-    counterexample search_meets_pick "$here/pipeline.m" "release of an entry not open or already released" ABORT_ENDS_PICK=true DRAIN_CHECK=false SEARCH_SKIPS_PICKS=false
-    counterexample candidate_meets_release "$here/pipeline.m" "release of an entry not open or already released" ABORT_ENDS_PICK=true DRAIN_CHECK=false CANDIDATES_SKIP_LEAVING=false
+    counterexample scoreboard_bypass "$here/pipeline.m" "sequence taken twice" DRAIN_CHECK=false SCOREBOARD_BYPASS=false
+    counterexample write_back_port "$here/pipeline.m" "scoreboard read and write in one cycle" DRAIN_CHECK=false WRITE_BACK_STALL=false
+    counterexample insert_meets_free "$here/pipeline.m" "match vector holds every open older overlapping entry" DRAIN_CHECK=false EXCLUDE_FREEING=false
+    counterexample send_meets_link_reset "$here/pipeline.m" "deadlock" ABORT_SAME_CYCLE_SEND=false
+    counterexample ack_meets_abort "$here/pipeline.m" "write ended by LINK_RESET acknowledged OK" DRAIN_CHECK=false ABORT_QUIET=false
+    counterexample search_meets_pick "$here/pipeline.m" "release of an entry not open or already released" DRAIN_CHECK=false SEARCH_SKIPS_PICKS=false
+    counterexample candidate_meets_release "$here/pipeline.m" "release of an entry not open or already released" DRAIN_CHECK=false CANDIDATES_SKIP_LEAVING=false
     counterexample abort_meets_slow_pick "$here/pipeline.m" "write ended by LINK_RESET acknowledged OK" DRAIN_CHECK=false ABORT_ENDS_PICK=false
     ;;
   *)

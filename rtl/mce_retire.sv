@@ -250,7 +250,10 @@ module mce_retire #(
     end
   end
 
-  assign slow_search = slow_vec_q & ~slow_pick_q & ~abort_pick_q;
+  // The slow search leaves out the entries that an abort in this cycle takes. Its list was registered before
+  // the abort, and a pick made now would release an ended write with status 0 (pipeline model, case
+  // abort_meets_slow_pick).
+  assign slow_search = slow_vec_q & ~slow_pick_q & ~abort_pick_q & ~abort_pending_next;
   assign abort_search = abort_vec_q & ~abort_pick_q & ~slow_pick_q;
 
   // release choice: abort, then released by a column clear, then the fresh ack, and the error acks last

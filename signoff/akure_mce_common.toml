@@ -94,6 +94,12 @@ name = "ack_extra_stage"
 patch = "tests/cases/faults/ack_extra_stage.patch"
 fails = "bench:run/test=ordering"
 
+# The slow search picks an entry that the abort ends in the same cycle
+[[fault]]
+name = "abort_meets_pick"
+patch = "tests/cases/faults/abort_meets_pick.patch"
+fails = "bench:run/test=abort_meets_pick"
+
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
