@@ -302,7 +302,7 @@ In both test modes the tester must change every input between 1 ns and 4 ns
 after a rising edge of ``scan_clk`` and strobe the outputs 4 ns after it. As
 for the functional ports, these times count from the mean clock arrival at
 the port registers, which are all in group 0. That arrival is about 0.4 ns
-after the pin edge at FF and 0.7 ns at SS (run 30). The constraints of the
+after the pin edge at FF and 0.7 ns at SS (run 34). The constraints of the
 test modes and the hand-off SDC give these budgets.
 
 ``scan_en`` is the exception, because it reaches every scan flop and the later
@@ -311,7 +311,7 @@ groups take each edge well after group 0. It must change either with
 earlier change would make the later groups take D on the last shift pulse.
 ``make scan-en-window`` times every path from ``scan_en`` on the routed design
 in shift and capture at FF and SS with the change anywhere in that window. On
-run 30 its worst hold slack at SS is +641 ps, at the select latch of group 3
+run 34 its worst hold slack at SS is +652 ps, at the select latch of group 3
 (+1,446.5 ps in run 22, whose steps were shorter).
 
 ``scan_clk`` must stay high for at least 4 ns. Group 3 lags group 0 by about
@@ -400,7 +400,7 @@ window. Group 0 holds every port register and the AXI flops.
      - 6,492 flops
      - 6,490 flops
 
-.. list-table:: Steps between groups (ps), run 30
+.. list-table:: Steps between groups (ps), run 34
    :header-rows: 1
    :widths: 16 17 17 17 16 17
 
@@ -411,23 +411,23 @@ window. Group 0 holds every port register and the AXI flops.
      - sweep, FF
      - sweep, SS
    * - 0 to 1
-     - 401
-     - 279
-     - 840
-     - 390
-     - 803
+     - 403
+     - 282
+     - 843
+     - 386
+     - 790
    * - 1 to 2
-     - 447
-     - 324
-     - 925
-     - 419
-     - 868
+     - 427
+     - 306
+     - 889
+     - 416
+     - 862
    * - 2 to 3
-     - 449
-     - 328
-     - 910
-     - 417
-     - 867
+     - 444
+     - 325
+     - 895
+     - 409
+     - 848
 
 The routed-flop columns are the steps between the groups' mean clock
 arrivals at their flops (``make stagger-routed``). The step with variation

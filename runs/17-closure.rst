@@ -1,5 +1,5 @@
-Runs 29 to 32: ten-cell stagger steps, the frozen outline, and the whole sign-off runs
-=======================================================================================
+Runs 29 to 34: ten-cell stagger steps, the frozen outline, the whole sign-off runs and the release fix
+======================================================================================================
 
 The stagger check now takes on-chip variation against each step: the later
 group's early mean arrival less the earlier group's late mean arrival, each
@@ -111,7 +111,50 @@ so clock up to 18 ps after the mean arrival that the port budgets count from
 (``u_intake`` and ``u_passthru`` alone took 3,028 at global route, against
 798 in run 22). The miss is listed in the pending file.
 
-.. image:: run30-routed.png
+Run 34: the release-selection fix
+---------------------------------
+
+The pipeline model, once it picked releases from candidate lists a cycle
+behind the table as the RTL does, found that a slow pick made in the LINK_RESET
+abort cycle released an ended write with status 0 (review M6). The slow search
+now leaves out the entries that the abort takes in its cycle, and
+``test=abort_meets_pick`` repeats the case in the testbench (it failed before
+the fix, twice per run, with W2 acked with status 0 after the PEER_RESET
+event). Synthesis of the fixed RTL gave 85,074 cells, and run 34 took it to
+GDS on 4 threads in a folder of its own, with every setting of run 30, while
+the whole runs below used the build folder.
+
+========================================  ==========================  ==========================
+check                                     run 30                      run 34
+========================================  ==========================  ==========================
+steps at FF with variation                279.3, 323.8, 328.0 ps      281.7, 305.6, 325.4 ps
+late means at FF                          401, 447, 449 ps            403, 427, 444 ps
+late means at SS                          840, 925, 910 ps            843, 889, 895 ps
+AXI group from group 0, FF / SS           -12.1 / +14.9 ps            -8.4 / +16.0 ps
+func setup, SS                            +13.1 ps                    +19.5 ps (link_rx_msg[24])
+hold, FF: func / shift / capture          +12.4 / +5.5 / +5.8 ps      +11.1 / +3.3 / +2.2 ps
+hold buffers                              7.84% (17,058)              6.49% (13,802)
+hold buffers at global route, capture     4,338, 2,295                1,652, 1,448
+utilization: netlist, placed, routed      64.1, 66.1, 69.4%           64.1, 66.2, 69.0%
+router violations                         0                           0
+========================================  ==========================  ==========================
+
+Every check of CI's layout part passes on run 34: routed slack in every mode
+at SS and FF, the router's report, the stagger steps, the targets, the routed
+setup check, the routed clock trees (func port registers 17.8 ps from the mean
+at SS, limit 42.6; clock-pin slew 29.2 ps at TT), ``scan_en`` in its window
+(worst hold +652 ps at SS), the stagger sweep (386, 416 and 409 ps at FF, 790
+ps and more at SS, shortest low 1.75 ns), the scan shift and four-state
+simulations and the floorplan targets. The hold buffers fell back under the
+limit with the new netlist's placement, so the rise in run 30 went with that
+netlist and not with the steps or the kept delay buffers.
+
+.. image:: run34-routed.png
    :height: 300
 
-The picture is run 30's routed DEF (``make routed-picture``).
+The picture is run 34's routed DEF (``make routed-picture``).
+
+Run 30's routed layout, for comparison:
+
+.. image:: run30-routed.png
+   :height: 300
