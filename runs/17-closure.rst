@@ -154,6 +154,61 @@ netlist and not with the steps or the kept delay buffers.
 
 The picture is run 34's routed DEF (``make routed-picture``).
 
+Run 31: the functional configuration whole
+------------------------------------------
+
+The functional configuration now times func and capture, with patience 5,
+and shares one project file with the shift configuration. It ran whole on
+run 30 (8 threads, ``--record``) from a copy of commit 2fc8921, so that the
+work in the checkout could go on, and took 2 h 29 min. Both audits ended: func
+in 1 h 40 min and capture in about 2 h 10 min, side by side with the shift
+run. For the first time every audit check judged every mode of the run.
+
+.. code-block:: text
+
+   PASS  lock design size placement structure grid coverage crossings bench lvs
+         equiv parasitics electrical slack (36 of 36) corners macros rtl power
+         routing ir gatesim (24 of 24) drc mutants goals
+   PASS  exceptions   3 of 3 items passed, 8825 s
+   OPEN  constrained  18 of 19 items passed, 8827 s
+         fail held: 1 resets or [[inserted]] enables keep one value in every mode
+         (free them, or add the other [[mode]]): scan_en [open: tool: ...]
+   PASS  clocks       13 of 13 items passed, 8827 s
+   PASS  sdc          22 of 22 items passed, 8833 s
+         error ack_extra_stage: tests/cases/faults/ack_extra_stage.patch must say
+         in its first lines that it is a deliberate test bug
+   SIGNOFF FAIL akure_mce (not signed off): 27 passed; failed: faults;
+         open: constrained
+
+Two items kept it from SIGNOFF PASS:
+
+* ``held``: the configuration holds ``scan_en`` at 0 in both of its modes,
+  which the constrained check fails. The mode that sets it to 1 is shift, and
+  the shift audit cannot end in a run. The shift configuration times
+  ``scan_en`` at both values on the same layout, and the row stays open as a
+  tool row.
+* ``faults``: the planted fault's first line had been reworded to "Planted
+  fault", and the check requires the word "deliberate" there. The wording is
+  restored in both patches, and ``signoff run --only faults`` on the later
+  commit judges them.
+
+The reset pins that run 27's func audit listed without an input delay
+(``rst_n``, ``por_n``, ``aresetn``, ``failover_req``) pass: the check notes
+them as timed by ``set_max_delay`` alone, with their hold cut. The figures:
+
+==========================================  ======================================
+figure                                      run 31 (layout of run 30)
+==========================================  ======================================
+setup, func at SS                           +17.2 ps
+hold, worst                                 +9.0 ps (capture at FF); func +16.1 ps at FF
+port registers from the mean arrival         21.1 ps; clock-pin slew 30.3 ps at TT
+static IR drop, functional                  VDD 1.73%, VSS 1.53% at 126.3 mW (limit 2.4%)
+coverage                                    99.5% of lines, 98.8% of branches
+mutants                                     96.7%, 95.0% in control
+timed endpoints                             60,062
+router and DRC violations                   0, 0
+==========================================  ======================================
+
 Run 30's routed layout, for comparison:
 
 .. image:: run30-routed.png
