@@ -47,14 +47,19 @@ signoff-quick:
 	signoff run signoff/akure_mce_shift.toml --only lock,design,bench --out build/signoff/quick_shift
 
 # The whole sign-off of both configurations, side by side since each takes
-# about 4 h, then the project's own checks on the routed design, the IR maps
-# of both runs and the hand-off views
+# about 3 h, then the project's own checks on the routed design, the IR maps
+# of both runs and the hand-off views. The runs write their figures into
+# runs/signoff.csv (--record), so that the record follows the database they
+# judged; the shift run starts later so that the two runs' peaks of memory
+# do not meet.
+SIGNOFF_SHIFT_THREADS ?= 6
+
 signoff: finish routed-def
 	@mkdir -p build/signoff
 	@status=0; \
-	signoff run signoff/akure_mce.toml -j $(THREADS) > build/signoff/akure_mce.log 2>&1 & func=$$!; \
-	sleep 60; \
-	signoff run signoff/akure_mce_shift.toml -j $(THREADS) > build/signoff/akure_mce_shift.log 2>&1 & shift=$$!; \
+	signoff run signoff/akure_mce.toml -j $(THREADS) --record > build/signoff/akure_mce.log 2>&1 & func=$$!; \
+	sleep 1200; \
+	signoff run signoff/akure_mce_shift.toml -j $(SIGNOFF_SHIFT_THREADS) --record > build/signoff/akure_mce_shift.log 2>&1 & shift=$$!; \
 	wait $$func || status=1; wait $$shift || status=1; \
 	tail -1 build/signoff/akure_mce.log build/signoff/akure_mce_shift.log; \
 	$(MAKE) routed-setup-check routed-clock-check check-targets stagger-routed stagger-routed-sweep scan-en-window scan-shift fourstate-routed views \

@@ -189,8 +189,9 @@ Two items kept it from SIGNOFF PASS:
   tool row.
 * ``faults``: the planted fault's first line had been reworded to "Planted
   fault", and the check requires the word "deliberate" there. The wording is
-  restored in both patches, and ``signoff run --only faults`` on the later
-  commit judges them.
+  restored in both patches, and ``signoff run --only faults`` on commit
+  c5c8b2e, with both planted faults (the extra ack stage and the slow pick
+  that the abort ends), passes: 2 of 2 items, 283 s.
 
 The reset pins that run 27's func audit listed without an input delay
 (``rst_n``, ``por_n``, ``aresetn``, ``failover_req``) pass: the check notes
