@@ -465,7 +465,7 @@ shift. The drop is measured from the bump landing sites and covers the
 block's grid only. In a hierarchy the drops of the levels add, so the
 package, bumps and any chip-level grid must be budgeted on top of it.
 
-.. list-table:: Static IR drop, sign-off on run 22
+.. list-table:: Static IR drop, sign-off on run 30
    :header-rows: 1
    :widths: 14 30 14 12 12 18
 
@@ -474,19 +474,19 @@ package, bumps and any chip-level grid must be budgeted on top of it.
      - power
      - VDD
      - VSS
-     - runs
+     - run
    * - functional
      - the bench's workload run (``test=workload``)
-     - 123.4 mW
-     - 1.77%
-     - 1.37%
-     - 24 and 27
+     - 126.3 mW
+     - 1.73%
+     - 1.53%
+     - 31
    * - shift
      - the scan shift run (``test=scan_shift``), TT
-     - 66.9 mW
-     - 0.80%
-     - 0.70%
-     - 24 and 28
+     - «SHIFTPOWER»
+     - 0.75%
+     - 0.82%
+     - 32
 
 The maps of both cases are drawn from the whole sign-off runs' own voltage
 files.
@@ -586,36 +586,32 @@ layout were not drawn, since its whole sign-off runs have not been made.
 Open items
 ----------
 
-The block is not signed off. Both sign-off configurations end in SIGNOFF OPEN
-(runs 27 and 28, on run 22). 24 checks pass in each, and the four timing-audit
-checks (sdc, exceptions, clocks and constrained) stay open in both. In a
-whole run the audit searches from each of the block's 3,390 port bits alone,
-twice, and in shift mode, where no input reaches a timed check, one search takes about 7 s
-in the sign-off command's timer (under 3 ms in the flow's), so the shift
-audit needs about 13 hours and stops at its time-out. This is a limit of the
-command on this design. On the routed design, ``make routed-clock-check``,
-``make routed-setup-check``, ``make scan-en-window`` and
-``make stagger-routed`` stand in for those checks, and the early sign-off
-passes sdc, exceptions and constrained in all three modes on the placed
-design.
-
-The figures of run 22 in these notes (the steps, the ``scan_en`` window and
-the IR drop) come from the layout with seven-cell delay lines, and the final
-run's figures replace them. The IR maps need that run's whole sign-off.
+The block is not signed off. The functional sign-off configuration times
+func and capture, and the shift configuration func and shift. On run 30's
+layout the functional one judged every audit check in both its modes (run
+31). Two items stood: the planted faults' wording, since fixed and passing
+on its own, and ``scan_en``, which that configuration holds at 0 in both its
+modes. The mode that sets it to 1 is shift, whose audit cannot end within a
+run: the sign-off command searches from each of the block's 3,390 port bits
+alone, and in shift mode one search takes about 7 s, so the audit needs
+about 13 hours. The shift configuration therefore keeps its four audit checks
+(sdc, exceptions, clocks and constrained) open as tool rows (run 32). On the
+routed design, ``make routed-clock-check``, ``make routed-setup-check``,
+``make scan-en-window`` and ``make stagger-routed`` stand in for them, and the
+early sign-off of both configurations passes in all three modes on the
+placed design. The whole sign-off of run 34, the layout of the present RTL,
+has not been run.
 
 These weaknesses are known and left:
 
-* The AXI group's flops lie 37 ps to 40 ps from group 0 at SS in the test
-  modes (review finding L3). Keeping the test clock delay buffers from repair
-  did not remove the offset (run 25).
-* With the early delays of the routed SDF, the first stagger step at FF was
-  245 ps in run 22 (review finding L5). The ten-cell delay lines are the fix.
+* The AXI group's flops lie about 16 ps after group 0 at SS in the test
+  modes (review finding L3), because the AXI mode mux drives an unbuffered
+  54 um wire that the test clock balance does not see.
 * The SRAM views are typical only, so paths and power through the SRAMs are
   estimates (see SRAM views).
-* The equivalence checker and the sign-off command's RTL check take the RTL's
-  x values as free, and 128 compare points rest on random cycles.
+* The equivalence step and the sign-off command's RTL check let an x of the
+  RTL match any value. The RTL check leaves 128 compare points to random
+  cycles, which the equivalence step proves.
 * Two mutants survive. One is equivalent, and the other changes
   ``host_ack_tag`` and ``host_ack_queue`` only while ``host_ack_valid`` is
   low, where the interface defines no value.
-* The pipeline model picks the entry to release from the present state, while
-  the RTL searches a cycle behind.

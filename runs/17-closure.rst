@@ -210,6 +210,31 @@ timed endpoints                             60,062
 router and DRC violations                   0, 0
 ==========================================  ======================================
 
+Run 35: sign-off checks on run 34
+---------------------------------
+
+With the whole runs still on run 30, a part of the functional configuration
+ran on run 34's database (``--only``, 6 threads). LVS, equivalence, the
+parasitics, slack in every mode and corner (36 of 36) and the corners passed,
+but the electrical check found six pins over the 320 ps slew limit at SS:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 912 s
+         fail slew/func/SS: 6 pins over; worst load_slew35605/A 0.3697 ns (at most 0.32),
+         scan_out_gate_0/B 0.3655 ns (at most 0.32)
+         fail slew/capture/SS: 6 pins over; the same pins
+
+All six lie on the net from ``scan_mode``'s port buffer, a BUFx2 that the
+flow puts in just before global route, to the 16 scan output gates across
+the south edge. ``scan_mode`` is held constant in every mode, and the flow's
+timer does not compute slews on a constant net, so no repair saw it: a
+routed repair of slew and capacitance, tried on the same database, reported
+no violation (not kept). Run 30 passed the same check. A stronger port
+buffer for inputs with many loads is the fix to try; until then the two
+items are listed in the pending file. The run was stopped before power, IR
+and the gate-level runs, to free the machine.
+
 Run 30's routed layout, for comparison:
 
 .. image:: run30-routed.png
