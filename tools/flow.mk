@@ -81,7 +81,7 @@ cts: place
 	if [ $(RESULTS)/4_3_capture_hold.odb -nt $(RESULTS)/4_cts.odb ]; then cp $(RESULTS)/4_3_capture_hold.odb $(RESULTS)/4_cts.odb; fi
 
 grt: cts
-	$(call restart_if_newer,$(RESULTS)/5_1_grt.odb,$(FLOW_SCRIPTS)/post_global_route.tcl,$(ORFS) clean_route)
+	$(call restart_if_newer,$(RESULTS)/5_1_grt.odb,$(FLOW_SCRIPTS)/pre_global_route.tcl $(FLOW_SCRIPTS)/post_global_route.tcl,$(ORFS) clean_route)
 	$(call restart_from,grt,$(ORFS) clean_route)
 	$(TIME) $(ORFS) grt
 
