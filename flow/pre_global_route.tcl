@@ -21,7 +21,11 @@ foreach port [get_ports -filter "direction == input"] {
         lappend loads $pin
     }
     if {[llength $loads]} {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_buffer_net \
+        # A mode input such as scan_mode reaches gates all along an edge. It
+        # is constant in every timing mode, so no later repair sees the slew
+        # behind its buffer (370 ps at SS behind a BUFx2 in run 34).
+        set buffer_cell [expr {[llength $loads] > 8 ? "BUFx4_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+        insert_buffer -buffer_cell $buffer_cell -buffer_name port_buffer -net_name port_buffer_net \
             -load_pins $loads
         incr port_buffers
     }
