@@ -308,8 +308,8 @@ run (``test=...``), model run or sign-off run that checks each fix.
        4 ns after a rising edge (integration notes, section Test).
      - ``make scan-en-window`` (CI) times every path from ``scan_en`` on the
        routed design in shift and capture at FF and SS with the change
-       between 3 ns and 4 ns: worst hold +652 ps at SS with ten-cell steps
-       (run 34; +1,446 ps in run 22), and -554 ps in run 22 when the change
+       between 3 ns and 4 ns: worst hold +650 ps at SS with ten-cell steps
+       (run 36; +1,446 ps in run 22), and -554 ps in run 22 when the change
        may come at 1 ns.
        ``make stagger-routed-sweep`` (CI) shows that the select latches take
        any change up to 0.16 ns before a rising edge.
@@ -323,7 +323,7 @@ run (``test=...``), model run or sign-off run that checks each fix.
        50 to 63 ps of wire delay, which does not shrink at FF. The test clock
        balance measures from the mux output and does not see that stage. The
        offset is within the 500 ps port skew limit of the test modes and hold
-       is repaired on the routed clocks. Run 34: -8.4 ps at FF, +16.0 ps at
+       is repaired on the routed clocks. Run 36: -7.1 ps at FF, +17.4 ps at
        SS.
      - ``make stagger-routed`` (offset printed, not checked);
        ``scripts/trace_axi_clock.tcl`` (stage by stage)
@@ -345,8 +345,8 @@ run (``test=...``), model run or sign-off run that checks each fix.
      - serious
      - Ten HB4xp67 cells a step (RTL), and the test clock delay buffers kept
        from repair, which had removed them because they drive no clock in
-       ``func`` (run 29 lost 100 ps of the first step that way). Run 34: 282,
-       306 and 325 ps at FF with variation, 588 ps and more at SS.
+       ``func`` (run 29 lost 100 ps of the first step that way). Run 36: 283,
+       306 and 326 ps at FF with variation, 588 ps and more at SS.
      - ``make stagger-routed`` (CI), which measures the step with variation
        and fails on the seven-cell layout and on a 245 ps case;
        ``make stagger`` and ``make stagger-routed-sweep`` (CI)
@@ -410,7 +410,7 @@ run (``test=...``), model run or sign-off run that checks each fix.
      - None needed in the end. Most sat on input paths into the port
        registers on group 0's deep tree, and the rise went with that
        netlist's placement: global route put in 4,338 there against 1,652
-       on the netlist with the M6 fix (run 34, 6.49% in all). Lower repair
+       on the netlist with the M6 fix (runs 34 and 36, 6.49% in all). Lower repair
        margins took more (run 33).
      - ``make check-targets`` (CI)
    * - C6

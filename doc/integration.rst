@@ -302,7 +302,7 @@ In both test modes the tester must change every input between 1 ns and 4 ns
 after a rising edge of ``scan_clk`` and strobe the outputs 4 ns after it. As
 for the functional ports, these times count from the mean clock arrival at
 the port registers, which are all in group 0. That arrival is about 0.4 ns
-after the pin edge at FF and 0.7 ns at SS (run 34). The constraints of the
+after the pin edge at FF and 0.7 ns at SS (run 36). The constraints of the
 test modes and the hand-off SDC give these budgets.
 
 ``scan_en`` is the exception, because it reaches every scan flop and the later
@@ -311,7 +311,7 @@ groups take each edge well after group 0. It must change either with
 earlier change would make the later groups take D on the last shift pulse.
 ``make scan-en-window`` times every path from ``scan_en`` on the routed design
 in shift and capture at FF and SS with the change anywhere in that window. On
-run 34 its worst hold slack at SS is +652 ps, at the select latch of group 3
+run 36 its worst hold slack at SS is +650 ps, at the select latch of group 3
 (+1,446.5 ps in run 22, whose steps were shorter).
 
 ``scan_clk`` must stay high for at least 4 ns. Group 3 lags group 0 by about
@@ -400,7 +400,7 @@ window. Group 0 holds every port register and the AXI flops.
      - 6,492 flops
      - 6,490 flops
 
-.. list-table:: Steps between groups (ps), run 34
+.. list-table:: Steps between groups (ps), run 36
    :header-rows: 1
    :widths: 16 17 17 17 16 17
 
@@ -411,23 +411,23 @@ window. Group 0 holds every port register and the AXI flops.
      - sweep, FF
      - sweep, SS
    * - 0 to 1
-     - 403
-     - 282
-     - 843
+     - 404
+     - 283
+     - 844
      - 386
-     - 790
+     - 789
    * - 1 to 2
      - 427
      - 306
-     - 889
+     - 891
      - 416
      - 862
    * - 2 to 3
      - 444
-     - 325
-     - 895
-     - 409
-     - 848
+     - 326
+     - 896
+     - 410
+     - 851
 
 The routed-flop columns are the steps between the groups' mean clock
 arrivals at their flops (``make stagger-routed``). The step with variation
@@ -599,12 +599,13 @@ about 13 hours. The shift configuration therefore keeps its four audit checks
 routed design, ``make routed-clock-check``, ``make routed-setup-check``,
 ``make scan-en-window`` and ``make stagger-routed`` stand in for them, and the
 early sign-off of both configurations passes in all three modes on the
-placed design. The whole sign-off of run 34, the layout of the present RTL,
-has not been run.
+placed design. The whole sign-off of run 36, the layout of the present RTL
+and flow, has not been run; its electrical, slack, LVS and equivalence
+checks pass (runs 35 and 36).
 
 These weaknesses are known and left:
 
-* The AXI group's flops lie about 16 ps after group 0 at SS in the test
+* The AXI group's flops lie about 17 ps after group 0 at SS in the test
   modes (review finding L3), because the AXI mode mux drives an unbuffered
   54 um wire that the test clock balance does not see.
 * The SRAM views are typical only, so paths and power through the SRAMs are

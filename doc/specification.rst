@@ -730,8 +730,8 @@ from each edge, 188.136 x 301.050 um (56,638 um2), and the floorplan no longer
 derives it from the netlist. Utilization is the netlist's cells, counted as
 the scan twins that replace the flops, and its SRAMs over the core: 64.1% for
 the present netlist (15,253 um2 of cells and 21,067 um2 of SRAM), and 66.2%
-placed and 69.0% routed once taps, the clock tree and the repair buffers are
-in (run 34). Each SRAM has every signal pin on one
+placed and 69.1% routed once taps, the clock tree and the repair buffers are
+in (run 36). Each SRAM has every signal pin on one
 vertical edge on M4 and blocks M1 to M4 over its area, so SRAMs stand in facing
 pairs (one mirrored) with a channel of about 10 um between them for the read
 capture flops, the write registers and the hold buffers.
@@ -1005,12 +1005,12 @@ the tree puts BUFx4 delay buffers on each test input for its group's shortfall
 against the deepest group, about 25 ps each at SS. In ``func`` these buffers
 drive no clock, and timing repair removed all but three of thirteen (run 29),
 so they are kept from repair. On the routed block the mean arrivals at the
-flops lie 403, 427 and 444 ps apart at FF and 843, 889 and 895 ps apart at SS,
-and with variation against them the steps at FF are 282, 306 and 325 ps
-(``make stagger-routed``, run 34).
+flops lie 404, 427 and 444 ps apart at FF and 844, 891 and 896 ps apart at SS,
+and with variation against them the steps at FF are 283, 306 and 326 ps
+(``make stagger-routed``, run 36).
 
-The AXI flops lie 8 ps before group 0 at FF and 16 ps after it at SS in the
-test modes (run 34; 6 and 40 ps after it in run 22). The AXI mode mux drives
+The AXI flops lie 7 ps before group 0 at FF and 17 ps after it at SS in the
+test modes (run 36; 6 and 40 ps after it in run 22). The AXI mode mux drives
 the ``aclk`` delay chain over an unbuffered 54 um wire, a slow stage that
 costs about 40 ps more than group 0's mux stage at SS and 17 ps at FF, while
 group 0's tree carries 50 to 63 ps of wire delay, which does not shrink at FF

@@ -1,4 +1,4 @@
-Runs 29 to 34: ten-cell stagger steps, the frozen outline, the whole sign-off runs and the release fix
+Runs 29 to 36: ten-cell stagger steps, the frozen outline, the whole sign-off runs and the release fix
 ======================================================================================================
 
 The stagger check now takes on-chip variation against each step: the later
@@ -231,9 +231,39 @@ the south edge. ``scan_mode`` is held constant in every mode, and the flow's
 timer does not compute slews on a constant net, so no repair saw it: a
 routed repair of slew and capacitance, tried on the same database, reported
 no violation (not kept). Run 30 passed the same check. A stronger port
-buffer for inputs with many loads is the fix to try; until then the two
-items are listed in the pending file. The run was stopped before power, IR
-and the gate-level runs, to free the machine.
+buffer for inputs with many loads is the fix (run 36). The run was stopped
+before power, IR and the gate-level runs, to free the machine.
+
+Run 36: a stronger buffer for wide inputs
+-----------------------------------------
+
+The pre-route hook now puts a BUFx4 instead of a BUFx2 ahead of an input with
+more than 8 loads, which is ``scan_mode`` alone on this block. Run 36 routed
+run 34 again from global route with it (8 threads, its own folder). The
+sign-off electrical check passes (13 of 13, ``--only electrical``), and so
+does every layout check of CI, with figures within a few picoseconds of run
+34:
+
+==========================================  ======================================
+figure                                      run 36
+==========================================  ======================================
+steps at FF with variation                  282.7, 306.0, 325.7 ps
+late means at FF, at SS                     404, 427, 444 ps; 844, 891, 896 ps
+AXI group from group 0, FF / SS             -7.1 / +17.4 ps
+func setup, SS                              +15.7 ps (cache_wr_ready to the port clock gate)
+hold at FF: func / shift / capture          +8.3 / +3.5 / +2.6 ps
+hold buffers                                6.49% (13,801)
+utilization: netlist, placed, routed        64.1, 66.2, 69.1%
+global route, edges over capacity           26, all with free tracks
+router violations                           0
+equivalence                                 4,182 of 4,182 points proved in 46 s
+==========================================  ======================================
+
+.. image:: run36-routed.png
+   :height: 300
+
+The picture is run 36's routed DEF, the layout that ``make`` rebuilds from
+the present commit.
 
 Run 30's routed layout, for comparison:
 
