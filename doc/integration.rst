@@ -483,7 +483,7 @@ package, bumps and any chip-level grid must be budgeted on top of it.
      - 31
    * - shift
      - the scan shift run (``test=scan_shift``), TT
-     - «SHIFTPOWER»
+     - 68.1 mW
      - 0.75%
      - 0.82%
      - 32

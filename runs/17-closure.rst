@@ -265,6 +265,34 @@ equivalence                                 4,182 of 4,182 points proved in 46 s
 The picture is run 36's routed DEF, the layout that ``make`` rebuilds from
 the present commit.
 
+Run 32: the shift configuration whole
+-------------------------------------
+
+The shift configuration times func and shift with patience 3. It ran whole on
+run 30 from the same copy of the checkout. Its first two starts were stopped
+by a watchdog when the two runs' memory peaks met (under 2.5 GB free of 47),
+so the third start came 48 minutes after run 31's, at 6 threads, and took
+3 h 27 min. The func audit ended; the shift audit stopped at its time-out
+after 180 minutes, as expected.
+
+.. code-block:: text
+
+   PASS  lock size design placement structure grid crossings equiv lvs bench
+         electrical parasitics slack corners coverage macros rtl power ir gatesim
+         routing drc mutants goals
+   OPEN  sdc, exceptions, constrained, clocks: 0 of 1 items passed, 12413 s
+         error run: openroad had not finished after 180 minutes (patience = 3
+         triples every time-out); see .../timing/shift/SS/audit.log [open: tool: ...]
+         error ack_extra_stage: tests/cases/faults/ack_extra_stage.patch must say
+         in its first lines that it is a deliberate test bug
+   SIGNOFF FAIL akure_mce_shift (not signed off): 24 passed; failed: faults;
+         open: clocks, sdc, constrained, exceptions
+
+Only the four shift-audit rows are open; the faults failure is the same
+wording fault as in run 31, fixed since (the configurations share their
+faults). Hold in shift is +6.3 ps at FF and +20.7 ps at SS, and static IR
+drop in shift is VDD 0.75% and VSS 0.82% at 68.1 mW (limit 3%).
+
 Run 30's routed layout, for comparison:
 
 .. image:: run30-routed.png

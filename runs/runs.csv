@@ -36,3 +36,4 @@ run,record,rtl,stage reached,setup WNS ps (SS),setup TNS ps,hold worst ps (FF),o
 31,17-closure.rst,42 entries (ten-cell steps),sign-off,+17.2,,+9.0 (capture),,0,113843,,functional configuration whole on run 30 (func and capture; audits ended); SIGNOFF FAIL: faults (patch wording), constrained open (held scan_en, tool row)
 35,17-closure.rst,42 entries (release-selection fix),sign-off (part),,,,,0,111943,,--only on run 34: slack 36/36 and LVS pass; electrical fails 6 pins over 320 ps slew at SS on the scan_mode port buffer net
 36,17-closure.rst,42 entries (release-selection fix),GDS,+15.7,0,+2.6 (capture),26 edges (free tracks),0,111941,,BUFx4 port buffer for inputs with more than 8 loads (scan_mode); sign-off electrical passes; steps 283/306/326 ps at FF with variation
+32,17-closure.rst,42 entries (ten-cell steps),sign-off,+17.2,,+6.3 (shift),,0,113843,,shift configuration whole on run 30 (func and shift); SIGNOFF FAIL: faults (patch wording); the four audit checks open as tool rows (shift audit out of time)
