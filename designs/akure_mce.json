@@ -77,7 +77,6 @@
       "+test=axi_reset",
       "+test=replay",
       "+test=peer_reset",
-      "+test=abort_meets_pick",
       "+test=backpressure",
       "+test=registers",
       "+test=random +seed=1",

@@ -360,8 +360,9 @@ run (``test=...``), model run or sign-off run that checks each fix.
      - The slow search leaves out the entries that the abort takes in its
        cycle (RTL). Found by the pipeline model once it picked releases from
        candidate lists a cycle behind the table, as the RTL does.
-     - pipeline model, case ``abort_meets_slow_pick``; ``test=abort_meets_pick``;
-       the planted fault ``abort_meets_pick``
+     - pipeline model, case ``abort_meets_slow_pick``; the case
+       ``test=abort_meets_pick``, which ``test=peer_reset`` also runs; the
+       planted fault ``abort_meets_pick``, which fails ``test=peer_reset``
    * - C1
      - A whole run searches from every port bit alone, and the shift-mode
        audit needs about 13 h. A time-out in one mode leaves the four audit

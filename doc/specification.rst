@@ -1251,5 +1251,5 @@ of its search and candidate lists, and have no directed case.
      - none (as above)
    * - ``abort_meets_slow_pick``
      - the abort ends an entry the slow search picks in its cycle
-     - ``test=abort_meets_pick``, ACK, ACK and LINK_RESET in consecutive
-       link cycles, in two passes
+     - ``test=abort_meets_pick`` (also run within ``test=peer_reset``), ACK,
+       ACK and LINK_RESET in consecutive link cycles, in two passes

@@ -98,7 +98,7 @@ fails = "bench:run/test=ordering"
 [[fault]]
 name = "abort_meets_pick"
 patch = "tests/cases/faults/abort_meets_pick.patch"
-fails = "bench:run/test=abort_meets_pick"
+fails = "bench:run/test=peer_reset"
 
 # Crossings
 [[crossing]]

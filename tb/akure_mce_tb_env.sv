@@ -2870,6 +2870,11 @@ package akure_mce_tb_env;
       ev_peer_reset = 1'b0;
       check_state("after a peer LINK_RESET during our link-down");
 
+      // The peer's LINK_RESET in the cycle in which a waiting write's release
+      // is picked (review finding M6)
+      wait_link_up();
+      abort_meets_pick_passes();
+
       // Again in traffic, the link quiet at the moment it arrives
       ack_lo = 200;
       ack_hi = 900;
@@ -2891,14 +2896,21 @@ package akure_mce_tb_env;
     // slow search sees W2 clear. The abort ends W2, so it must leave with
     // status 3 and count in ABORTS (tests/cases/murphi/abort_meets_slow_pick.txt).
     // The second pass sends W2's ACK early, right after its last beat.
+    // Run alone by test=abort_meets_pick, and within test=peer_reset, which
+    // keeps the bench within the command's twelve runs.
     task automatic test_abort_meets_pick();
+      power_on();
+      wait_link_up();
+      abort_meets_pick_passes();
+      final_checks();
+    endtask
+
+    task automatic abort_meets_pick_passes();
       host_write first;
       host_write second;
       longint ack_edge;
       int aborts_before;
       int drops_before;
-      power_on();
-      wait_link_up();
 
       /*verilator unroll_disable*/
       for (int pass = 0; pass < 2; pass++) begin
@@ -2952,7 +2964,6 @@ package akure_mce_tb_env;
                          cnt_seen[CNT_ABORT] - aborts_before));
         check_state($sformatf("after pass %0d", pass));
       end
-      final_checks();
     endtask
 
     task automatic test_backpressure();

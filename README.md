@@ -67,7 +67,7 @@ has not been run. `runs/` holds the records, `runs/runs.csv` and `runs/signoff.c
 
 ## What is closed and what is open
 
-Closed: the full-size RTL and its testbench (13 runs, passing in both
+Closed: the full-size RTL and its testbench (12 runs, passing in both
 simulators with the RTL assertions on, and 24 gate-level runs in sign-off),
 the reference model and trace checker, the two Murphi models, whose pipeline
 model now picks releases as the RTL does and found review M6, with a directed
