@@ -133,7 +133,7 @@ commit 306fef1).
 | command | what it does |
 |---|---|
 | `make test` | the reference model's and the project scripts' tests |
-| `make bench` | the 13 testbench runs in the simulator |
+| `make bench` | the 12 testbench runs in the simulator |
 | `make model-check` | the traced bench runs against the reference model |
 | `make model` | the Murphi protocol models (outside CI; needs the Debian package `rumur`) |
 | `make place`, `make finish` | synthesis through placement; the clock tree, the test-mode hold passes, routing with its repair on the routed wires, and the GDS |
