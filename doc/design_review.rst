@@ -375,7 +375,9 @@ run (``test=...``), model run or sign-off run that checks each fix.
        ``scan_en`` at 0 in both its modes, which the constrained check
        fails; that row is open as a tool row, since the mode that sets it
        to 1 is the one whose audit cannot end.
-     - whole runs 31 and 32; early sign-off of both configurations (CI)
+     - whole runs 31 and 32, and the release run 37 (both configurations
+       SIGNOFF OPEN with only these tool rows open); early sign-off of both
+       configurations (CI)
    * - C2
      - Run 27's func audit listed ``rst_n``, ``por_n``, ``aresetn`` and
        ``failover_req`` without an input delay and their synchronizers'
@@ -385,7 +387,8 @@ run (``test=...``), model run or sign-off run that checks each fix.
        them as timed, because ``set_max_delay -ignore_clock_latency`` bounds
        each pin to its first stage (600 ps) and ``set_false_path -hold``
        cuts its hold; the check notes them as timed by set_max_delay alone.
-     - whole run 31 (constrained, func and capture); early sign-off (CI)
+     - whole runs 31 and 37 (constrained, func and capture); early sign-off
+       (CI)
    * - C3
      - The outline was derived from the netlist, so any netlist change after
        the RTL freeze would have moved the die.
@@ -397,7 +400,7 @@ run (``test=...``), model run or sign-off run that checks each fix.
      - ``make check-targets`` (CI), goals of the whole runs
    * - C4
      - The sign-off rtl check leaves 128 compare points (``u_intake.c1_part``)
-       to 20,000 random cycles.
+       to 20,000 random cycles (127 in run 37).
      - minor
      - The equivalence step proves the routed netlist equal to the RTL with
        every one of its 4,182 compare points decided, and fails on a time-out,
@@ -423,4 +426,4 @@ run (``test=...``), model run or sign-off run that checks each fix.
        now states the specification's bound. A planted extra register on the
        ack path fails it.
      - ``test=ordering``; the planted fault ``ack_extra_stage`` (faults,
-       whole run 31)
+       whole run 37)

@@ -302,7 +302,7 @@ In both test modes the tester must change every input between 1 ns and 4 ns
 after a rising edge of ``scan_clk`` and strobe the outputs 4 ns after it. As
 for the functional ports, these times count from the mean clock arrival at
 the port registers, which are all in group 0. That arrival is about 0.4 ns
-after the pin edge at FF and 0.7 ns at SS (run 36). The constraints of the
+after the pin edge at FF and 0.7 ns at SS (runs 36 and 37). The constraints of the
 test modes and the hand-off SDC give these budgets.
 
 ``scan_en`` is the exception, because it reaches every scan flop and the later
@@ -311,8 +311,9 @@ groups take each edge well after group 0. It must change either with
 earlier change would make the later groups take D on the last shift pulse.
 ``make scan-en-window`` times every path from ``scan_en`` on the routed design
 in shift and capture at FF and SS with the change anywhere in that window. On
-run 36 its worst hold slack at SS is +650 ps, at the select latch of group 3
-(+1,446.5 ps in run 22, whose steps were shorter).
+the release run 37 its worst hold slack at SS is +650 ps (capture), at the
+select latch of group 3 (+1,446.5 ps in run 22, whose steps were
+shorter).
 
 ``scan_clk`` must stay high for at least 4 ns. Group 3 lags group 0 by about
 2.7 ns at SS, and the lockup latch into group 3, which is transparent while
@@ -400,7 +401,7 @@ window. Group 0 holds every port register and the AXI flops.
      - 6,492 flops
      - 6,490 flops
 
-.. list-table:: Steps between groups (ps), run 36
+.. list-table:: Steps between groups (ps), runs 36 and 37 (the same layout)
    :header-rows: 1
    :widths: 16 17 17 17 16 17
 
@@ -465,7 +466,7 @@ shift. The drop is measured from the bump landing sites and covers the
 block's grid only. In a hierarchy the drops of the levels add, so the
 package, bumps and any chip-level grid must be budgeted on top of it.
 
-.. list-table:: Static IR drop, sign-off on run 30
+.. list-table:: Static IR drop, sign-off in the release run (run 37)
    :header-rows: 1
    :widths: 14 30 14 12 12 18
 
@@ -476,17 +477,17 @@ package, bumps and any chip-level grid must be budgeted on top of it.
      - VSS
      - run
    * - functional
-     - the bench's workload run (``test=workload``)
-     - 126.3 mW
-     - 1.73%
-     - 1.53%
-     - 31
+     - the bench's workload run (``test=workload``), TT
+     - 124.1 mW
+     - 1.72%
+     - 1.46%
+     - 37, ``akure_mce``
    * - shift
      - the scan shift run (``test=scan_shift``), TT
-     - 68.1 mW
-     - 0.75%
+     - 67.1 mW
+     - 0.74%
      - 0.82%
-     - 32
+     - 37, ``akure_mce_shift``
 
 The maps of both cases are drawn from the whole sign-off runs' own voltage
 files.
@@ -499,7 +500,8 @@ typical Liberty view only, which serves every corner. The mode SDCs derate
 their arcs by 10% each way, twice the derate of the cells. Every figure that
 passes through an SRAM is therefore an estimate: the timing of paths into
 and out of the SRAMs in the SS and FF views, the SRAMs' share of the power
-(62.6 mW of the estimated 142 mW at TT) and the IR drop that follows from it.
+(62.6 mW of the 142 mW that run 7 estimated at TT; the sign-off power of
+the workload is 124.1 mW in run 37) and the IR drop that follows from it.
 The kit's SRAMs are abstracts without layout, so the GDS view holds their
 cells empty, and the SRAM layouts must be merged into those cells by name in
 the chip's GDS.
@@ -573,35 +575,36 @@ set on its reference register pin, so it needs no helper script. The scan
 netlist is the placed design with its chains stitched, before the clock tree
 and repair.
 
-The views were built and read back on the layout with ten-cell delay lines
-and the test clock delay buffers kept from repair
-(``build/views/read_back/summary.txt``). All 49 checks passed. The timer
-found the same worst slacks at SS from the views as from the database: func
-setup +14.1 ps and hold +44.3 ps, shift hold +14.9 ps and capture hold
-+25.6 ps. A copy of the LEF with its obstructions cut out, and a copy of the
-SPEF without 200 of its nets, each made the read-back fail. Truncated copies
-of the GDS, the LEF and the SPEF stop their readers. The IR maps of this
-layout were not drawn, since its whole sign-off runs have not been made.
+The views were built and read back in the release run, run 37 (``make
+signoff`` from a clean checkout of commit a535371), on the final routed
+database (``build/views/read_back/summary.txt``). All 49 checks passed. The
+timer found the same worst slacks at SS from the views as from the database:
+func setup +17.5 ps and hold +25.8 ps, shift hold +7.8 ps and capture hold
++8.6 ps. These come from the views' own SDCs, which leave out the driving
+cells, so they differ from the sign-off slacks, which drive every input from
+a BUFx4. On an earlier layout, a copy of the LEF with its obstructions cut
+out and a copy of the SPEF without 200 of its nets each made the read-back
+fail, and truncated copies of the GDS, the LEF and the SPEF stopped their
+readers. The IR maps are drawn
+from run 37's two sign-off runs, and copies are in ``runs/ir/``.
 
 Open items
 ----------
 
-The block is not signed off. The functional sign-off configuration times
-func and capture, and the shift configuration func and shift. On run 30's
-layout the functional one judged every audit check in both its modes (run
-31). Two items stood: the planted faults' wording, since fixed and passing
-on its own, and ``scan_en``, which that configuration holds at 0 in both its
-modes. The mode that sets it to 1 is shift, whose audit cannot end within a
-run: the sign-off command searches from each of the block's 3,390 port bits
-alone, and in shift mode one search takes about 7 s, so the audit needs
-about 13 hours. The shift configuration therefore keeps its four audit checks
-(sdc, exceptions, clocks and constrained) open as tool rows (run 32). On the
-routed design, ``make routed-clock-check``, ``make routed-setup-check``,
-``make scan-en-window`` and ``make stagger-routed`` stand in for them, and the
-early sign-off of both configurations passes in all three modes on the
-placed design. The whole sign-off of run 36, the layout of the present RTL
-and flow, has not been run; its electrical, slack, LVS and equivalence
-checks pass (runs 35 and 36).
+The block is not signed off. Release 1.0 rests on run 37, ``make signoff``
+from a clean checkout, and both sign-off configurations end SIGNOFF OPEN with
+only tool rows open. The functional configuration times func and capture:
+28 checks pass, and the one open item is ``scan_en``, which that
+configuration holds at 0 in both its modes. The mode that sets it to 1 is
+shift, whose audit cannot end within a run: the sign-off command searches
+from each of the block's 3,390 port bits alone, and in shift mode one search
+takes about 7 s, so the audit needs about 13 hours. The shift configuration
+times func and shift: 25 checks pass, and its four audit checks (sdc,
+exceptions, clocks and constrained) are open as tool rows, since the shift
+audit stops at its time-out. On the routed design, ``make
+routed-clock-check``, ``make routed-setup-check``, ``make scan-en-window``
+and ``make stagger-routed`` stand in for them, and the early sign-off of both
+configurations passes in all three modes on the placed design.
 
 These weaknesses are known and left:
 
@@ -611,7 +614,7 @@ These weaknesses are known and left:
 * The SRAM views are typical only, so paths and power through the SRAMs are
   estimates (see SRAM views).
 * The equivalence step and the sign-off command's RTL check let an x of the
-  RTL match any value. The RTL check leaves 128 compare points to random
+  RTL match any value. The RTL check leaves 127 compare points to random
   cycles, which the equivalence step proves.
 * Two mutants survive. One is equivalent, and the other changes
   ``host_ack_tag`` and ``host_ack_queue`` only while ``host_ack_valid`` is

@@ -5,9 +5,9 @@ run,record,rtl,stage reached,setup WNS ps (SS),setup TNS ps,hold worst ps (FF),o
 03b,03-synthesis-effort.rst,64 entries,placement,-106.0,-3782,-10.7,,,103982,37198,high effort
 04,04-grid-ir-estimate.rst,64 entries,placement,,,,,,103982,37198,IR estimate 67.6% to 1.96%
 05,05-sizing.rst,42 entries,synthesis,met (estimate),,,,,82661,33632,OWT_ENTRIES = 42
-06a,06-placed-timing.rst,42 entries,placement,-93.0,-3696,,,,82581,
-06b,06-placed-timing.rst,42 entries,placement,-62.6,-148,,,,84349,
-06c,06-placed-timing.rst,42 entries,placement,-39.5,-2403,-12.1,,,84863,33910
+06a,06-placed-timing.rst,42 entries,placement,-93.0,-3696,,,,82581,,
+06b,06-placed-timing.rst,42 entries,placement,-62.6,-148,,,,84349,,
+06c,06-placed-timing.rst,42 entries,placement,-39.5,-2403,-12.1,,,84863,33910,
 07,07-placement.rst,42 entries,placement,-39.5,-2403,-12.1,,,84863,33910,IR estimate 1.58%/1.63%
 08,08-first-route.rst,42 entries,GDS,+15.8,0,+0.8,none over real capacity,0,107196,38509,first route; 8594 hold buffers
 09,09-scan-stitch.rst,42 entries,GDS,+6.8,0,+6.8,,0,117318,,16 chains; hold buffers 8.98%
@@ -33,7 +33,8 @@ run,record,rtl,stage reached,setup WNS ps (SS),setup TNS ps,hold worst ps (FF),o
 30,17-closure.rst,42 entries (ten-cell steps),GDS,+13.1,0,+5.5 (shift),29 edges (free tracks),0,113843,,test clock delay buffers kept; steps 279/324/328 ps at FF with variation; hold buffers 7.84% (over 7%)
 33,17-closure.rst,42 entries (ten-cell steps),GDS,,,,,,,,func hold margin 8 ps and capture margin 5 ps; 18443 hold buffers against 17103 (dropped)
 34,17-closure.rst,42 entries (release-selection fix),GDS,+19.5,0,+2.2 (capture),30 edges (free tracks),0,111943,,slow search leaves out aborted entries (review M6); steps 282/306/325 ps at FF with variation; hold buffers 6.49%
-31,17-closure.rst,42 entries (ten-cell steps),sign-off,+17.2,,+9.0 (capture),,0,113843,,functional configuration whole on run 30 (func and capture; audits ended); SIGNOFF FAIL: faults (patch wording), constrained open (held scan_en, tool row)
+31,17-closure.rst,42 entries (ten-cell steps),sign-off,+17.2,,+9.0 (capture),,0,113843,,"functional configuration whole on run 30 (func and capture; audits ended); SIGNOFF FAIL: faults (patch wording), constrained open (held scan_en, tool row)"
 35,17-closure.rst,42 entries (release-selection fix),sign-off (part),,,,,0,111943,,--only on run 34: slack 36/36 and LVS pass; electrical fails 6 pins over 320 ps slew at SS on the scan_mode port buffer net
 36,17-closure.rst,42 entries (release-selection fix),GDS,+15.7,0,+2.6 (capture),26 edges (free tracks),0,111941,,BUFx4 port buffer for inputs with more than 8 loads (scan_mode); sign-off electrical passes; steps 283/306/326 ps at FF with variation
 32,17-closure.rst,42 entries (ten-cell steps),sign-off,+17.2,,+6.3 (shift),,0,113843,,shift configuration whole on run 30 (func and shift); SIGNOFF FAIL: faults (patch wording); the four audit checks open as tool rows (shift audit out of time)
+37,18-release.rst,42 entries (release-selection fix),sign-off (release),+15.2,0,+2.2 (shift),,0,111941,,make signoff from a clean checkout of a535371: rebuilt run 36's layout; akure_mce SIGNOFF OPEN (28 pass; constrained:held tool row); akure_mce_shift SIGNOFF OPEN (25 pass; four shift-audit tool rows)

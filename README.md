@@ -9,68 +9,74 @@ are persistent on the peer. It also logs the peer's writes and replays them in o
 when the peer fails. It is one flat block in ASAP7, 85,074 synthesized cells (16 of
 them SRAMs), at 1.175 GHz (851 ps) at SS 0.63 V 100 C, with staggered-shift scan.
 
-<img src="doc/floorplan.png" alt="placed akure_mce: SRAMs, unit regions, stagger groups and pin sides" height="400">
+<img src="doc/floorplan.png" alt="placed akure_mce: SRAMs, unit regions, stagger groups and pin sides" height="300">
 
-The picture is the placed design of runs 34 and 36 (`make floorplan-picture`): the 16
-SRAMs, the region of each unit by its flops, the four stagger groups and the
-interface on each side. The routed layouts are in `runs/`.
+The picture is the placed design (`make floorplan-picture`): the 16 SRAMs, the
+region of each unit by its flops, the four stagger groups and the interface on
+each side. The routed layout is `runs/run36-routed.png`, which the release
+run rebuilt to the same picture.
 
-The block is routed to GDS at full size, with 16 scan chains in four stagger
-groups. It is **not signed off**. The functional configuration's whole run (run 31, on run
-30's layout) judged every audit check in func and capture for the first
-time, and all of them pass but one item: that configuration holds `scan_en`
-at 0 in both of its modes, because the shift mode, in which it is 1, cannot
-be audited within a run (the sign-off command searches from each of 3,390
-port bits alone, about 7 s a search in shift). The shift configuration's whole run (run 32)
-leaves open only the four audit checks whose shift audit stops at its
-time-out, as tool rows. Both runs also failed the faults check on the
-planted patches' wording, which is fixed, and `--only faults` passes.
+## Release 1.0
+
+Release 1.0 is the design of commit a535371 with the records of its release
+run, run 37: `make signoff` from a clean checkout of that commit with an empty
+`build/`, which rebuilt every level to GDS, ran both sign-off configurations
+whole, the project's checks on the routed design and the hand-off views
+(`runs/18-release.rst`). Later commits change records and documents alone.
+Every figure below is run 37's unless the row names another.
+
+**Sign-off status: not signed off.** Neither configuration ends in SIGNOFF
+PASS, and each open item is a `tool:` row of `signoff/pending`:
+
+* `akure_mce` (func and capture): **SIGNOFF OPEN**, 28 checks pass. Open:
+  `constrained:held`, because this configuration holds `scan_en` at 0 in both
+  its modes. The mode in which it is 1 is shift, and the sign-off command's
+  shift-mode audit needs about 13 h (it searches from each of 3,390 port bits
+  alone, about 7 s a search in shift), so shift cannot join this
+  configuration.
+* `akure_mce_shift` (func and shift): **SIGNOFF OPEN**, 25 checks pass.
+  Open: its four audit checks (sdc, exceptions, constrained, clocks), because
+  the shift-mode audit stops at its time-out after 180 minutes and then
+  reports no item of any mode. The func audit of this configuration ended within the run.
+
+`signoff run --release` was not run, since it requires that nothing be open.
 
 ## Targets and results
 
-Layout figures come from run 36, the database that `make finish` rebuilds
-from commit 1f2fc76. Sign-off figures come from the whole runs 31 and 32 of the
-two configurations, made with `--record` on run 30, the layout of commit
-2fc8921, which has the same constraints and outline but not the
-release-selection fix of review M6 nor the port buffer of run 36. On run 36
-the sign-off electrical check passes (13 of 13), and on run 34, routed the
-same but for that buffer, slack in every mode and corner (36 of 36), LVS,
-the parasitics and the RTL match pass (run 35). The whole sign-off of run 36
-has not been run. `runs/` holds the records, `runs/runs.csv` and `runs/signoff.csv`.
-
-| target | specification | measured | status |
+| target | specification | measured (run 37 unless named) | status |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 851 ps, slack >= 0 | run 36: func +15.7 ps at SS (cache_wr_ready to the port clock gate, routed timing); sign-off on run 30: func +17.2 ps at SS (run 31) | met on run 36 by the flow's timer; met in sign-off on run 30 |
-| hold at SS and FF, every mode | slack >= 0 | run 36: func +8.3, shift +3.5, capture +2.6 ps at FF (routed timing); sign-off on run 30: +9.0 ps worst (capture at FF), func +16.1 ps at FF; shift +6.3 ps at FF (runs 31, 32) | met |
-| size | about 82,000 cells, 16 SRAMs | 85,074 synthesized cells with 16 SRAMs; 111,941 placed and routed standard cells (run 36) | met |
+| core clock, setup at SS with 5% OCV | 851 ps, slack >= 0 | func +15.2 ps at SS (cache_wr_ready to the port clock gate); sign-off slack check 36 of 36 in each configuration | met |
+| hold at SS and FF, every mode | slack >= 0 | func +8.1, capture +2.8, shift +2.2 ps at FF; func +22.1, capture +10.1, shift +7.4 ps at SS | met |
+| size | about 82,000 cells, 16 SRAMs | 85,058 synthesized standard cells and 16 SRAMs; 111,941 placed and routed standard cells | met |
 | throughput | 1 beat per cycle, 4 KiB writes | 1.0 beats per cycle (bench run `test=workload`) | met |
-| utilization at RTL freeze | 64% | 64.1%: the netlist's cells as scan twins and its SRAMs over the core; 66.2% placed with taps, 69.1% routed (run 36) | met |
+| utilization at RTL freeze | 64% | 64.1%: the netlist's cells as scan twins and its SRAMs over the core; 66.2% placed with taps, 69.1% routed | met |
 | outline | 1.6:1, taller than wide, frozen | core 188.136 x 301.050 um (1.600:1), die 192.456 x 305.370 um = 58,770 um2 | met |
-| SLVT cells | at most 25% | 2.9% of standard cells (run 36) | met |
-| hold buffers | under 7% of cell area | 6.49% (13,801 buffers, run 36); 7.84% on run 30 | met |
+| SLVT cells | at most 25% | 2.9% of standard cells | met |
+| hold buffers | under 7% of cell area | 6.49% (13,801 buffers, 1,151 of 17,735 um2) | met |
 | stagger groups | at most a quarter of the scan flops each | 6,492 / 6,492 / 6,492 / 6,490 flops | met |
-| stagger steps | at least 250 ps apart | 283, 306 and 326 ps at FF with on-chip variation against the step, 588 ps and more at SS (routed flops, run 36); 386 to 416 ps at FF in the sweep of the routed delays | met |
-| port registers in group 0 | all | 3,391 of 3,391 (run 36) | met |
-| static IR drop, functional | 2.4% at the workload (3% at 1.25 times) | VDD 1.73%, VSS 1.53% at 126.3 mW, the workload run's activity (sign-off run 31 on run 30; maps in `runs/ir/`) | met |
-| static IR drop, shift | 3% | VDD 0.75%, VSS 0.82% at 68.1 mW, the scan shift run's activity (sign-off run 32 on run 30; maps in `runs/ir/`) | met |
-| router violations | none | 0 (run 36) | met |
-| scan shift through all 16 chains, routed netlist | every bit | 16 of 16 chains, 3,314 shift cycles (`make scan-shift`, run 36) | met |
-| stagger selects, routed delays | every pulse clean | 8,584 `scan_en` scenarios a corner at FF and SS, no failure (`make stagger-routed-sweep`, run 36) | met |
-| `scan_en` in its tester window (3 ns to 4 ns after an edge) | setup and hold met | 26,013 endpoints in shift and capture at FF and SS; worst hold +650 ps at SS (`make scan-en-window`, run 36) | met |
-| equivalence | routed netlist equal to the RTL | 4,182 of 4,182 compare points proved (`make equivalence`, run 36) | met |
-| LVS, RTL match, crossings | pass | pass (sign-off run 31 on run 30) | met |
-| coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches (sign-off run 31) | met |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 19 of 20 (95.0%) in control, on the fixed RTL; the same in sign-off run 31 on the RTL before the fix | met |
-| clock trees, routed design | port registers within 5% of the period (30 ps at least) of the mean arrival in every mode and corner, clock-pin slew at TT at most 60 ps | within 18 ps of the mean at SS in every mode; slew 29.2 ps at TT (`make routed-clock-check`, run 34; run 36 passes it too) | met |
-| sign-off, functional configuration | SIGNOFF PASS | run 31 on run 30: SIGNOFF FAIL, 27 checks pass and every audit check judges func and capture; faults failed on the planted patches' wording (fixed, and `--only faults` passes on the later commit), and constrained is open because the configuration holds `scan_en` at 0 in both its modes (a tool row) | open |
-| sign-off, shift configuration | SIGNOFF PASS | run 32 on run 30: SIGNOFF FAIL, 24 checks pass; faults failed on the same wording; sdc, exceptions, constrained and clocks are open as tool rows because the shift audit stops at its time-out | open |
+| stagger steps | at least 250 ps apart | 282.7, 306.0 and 325.7 ps at FF with on-chip variation against the step, 588 ps and more at SS (routed flops); 386 to 416 ps at FF in the sweep of the routed delays | met |
+| port registers in group 0 | all | 3,391 of 3,391 | met |
+| static IR drop, functional | 2.4% at the workload (3% at 1.25 times) | VDD 1.72%, VSS 1.46% at 124.1 mW, the workload run's activity (maps in `runs/ir/`) | met |
+| static IR drop, shift | 3% | VDD 0.74%, VSS 0.82% at 67.1 mW, the scan shift run's activity (maps in `runs/ir/`) | met |
+| router violations, DRC | none | 0; sign-off drc passes in both configurations | met |
+| scan shift through all 16 chains, routed netlist | every bit | 16 of 16 chains, 3,314 shift cycles (`make scan-shift`) | met |
+| stagger selects, routed delays | every pulse clean | 8,584 `scan_en` scenarios a corner at FF and SS, no failure (`make stagger-routed-sweep`) | met |
+| `scan_en` in its tester window (3 ns to 4 ns after an edge) | setup and hold met | 26,013 endpoints in shift and capture at FF and SS; worst hold +649.7 ps at SS (`make scan-en-window`) | met |
+| equivalence | routed netlist equal to the RTL | 4,182 of 4,182 compare points proved (`make equivalence` on run 37's database) | met |
+| LVS, RTL match, crossings | pass | pass in both configurations | met |
+| coverage | 90% of lines and branches | 99.5% of lines, 98.8% of branches | met |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30 (96.7%), 19 of 20 (95.0%) in control | met |
+| clock trees, routed design | port registers within 5% of the period (30 ps at least) of the mean arrival in every mode and corner, clock-pin slew at TT at most 60 ps | within 19.1 ps of the mean at SS in every mode; slew 29.7 ps at TT (`make routed-clock-check`) | met |
+| hand-off views | built and read back | 49 of 49 read-back checks (`make views`) | met |
+| sign-off, functional configuration | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; constrained is open on `held` (a tool row) | open |
+| sign-off, shift configuration | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass; sdc, exceptions, constrained and clocks are open as tool rows because the shift audit stops at its time-out | open |
 
 ## What is closed and what is open
 
 Closed: the full-size RTL and its testbench (12 runs, passing in both
 simulators with the RTL assertions on, and 24 gate-level runs in sign-off),
 the reference model and trace checker, the two Murphi models, whose pipeline
-model now picks releases as the RTL does and found review M6, with a directed
+model picks releases as the RTL does and found review M6, with a directed
 test for each counterexample that the ports can place; constraints for the
 func, shift and capture modes; synthesis, the designed floorplan on the frozen
 outline, grid, pins and taps, the scan-flop swap, 16 stitched chains in four
@@ -80,8 +86,9 @@ equivalence of the routed netlist with every compare point proved; the
 stagger steps with on-chip variation at the routed flops, the stagger selects
 swept on the routed delays, the `scan_en` window timed on the routed design,
 the scan shift simulation through every chain, the four-state runs, the
-layout targets, the IR drop of both cases with their maps, and the hand-off
-views with their read-back (`make views`).
+layout targets, the IR drop of both cases with their maps, the hand-off
+views with their read-back, and the integration notes
+(`doc/integration.rst`).
 
 Open, each with its row in `signoff/pending`:
 
@@ -97,24 +104,18 @@ Open, each with its row in `signoff/pending`:
   `make scan-en-window`, `make routed-clock-check`, `make stagger-routed`
   and the early sign-off of both configurations.
 
-Not yet run: the whole sign-off of run 36, the layout of the present RTL and
-flow (the release-selection fix, review M6, and the larger port buffer).
-Runs 31 and 32 judged run 30, which has the same constraints and outline.
-Run 36 passes every layout check of CI and the sign-off electrical check,
-and its netlist is proved equal to the RTL.
-
 Weaknesses known and left: the SRAM views are typical only, so paths and
 power through them are estimates; the equivalence step and the sign-off
 command's RTL check let an x of the RTL match any value, and the RTL check
-leaves 128 compare points (`u_intake.c1_part`) to random cycles, which the
+leaves 127 compare points (`u_intake.c1_part`) to random cycles, which the
 equivalence step proves; two mutant survivors remain, one equivalent (a
 state label in the AXI slave) and one that changes `host_ack_tag` and
 `host_ack_queue` only while `host_ack_valid` is low, where the interface
 defines no value; the pipeline model runs close to its five-minute bound (257
 to 296 s on 2 threads); the AXI group lies about 17 ps from group 0 at SS in
 the test modes, from an unbuffered mux stage (review L3, within the 500 ps
-port skew limit). The record figures in `runs/signoff.csv` come from runs 31
-and 32 on run 30. `doc/design_review.rst` and the run records list the rest.
+port skew limit). The record figures in `runs/signoff.csv` come from run 37.
+`doc/design_review.rst` and the run records list the rest.
 
 ## Outline and RTL
 
