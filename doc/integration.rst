@@ -598,7 +598,10 @@ only tool rows open. The functional configuration times func and capture:
 configuration holds at 0 in both its modes. The mode that sets it to 1 is
 shift, whose audit cannot end within a run: the sign-off command searches
 from each of the block's 3,390 port bits alone, and in shift mode one search
-takes about 7 s, so the audit needs about 13 hours. The shift configuration
+takes about 7 s, so the audit needs about 13 hours (run 38 tried again on
+a faster machine: about 3 s a search, some 5.5 hours, still past the
+180-minute time-out; the functional configuration gave run 37's verdict and
+figures again). The shift configuration
 times func and shift: 25 checks pass, and its four audit checks (sdc,
 exceptions, clocks and constrained) are open as tool rows, since the shift
 audit stops at its time-out. On the routed design, ``make

@@ -32,8 +32,11 @@ PASS, and each open item is a `tool:` row of `signoff/pending`:
   `constrained:held`, because this configuration holds `scan_en` at 0 in both
   its modes. The mode in which it is 1 is shift, and the sign-off command's
   shift-mode audit needs about 13 h (it searches from each of 3,390 port bits
-  alone, about 7 s a search in shift), so shift cannot join this
-  configuration.
+  alone, twice, about 7 s a search in shift in run 26), so shift cannot join
+  this configuration. Run 38 tried the tool rows again on a new, faster
+  machine (`runs/19-tool-rows-retried.rst`): this configuration gave run 37's
+  verdict and figures again, and a shift search took about 3 s, so the shift
+  audit would still need some 5.5 h, past its 180-minute time-out.
 * `akure_mce_shift` (func and shift): **SIGNOFF OPEN**, 25 checks pass.
   Open: its four audit checks (sdc, exceptions, constrained, clocks), because
   the shift-mode audit stops at its time-out after 180 minutes and then
@@ -99,8 +102,8 @@ Open, each with its row in `signoff/pending`:
   shift mode cannot join this configuration because its audit cannot end, so
   this is a `tool:` row.
 * `akure_mce_shift` sdc, exceptions, constrained and clocks: the shift-mode
-  audit needs about 13 h and stops at its time-out, so these four checks
-  report no item of any mode. Stand-ins in CI: `make routed-setup-check`,
+  audit needs about 13 h (some 5.5 h on run 38's faster machine) and stops
+  at its time-out, so these four checks report no item of any mode. Stand-ins in CI: `make routed-setup-check`,
   `make scan-en-window`, `make routed-clock-check`, `make stagger-routed`
   and the early sign-off of both configurations.
 
