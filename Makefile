@@ -46,12 +46,14 @@ signoff-quick:
 	signoff run signoff/akure_mce.toml --only lock,design,bench --out build/signoff/quick_func
 	signoff run signoff/akure_mce_shift.toml --only lock,design,bench --out build/signoff/quick_shift
 
-# The whole sign-off of both configurations, side by side since each takes
-# about 3 h, then the project's own checks on the routed design, the IR maps
-# of both runs and the hand-off views. The runs write their figures into
-# runs/signoff.csv (--record), so that the record follows the database they
-# judged; the shift run starts later so that the two runs' peaks of memory
-# do not meet.
+# The whole sign-off of both configurations, side by side, then the project's
+# own checks on the routed design, the IR maps of both runs and the hand-off
+# views. The shift configuration's shift audit is the longest part: about
+# 2.7 h on run 38's machine and some 5 h or more on run 39's, against a
+# time-out of 4 h, so a whole run takes about 4 h to 5.5 h. The runs write their
+# figures into runs/signoff.csv (--record), so that the record follows the
+# database they judged; the shift run starts later so that the two runs'
+# peaks of memory do not meet.
 SIGNOFF_SHIFT_THREADS ?= 6
 
 signoff: finish routed-def

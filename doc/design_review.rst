@@ -376,10 +376,12 @@ run (``test=...``), model run or sign-off run that checks each fix.
        fails; that row is open as a tool row, since the mode that sets it
        to 1 is the one whose audit cannot end.
      - whole runs 31 and 32, and the release run 37 (both configurations
-       SIGNOFF OPEN with only these tool rows open); run 38, the tool rows
-       tried again on a faster machine (functional configuration as in run
-       37; a shift search about 3 s, some 5.5 h in all, still past the
-       time-out); early sign-off of both configurations (CI)
+       SIGNOFF OPEN with only these tool rows open); runs 38 and 39, the
+       tool rows tried again on two new machines (functional configuration
+       as in run 37; the shift audit needs about 2.7 h on run 38's machine
+       and some 5 h or more on run 39's, where it stopped at its 180-minute
+       time-out; the shift configuration's patience is now 4); early
+       sign-off of both configurations (CI)
    * - C2
      - Run 27's func audit listed ``rst_n``, ``por_n``, ``aresetn`` and
        ``failover_req`` without an input delay and their synchronizers'

@@ -596,15 +596,17 @@ from a clean checkout, and both sign-off configurations end SIGNOFF OPEN with
 only tool rows open. The functional configuration times func and capture:
 28 checks pass, and the one open item is ``scan_en``, which that
 configuration holds at 0 in both its modes. The mode that sets it to 1 is
-shift, whose audit cannot end within a run: the sign-off command searches
-from each of the block's 3,390 port bits alone, and in shift mode one search
-takes about 7 s, so the audit needs about 13 hours (run 38 tried again on
-a faster machine: about 3 s a search, some 5.5 hours, still past the
-180-minute time-out; the functional configuration gave run 37's verdict and
-figures again). The shift configuration
-times func and shift: 25 checks pass, and its four audit checks (sdc,
-exceptions, clocks and constrained) are open as tool rows, since the shift
-audit stops at its time-out. On the routed design, ``make
+shift, whose audit has not ended within a run so far: the sign-off command
+searches from each of the block's 1,505 input bits alone, twice, and in
+shift mode one search takes about 3 s on one machine (run 38) and 5 to 7 s
+on another (run 39), so the audit needs about 2.7 hours on the first and
+some 5 hours or more on the second; searches to outputs take milliseconds.
+Runs 38 and 39 gave the functional configuration's verdict and figures
+again. The shift configuration times func and shift: 25 checks pass, and
+its four audit checks (sdc, exceptions, clocks and constrained) are open as
+tool rows, since the shift audit stopped at its 180-minute time-out in every
+whole run that was awaited. Its patience is now 4, which gives the shift
+audit 4 hours. On the routed design, ``make
 routed-clock-check``, ``make routed-setup-check``, ``make scan-en-window``
 and ``make stagger-routed`` stand in for them, and the early sign-off of both
 configurations passes in all three modes on the placed design.

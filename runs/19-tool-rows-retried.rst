@@ -74,3 +74,17 @@ What was not done
 * A patience that lets the shift audit end (about 6 on this machine) would
   make the shift configuration's whole run about 6 h, which does not fit in a
   session with its records; it was not tried.
+
+Correction (run 39)
+-------------------
+
+The count above is of rows of the audit's table, and the audit writes a row
+only for a port with a path: 1,981 of the 3,470 port bits in shift. The
+1,981 rows of the first pass therefore meant that the first pass had ended,
+and the 1,170 of the second reach ``link_tx_side[70]``, port 2,013 of 3,470.
+Searches to outputs take milliseconds, so the audit's length is that of its
+3,010 input searches, of which 2,348 were made by 14:01 UTC: at that pace it
+would have ended at about 14:36 UTC, before its time-out, and the estimate
+of some 5.5 h above is wrong. The session stopped at 14:24 UTC, before the
+audit's end, so its outcome is not known. ``20-shift-audit-length.rst`` has
+the measurement.

@@ -38,4 +38,5 @@ run,record,rtl,stage reached,setup WNS ps (SS),setup TNS ps,hold worst ps (FF),o
 36,17-closure.rst,42 entries (release-selection fix),GDS,+15.7,0,+2.6 (capture),26 edges (free tracks),0,111941,,BUFx4 port buffer for inputs with more than 8 loads (scan_mode); sign-off electrical passes; steps 283/306/326 ps at FF with variation
 32,17-closure.rst,42 entries (ten-cell steps),sign-off,+17.2,,+6.3 (shift),,0,113843,,shift configuration whole on run 30 (func and shift); SIGNOFF FAIL: faults (patch wording); the four audit checks open as tool rows (shift audit out of time)
 37,18-release.rst,42 entries (release-selection fix),sign-off (release),+15.2,0,+2.2 (shift),,0,111941,,make signoff from a clean checkout of a535371: rebuilt run 36's layout; akure_mce SIGNOFF OPEN (28 pass; constrained:held tool row); akure_mce_shift SIGNOFF OPEN (25 pass; four shift-audit tool rows)
-38,19-tool-rows-retried.rst,42 entries (release-selection fix),sign-off (retry),+15.2,0,+2.8 (capture),,0,111941,,make signoff from a clean clone of 74eaee5 on a new machine: same layout and akure_mce figures as run 37; akure_mce SIGNOFF OPEN (constrained:held tool row); shift audit about 5.5 h and still past its time-out
+38,19-tool-rows-retried.rst,42 entries (release-selection fix),sign-off (retry),+15.2,0,+2.8 (capture),,0,111941,,make signoff from a clean clone of 74eaee5 on a new machine: same layout and akure_mce figures as run 37; akure_mce SIGNOFF OPEN (constrained:held tool row); shift audit put at about 5.5 h (a misreading: about 2.7 h there by run 39) and not awaited
+39,20-shift-audit-length.rst,42 entries (release-selection fix),sign-off (retry),+15.2,0,+2.2 (shift),,0,111941,,make signoff from a clean clone of 97c10a4 on another new machine: same layout and figures as run 37; akure_mce SIGNOFF OPEN (constrained:held tool row); akure_mce_shift SIGNOFF OPEN (shift audit out of time at 180 min); shift audit measured at about 5 h here and 2.7 h on run 38 machine

@@ -3,7 +3,8 @@ include = ["signoff/akure_mce.limits.toml", "signoff/akure_mce_common.toml"]
 # The functional case times func and capture. Each audit of the routed
 # design searches from every port bit in turn, which took just under 3 h in
 # func and about 3.5 h in capture with both running side by side on 8
-# threads (run 27), so each tool may take up to 5 h.
+# threads (run 27), and 98 and 123 minutes in run 39, so each tool may take
+# up to 5 h.
 patience = 5
 
 [[mode]]

@@ -1,10 +1,15 @@
 include = ["signoff/akure_mce_shift.limits.toml", "signoff/akure_mce_common.toml"]
 
 # The shift case times shift, and func beside it so that scan_mode and
-# scan_en are each timed at both values. The shift audit needs about 13 h
-# and stops at its time-out. 3 h is what the func audit took in run 27 (just under 3 h,
-# with three audits side by side; here it has one beside it).
-patience = 3
+# scan_en are each timed at both values. Each mode's timing audit searches
+# from every input bit alone, twice (a search to an output takes
+# milliseconds). In shift a search from an input took about 3 s on run 38's
+# machine and 5 to 7 s on run 39's, so the shift audit needs about 2.7 h on
+# the first and some 5 h or more on the second. Patience 4 gives each tool up
+# to 4 h: enough for the shift audit on the faster machine, and short enough
+# that a whole run ends within a working session on the slower one, where the
+# shift audit then stops at its time-out.
+patience = 4
 
 [[mode]]
 name = "func"

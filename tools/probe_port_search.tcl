@@ -8,7 +8,8 @@
 # the flow's 6_final.odb, which holds the same layout. The session is set up
 # as the audit sets up its own: slow corner, propagated clocks, on-chip
 # variation, recovery, removal and clock-gating checks. PORT_INDICES picks
-# ports from [get_ports *]; outputs are skipped.
+# ports from [get_ports *]; the search is from an input and to an output, as
+# in the audit (outputs since run 39).
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach vt {LVT RVT SLVT} {
@@ -39,10 +40,11 @@ set all [get_ports *]
 foreach at $indices {
     set port [lindex $all $at]
     set name [get_full_name $port]
-    if {[get_property $port direction] ne "input"} { puts "SKIP $name (output)"; continue }
+    # The audit searches from an input and to an output.
+    set option [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
     set t0 [clock milliseconds]
-    set paths [find_timing_paths -path_delay min_max -from $port]
-    puts "PROBE $name [llength $paths] paths [expr {[clock milliseconds] - $t0}] ms"
+    set paths [find_timing_paths -path_delay min_max $option $port]
+    puts "PROBE $name $option [llength $paths] paths [expr {[clock milliseconds] - $t0}] ms"
     flush stdout
 }
 puts "PROBE END"

@@ -31,16 +31,30 @@ PASS, and each open item is a `tool:` row of `signoff/pending`:
 * `akure_mce` (func and capture): **SIGNOFF OPEN**, 28 checks pass. Open:
   `constrained:held`, because this configuration holds `scan_en` at 0 in both
   its modes. The mode in which it is 1 is shift, and the sign-off command's
-  shift-mode audit needs about 13 h (it searches from each of 3,390 port bits
-  alone, twice, about 7 s a search in shift in run 26), so shift cannot join
-  this configuration. Run 38 tried the tool rows again on a new, faster
-  machine (`runs/19-tool-rows-retried.rst`): this configuration gave run 37's
-  verdict and figures again, and a shift search took about 3 s, so the shift
-  audit would still need some 5.5 h, past its 180-minute time-out.
+  shift-mode audit has not ended within any run so far, while a time-out in
+  one mode would leave this configuration's four audit checks with no item
+  of any mode. Runs 38 and 39 tried the tool rows again on two new machines
+  and gave this configuration's verdict and figures again.
 * `akure_mce_shift` (func and shift): **SIGNOFF OPEN**, 25 checks pass.
   Open: its four audit checks (sdc, exceptions, constrained, clocks), because
-  the shift-mode audit stops at its time-out after 180 minutes and then
-  reports no item of any mode. The func audit of this configuration ended within the run.
+  the shift-mode audit stopped at its time-out of 180 minutes and then
+  reported no item of any mode. The func audit of this configuration ended
+  within the run. Run 39 repeated this verdict and its figures, and the
+  project's checks after it, to the digit.
+* What the shift audit's length follows (run 39,
+  `runs/20-shift-audit-length.rst`): it searches from each of the 1,505
+  input bits alone, twice, and a search takes about 3 s on run 38's machine
+  and 5 to 7 s on run 39's in the sign-off command's timer (searches to
+  outputs take milliseconds). So the audit needs about 2.7 h on the first
+  machine and some 5 h or more on the second. Run 38's record had put it at
+  some 5.5 h by counting table rows as searches; at its pace that audit
+  would have ended before its time-out, but the session stopped first, so
+  its outcome is not known. The shift
+  configuration's patience is now 4 (4 h), which is enough on the faster
+  machine and still lets `make signoff` end within a working session on the
+  slower one. A trial with shift added to the functional configuration passed
+  its early audit, `held` included, but it is not taken up until a whole run
+  shows the shift audit ending.
 
 `signoff run --release` was not run, since it requires that nothing be open.
 
@@ -99,11 +113,13 @@ Open, each with its row in `signoff/pending`:
   configuration holds `scan_en` at 0 in func and capture. The shift
   configuration times it at both values on the same layout, and
   `make scan-en-window` times every path from it in shift and capture. The
-  shift mode cannot join this configuration because its audit cannot end, so
-  this is a `tool:` row.
+  shift mode joins this configuration once a whole run shows its audit
+  ending, so this is a `tool:` row.
 * `akure_mce_shift` sdc, exceptions, constrained and clocks: the shift-mode
-  audit needs about 13 h (some 5.5 h on run 38's faster machine) and stops
-  at its time-out, so these four checks report no item of any mode. Stand-ins in CI: `make routed-setup-check`,
+  audit needs about 2.7 h on run 38's machine and some 5 h or more on run
+  39's. It stopped at its 180-minute time-out in every whole run that was
+  awaited, so these four checks reported no item of any mode; patience 4
+  now gives it 4 h. Stand-ins in CI: `make routed-setup-check`,
   `make scan-en-window`, `make routed-clock-check`, `make stagger-routed`
   and the early sign-off of both configurations.
 
@@ -144,7 +160,7 @@ commit 306fef1).
 | `make placed-timing`, `make routed-timing`, `make early`, `make check-floorplan`, `make equivalence` | timing at placement and after routing in all three modes, the early sign-off of both configurations, the floorplan targets, equivalence of the routed netlist with the RTL |
 | `make check-targets`, `make stagger-routed`, `make scan-shift`, `make fourstate-routed` | the targets that sign-off does not measure, the stagger steps at the routed flops with on-chip variation, the scan shift simulation and the four-state run of the routed netlist |
 | `make stagger`, `make stagger-routed-sweep`, `make scan-en-window`, `make routed-setup-check`, `make routed-clock-check` | the stagger selects on the kit's delays and swept on the routed delays, every path from `scan_en` timed in its tester window, the timer's setup check of the test modes on the routed design, and the clock trees of the routed design in every mode at SS, FF and TT |
-| `make signoff` | the whole sign-off of both configurations side by side (about 4 h), the project's own checks on the routed design, the IR maps and the hand-off views |
+| `make signoff` | the whole sign-off of both configurations side by side (about 4 h to 5.5 h), the project's own checks on the routed design, the IR maps and the hand-off views |
 | `make views`, `make ir-maps` | the hand-off views in `build/views` (GDS, LEF, Liberty per corner, routed and scan-inserted netlists, chain definitions, SPEF, SDC per mode, the scan shift log), each read back by a tool that consumes it, and the IR maps of both sign-off runs |
 | `make floorplan-picture`, `make routed-picture` | the pictures of the placed and the routed design |
 | `make ci` | what CI runs (`.ci/run`) |
