@@ -190,6 +190,7 @@ module akure_mce #(
   logic [OWT_ENTRIES-1:0]            entry_acked;
   logic [OWT_ENTRIES-1:0]            entry_clear;
   logic [OWT_ENTRIES-1:0][23:0]      entry_seq;
+  logic [OWT_ENTRIES-1:0][8:0]       entry_volume;
   logic [OWT_ENTRIES-1:0][2:0]       entry_queue;
   logic [OWT_ENTRIES-1:0][5:0]       entry_ring_slot;
   logic [5:0]                        owt_select;
@@ -203,6 +204,7 @@ module akure_mce #(
   logic [5:0]                        ack_entry;
   logic [7:0]                        ack_epoch;
   logic [23:0]                       ack_seq;
+  logic [8:0]                        ack_volume;
   logic                              peer_reset;
   logic                              held_valid;
   logic [10:0]                       held_count;
@@ -376,6 +378,7 @@ module akure_mce #(
     .entry_acked(entry_acked),
     .entry_clear(entry_clear),
     .entry_seq(entry_seq),
+    .entry_volume(entry_volume),
     .entry_queue(entry_queue),
     .entry_ring_slot(entry_ring_slot),
     .owt_select(owt_select),
@@ -394,12 +397,14 @@ module akure_mce #(
     .ack_entry(ack_entry),
     .ack_epoch(ack_epoch),
     .ack_seq(ack_seq),
+    .ack_volume(ack_volume),
     .peer_reset(peer_reset),
     .entry_valid(entry_valid),
     .entry_sent(entry_sent),
     .entry_acked(entry_acked),
     .entry_clear(entry_clear),
     .entry_seq(entry_seq),
+    .entry_volume(entry_volume),
     .entry_queue(entry_queue),
     .entry_ring_slot(entry_ring_slot),
     .sent_valid(sent_valid),
@@ -459,6 +464,7 @@ module akure_mce #(
     .cache_wr_ready(cache_wr_ready),
     .cache_wr_addr(cache_wr_addr),
     .cache_wr_data(cache_wr_data),
+    .link_reset_taken(link_reset_taken),
     .peer_reset(peer_reset),
     .held_valid(held_valid),
     .held_count(held_count),
@@ -503,6 +509,7 @@ module akure_mce #(
     .ack_entry(ack_entry),
     .ack_epoch(ack_epoch),
     .ack_seq(ack_seq),
+    .ack_volume(ack_volume),
     .peer_reset(peer_reset),
     .link_reset_taken(link_reset_taken),
     .link_up(link_up),

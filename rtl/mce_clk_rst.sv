@@ -120,6 +120,7 @@ module mce_clk_rst #(
   logic rst_n_sync;
   logic por_n_sync;
   logic aresetn_sync;
+  logic por_n_axi_sync;
   logic core_rst_reg;
   logic por_rst_reg;
   logic axi_rst_reg;
@@ -146,13 +147,20 @@ module mce_clk_rst #(
     .q(aresetn_sync)
   );
 
+  mce_sync u_por_axi_sync (
+    .clk(axi_clk),
+    .rst(1'b0),
+    .d(por_n),
+    .q(por_n_axi_sync)
+  );
+
   always_ff @(posedge core_clk[0]) begin
     core_rst_reg <= ~rst_n_sync | ~por_n_sync;
     por_rst_reg <= ~por_n_sync;
   end
 
   always_ff @(posedge axi_clk) begin
-    axi_rst_reg <= ~aresetn_sync;
+    axi_rst_reg <= ~aresetn_sync | ~por_n_axi_sync;
   end
 
   // The core and power-on pins assert their resets at once and the
@@ -214,5 +222,10 @@ module mce_clk_rst #(
       failover_start <= failover_sync && !failover_prev;
     end
   end
+
+  // checks
+  // por_n rising must find the AXI reset still held by its register, so that only the synchronizer ends it.
+  a_axi_release_synchronized: assert property (@(posedge por_n)
+    (scan_mode !== 1'b0) || (axi_rst_reg === 1'b1));
 
 endmodule

@@ -131,6 +131,8 @@ module mce_csr (
 
   axi_state_t  axi_state;
   logic        core_open;
+  logic        accept_open;
+  logic        handshake;
   logic        request;
   logic        request_write;
   logic [11:0] request_addr;
@@ -139,6 +141,14 @@ module mce_csr (
   logic        response_set;
   logic [31:0] response_data;
   logic [1:0]  response_code;
+
+  // The core reset comes straight from the pins, so an access is refused from the clk edge that first
+  // samples rst_n low, also when that edge is an aclk edge and core_open still holds its old value.
+  assign accept_open = core_open & ~rst;
+
+  // The valids as sampled at the edge that ended the accept state. A master drops them only in its own
+  // reset, and then no transfer took place, so the access is dropped.
+  assign handshake = request_write ? (aw_valid & w_valid) : ar_valid;
 
   always_ff @(posedge aclk) begin
     if (axi_rst) begin
@@ -154,11 +164,11 @@ module mce_csr (
       s_axi_arready <= 1'b0;
       case (axi_state)
         AXI_IDLE: begin
-          if (core_open && aw_valid && w_valid && !s_axi_bvalid) begin
+          if (accept_open && aw_valid && w_valid && !s_axi_bvalid) begin
             axi_state <= AXI_WRITE_ACCEPT;
             s_axi_awready <= 1'b1;
             s_axi_wready <= 1'b1;
-          end else if (core_open && ar_valid && !s_axi_rvalid) begin
+          end else if (accept_open && ar_valid && !s_axi_rvalid) begin
             axi_state <= AXI_READ_ACCEPT;
             s_axi_arready <= 1'b1;
           end
@@ -172,8 +182,12 @@ module mce_csr (
           request_write <= 1'b0;
         end
         AXI_POST: begin
-          axi_state <= AXI_ISSUE;
-          request <= 1'b1;
+          if (handshake) begin
+            axi_state <= AXI_ISSUE;
+            request <= 1'b1;
+          end else begin
+            axi_state <= AXI_IDLE;
+          end
         end
         AXI_ISSUE: begin
           axi_state <= AXI_RESPOND;

@@ -62,6 +62,7 @@ module mce_owt #(
   output logic [OWT_ENTRIES-1:0]            entry_acked,
   output logic [OWT_ENTRIES-1:0]            entry_clear,
   output logic [OWT_ENTRIES-1:0][23:0]      entry_seq,
+  output logic [OWT_ENTRIES-1:0][8:0]       entry_volume,
   output logic [OWT_ENTRIES-1:0][2:0]       entry_queue,
   output logic [OWT_ENTRIES-1:0][5:0]       entry_ring_slot,
 
@@ -428,6 +429,7 @@ module mce_owt #(
   assign entry_sent = sent_q;
   assign entry_acked = acked_q;
   assign entry_seq = seq_q;
+  assign entry_volume = volume_q;
   assign entry_queue = queue_q;
   assign entry_ring_slot = ring_slot_q;
 

@@ -1,8 +1,10 @@
 // Ack retire and host ack port.
-// An ACK's sequence is looked up in the cycle it arrives and the entry state is checked in the next, where
-// a matching entry with no open older overlap is released at once; we read its ring slot in that cycle on
-// the guess that it will be. Entries released later (acked earlier, now unblocked) and the entries ended by
+// An ACK's volume and sequence are looked up in the cycle it arrives and the entry state is checked in the
+// next, where a matching entry with no open older overlap is released at once; we read its ring slot in that
+// cycle on the guess that it will be. Entries released later (acked earlier, now unblocked) and the entries ended by
 // a peer LINK_RESET are collected into registered vectors and searched a cycle later, one release per cycle.
+// An ended entry joins the abort search only once no older overlapping entry is open, so overlapping
+// writes leave oldest first in an abort as well.
 // The table frees a released entry one cycle after we name it, so the entry is still open there for two
 // cycles after the release and both cycles keep it out of the candidates.
 // Error acks from the intake bypass the table and join at the host ack buffer when the table has nothing
@@ -19,6 +21,7 @@ module mce_retire #(
   input  logic [5:0]                        ack_entry,
   input  logic [7:0]                        ack_epoch,
   input  logic [23:0]                       ack_seq,
+  input  logic [8:0]                        ack_volume,
   input  logic                              peer_reset,
 
   // entry state
@@ -27,6 +30,7 @@ module mce_retire #(
   input  logic [OWT_ENTRIES-1:0]            entry_acked,
   input  logic [OWT_ENTRIES-1:0]            entry_clear,
   input  logic [OWT_ENTRIES-1:0][23:0]      entry_seq,
+  input  logic [OWT_ENTRIES-1:0][8:0]       entry_volume,
   input  logic [OWT_ENTRIES-1:0][2:0]       entry_queue,
   input  logic [OWT_ENTRIES-1:0][5:0]       entry_ring_slot,
   input  logic                              sent_valid,
@@ -82,7 +86,7 @@ module mce_retire #(
   logic        ack_q_live;
   logic [5:0]  ack_q_entry;
   logic        ack_q_epoch_ok;
-  logic [23:0] ack_q_difference;
+  logic [32:0] ack_q_difference;
   logic [IW-1:0] ack_in_index;
   logic [IW-1:0] ack_index;
   logic        ack_in_range;
@@ -169,7 +173,7 @@ module mce_retire #(
   always_ff @(posedge clk) begin
     if (ack_valid) begin
       ack_q_entry <= ack_entry;
-      ack_q_difference <= entry_seq[ack_in_index] ^ ack_seq;
+      ack_q_difference <= {entry_volume[ack_in_index], entry_seq[ack_in_index]} ^ {ack_volume, ack_seq};
       ack_q_epoch_ok <= ack_epoch == epoch;
     end
   end
@@ -178,7 +182,7 @@ module mce_retire #(
   assign ack_index = ack_q_entry[IW-1:0];
   assign ack_in_range = {1'b0, ack_q_entry} < 7'(N);
   assign ack_hit = ack_q_live & ack_in_range & entry_valid[ack_index] & entry_sent[ack_index] &
-                   (ack_q_difference == 24'd0) & ack_q_epoch_ok;
+                   (ack_q_difference == 33'd0) & ack_q_epoch_ok;
 
   assign ack_mark_valid = ack_hit;
   assign ack_mark_entry = ack_q_entry;
@@ -242,7 +246,7 @@ module mce_retire #(
       abort_pending_q <= abort_pending_next;
       slow_vec_q <= entry_valid & entry_acked & entry_clear & ~abort_pending_next & ~leaving & ~release_onehot &
                     ~freeing_onehot;
-      abort_vec_q <= abort_pending_next & entry_valid;
+      abort_vec_q <= abort_pending_next & entry_valid & entry_clear;
       slow_pick_q <= lowest_one(slow_search);
       abort_pick_q <= lowest_one(abort_search);
       slow_pick_valid_q <= |slow_search;

@@ -21,6 +21,7 @@ module mce_rx (
   output logic [5:0]   ack_entry,
   output logic [7:0]   ack_epoch,
   output logic [23:0]  ack_seq,
+  output logic [8:0]   ack_volume,
   output logic         peer_reset,
 
   // epoch
@@ -323,6 +324,7 @@ module mce_rx (
       ack_entry <= head_msg[123:118];
       ack_epoch <= head_msg[117:110];
       ack_seq <= head_msg[109:86];
+      ack_volume <= head_msg[85:77];
       held_count <= head_msg[10:0];
       held_tag <= head_msg[117:110];
       log_append_data <= head_msg;

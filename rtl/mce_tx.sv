@@ -44,6 +44,7 @@ module mce_tx (
   output logic [511:0] cache_wr_data,
 
   // link control from receive
+  input  logic         link_reset_taken,
   input  logic         peer_reset,
   input  logic         held_valid,
   input  logic [10:0]  held_count,
@@ -98,6 +99,8 @@ module mce_tx (
   logic         cmd_q_valid;
   logic [10:0]  cmd_q_count;
   logic [11:0]  retire_room_q;
+  logic         retire_drop_q;
+  logic         retire_drop;
 
   // issue
   logic [5:0]   beat_q;
@@ -209,7 +212,7 @@ module mce_tx (
   assign message_link_reset = link_reset_pending_q;
   // A resend request holds the HELD back for its cycle, so the LINK_RESET leaves first.
   assign message_held = ~link_reset_pending_q & ~resend_link_reset & reply_valid & ~reply_block_q;
-  assign message_retire = ~link_reset_pending_q & ~message_held & (retire_pending_q != 11'd0);
+  assign message_retire = ~link_reset_pending_q & ~message_held & ~retire_drop & (retire_pending_q != 11'd0);
   assign message_any = message_link_reset | message_held | message_retire;
 
   // A message rides on a beat other than a write's first, or goes alone between writes. The link has no
@@ -283,12 +286,26 @@ module mce_tx (
     end else begin
       cmd_q_valid <= retire_cmd_valid;
       cmd_q_count <= retire_cmd_count;
-      retire_room_q <= {1'b0, plc_q} - {1'b0, retire_pending_q} - {1'b0, t1_retire_count} - {1'b0, t2_retire_count};
+      retire_room_q <= peer_reset ? 12'd0 :
+                       {1'b0, plc_q} - {1'b0, retire_pending_q} - {1'b0, t1_retire_count} - {1'b0, t2_retire_count};
     end
   end
 
-  // A command adds to a RETIRE not yet sent. A LINK_RESET from the peer drops the pending count, because
-  // the peer no longer holds those records.
+  // A peer's LINK_RESET ends the records that a RETIRE would free. Our HELD reply can leave from the cycle
+  // after the take, while peer_reset comes two cycles later, so from the take to peer_reset no RETIRE
+  // leaves and the pending count and any command are dropped without a count. From peer_reset on, a
+  // command meets a room of 0 and is refused.
+  assign retire_drop = link_reset_taken | retire_drop_q | peer_reset;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retire_drop_q <= 1'b0;
+    end else begin
+      retire_drop_q <= link_reset_taken;
+    end
+  end
+
+  // A command adds to a RETIRE not yet sent.
   always_ff @(posedge clk) begin
     if (rst) begin
       retire_pending_q <= 11'd0;
@@ -298,6 +315,8 @@ module mce_tx (
       if (peer_reset) begin
         retire_pending_q <= 11'd0;
         retire_refused <= cmd_q_valid;
+      end else if (retire_drop) begin
+        retire_pending_q <= 11'd0;
       end else if (cmd_q_valid && cmd_q_count != 11'd0 && !retire_room_q[11] &&
                    {1'b0, cmd_q_count} <= retire_room_q) begin
         if (message_go && message_retire) begin
@@ -395,9 +414,10 @@ module mce_tx (
     end
   end
 
+  // A message alone carries zero data.
   always_ff @(posedge clk) begin
     if (t2_valid) begin
-      link_tx_data <= stage_rd_data;
+      link_tx_data <= t2_beat ? stage_rd_data : 512'd0;
       link_tx_side <= t2_side;
     end
     sent_entry <= t2_entry;
