@@ -105,5 +105,5 @@ set_max_delay -ignore_clock_latency -from [get_ports {rst_n por_n}] 1702
 set scan_edge [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_edge -max 4000 [get_ports scan_in*]
 set_input_delay {*}$scan_edge -min 0 [get_ports scan_in*]
-set_output_delay {*}$scan_edge -max 4000 [get_ports scan_out*]
+set_output_delay {*}$scan_edge -max 6000 [get_ports scan_out*]
 set_output_delay {*}$scan_edge -min 0 [get_ports scan_out*]

@@ -56,32 +56,36 @@ set_load 3 [all_outputs]
 # Port budgets
 source /opt/signoff/sdc.tcl
 
-proc port_budget {edge ports delay} {
+proc port_budget {edge ports} {
     set inputs [get_ports $ports -filter "direction == input"]
     set outputs [get_ports $ports -filter "direction == output"]
     if {[llength $inputs]} {
-        set_input_delay {*}$edge -max $delay $inputs
+        set_input_delay {*}$edge -max $::tester_input $inputs
         set_input_delay {*}$edge -min $::tester_hold $inputs
     }
     if {[llength $outputs]} {
-        set_output_delay {*}$edge -max $delay $outputs
+        set_output_delay {*}$edge -max $::tester_output $outputs
         set_output_delay {*}$edge -min 0 $outputs
     }
 }
 
 set test_edge [at_mean_arrival scan_clk]
 
-# The tester changes its inputs no earlier than 1 ns after a scan clock edge,
-# so hold at the port registers counts from there rather than from the edge.
+# The tester changes its inputs between 1 ns and 4 ns after a scan clock
+# edge, so hold at the port registers counts from 1 ns rather than from the
+# edge. It strobes the outputs 4 ns after the edge that launched them, which
+# is 6 ns before the next one.
 set ::tester_hold 1000
+set ::tester_input 4000
+set ::tester_output 6000
 
 # Scan chains, south
-port_budget $test_edge {scan_in* scan_out*} 4000
+port_budget $test_edge {scan_in* scan_out*}
 
 # Functional ports, driven and strobed by the tester
-port_budget $test_edge {host_in_* host_ack_* pass_in* pass_out* cache_wr_* replay_* failover_active link_tx_* link_rx_* s_axi_*} 4000
+port_budget $test_edge {host_in_* host_ack_* pass_in* pass_out* cache_wr_* replay_* failover_active link_tx_* link_rx_* s_axi_*}
 
 # Resets and failover request
 # In the test modes the resets bypass their synchronizers and the tester
 # drives them, like failover_req, in step with scan_clk.
-port_budget $test_edge {rst_n por_n aresetn failover_req} 4000
+port_budget $test_edge {rst_n por_n aresetn failover_req}

@@ -10,17 +10,19 @@ export DESIGN_NICKNAME = akure_mce
 
 # Netlist and constraints
 # The netlist comes from our own synthesis run. The layout times the
-# functional clocks with scan_en left free, so that the scan paths get hold
-# repair; the sign-off modes hold it by case analysis.
+# functional clocks with scan_en held at 0 at the scan flops, as func is run,
+# and the scan paths get their hold repair against the shift and capture
+# constraints after the clock tree.
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SYNTH_NETLIST_FILES = $(SYNTH_DIR)/akure_mce.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 export LAYOUT_SDC = $(SDC_FILE)
 
 # Cells and corners
-# LVT comes first, so flops, clock buffers, taps and fill are LVT: the plan's
-# 690 ps of usable cycle assumes LVT flops. RVT and SLVT are there for the
-# resizer, and SLVT must stay under a quarter of the cells.
+# LVT comes first, so flops, clock buffers, taps and fill are LVT. Every flop
+# is a scan flop, and an LVT scan flop leaves 676 ps of usable cycle at SS
+# against 640 ps for RVT, for which the RTL is pipelined. RVT and SLVT are
+# there for the resizer, and SLVT must stay under a quarter of the cells.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export CORNERS = slow fast

@@ -16,12 +16,13 @@ name = "capture"
 sdc = ["constraints/capture.sdc"]
 
 # In capture the tester changes its inputs between 1 ns and 4 ns after a scan
-# clock edge, and strobes the outputs at 4 ns.
+# clock edge, and strobes the outputs at 4 ns, which is 6 ns before the next
+# edge.
 [[timing.port]]
 name = "*"
 modes = ["capture"]
 input_ns = [1.0, 4.0]
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 6.0]
 
 [[crossing]]
 scheme = "other"

@@ -43,7 +43,7 @@ input_ns = [0.0, 4.0]
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = "*"

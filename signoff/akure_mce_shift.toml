@@ -27,11 +27,11 @@ period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
 
 # In shift the tester changes its inputs between 1 ns and 4 ns after a scan
-# clock edge, and strobes the outputs at 4 ns. Shift mode only moves the
-# chains, so the crossing check does not search it and it needs no crossing
-# of its own.
+# clock edge, and strobes the outputs at 4 ns, which is 6 ns before the next
+# edge. Shift mode only moves the chains, so the crossing check does not
+# search it and it needs no crossing of its own.
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [1.0, 4.0]
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 6.0]
