@@ -182,7 +182,10 @@ Core reset alone
 A core reset (``rst_n``) alone is a link-down event for both engines. The chip
 must reset the switch's port for this engine together with the engine. The
 port must drop what it holds and grant its credit pool again after the reset,
-by ``link_tx_credit`` pulses. Writes that were open at the reset get no host
+by ``link_tx_credit`` pulses. With h the ``clk`` edge at which the later of
+``rst_n`` and ``por_n`` is sampled high, the engine counts ``link_tx_credit``
+pulses sampled from edge h + 3 on, during the scoreboard clear too, and the
+switch must not pulse before. Writes that were open at the reset get no host
 ack, and the host DMA must treat them as aborted and resume at a write
 boundary. A core reset drops ``cache_wr_valid`` in the middle of a write, and
 the cache controller must accept a partial burst for a write that the host

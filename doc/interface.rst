@@ -480,7 +480,9 @@ A good write's host ack comes after the edge at which its ACK is sampled at
 ``link_rx``, at most 5 edges later when nothing contends (``link_rx_valid``
 sampled at edge t, ``host_ack_valid`` high after edge t + 5 at the latest). For
 two good writes that overlap (same volume, intersecting block ranges), the
-older write's host ack always comes first. No other order between host acks is
+older write's host ack always comes first. If the younger write is acked by the
+time the older one leaves the table, its host ack comes 5 cycles after the
+older write's when nothing contends. No other order between host acks is
 promised. A host ack with status 1 or 2 comes after the write's
 last beat, in a cycle in which no table entry is being released or aborted.
 It can overtake good writes that wait for a table entry, and no order among
@@ -494,7 +496,8 @@ Each beat of a good write goes out on ``link_tx`` and on ``cache_wr``, at
 issued when a link credit is available and the engine's 4-beat cache buffer
 has room. The link beat leaves three cycles later, and the cache beat is
 presented on ``cache_wr`` in the same cycle unless earlier beats still wait
-there, so the link runs at most six beats ahead of the cache port. Beats
+there, so the link runs at most six beats ahead of the cache port (link beats
+sent less cache beats taken on ``cache_wr``). Beats
 appear in the same order on both ports, and no cache beat is presented before
 its link beat.
 
@@ -558,7 +561,8 @@ our tag arrives, LOG and RETIRE are dropped and counted.
        the old epoch ended with status 3, PEER_RESET set. If our link is down
        and the tag differs from the last LINK_RESET taken since our reset (or
        none was taken), our own LINK_RESET is sent again, with our tag, ahead
-       of the HELD.
+       of the HELD. A LINK_RESET taken before ours has left sends nothing
+       more. Ours leaves once, ahead of the HELD.
    * - HELD(n)
      - if our link is down, our LINK_RESET has left and the tag equals our
        tag, PEER_LOG_COUNT = n and the link comes up, else ignored and not
@@ -615,14 +619,17 @@ which its pin is seen at the new level.
        cycles) and rises by edge h + 264 when INTAKE_EN is 1. STATUS.READY
        rises, the AXI slave accepts transfers and the 8 ``link_rx_credit``
        pulses are sent from the same time. The first link cycle is
-       LINK_RESET, sent once a credit has arrived. STATUS.LINK_UP rises when
-       the HELD with our tag arrives. After ``por_n``, EPOCH reads 1.
+       LINK_RESET, sent once a credit has arrived. The engine counts
+       ``link_tx_credit`` pulses sampled from edge h + 3 on, during the
+       scoreboard clear too, and the switch must not pulse before.
+       STATUS.LINK_UP rises when the HELD with our tag arrives. After
+       ``por_n``, EPOCH reads 1.
    * - ``aresetn`` sampled low at ``aclk`` edge r
      - by ``aclk`` edge r + 3, every AXI ready and valid output is low.
        The core ports carry on unchanged.
    * - ``aresetn`` sampled high at ``aclk`` edge h
-     - ``awready``, ``wready`` and ``arready`` rise by ``aclk`` edge h + 4 unless
-       the core is in reset or clearing.
+     - an access presented from ``aclk`` edge h on sees its ready rise by
+       ``aclk`` edge h + 4 unless the core is in reset or clearing.
 
 An access presented in the first cycle after a reset ends is held by the
 master until its ready rises, is then taken once and completes normally. Every
@@ -640,11 +647,14 @@ and COMMAND and RETIRE act only when byte 0 or 1 is strobed (an unstrobed
 byte of the count reads as 0). A write to a read-only register answers OKAY
 and has no effect, and a read of a write-only register returns 0. The slave
 serves one access at a time, and a write is taken once both its address and
-its data are present, with ``awready`` and ``wready`` rising together. Each register write, command and read
+its data are present, with ``awready`` and ``wready`` rising together. Each
+ready is low while no access waits, and rises one ``aclk`` cycle after its
+valid (for a write, both valids) is sampled high. Each register write, command and read
 side effect acts exactly once, on the ``clk`` edge that lines up with an
 ``aclk`` rising edge. The registers live on ``clk`` and reset with the core.
 Counters are 16 bits, saturate at 0xFFFF, read 0 in bits 31:16 and count an
 event one cycle after it. RETIRE_ERRORS can step by 2 in one cycle.
+Bits that are not fields read 0.
 
 .. list-table::
    :header-rows: 1
@@ -756,7 +766,8 @@ event one cycle after it. RETIRE_ERRORS can step by 2 in one cycle.
      - RO
      -
      - [0] valid, [1] sent, [2] acked, [3] youngest valid, [9:4] youngest
-       index, [24:16] volume, and 0 for an index at or above ``OWT_ENTRIES``
+       index, [24:16] volume, and 0 for an index at or above ``OWT_ENTRIES``.
+       For a free entry only [0] is defined.
 
 A RETIRE command is refused and counted when its count is 0 or exceeds
 PEER_LOG_COUNT less the counts of commands accepted but not yet sent, and
@@ -792,7 +803,9 @@ Requests that meet
      - the header carries the old epoch and the write ends with status 3
    * - duplicate ACK
      - accepted with no effect while the entry is acked and still open,
-       dropped and counted once it has left
+       dropped and counted once it has left. A repeat checked between the
+       release decision and the table free may be accepted without effect or
+       dropped and counted.
    * - ACK after the entry was reused, or from before a core reset or a
        LINK_RESET
      - dropped and counted (sequence or epoch mismatch)
@@ -852,6 +865,9 @@ Requests that meet
      - the HELD goes first
    * - LINK_RESET, HELD and RETIRE waiting together
      - sent in that order, then the next WRITE header
+   * - RETIRE and a WRITE header that can both leave
+     - a RETIRE never holds back a WRITE header. When both can go, the header
+       goes and the RETIRE rides on the write's next beat.
    * - message ready inside a write
      - rides on the write's next beat
    * - table full or ring queue full

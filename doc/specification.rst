@@ -236,8 +236,9 @@ is not being aborted in that cycle. The epoch is compared with the current
 epoch, which every SENT entry's header carries, because each step of the epoch
 aborts the entries sent before it (see Link reset received). An accepted ACK
 marks its entry acked. A repeated ACK for an entry that is acked but still
-waits for an older overlap is accepted again with no effect. Every other ACK
-is dropped and counted in ACK_DROPS.
+waits for an older overlap is accepted again with no effect. A repeat checked
+between the release decision and the table free may be accepted without effect
+or dropped and counted. Every other ACK is dropped and counted in ACK_DROPS.
 
 An entry is released with status 0 once it is acked and its match vector is
 clear. Release clears the entry's column in every match vector, invalidates
@@ -250,7 +251,8 @@ For an ACK that finds its entry releasable at once, the ring is read in the
 second cycle of the check on the guess that the entry will be released, and
 the host ack leaves 5 cycles after the ACK reaches the pins. An entry that
 becomes releasable later, when an older overlap leaves, is found by a search
-one cycle behind and takes two or three cycles more.
+one cycle behind, and its host ack comes 5 cycles after the older write's when
+nothing contends.
 
 The host ack port takes one ack per cycle into a 4-place buffer ahead of its
 port registers. The table comes first: aborts (status 3), then delayed
@@ -387,12 +389,15 @@ So when we take a LINK_RESET whose tag differs from the last one taken (or is
 the first since our reset) while our link is down, transmit sends our
 LINK_RESET again with the same tag, ahead of the HELD reply. A LINK_RESET with
 a repeated tag is processed as above but sends nothing again, so the exchange
-cannot ping-pong.
+cannot ping-pong. A LINK_RESET taken before ours has left sends nothing more.
+Ours leaves once, ahead of the HELD.
 
 Message priority on the link
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 When several messages wait, LINK_RESET goes first, then HELD, then RETIRE. A
+RETIRE never holds back a WRITE header. When both can go, the header goes and
+the RETIRE rides on the write's next beat. A
 WRITE header waits while our LINK_RESET or a HELD reply waits, while the link
 is down, and while PEER_LOG_COUNT, with the headers already on their way,
 would pass 1,024.
