@@ -196,6 +196,25 @@ package akure_mce_tb_env;
     int peer_log = 0;
     int peer_holds_override = -1;
     int retire_expect [$];
+    // Handover cycle of each command in retire_expect
+    longint retire_expect_at [$];
+    // Commands accepted before the peer's LINK_RESET reached link_rx. The peer's
+    // log no longer holds those records: such a command may still leave ahead
+    // of our HELD reply (the peer, its link down, drops it) or is dropped
+    // without a count, and none may leave after that HELD.
+    int retire_doomed [$];
+    // Commands dropped when the last HELD reply left, and when that was
+    longint retire_dropped = 0;
+    longint retire_dropped_at = -1;
+    // A command handed over this few cycles before the peer's LINK_RESET
+    // reached link_rx may meet it in transmit and be refused and counted
+    int retire_slack = 0;
+    // RETIRE messages that left after the HELD reply to the peer's LINK_RESET
+    // with no command accepted since it, and those that left between that
+    // LINK_RESET and the HELD (the peer drops these)
+    int retires_after_reset = 0;
+    int retires_before_held = 0;
+    longint last_retire_handover = -1;
     int held_expect [$];
     int held_tag_expect [$];
     int retires_sent = 0;
@@ -203,6 +222,11 @@ package akure_mce_tb_env;
     int retires_merged = 0;
     int late_headers = 0;
     int helds_sent = 0;
+    // Link cycles that carry a message alone, and those of them after a data beat
+    longint data_beats_sent = 0;
+    int lone_messages = 0;
+    int lone_after_data = 0;
+    int lone_bad = 0;
     // Our first LINK_RESET after a core reset is held by the peer, whose HELD
     // for it comes only after our next core reset (1: hold it, 2: answer both)
     int stale_held_step = 0;
@@ -283,6 +307,10 @@ package akure_mce_tb_env;
     int axi_w_delay = -1;
     int w_skew_left;
     longint last_axi_handover = -1;
+    // The master starts no access before this cycle, and starts one only at
+    // an aclk rising edge; aclk_low_tick is the last cycle that had one
+    longint axi_start_at = -1;
+    longint aclk_low_tick = -1;
 
     // Pass-through history
     logic [575:0] pass_d1 = '0;
@@ -396,9 +424,9 @@ package akure_mce_tb_env;
         return;
       end
       if (ack_mode == ACK_FROM_FIRST)
-        rx_push(make_ack(w.entry, w.epoch, w.seq), w.first_cycle + ack_fixed);
+        rx_push(make_ack(w.entry, w.epoch, w.seq, w.volume), w.first_cycle + ack_fixed);
       else
-        rx_push(make_ack(w.entry, w.epoch, w.seq), now + $urandom_range(ack_hi, ack_lo));
+        rx_push(make_ack(w.entry, w.epoch, w.seq, w.volume), now + $urandom_range(ack_hi, ack_lo));
     endfunction
 
     function automatic void release_ack(host_write w, int delay = 0);
@@ -407,7 +435,7 @@ package akure_mce_tb_env;
       if (found.size() > 0)
         held_acks.delete(found[0]);
       w.hold_ack = 1'b0;
-      rx_push(make_ack(w.entry, w.epoch, w.seq), now + delay);
+      rx_push(make_ack(w.entry, w.epoch, w.seq, w.volume), now + delay);
     endfunction
 
     function automatic void forget_held_ack(host_write w);
@@ -422,7 +450,7 @@ package akure_mce_tb_env;
         host_write w;
         w = held_acks.pop_front();
         w.hold_ack = 1'b0;
-        rx_push(make_ack(w.entry, w.epoch, w.seq), now + $urandom_range(ack_hi, ack_lo));
+        rx_push(make_ack(w.entry, w.epoch, w.seq, w.volume), now + $urandom_range(ack_hi, ack_lo));
       end
     endfunction
 
@@ -560,6 +588,16 @@ package akure_mce_tb_env;
         end
         hacks_ok++;
       end
+      // Of two good writes that overlap, the older one's host ack comes first,
+      // also when a LINK_RESET ends both with status 3
+      if (w.good() && (status == 0 || status == 3))
+        foreach (w.older[i]) begin
+          host_write o;
+          o = all_writes[w.older[i]];
+          if (o.state != W_HACKED)
+            fail($sformatf("host ack tag %0d status %0d (entry %0d) before the host ack of older overlapping write tag %0d (entry %0d, state %s)",
+                           tag, status, w.entry, o.tag, o.entry, o.state.name()));
+        end
       if (status == 3)
         status3_seen++;
       w.ack_status = int'(status);
@@ -628,6 +666,7 @@ package akure_mce_tb_env;
     endfunction
 
     function automatic void data_beat(logic [511:0] data);
+      data_beats_sent++;
       if (data != beat_data(tx_cur.id, tx_beat))
         fail($sformatf("link beat %0d of write tag %0d carries wrong data", tx_beat, tx_cur.tag));
       tx_beat++;
@@ -644,10 +683,39 @@ package akure_mce_tb_env;
       case (side[127:124])
         MSG_RETIRE: begin
           int n;
+          bit before_held;
           n = int'(side[10:0]);
+          // Until our HELD reply to the peer's LINK_RESET has left, the peer's
+          // link is down and it drops the RETIRE: it changes nothing in its log
+          before_held = held_expect.size() > 0;
           // Commands that waited for the link may leave merged into one RETIRE with their sum
-          if (retire_expect.size() == 0) begin
-            fail($sformatf("RETIRE(%0d) sent with no command pending", n));
+          if (before_held && retire_doomed.size() > 0) begin
+            int sum;
+            int k;
+            sum = 0;
+            k = 0;
+            while (k < retire_doomed.size() && sum < n) begin
+              sum += retire_doomed[k];
+              k++;
+            end
+            if (sum != n) begin
+              fail($sformatf("RETIRE(%0d) sent before the HELD reply, the oldest command accepted before the peer's LINK_RESET asked for %0d",
+                             n, retire_doomed[0]));
+              k = 1;
+            end
+            if (k > 1)
+              retires_merged++;
+            retire_commands_sent += k;
+            retires_before_held++;
+            repeat (k)
+              void'(retire_doomed.pop_front());
+          end else if (retire_expect.size() == 0) begin
+            if (retire_dropped_at >= 0) begin
+              retires_after_reset++;
+              fail($sformatf("RETIRE(%0d) sent after the HELD reply to the peer's LINK_RESET (%0d cycles after it), with no command accepted since that LINK_RESET; it frees records of the peer's new log (%0d commands accepted before it were dropped there)",
+                             n, now - retire_dropped_at, retire_dropped));
+            end else
+              fail($sformatf("RETIRE(%0d) sent with no command pending", n));
           end else begin
             int sum;
             int k;
@@ -664,15 +732,23 @@ package akure_mce_tb_env;
             if (k > 1)
               retires_merged++;
             retire_commands_sent += k;
-            repeat (k)
+            repeat (k) begin
               void'(retire_expect.pop_front());
+              void'(retire_expect_at.pop_front());
+            end
           end
           if (side[123:11] != '0)
             fail($sformatf("RETIRE message %h has bits set outside its count", side));
-          peer_log -= n;
           retires_sent++;
-          if (peer_log < 0)
-            fail($sformatf("RETIRE(%0d) takes the peer-log count below zero", n));
+          if (!before_held) begin
+            peer_log -= n;
+            if (peer_log < 0) begin
+              fail($sformatf("RETIRE(%0d) takes the peer-log count below zero: it frees records that the peer did not get from us%s",
+                             n, (retire_dropped_at >= 0) ? " since its LINK_RESET" : ""));
+              // As PEER_LOG_COUNT does, so that one fault is reported once
+              peer_log = 0;
+            end
+          end
         end
         MSG_LINK_RESET: begin
           int count;
@@ -726,8 +802,14 @@ package akure_mce_tb_env;
             void'(held_expect.pop_front());
             void'(held_tag_expect.pop_front());
             helds_sent++;
-            if (held_expect.size() == 0)
+            if (held_expect.size() == 0) begin
               peer_reset_taken = -1;
+              // Commands from before the peer's LINK_RESET that have not left are
+              // dropped without a count, and none of them may leave from now on
+              retire_dropped = retire_doomed.size();
+              retire_dropped_at = now;
+              retire_doomed.delete();
+            end
           end
           if (side[123:118] != '0 || side[109:11] != '0)
             fail($sformatf("HELD message %h has bits set outside its tag and count", side));
@@ -768,6 +850,22 @@ package akure_mce_tb_env;
                            kind, tx_beat - 1, tx_beat, tx_cur.tag));
           else if (tx_busy)
             data_beat(data);
+          else begin
+            // A cycle that carries a message alone has link_tx_data 0, neither
+            // the power-up content nor the last beat sent
+            lone_messages++;
+            if (data_beats_sent > 0)
+              lone_after_data++;
+            // The first few are reported, the rest counted and reported at the end
+            if (data !== '0) begin
+              string when;
+              lone_bad++;
+              when = (data_beats_sent > 0) ? "after data beats" : "before any data beat";
+              if (lone_bad <= 3)
+                fail($sformatf("message type %0d sent alone %s carries link_tx_data %h..%h (bits 511:448 and 63:0), expected 0",
+                               kind, when, data[511:448], data[63:0]));
+            end
+          end
           message_sent(side);
         end
         default:
@@ -902,6 +1000,13 @@ package akure_mce_tb_env;
       held_tag_expect.push_back(tag);
       advance_epoch();
       peer_log = 0;
+      foreach (retire_expect[i]) begin
+        if (now - retire_expect_at[i] <= RETIRE_NEAR)
+          retire_slack++;
+        retire_doomed.push_back(retire_expect[i]);
+      end
+      retire_expect.delete();
+      retire_expect_at.delete();
       for (int v = 0; v < 512; v++)
         pexp[v] = -1;
       foreach (open_good[i]) begin
@@ -923,8 +1028,10 @@ package akure_mce_tb_env;
           host_write w;
           int e;
           e = int'(msg[123:118]);
+          // Entry, epoch, sequence and volume must all match the open, sent write
           if (entry_id[e] != 0 && all_writes[entry_id[e]].state == W_SENT &&
-              all_writes[entry_id[e]].seq == msg[109:86] && all_writes[entry_id[e]].epoch == msg[117:110]) begin
+              all_writes[entry_id[e]].seq == msg[109:86] && all_writes[entry_id[e]].epoch == msg[117:110] &&
+              all_writes[entry_id[e]].volume == msg[85:77]) begin
             w = all_writes[entry_id[e]];
             w.state = W_RACKED;
             w.rack_cycle = now;
@@ -980,12 +1087,15 @@ package akure_mce_tb_env;
           int pending;
           n = int'(data[10:0]);
           pending = 0;
+          last_retire_handover = now;
           foreach (retire_expect[i])
             pending += retire_expect[i];
           if (n == 0 || n > peer_log - pending)
             cnt_exp[CNT_RETIRE]++;
-          else
+          else begin
             retire_expect.push_back(n);
+            retire_expect_at.push_back(now);
+          end
         end
         default: ;
       endcase
@@ -1040,6 +1150,11 @@ package akure_mce_tb_env;
       held_seen = 1'b0;
       expect_link_reset = 1'b1;
       retire_expect.delete();
+      retire_expect_at.delete();
+      retire_doomed.delete();
+      retire_dropped = 0;
+      retire_dropped_at = -1;
+      retire_slack = 0;
       held_expect.delete();
       held_tag_expect.delete();
       link_reset_resends = 0;
@@ -1092,8 +1207,10 @@ package akure_mce_tb_env;
         vif.link_rx_valid = 1'b0;
         vif.link_tx_credit = 1'b0;
       end
-      if (vif.aclk == 1'b0)
+      if (vif.aclk == 1'b0) begin
+        aclk_low_tick = now;
         axi_port();
+      end
     endtask
 
     task automatic check_quiet_ports();
@@ -1336,7 +1453,7 @@ package akure_mce_tb_env;
         vif.s_axi_rready = 1'b0;
         return;
       end
-      if (!axi_busy && axi_q.size() > 0) begin
+      if (!axi_busy && axi_q.size() > 0 && now >= axi_start_at) begin
         axi_cur = axi_q.pop_front();
         axi_busy = 1'b1;
         aw_done = 1'b0;
@@ -1554,7 +1671,7 @@ package akure_mce_tb_env;
         int want;
         int slack;
         want = (k == CNT_ABORT) ? status3_seen : cnt_exp[k];
-        slack = (k == CNT_REFTAG) ? reftag_slack : 0;
+        slack = (k == CNT_REFTAG) ? reftag_slack : (k == CNT_RETIRE) ? retire_slack : 0;
         if (cnt_seen[k] < want || cnt_seen[k] > want + slack)
           fail($sformatf("%s: %s totals %0d, expected %0d%s", where, names[k], cnt_seen[k], want,
                          slack > 0 ? $sformatf(" to %0d", want + slack) : ""));
@@ -1579,6 +1696,11 @@ package akure_mce_tb_env;
       check_state("end");
       if (retire_expect.size() != 0)
         fail($sformatf("%0d RETIRE commands never sent", retire_expect.size()));
+      note($sformatf("%0d link cycles carried a message alone, %0d of them after data beats", lone_messages,
+                     lone_after_data));
+      if (lone_bad > 3)
+        fail($sformatf("%0d of %0d link cycles that carried a message alone had link_tx_data other than 0", lone_bad,
+                       lone_messages));
       finish_run();
     endtask
 
@@ -1938,6 +2060,7 @@ package akure_mce_tb_env;
     endtask
 
     task automatic test_ordering();
+      int drops_before;
       int probe_entry;
       logic [31:0] probe_value;
       bit reused;
@@ -2024,13 +2147,52 @@ package akure_mce_tb_env;
       wait_hacked(a, 2000);
       take_entry(a.entry, 20, 5000, b, reused);
       if (reused) begin
-        rx_push(make_ack(a.entry, a.epoch, a.seq));
+        rx_push(make_ack(a.entry, a.epoch, a.seq, a.volume));
         wait_cycles(80);
         if (b.state == W_HACKED)
           fail("a duplicate ACK for the entry's previous write released the new one");
       end
       release_all_acks();
       wait_idle(6000, "after the duplicate-ack test");
+
+      // Repeated ACK after the entry is reused by another volume with the same
+      // epoch and sequence. A (a fresh volume, one sector) takes entry 0 and
+      // sequence 0 and is acked and answered; B, the first write of the next
+      // volume, takes entry 0 and sequence 0 in the same epoch. The switch
+      // repeats A's ACK, which carries A's volume: it must be dropped and
+      // counted, and B answered only after its own ACK.
+      take_fresh_entry(0, 300, a, reused);
+      if (reused) begin
+        release_ack(a);
+        wait_hacked(a, 300);
+        if (a.ack_status != 0)
+          fail($sformatf("write A (tag %0d) acked with status %0d, expected 0", a.tag, a.ack_status));
+        take_fresh_entry(a.entry, int'(a.volume) + 1, b, reused);
+      end
+      if (reused) begin
+        if (b.seq != a.seq || b.epoch != a.epoch || b.volume == a.volume)
+          fail($sformatf("bench: write B (volume %0d) took sequence %0d epoch %0d, write A (volume %0d) had sequence %0d epoch %0d",
+                         b.volume, b.seq, b.epoch, a.volume, a.seq, a.epoch));
+        read_counters();
+        drops_before = cnt_seen[CNT_ACK];
+        rx_push(make_ack(a.entry, a.epoch, a.seq, a.volume));
+        wait_rx_drained();
+        wait_cycles(40);
+        if (b.state == W_HACKED)
+          fail($sformatf("a repeated ACK of write A (volume %0d, entry %0d, epoch %0d, sequence %0d) released write B (volume %0d) in the same entry with the same epoch and sequence",
+                         a.volume, a.entry, a.epoch, a.seq, b.volume));
+        read_counters();
+        if (cnt_seen[CNT_ACK] - drops_before != 1)
+          fail($sformatf("ACK_DROPS counted %0d for the repeated ACK of write A with A's volume, expected 1",
+                         cnt_seen[CNT_ACK] - drops_before));
+        release_ack(b);
+        wait_hacked(b, 300);
+        if (b.ack_status != 0)
+          fail($sformatf("write B (tag %0d) acked with status %0d after its own ACK, expected 0", b.tag, b.ack_status));
+      end
+      release_all_acks();
+      wait_idle(6000, "after the repeated ACK of another volume's write");
+      check_state("after the repeated ACK of another volume's write");
 
       // Two volumes of one scoreboard word, back to back (insert rate is one
       // each 8 cycles here, the bypass cases follow with the full table)
@@ -2393,7 +2555,7 @@ package akure_mce_tb_env;
       wait_until_sent(w2);
       if (w2.entry != w1.entry || w2.seq != w1.seq)
         note($sformatf("W2 took entry %0d sequence %0d, W1 had entry %0d sequence %0d", w2.entry, w2.seq, w1.entry, w1.seq));
-      rx_push(make_ack(w1.entry, w1.epoch, w1.seq));
+      rx_push(make_ack(w1.entry, w1.epoch, w1.seq, w1.volume));
       wait_cycles(100);
       if (w2.state == W_HACKED)
         fail("the ACK of a write from before the core reset released the new write");
@@ -2663,7 +2825,7 @@ package akure_mce_tb_env;
         if (b.seq != a.seq || b.epoch == a.epoch)
           fail($sformatf("write B took sequence %0d epoch %0d, write A had sequence %0d epoch %0d",
                          b.seq, b.epoch, a.seq, a.epoch));
-        rx_push(make_ack(a.entry, a.epoch, a.seq));
+        rx_push(make_ack(a.entry, a.epoch, a.seq, a.volume));
         wait_rx_drained();
         wait_cycles(60);
         if (b.state == W_HACKED)
@@ -2830,7 +2992,7 @@ package akure_mce_tb_env;
       // Their late ACKs are dropped, and writes over the same blocks complete
       /*verilator unroll_disable*/
       for (int i = 0; i < 4; i++) begin
-        rx_push(make_ack(held[i].entry, held[i].epoch, held[i].seq));
+        rx_push(make_ack(held[i].entry, held[i].epoch, held[i].seq, held[i].volume));
         send(new_write(50 + i, 64 * i + 1, 1));
       end
       for (int i = 4; i < 10; i++)
@@ -2874,6 +3036,14 @@ package akure_mce_tb_env;
       // is picked (review finding M6)
       wait_link_up();
       abort_meets_pick_passes();
+
+      // Overlapping writes ended by one LINK_RESET leave oldest first
+      abort_overlap_order();
+
+      // RETIRE commands swept across the peer's LINK_RESET
+      retire_meets_peer_reset_rounds(40);
+      if (lone_after_data == 0)
+        fail("bench: no message went alone after data beats, so link_tx_data 0 was not checked there");
 
       // Again in traffic, the link quiet at the moment it arrives
       ack_lo = 200;
@@ -2964,6 +3134,244 @@ package akure_mce_tb_env;
                          cnt_seen[CNT_ABORT] - aborts_before));
         check_state($sformatf("after pass %0d", pass));
       end
+    endtask
+
+    // Writes ended by one LINK_RESET leave oldest first where they overlap.
+    // Pads on volumes 200 to 202 take entries 0 to 2, O (volume 300, LBA 0,
+    // 8 sectors) takes entry 3 and is sent, the pad in entry 0 is acked and
+    // leaves, and Y (volume 300, LBA 4, 2 sectors, its match vector naming O)
+    // takes entry 0 and is sent. The peer's LINK_RESET ends all four with
+    // status 3, and O's host ack must come before Y's although Y has the
+    // lower entry.
+    task automatic abort_overlap_order();
+      host_write pad [3];
+      host_write o;
+      host_write y;
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 3; i++) begin
+        pad[i] = new_write(200 + i, 0, 1);
+        pad[i].hold_ack = 1'b1;
+        send(pad[i]);
+      end
+      o = new_write(300, 0, 8);
+      o.hold_ack = 1'b1;
+      send(o);
+      while (o.last_send_cycle < 0)
+        @(negedge vif.clk);
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 3; i++)
+        if (pad[i].entry != i)
+          note($sformatf("abort order: pad tag %0d in entry %0d, expected %0d", pad[i].tag, pad[i].entry, i));
+      release_ack(pad[0]);
+      wait_hacked(pad[0], 300);
+      y = new_write(300, 4, 2);
+      y.hold_ack = 1'b1;
+      send(y);
+      while (y.last_send_cycle < 0)
+        @(negedge vif.clk);
+      if (y.entry >= o.entry)
+        note($sformatf("abort order: Y (tag %0d) in entry %0d, O (tag %0d) in entry %0d", y.tag, y.entry, o.tag, o.entry));
+      if (y.older.size() != 1 || y.older[0] != int'(o.id))
+        fail($sformatf("bench: Y (tag %0d) is not recorded as overlapping O (tag %0d)", y.tag, o.tag));
+      wait_cycles(4);
+      rx_push(make_link_reset());
+      wait_hacked(o, 600);
+      wait_hacked(y, 600);
+      wait_hacked(pad[1], 600);
+      wait_hacked(pad[2], 600);
+      note($sformatf("abort order: O (tag %0d, entry %0d) host ack after edge %0d status %0d, Y (tag %0d, entry %0d) after edge %0d status %0d",
+                     o.tag, o.entry, o.hack_cycle - 1, o.ack_status, y.tag, y.entry, y.hack_cycle - 1, y.ack_status));
+      if (o.ack_status != 3 || y.ack_status != 3)
+        fail($sformatf("O (tag %0d) and Y (tag %0d), sent before the peer's LINK_RESET, acked with status %0d and %0d, expected 3",
+                       o.tag, y.tag, o.ack_status, y.ack_status));
+      if (y.hack_cycle < o.hack_cycle)
+        fail($sformatf("Y (tag %0d, entry %0d) got its host ack with status %0d before O (tag %0d, entry %0d), the older write it overlaps",
+                       y.tag, y.entry, y.ack_status, o.tag, o.entry));
+      forget_held_ack(o);
+      forget_held_ack(y);
+      forget_held_ack(pad[1]);
+      forget_held_ack(pad[2]);
+      while (held_expect.size() > 0)
+        @(negedge vif.clk);
+      wait_idle(4000, "after overlapping writes ended by one LINK_RESET");
+      check_state("after overlapping writes ended by one LINK_RESET");
+    endtask
+
+    // A RETIRE command meets the peer's LINK_RESET, taken at edge P. A command
+    // that waits in transmit (there just before P, or from P + 1 or P + 2) must
+    // not leave behind our HELD reply, which leaves from P + 1, and is dropped
+    // without a count; one that comes once PEER_LOG_COUNT is 0 is refused and
+    // counted. The peer's log after its reset holds only what we sent after
+    // that HELD, so no RETIRE may leave between the HELD and a command
+    // accepted after the LINK_RESET. The AXI handover of RETIRE(5) or RETIRE(1)
+    // is swept over the cycles around the one in which the LINK_RESET reaches
+    // link_rx, with PEER_LOG_COUNT at 12 to 30, two sent writes waiting for
+    // their ACKs, and in half the rounds a write whose header waits for the
+    // HELD and leaves right after it, so that a RETIRE let through rides on
+    // its beats and would free its record on the peer.
+    // Run alone by test=retire_meets_peer_reset, and within test=peer_reset.
+    task automatic test_retire_meets_peer_reset();
+      power_on();
+      wait_link_up();
+      retire_meets_peer_reset_rounds(40);
+      final_checks();
+    endtask
+
+    task automatic retire_meets_peer_reset_rounds(int rounds);
+      host_write t [2];
+      host_write w;
+      host_write pad;
+      int lw;
+      int h;
+      int d;
+      int d_act;
+      int n;
+      bit with_w;
+      bit w_after_held;
+      longint s_nom;
+      longint a0;
+      longint rx_at;
+      int id;
+      int err_before;
+      int sent_before;
+      int after_before;
+      int held_before;
+      int helds_before;
+      int delta;
+      int sent;
+      int pad_lba;
+      int right_after [2];
+      string kind;
+
+      // Cycles from a 4-sector write's first beat to its header on link_tx,
+      // and from the start of an AXI write to its handover, on an idle link
+      wait_idle(4000, "before the RETIRE sweep");
+      w = new_write(149, 0, 4);
+      send(w);
+      wait_until_sent(w);
+      lw = int'(w.send_cycle - w.first_cycle);
+      wait_hacked(w, 600);
+      a0 = now + 10;
+      if ((a0 - aclk_low_tick) % 2 != 0)
+        a0++;
+      axi_start_at = a0;
+      axi_write(REG_OWT_SELECT, 32'h0);
+      h = int'(last_axi_handover - a0);
+      note($sformatf("RETIRE sweep: header %0d cycles after the first beat, AXI handover %0d cycles after the start", lw, h));
+      pad_lba = 0;
+      right_after[0] = 0;
+      right_after[1] = 0;
+
+      /*verilator unroll_disable*/
+      for (int k = 0; k < rounds; k++) begin
+        d = -9 + (k % 10);
+        with_w = ((k / 10) % 2) == 0;
+        n = (k < rounds / 2) ? 5 : 1;
+
+        // PEER_LOG_COUNT 12 to 30
+        if (peer_log < 12) begin
+          for (int i = peer_log; i < 14; i++) begin
+            pad = new_write(140 + (i % 4), 16 * pad_lba, 1);
+            pad_lba++;
+            send(pad);
+          end
+          wait_idle(6000, "while filling the peer's log before a RETIRE round");
+        end
+        if (peer_log > 30) begin
+          axi_write(REG_RETIRE, 32'(peer_log - 14));
+          wait_idle(6000, "after a RETIRE before a RETIRE round");
+        end
+
+        // Good writes waiting in the table
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 2; i++) begin
+          t[i] = new_write(146 + i, 16 * k, 1);
+          t[i].hold_ack = 1'b1;
+          send(t[i]);
+        end
+        while (t[1].last_send_cycle < 0)
+          @(negedge vif.clk);
+        wait_cycles(8);
+        read_counters();
+        err_before = cnt_seen[CNT_RETIRE];
+        sent_before = retires_sent;
+        after_before = retires_after_reset;
+        held_before = retires_before_held;
+        helds_before = helds_sent;
+
+        // The LINK_RESET reaches link_rx at s; W's header would issue three
+        // cycles after that, while the HELD reply blocks it
+        if (with_w) begin
+          w = new_write(148, 16 * k, 4);
+          w.hold_ack = 1'b1;
+          send(w);
+          while (w.first_cycle < 0)
+            @(negedge vif.clk);
+          s_nom = w.first_cycle + lw - 6;
+        end else begin
+          s_nom = now + 40;
+        end
+        // The handover lands d cycles after s; the AXI master starts only at
+        // an aclk edge, so s moves back by one where needed
+        a0 = s_nom + d - h;
+        if ((a0 - aclk_low_tick) % 2 != 0)
+          a0--;
+        rx_at = a0 + h - d;
+        if (a0 <= now + 1)
+          fail($sformatf("bench: RETIRE round %0d starts its AXI write at %0d, too late", k, a0));
+        rx_push(make_link_reset(), rx_at);
+        axi_start_at = a0;
+        id = axi_push(1'b1, REG_RETIRE, 32'(n));
+        axi_wait(id);
+        while (helds_sent == helds_before)
+          @(negedge vif.clk);
+        if (with_w)
+          wait_until_sent(w);
+        wait_cycles(60);
+
+        d_act = int'(last_retire_handover - last_peer_reset);
+        read_counters();
+        delta = cnt_seen[CNT_RETIRE] - err_before;
+        sent = retires_sent - sent_before;
+        w_after_held = with_w && w.state == W_SENT;
+        if (w_after_held && w.send_cycle - retire_dropped_at <= 4)
+          right_after[n == 1]++;
+        kind = !with_w ? "no write" : w_after_held ? $sformatf("write sent %0d cycles after the HELD", w.send_cycle - retire_dropped_at) :
+               "write sent before the LINK_RESET";
+        note($sformatf("RETIRE round %0d: RETIRE(%0d) handed over %0d cycles after the LINK_RESET reached link_rx (aimed %0d), %s: %0d RETIREs sent, %0d before the HELD, %0d after it, RETIRE_ERRORS +%0d",
+                       k, n, d_act, d, kind, sent, retires_before_held - held_before,
+                       retires_after_reset - after_before, delta));
+
+        // A command handed over once the LINK_RESET is at link_rx is refused and counted
+        if (d_act >= -1 && (delta != 1 || sent != 0))
+          fail($sformatf("RETIRE round %0d: RETIRE(%0d) handed over %0d cycles after the peer's LINK_RESET reached link_rx: %0d sent, RETIRE_ERRORS +%0d, expected refused and counted once",
+                         k, n, d_act, sent, delta));
+        // One accepted before it leaves before the HELD or is dropped without a count
+        if (d_act <= -4 && delta != 0)
+          fail($sformatf("RETIRE round %0d: RETIRE(%0d) handed over %0d cycles before the peer's LINK_RESET reached link_rx: RETIRE_ERRORS +%0d, expected no count",
+                         k, n, -d_act, delta));
+        if (delta > 1 || (sent > 0 && delta != 0))
+          fail($sformatf("RETIRE round %0d: RETIRE(%0d) %0d cycles from the LINK_RESET: %0d sent and RETIRE_ERRORS +%0d",
+                         k, n, d_act, sent, delta));
+
+        forget_held_ack(t[0]);
+        forget_held_ack(t[1]);
+        wait_hacked(t[0], 600);
+        wait_hacked(t[1], 600);
+        if (with_w) begin
+          if (w.state == W_SENT)
+            release_ack(w);
+          else
+            forget_held_ack(w);
+          wait_hacked(w, 600);
+        end
+        wait_idle(6000, "after a RETIRE round");
+        check_state($sformatf("after RETIRE round %0d", k));
+      end
+      note($sformatf("RETIRE sweep: the write left right after the HELD in %0d rounds with RETIRE(5) and %0d with RETIRE(1)",
+                     right_after[0], right_after[1]));
+      if (right_after[1] == 0)
+        fail("bench: no RETIRE(1) round had a write leave right after the HELD reply");
     endtask
 
     task automatic test_backpressure();
@@ -3224,6 +3632,7 @@ package akure_mce_tb_env;
         "replay":       test_replay();
         "peer_reset":   test_peer_reset();
         "abort_meets_pick": test_abort_meets_pick();
+        "retire_meets_peer_reset": test_retire_meets_peer_reset();
         "backpressure": test_backpressure();
         "registers":    test_registers();
         "random":       test_random();

@@ -15,6 +15,10 @@ package akure_mce_tb_pkg;
   localparam int AXI_GRACE    = 10;
   // Edges from an ACK at link_rx to host_ack_valid, with no contention
   localparam int HOST_ACK_LATENCY = 5;
+  // Cycles before the peer's LINK_RESET reaches link_rx within which a RETIRE
+  // command's AXI handover may still meet the LINK_RESET in transmit (there it
+  // is refused and counted, while an earlier one is dropped without a count)
+  localparam int RETIRE_NEAR = 4;
 
   typedef enum int {ACK_RANDOM, ACK_FROM_FIRST, ACK_HOLD} ack_mode_e;
 
@@ -145,13 +149,16 @@ package akure_mce_tb_pkg;
     return m;
   endfunction
 
-  function automatic logic [127:0] make_ack(int entry, logic [7:0] epoch, logic [23:0] seq);
+  // The switch returns bits 123:77 of the WRITE header: entry, epoch,
+  // sequence and volume, the other bits zero
+  function automatic logic [127:0] make_ack(int entry, logic [7:0] epoch, logic [23:0] seq, logic [8:0] volume);
     logic [127:0] m;
     m = '0;
     m[127:124] = MSG_ACK;
     m[123:118] = 6'(entry);
     m[117:110] = epoch;
     m[109:86]  = seq;
+    m[85:77]   = volume;
     return m;
   endfunction
 
