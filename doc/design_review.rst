@@ -13,7 +13,10 @@ the fixed protocol (M1 to M5), described in the Akure-MCE specification,
 section Protocol models. The layout found a fault in the test clocking (L1),
 and a reading of its fix found three more (L2 to L4). The routed stagger sweep
 found L5. The closure of the sign-off found C1 to C6, and the pipeline model,
-once it picked releases as the RTL does, found M6. The last column names the testbench
+once it picked releases as the RTL does, found M6. After release 1.0 a
+reading of the RTL against the interface found six functional faults (F1 to
+F6) and two places where the design did not do what the documents state (F7,
+F8). The last column names the testbench
 run (``test=...``), model run or sign-off run that checks each fix.
 
 .. list-table::
@@ -431,3 +434,79 @@ run (``test=...``), model run or sign-off run that checks each fix.
        ack path fails it.
      - ``test=ordering``; the planted fault ``ack_extra_stage`` (faults,
        whole run 37)
+   * - F1
+     - After power-up our first LINK_RESET goes alone with random power-up
+       content on ``link_tx_data``, and a HELD or RETIRE sent alone between
+       writes carries the previous beat's host data, where the interface
+       gives 0 in a cycle that carries a message alone.
+     - minor
+     - The link data port register loads 0 in a link cycle without a beat.
+     - @F1@
+   * - F2
+     - Write A (volume 100) takes entry 0 with sequence 0, is acked and
+       freed. Write B (volume 101, its volume's first) takes entry 0 with
+       sequence 0 in the same epoch. A repeat of A's ACK releases B with
+       status 0 before B's own ACK, and ACK_DROPS does not count.
+     - serious
+     - The switch returns the WRITE's volume in the ACK (bits 85:77), and
+       an ACK is accepted only when entry, epoch, sequence and volume
+       match. A volume's sequence repeats only after 2^24 of its writes.
+     - @F2@
+   * - F3
+     - O (volume 300, LBA 0 to 7) takes entry 3 and Y (LBA 4 and 5) takes
+       entry 0 after it is freed, and both are sent. The peer's LINK_RESET
+       ends both, and Y's status-3 host ack comes before O's, since the
+       abort search took the lowest entry first.
+     - serious
+     - An ended entry joins the abort search only once its match vector is
+       clear, so overlapping writes leave oldest first in an abort too.
+     - @F3@
+   * - F4
+     - An AXI read is presented, and ``rst_n`` falls so that the first
+       ``clk`` edge that samples it low is an ``aclk`` edge. The slave
+       raises ``arready`` at that edge from a ``core_open`` that falls at
+       the same edge, and takes the read at the next one, inside the core
+       reset.
+     - minor
+     - The slave's accept also needs the core reset low, which comes from
+       the pins at once.
+     - @F4@
+   * - F5
+     - The slave has raised ``awready`` and ``wready`` for a write of 1 to
+       RETIRE when ``aresetn`` falls. The master drops both valids and drives
+       0x2A on ``wdata``, with no handshake, and RETIRE(42) leaves on the
+       link. A read cut the same way with ``araddr`` at ACK_DROPS clears
+       the count.
+     - serious
+     - The slave hands an access to the core only when its valids were high
+       at the handshake edge, and otherwise returns to idle.
+     - @F5@
+   * - F6
+     - The peer's LINK_RESET is taken at edge P. A RETIRE that waits, or a
+       command accepted at P + 1 or P + 2, leaves right behind our HELD,
+       before ``peer_reset`` drops it at P + 3. A command that arrives in the
+       cycle after PEER_LOG_COUNT is zeroed is checked against the old count
+       and frees a record that the peer logged after its reset.
+     - serious
+     - No RETIRE leaves from the take to ``peer_reset``, and the waiting
+       count and any command in those cycles are dropped without a count.
+       The room for a command is 0 from ``peer_reset`` on.
+     - @F6@
+   * - F7
+     - When ``por_n`` rises with ``aresetn`` high, every ``aclk`` flop of
+       the AXI slave leaves reset at once between ``aclk`` edges, on a path
+       with no recovery check, although the specification says that a
+       synchronizer on ``aclk`` releases the AXI reset.
+     - minor
+     - ``por_n`` has a synchronizer of its own on ``aclk`` that holds the
+       AXI reset register, so the AXI reset is released from a flop.
+     - @F7@
+   * - F8
+     - The shift and capture constraints put the outputs' required time 6 ns
+       after the launching edge (an output delay of 4 ns against the next
+       edge), where the tester strobes them at 4 ns.
+     - minor
+     - An output delay of 6 ns against the next edge in the mode
+       constraints, the functional mode's scan outputs and the sign-off
+       entries, and so in the hand-off constraints.
+     - sign-off sdc and slack in shift and capture (run 40)

@@ -204,7 +204,8 @@ AXI reset alone
 ``aresetn`` can be asserted alone. The AXI ports accept nothing while it lasts,
 and the core keeps running with its registers unchanged. An access that was
 handed to the core just before the reset still takes effect once, and its
-response is lost with the reset.
+response is lost with the reset. An access whose valid falls in the reset
+before its handshake has no effect.
 
 Link
 ----
@@ -215,8 +216,11 @@ unchanged) and delivers the peer's RETIRE, LINK_RESET and HELD unchanged. The
 data beats of a write follow its header in consecutive link cycles of our
 stream, and every other link cycle carries a message alone with zero data.
 
-The ACK for a write must carry the entry, epoch and sequence of its header.
-It must be returned only after the data is persistent in the peer's memory and
+The ACK for a write must carry bits 123:77 of its header (entry, epoch,
+sequence and volume) with the other bits zero. The volume is needed because
+sequences count per volume, so a repeated ACK of an earlier write in the same
+entry could otherwise match the write that holds the entry now. It must be
+returned only after the data is persistent in the peer's memory and
 the peer engine has taken the LOG from its receive queue, whether it appended
 or dropped it (the switch cannot tell which).
 

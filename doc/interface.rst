@@ -407,7 +407,8 @@ wraps past 2^48 - 1, and the engine does not check for one.
      - 123:118 entry index, 117:110 epoch, 109:86 sequence, 85:77 volume,
        76:29 LBA, 28:26 sectors minus 1, 25:2 cache beat address, 1:0 zero
    * - ACK
-     - 123:118 entry index, 117:110 epoch, 109:86 sequence, other bits zero
+     - 123:118 entry index, 117:110 epoch, 109:86 sequence, 85:77 volume,
+       other bits zero
    * - RETIRE
      - 10:0 count of oldest records to free, 1 to 1,024, other bits zero
    * - LINK_RESET
@@ -420,7 +421,8 @@ wraps past 2^48 - 1, and the engine does not check for one.
 
 We send WRITE, RETIRE, LINK_RESET and HELD, and receive LOG, ACK, RETIRE,
 LINK_RESET and HELD. The switch turns our WRITE into a LOG for the peer (same
-bits, type changed) and returns an ACK with the same entry, epoch and sequence.
+bits, type changed) and returns an ACK with the WRITE's bits 123:77 (entry,
+epoch, sequence and volume).
 Sequences count modulo 2^24 and epochs modulo 2^8.
 
 Ports in operation
@@ -480,7 +482,8 @@ A good write's host ack comes after the edge at which its ACK is sampled at
 ``link_rx``, at most 5 edges later when nothing contends (``link_rx_valid``
 sampled at edge t, ``host_ack_valid`` high after edge t + 5 at the latest). For
 two good writes that overlap (same volume, intersecting block ranges), the
-older write's host ack always comes first. If the younger write is acked by the
+older write's host ack always comes first, also when a peer's LINK_RESET
+ends either with status 3. If the younger write is acked by the
 time the older one leaves the table, its host ack comes 5 cycles after the
 older write's when nothing contends. No other order between host acks is
 promised. A host ack with status 1 or 2 comes after the write's
@@ -538,9 +541,11 @@ our tag arrives, LOG and RETIRE are dropped and counted.
    * - message
      - outcome
    * - ACK
-     - accepted when its entry is open and SENT, its sequence equals the
-       entry's, its epoch equals the current epoch and no abort acts in the
-       same cycle. A repeated ACK for an entry that is acked and still open is
+     - accepted when its entry is open and SENT, its sequence and volume
+       equal the entry's, its epoch equals the current epoch and no abort acts
+       in the same cycle. The volume tells apart the writes that take an
+       entry in turn, since sequences count per volume and the next write in
+       a freed entry can carry the same sequence in the same epoch. A repeated ACK for an entry that is acked and still open is
        accepted again with no effect. Every other ACK is dropped and counted
        in ACK_DROPS.
    * - LOG
@@ -771,8 +776,11 @@ Bits that are not fields read 0.
 
 A RETIRE command is refused and counted when its count is 0 or exceeds
 PEER_LOG_COUNT less the counts of commands accepted but not yet sent, and
-when it arrives in the cycle in which a LINK_RESET from the peer takes effect.
-Otherwise it is sent, merged with any accepted commands that have not left
+when it arrives in the cycle in which a LINK_RESET from the peer takes effect
+(PEER_LOG_COUNT is zeroed at its end) or later while PEER_LOG_COUNT is 0. A
+command that arrives in the two cycles before that, after the peer's
+LINK_RESET is taken, is dropped without a count, as is one that waits, and no
+RETIRE leaves from the take until the LINK_RESET has taken effect. Otherwise it is sent, merged with any accepted commands that have not left
 into one RETIRE carrying the sum of their counts, and PEER_LOG_COUNT drops by
 that sum when the RETIRE leaves.
 
@@ -808,7 +816,7 @@ Requests that meet
        dropped and counted.
    * - ACK after the entry was reused, or from before a core reset or a
        LINK_RESET
-     - dropped and counted (sequence or epoch mismatch)
+     - dropped and counted (volume, sequence or epoch mismatch)
    * - LOG and RETIRE in the receive queue together
      - applied in arrival order, and a RETIRE is checked against an occupancy
        that counts every LOG ahead of it
@@ -829,7 +837,8 @@ Requests that meet
        completes on the AXI side, and its effect may be lost with the reset
    * - AXI access during an AXI reset
      - not accepted; one handed to the ``clk`` side before the reset acts once
-       and its response is lost
+       and its response is lost, and an access whose valid falls in the reset
+       before its handshake has no effect
    * - AXI read and write presented together
      - the write goes first, then the read
    * - hardware event in the cycle of a W1C write

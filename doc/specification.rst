@@ -230,9 +230,13 @@ Ack retire
 ~~~~~~~~~~
 
 An ACK is checked over two cycles. In the first, the entry named by the ACK
-is looked up and its sequence and the ACK's epoch are compared. In the second,
-the ACK is accepted if the entry is open and SENT, both compare, and the entry
-is not being aborted in that cycle. The epoch is compared with the current
+is looked up and its volume and sequence and the ACK's epoch are compared. In
+the second, the ACK is accepted if the entry is open and SENT, all three
+compare, and the entry is not being aborted in that cycle. The volume is part
+of the compare because sequences count per volume. Without it, a repeated ACK
+of a write whose entry was freed would release the next write in that entry
+when that write is its volume's first, or otherwise has the same sequence, in
+the same epoch. A volume's sequence repeats only after 2^24 of its writes. The epoch is compared with the current
 epoch, which every SENT entry's header carries, because each step of the epoch
 aborts the entries sent before it (see Link reset received). An accepted ACK
 marks its entry acked. A repeated ACK for an entry that is acked but still
@@ -256,8 +260,10 @@ nothing contends.
 
 The host ack port takes one ack per cycle into a 4-place buffer ahead of its
 port registers. The table comes first: aborts (status 3), then delayed
-releases, then the release of a fresh ACK, lowest entry first within each
-group. The intake's error acks (status 1 and 2) go only in a cycle in which
+releases, then the release of a fresh ACK. Delayed releases and aborts go
+lowest entry first, and an aborted entry joins the abort search only once its
+match vector is clear, so that of two overlapping writes that a LINK_RESET
+ends, the older one's host ack comes first. The intake's error acks (status 1 and 2) go only in a cycle in which
 the table has nothing to send, so they can overtake good writes that wait for
 a table entry but never hold up a release.
 
@@ -359,8 +365,11 @@ following:
    the LINK_RESET's tag. A LINK_RESET taken while a reply still waits replaces
    that reply.
 3. It zeroes PEER_LOG_COUNT and drops a RETIRE that has not left yet, without
-   counting it. A RETIRE command that arrives in that very cycle is refused
-   and counted.
+   counting it. This takes effect with the abort of step 5, but the HELD reply
+   can leave from the cycle after the take, so no RETIRE leaves from the take
+   on, and a command that arrives in the two cycles between is dropped in the
+   same way. A RETIRE command that arrives in the cycle in which the count is
+   zeroed, or later while it is 0, is refused and counted.
 4. It marks every expected peer sequence unset by clearing the peer
    scoreboard (256 cycles). LOG processing waits for the clear.
 5. Two cycles after the epoch step, it ends every SENT entry, acked or not,
@@ -368,8 +377,9 @@ following:
    so exactly the writes whose header carries the old epoch are ended. An ACK
    checked in that cycle is dropped, and the receive queue takes nothing in
    the two cycles, so every later ACK is checked after the abort. The ended
-   entries leave on the host ack port one per cycle, each freeing its column,
-   youngest fields and ring slot as it leaves. A release already decided
+   entries leave on the host ack port one per cycle, an entry only once no
+   older overlapping entry is open, each freeing its column, youngest fields
+   and ring slot as it leaves. A release already decided
    completes with status 0.
 6. It sets the PEER_RESET event.
 
@@ -1050,7 +1060,7 @@ registers), so every flop can become a scan flop.
    * - AXI
      - ``por_n`` low at once, or ``aresetn`` low through its synchronizer on
        ``aclk``
-     - the synchronizer on ``aclk``
+     - the synchronizers of ``aresetn`` and ``por_n`` on ``aclk``
      - the AXI slave and its port registers
 
 The core and power-on resets assert straight from their pins, through the
@@ -1088,7 +1098,10 @@ AXI reset alone
 An AXI reset resets the AXI slave and its port registers. The AXI ports accept
 nothing while it lasts. The core and its registers keep running and keep their
 values. An access that was handed to the ``clk`` side before the reset takes
-effect exactly once, and its response is lost with the reset.
+effect exactly once, and its response is lost with the reset. An access whose
+valid falls in the reset before its handshake has no effect, whatever its
+address and data lines carry then, because only an access whose valids are
+high at the handshake edge is handed over.
 
 Power-on reset
 ~~~~~~~~~~~~~~
