@@ -311,6 +311,24 @@ package akure_mce_tb_env;
     // an aclk rising edge; aclk_low_tick is the last cycle that had one
     longint axi_start_at = -1;
     longint aclk_low_tick = -1;
+    // Edge at which each access's address (for a write, the later of its two
+    // halves) transferred
+    longint axi_taken [int];
+    // Lines the master drives while aresetn is low, where axi_rst_drive is
+    // set (AMBA: the valids are low in reset, every other line may take any
+    // value); otherwise they keep their last values
+    bit axi_rst_drive = 1'b0;
+    logic [11:0] axi_rst_awaddr = '0;
+    logic [31:0] axi_rst_wdata = '0;
+    logic [3:0] axi_rst_wstrb = '0;
+    logic [11:0] axi_rst_araddr = '0;
+    // A core reset shuts the AXI slave: no handshake from the second aclk
+    // edge after rst_n falls (edge core_axi_from) until STATUS.READY is 1
+    // again, which the ports show by the first link_rx_credit pulse after
+    // the reset ends (READY, the AXI readies and the credits come from the
+    // same time)
+    bit core_axi_shut = 1'b0;
+    longint core_axi_from = -1;
 
     // Pass-through history
     logic [575:0] pass_d1 = '0;
@@ -1207,6 +1225,8 @@ package akure_mce_tb_env;
         vif.link_rx_valid = 1'b0;
         vif.link_tx_credit = 1'b0;
       end
+      if (core_axi_shut && vif.rst_n && core_rise > core_fall && vif.link_rx_credit)
+        core_axi_shut = 1'b0;
       if (vif.aclk == 1'b0) begin
         aclk_low_tick = now;
         axi_port();
@@ -1451,6 +1471,12 @@ package akure_mce_tb_env;
         vif.s_axi_arvalid = 1'b0;
         vif.s_axi_bready = 1'b0;
         vif.s_axi_rready = 1'b0;
+        if (!vif.aresetn && axi_rst_drive) begin
+          vif.s_axi_awaddr = axi_rst_awaddr;
+          vif.s_axi_wdata = axi_rst_wdata;
+          vif.s_axi_wstrb = axi_rst_wstrb;
+          vif.s_axi_araddr = axi_rst_araddr;
+        end
         return;
       end
       if (!axi_busy && axi_q.size() > 0 && now >= axi_start_at) begin
@@ -1480,6 +1506,21 @@ package akure_mce_tb_env;
       vif.s_axi_wstrb = 4'hF;
       vif.s_axi_arvalid = ar_pend;
       vif.s_axi_araddr = axi_cur.addr;
+      // The valids just set and the readies from the last aclk edge are the
+      // values at the next aclk rising edge, edge now
+      if (core_axi_shut && now >= core_axi_from) begin
+        if (aw_pend && vif.s_axi_awready)
+          fail($sformatf("AXI AW handshake (%03h) at aclk edge %0d: rst_n fell at edge %0d, so no access from edge %0d until STATUS.READY is 1 again",
+                         axi_cur.addr, now, core_fall, core_axi_from));
+        if (w_pend && vif.s_axi_wready)
+          fail($sformatf("AXI W handshake (%03h) at aclk edge %0d: rst_n fell at edge %0d, so no access from edge %0d until STATUS.READY is 1 again",
+                         axi_cur.addr, now, core_fall, core_axi_from));
+        if (ar_pend && vif.s_axi_arready)
+          fail($sformatf("AXI AR handshake (%03h) at aclk edge %0d: rst_n fell at edge %0d, so no access from edge %0d until STATUS.READY is 1 again",
+                         axi_cur.addr, now, core_fall, core_axi_from));
+      end
+      if ((aw_pend && vif.s_axi_awready) || (w_pend && vif.s_axi_wready) || (ar_pend && vif.s_axi_arready))
+        axi_taken[axi_cur.id] = now;
       if (aw_pend && vif.s_axi_awready) begin
         aw_pend = 1'b0;
         aw_done = 1'b1;
@@ -1729,6 +1770,7 @@ package akure_mce_tb_env;
       trace_reset("axi", 1'b0);
       core_fall = vif.cyc + 1;
       axi_fall = vif.cyc + 1;
+      shut_axi_for_core_reset();
       axi_busy = 1'b0;
       axi_q.delete();
       aw_pend = 1'b0;
@@ -1750,12 +1792,24 @@ package akure_mce_tb_env;
       checks_on = 1'b1;
     endtask
 
-    task automatic core_reset(int hold = 20);
+    // The edge core_fall, the first to see rst_n low, is an aclk rising edge
+    // when aclk is low now
+    function automatic void shut_axi_for_core_reset();
+      core_axi_shut = 1'b1;
+      core_axi_from = core_fall + ((vif.aclk == 1'b0) ? 2 : 3);
+    endfunction
+
+    // align 0: rst_n is first sampled low on an aclk rising edge; 1: on a clk
+    // edge between aclk edges; -1: on the next clk edge, either
+    task automatic core_reset(int hold = 20, int align = -1);
       @(negedge vif.clk);
+      if (align >= 0 && (vif.aclk == 1'b0) != (align == 0))
+        @(negedge vif.clk);
       #0.1;
       vif.rst_n = 1'b0;
       trace_reset("core", 1'b0);
       core_fall = vif.cyc + 1;
+      shut_axi_for_core_reset();
       wait_cycles(CORE_GRACE + 1);
       model_core_reset(1'b0);
       wait_cycles(hold);
@@ -1766,9 +1820,11 @@ package akure_mce_tb_env;
       grant_link_credits();
     endtask
 
-    // Takes the AXI reset down now; returns at its rising edge
-    task automatic axi_reset(int hold = 20);
-      @(negedge vif.clk);
+    // Takes the AXI reset down at the next falling clk edge, or at once
+    // (just after this one) with at_once; returns at its rising edge
+    task automatic axi_reset(int hold = 20, bit at_once = 1'b0);
+      if (!at_once)
+        @(negedge vif.clk);
       #0.1;
       vif.aresetn = 1'b0;
       trace_reset("axi", 1'b0);
@@ -1932,6 +1988,99 @@ package akure_mce_tb_env;
         volume++;
       end
       fail($sformatf("no fresh-volume write reused entry %0d within %0d writes", entry, OWT_ENTRIES));
+    endtask
+
+    // An AXI access presented as rst_n falls. align 0: the fall is first
+    // sampled on an aclk rising edge, 1: on a clk edge between aclk edges. The
+    // master raises the valids (arvalid, or awvalid and wvalid together) for
+    // the aclk edge lead aclk edges before the first aclk edge after the fall,
+    // and holds them until the readies. axi_port fails any handshake from the
+    // second aclk edge after the fall until READY. The access completes on the
+    // AXI side; if it was taken after READY, a read of STATUS returns READY
+    // and a write of OWT_SELECT acts.
+    task automatic axi_meets_core_reset(bit write, int align, int lead, logic [5:0] value);
+      int id;
+      int k;
+      longint from;
+      logic [31:0] d;
+      string what;
+      string kind;
+      string where;
+      kind = write ? "OWT_SELECT write" : "STATUS read";
+      where = (align == 0) ? "on an aclk edge" : "between aclk edges";
+      what = $sformatf("%s with valid from %0d aclk edge(s) before the first aclk edge after a core reset falling %s",
+                       kind, lead, where);
+      while (axi_busy || axi_q.size() > 0)
+        @(negedge vif.clk);
+      // Just after a falling clk edge with aclk low (N0); the master presents
+      // the access at N2, for the aclk edge after it (a0)
+      @(negedge vif.clk);
+      while (vif.aclk != 1'b0)
+        @(negedge vif.clk);
+      #0.1;
+      id = axi_push(write, write ? REG_OWT_SELECT : REG_STATUS, 32'(value));
+      // rst_n falls just after falling edge N(k), so that the first aclk edge
+      // after the fall is a0 + lead aclk edges
+      k = 2 + 2 * lead - align;
+      repeat (k - 1)
+        @(negedge vif.clk);
+      core_reset(16, align);
+      from = core_axi_from;
+      axi_wait(id, 3000);
+      if (!axi_taken.exists(id)) begin
+        fail($sformatf("%s: no handshake", what));
+      end else if (axi_taken[id] < from) begin
+        note($sformatf("%s: taken at aclk edge %0d, before edge %0d; its effect may be lost", what, axi_taken[id], from));
+      end else if (!write) begin
+        if (axi_rdata.exists(id) && axi_rdata[id][0] != 1'b1)
+          fail($sformatf("%s: taken at aclk edge %0d, returned STATUS %h, READY 0", what, axi_taken[id], axi_rdata[id]));
+      end else begin
+        wait_cycles(4);
+        axi_read(REG_OWT_SELECT, d);
+        if (d[5:0] != value)
+          fail($sformatf("%s: taken at aclk edge %0d, OWT_SELECT reads %h, expected %h", what, axi_taken[id], d, value));
+      end
+      wait_link_up();
+    endtask
+
+    // An access cut by an AXI reset before its handshake: the master presents
+    // it, the slave raises its readies, and aresetn falls before the next aclk
+    // edge, so the master, now in reset, drops its valids there. With drive,
+    // it also drives the other lines to the given address and write data (the
+    // rest held); without, it holds them. The access must have no effect and
+    // no response.
+    task automatic axi_cut_at_ready(bit write, logic [11:0] addr, logic [31:0] data, bit drive,
+                                   logic [11:0] rst_addr, logic [31:0] rst_wdata, string what);
+      int id;
+      int n;
+      while (axi_busy || axi_q.size() > 0)
+        @(negedge vif.clk);
+      wait_cycles(8);
+      id = axi_push(write, addr, data);
+      n = 0;
+      // Readies from an aclk rising edge, seen before the next one
+      forever begin
+        @(negedge vif.clk);
+        if (vif.aclk == 1'b1 && axi_busy && axi_cur.id == id &&
+            (write ? (aw_pend && w_pend && vif.s_axi_awready && vif.s_axi_wready) : (ar_pend && vif.s_axi_arready)))
+          break;
+        n++;
+        if (n > 400) begin
+          fail($sformatf("%s: the slave raised no ready", what));
+          return;
+        end
+      end
+      axi_rst_drive = drive;
+      axi_rst_awaddr = write ? rst_addr : addr;
+      axi_rst_araddr = write ? addr : rst_addr;
+      axi_rst_wdata = rst_wdata;
+      axi_rst_wstrb = 4'hF;
+      axi_reset(20, 1'b1);
+      axi_rst_drive = 1'b0;
+      if (axi_taken.exists(id))
+        fail($sformatf("%s: handshake at aclk edge %0d with the master in reset", what, axi_taken[id]));
+      // A response now would find no access outstanding (axi_port fails it)
+      wait_cycles(60);
     endtask
 
     // --------------------------------------------------------------------------
@@ -2584,6 +2733,20 @@ package akure_mce_tb_env;
       wait_cycles(100);
       check_state("after the peer-log limit");
 
+      // AXI accesses held as rst_n falls, on an aclk edge and between, with
+      // the valids raised from two aclk edges before the fall to the first
+      // aclk edge after it: none is taken from the second aclk edge after the
+      // fall until READY, and one held across the reset acts after it
+      /*verilator unroll_disable*/
+      for (int align = 0; align < 2; align++)
+        /*verilator unroll_disable*/
+        for (int lead = 0; lead < 3; lead++) begin
+          axi_meets_core_reset(1'b0, align, lead, 6'h0);
+          axi_meets_core_reset(1'b1, align, lead, 6'(1 + 3 * align + lead));
+        end
+      wait_idle(4000, "after the AXI accesses at core resets");
+      check_state("after the AXI accesses at core resets");
+
       // Power-on reset returns the epoch; a core reset moves it on
       power_on();
       wait_link_up();
@@ -2610,8 +2773,48 @@ package akure_mce_tb_env;
       logic [31:0] d;
       bit handed;
       int retires_before;
+      int plc;
+      int drops;
+      // The peer holds 600 of our records, so a RETIRE that acts shows
+      peer_holds_override = 600;
       power_on();
       wait_link_up();
+      peer_holds_override = -1;
+
+      // Accesses cut by the AXI reset after the slave raised its readies and
+      // before their handshake: a write of 1 to RETIRE with the data lines
+      // changed to 0x2A in the reset and with them held, and a read of STATUS
+      // with the address changed to ACK_DROPS, which is nonzero, in the reset.
+      // None acts: no RETIRE on the link, PEER_LOG_COUNT and ACK_DROPS
+      // unchanged, no response.
+      expect_reg(REG_PEER_LOG, 600, 32'h7FF, "from the HELD");
+      plc = peer_log;
+      retires_before = retires_sent;
+      axi_cut_at_ready(1'b1, REG_RETIRE, 32'd1, 1'b1, REG_RETIRE, 32'h2A,
+                       "write of 1 to RETIRE cut, wdata 0x2A in the reset");
+      axi_cut_at_ready(1'b1, REG_RETIRE, 32'd1, 1'b0, REG_RETIRE, 32'd1,
+                       "write of 1 to RETIRE cut, lines held in the reset");
+      wait_cycles(100);
+      if (retires_sent != retires_before)
+        fail($sformatf("%0d RETIRE messages sent for writes to RETIRE cut by an AXI reset before their handshake",
+                       retires_sent - retires_before));
+      expect_reg(REG_PEER_LOG, 32'(plc), 32'h7FF, "after writes to RETIRE cut before their handshake");
+      // An ACK for a free entry, dropped and counted
+      begin
+        logic [127:0] m;
+        m = make_count_msg(MSG_ACK, 0);
+        m[123:118] = 6'(OWT_ENTRIES - 1);
+        rx_push(m);
+      end
+      wait_rx_drained();
+      drops = cnt_exp[CNT_ACK] - cnt_seen[CNT_ACK];
+      if (drops == 0)
+        fail("bench: ACK_DROPS is 0 before the cut read");
+      axi_cut_at_ready(1'b0, REG_STATUS, 32'd0, 1'b1, REG_ACK_DROPS, 32'd0,
+                       "read of STATUS cut, araddr ACK_DROPS in the reset");
+      axi_cut_at_ready(1'b0, REG_STATUS, 32'd0, 1'b0, REG_STATUS, 32'd0,
+                       "read of STATUS cut, lines held in the reset");
+      expect_reg(REG_ACK_DROPS, 32'(drops), 32'hFFFF, "after a read cut before its handshake, its address ACK_DROPS in the reset");
       ack_lo = 20;
       ack_hi = 300;
       for (int i = 0; i < 150; i++)
