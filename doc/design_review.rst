@@ -441,7 +441,7 @@ run (``test=...``), model run or sign-off run that checks each fix.
        gives 0 in a cycle that carries a message alone.
      - minor
      - The link data port register loads 0 in a link cycle without a beat.
-     - @F1@
+     - every run (the link monitor), ``test=peer_reset`` (HELD between writes) and ``test=registers``
    * - F2
      - Write A (volume 100) takes entry 0 with sequence 0, is acked and
        freed. Write B (volume 101, its volume's first) takes entry 0 with
@@ -451,7 +451,7 @@ run (``test=...``), model run or sign-off run that checks each fix.
      - The switch returns the WRITE's volume in the ACK (bits 85:77), and
        an ACK is accepted only when entry, epoch, sequence and volume
        match. A volume's sequence repeats only after 2^24 of its writes.
-     - @F2@
+     - ``test=ordering`` (repeated ACK of another volume's write)
    * - F3
      - O (volume 300, LBA 0 to 7) takes entry 3 and Y (LBA 4 and 5) takes
        entry 0 after it is freed, and both are sent. The peer's LINK_RESET
@@ -460,7 +460,7 @@ run (``test=...``), model run or sign-off run that checks each fix.
      - serious
      - An ended entry joins the abort search only once its match vector is
        clear, so overlapping writes leave oldest first in an abort too.
-     - @F3@
+     - ``test=peer_reset`` (the host-ack order check and the directed case), pipeline model
    * - F4
      - An AXI read is presented, and ``rst_n`` falls so that the first
        ``clk`` edge that samples it low is an ``aclk`` edge. The slave
@@ -470,7 +470,7 @@ run (``test=...``), model run or sign-off run that checks each fix.
      - minor
      - The slave's accept also needs the core reset low, which comes from
        the pins at once.
-     - @F4@
+     - ``test=core_reset`` (accesses held as ``rst_n`` falls on and between ``aclk`` edges)
    * - F5
      - The slave has raised ``awready`` and ``wready`` for a write of 1 to
        RETIRE when ``aresetn`` falls. The master drops both valids and drives
@@ -480,7 +480,7 @@ run (``test=...``), model run or sign-off run that checks each fix.
      - serious
      - The slave hands an access to the core only when its valids were high
        at the handshake edge, and otherwise returns to idle.
-     - @F5@
+     - ``test=axi_reset`` (accesses cut after their readies, lines changed and held)
    * - F6
      - The peer's LINK_RESET is taken at edge P. A RETIRE that waits, or a
        command accepted at P + 1 or P + 2, leaves right behind our HELD,
@@ -491,7 +491,7 @@ run (``test=...``), model run or sign-off run that checks each fix.
      - No RETIRE leaves from the take to ``peer_reset``, and the waiting
        count and any command in those cycles are dropped without a count.
        The room for a command is 0 from ``peer_reset`` on.
-     - @F6@
+     - ``test=peer_reset`` (40 rounds of RETIRE commands around the LINK_RESET)
    * - F7
      - When ``por_n`` rises with ``aresetn`` high, every ``aclk`` flop of
        the AXI slave leaves reset at once between ``aclk`` edges, on a path
@@ -500,7 +500,7 @@ run (``test=...``), model run or sign-off run that checks each fix.
      - minor
      - ``por_n`` has a synchronizer of its own on ``aclk`` that holds the
        AXI reset register, so the AXI reset is released from a flop.
-     - @F7@
+     - ``test=axi_reset`` (power-on with ``aresetn`` high, assertion in the clock and reset unit), sign-off crossings
    * - F8
      - The shift and capture constraints put the outputs' required time 6 ns
        after the launching edge (an output delay of 4 ns against the next

@@ -1759,15 +1759,17 @@ package akure_mce_tb_env;
         credit_due.push_back(now + 10);
     endfunction
 
-    task automatic power_on(int hold = 24);
+    // With axi_too at 0, aresetn stays high and por_n alone resets the AXI slave.
+    task automatic power_on(int hold = 24, bit axi_too = 1'b1);
       @(negedge vif.clk);
       #0.1;
       vif.por_n = 1'b0;
       vif.rst_n = 1'b0;
-      vif.aresetn = 1'b0;
+      vif.aresetn = !axi_too;
       trace_reset("por", 1'b0);
       trace_reset("core", 1'b0);
-      trace_reset("axi", 1'b0);
+      if (axi_too)
+        trace_reset("axi", 1'b0);
       core_fall = vif.cyc + 1;
       axi_fall = vif.cyc + 1;
       shut_axi_for_core_reset();
@@ -1785,7 +1787,8 @@ package akure_mce_tb_env;
       vif.aresetn = 1'b1;
       trace_reset("por", 1'b1);
       trace_reset("core", 1'b1);
-      trace_reset("axi", 1'b1);
+      if (axi_too)
+        trace_reset("axi", 1'b1);
       core_rise = vif.cyc + 1;
       axi_rise = vif.cyc + 1;
       grant_link_credits();
@@ -2775,9 +2778,12 @@ package akure_mce_tb_env;
       int retires_before;
       int plc;
       int drops;
-      // The peer holds 600 of our records, so a RETIRE that acts shows
+      // The peer holds 600 of our records, so a RETIRE that acts shows. The
+      // power-on keeps aresetn high, so that only the power-on reset's own
+      // synchronizer on aclk may release the AXI slave (an assertion in the
+      // clock and reset unit checks it).
       peer_holds_override = 600;
-      power_on();
+      power_on(24, 1'b0);
       wait_link_up();
       peer_holds_override = -1;
 
