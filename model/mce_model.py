@@ -112,8 +112,10 @@ def record_fields(message):
     }
 
 
-def make_ack(entry, epoch, sequence):
-    return ACK << 124 | entry << 118 | epoch << 110 | sequence << 86
+def make_ack(entry, epoch, sequence, volume):
+    """The switch returns the WRITE header's bits 123:77: entry index, epoch, sequence and
+    volume, with every other bit zero."""
+    return ACK << 124 | entry << 118 | epoch << 110 | sequence << 86 | volume << 77
 
 
 def make_count_message(kind, count, tag=0):
@@ -290,6 +292,7 @@ class HostWrite:
         self.abort_since = None
         self.unblocked = None
         self.hack_cycle = None
+        self.volume_mismatch = None
 
     @property
     def good(self):
@@ -349,13 +352,15 @@ class LinkReset:
 
 
 class RetireCommand:
-    __slots__ = ("cycle", "count", "decision", "error_event")
+    __slots__ = ("cycle", "count", "decision", "error_event", "reset")
 
     def __init__(self, cycle, count):
         self.cycle = cycle
         self.count = count
         self.decision = None
         self.error_event = None
+        # the peer LINK_RESET whose take drops this command if it has not left by then
+        self.reset = None
 
 
 class Replay:
@@ -416,6 +421,9 @@ class Engine:
         self.resend_due = None
         self.resend_allowed = False
         self.retire_commands = []
+        self.retire_takes = deque(maxlen=8)
+        self.retire_allowances = []
+        self.retire_refusals = deque(maxlen=16)
         self.rx_credits = 0
         self.rx_waiting = deque()
         self.rx_prompt = None
@@ -605,6 +613,9 @@ class Engine:
             self.check("link data beat belongs to a write", False, cycle,
                        "data beat with no write in progress")
         else:
+            # Outside a write's beats a message goes alone, and link_tx_data is 0 then.
+            self.check("lone message carries zero data", data == 0, cycle,
+                       f"{MESSAGE_NAMES.get(kind, kind)} alone with link_tx_data 0x{data:x}")
             self._link_message(cycle, kind, side)
 
     def _link_beat(self, cycle, write, data):
@@ -777,10 +788,31 @@ class Engine:
             reset.reply_cycle = cycle
         del pending[:matched + 1]
 
-    def _retire_merge(self, count):
+    # RETIRE around a peer's LINK_RESET
+    # The peer's log is empty after its reset, so a RETIRE that has not left when the peer's
+    # LINK_RESET is taken is dropped without a count, and no RETIRE leaves between the take
+    # and a firmware command accepted once PEER_LOG_COUNT is nonzero again. A command that
+    # arrives once PEER_LOG_COUNT is 0 is refused and counted in RETIRE_ERRORS. The take
+    # lies between the LINK_RESET at link_rx and its latest take, or its HELD reply if that
+    # left first, so a command that can have been accepted before the take is kept as
+    # stale: its RETIRE may still leave until then, and it is dropped after.
+    @staticmethod
+    def _take_deadline(reset):
+        return reset.latest if reset.reply_cycle is None else min(reset.latest, reset.reply_cycle)
+
+    def _retire_expire(self, cycle):
+        # An undecided stale command keeps its uncertain count: refused (counted) or
+        # accepted and dropped at the take (not counted).
+        self.retire_commands = [command for command in self.retire_commands
+                                if command.reset is None
+                                or cycle <= self._take_deadline(command.reset)]
+        self.retire_allowances = [[reset, high] for reset, high in self.retire_allowances
+                                  if cycle <= self._take_deadline(reset)]
+
+    @staticmethod
+    def _retire_merge(count, commands):
         """Commands that one RETIRE(count) can carry: the oldest pending ones, each
         undecided command either in the sum or refused. Returns (included, refused)."""
-        commands = [command for command in self.retire_commands if command.decision != "refuse"]
         choices = {0: ([], [])}
         for command in commands:
             grown = {}
@@ -798,36 +830,70 @@ class Engine:
         return None
 
     def _retire_sent(self, cycle, count):
-        merge = self._retire_merge(count) if count > 0 else None
+        self._retire_expire(cycle)
+        commands = self.retire_commands
+        merge = self._retire_merge(count, commands) if count > 0 else None
+        dropped = []
+        if merge is None and count > 0:
+            # the take came first: every stale command was dropped there
+            stale = [command for command in commands if command.reset is not None]
+            if stale:
+                commands = [command for command in commands if command.reset is None]
+                merge = self._retire_merge(count, commands)
+                dropped = stale if merge is not None else []
+        # Our records in the peer's log bound every RETIRE. After the peer's LINK_RESET is
+        # taken these are only the records sent since, so a RETIRE that would free records
+        # the peer did not get after its reset fails here even if a command allowed it.
+        room = max([self.peer_log[1]] + [high for reset, high in self.retire_allowances])
+        self.check("RETIRE frees only records the peer holds", count <= room, cycle,
+                   f"RETIRE({count}) with at most {room} of our records in the peer's log")
         self.check("RETIRE sent for an accepted command", merge is not None, cycle,
                    f"RETIRE({count}) is not the sum of the oldest commands pending")
+        for allowance in self.retire_allowances:
+            allowance[1] = max(0, allowance[1] - count)
         if merge is None:
             return
         included, refused = merge
         for command in refused:
             self._refuse(command)
-        last = self.retire_commands.index(included[-1])
-        for command in self.retire_commands[:last + 1]:
-            if command in included and command.error_event is not None:
+        for command in included:
+            if command.error_event is not None:
                 self.counters[REG_RETIRE_ERRORS].resolve(command.error_event, False)
-        del self.retire_commands[:last + 1]
+        last = commands.index(included[-1])
+        gone = {id(command) for command in commands[:last + 1] + dropped}
+        self.retire_commands = [command for command in self.retire_commands
+                                if id(command) not in gone]
         self.peer_log = [max(0, self.peer_log[0] - count), max(0, self.peer_log[1] - count)]
         low, high = self.peer_log_register.last
         self.peer_log_register.record(cycle - AXI_WINDOW, cycle,
                                       (max(0, low - count), max(0, high - count)))
 
-    def _refuse(self, command):
+    def _refuse(self, command, certain=True):
         if command.error_event is None:
             command.error_event = self.counters[REG_RETIRE_ERRORS].add(
-                command.cycle - AXI_WINDOW, command.cycle + AXI_WINDOW)
+                command.cycle - AXI_WINDOW, command.cycle + AXI_WINDOW, certain=certain)
+            self.retire_refusals.append((command.cycle, command.error_event))
         else:
             self.counters[REG_RETIRE_ERRORS].resolve(command.error_event, True)
 
+    def _retire_take_near(self, cycle):
+        """The peer LINK_RESET whose take a command written at this cycle can have met:
+        one that acted before the take may still be sent, and one that acted from the take
+        to the abort is dropped without a count."""
+        for reset in reversed(self.retire_takes):
+            if reset.cycle <= cycle and cycle - AXI_WINDOW <= reset.latest + 4:
+                return reset
+        return None
+
     def retire_command(self, cycle, count):
+        self._retire_expire(cycle)
         command = RetireCommand(cycle, count)
+        near = self._retire_take_near(cycle)
+        if near is not None and cycle - AXI_WINDOW <= self._take_deadline(near):
+            command.reset = near
         if count == 0:
             command.decision = "refuse"
-            self._refuse(command)
+            self._refuse(command, certain=near is None)
             return
         window = self.peer_log_register.values(cycle - AXI_WINDOW, cycle + AXI_WINDOW)
         pending = sum(other.count for other in self.retire_commands if other.decision == "send")
@@ -835,7 +901,7 @@ class Engine:
         highest = max(high for low, high in window)
         if count <= lowest:
             command.decision = "send"
-        elif count > highest:
+        elif count > highest and near is None:
             command.decision = "refuse"
             self._refuse(command)
             return
@@ -967,6 +1033,25 @@ class Engine:
             else:
                 self.resend_allowed = True
         self.last_peer_tag = tag
+        # A RETIRE not yet left is dropped at the take, but one may still leave before it,
+        # against the records the peer held before.
+        self.retire_takes.append(reset)
+        for command in self.retire_commands:
+            if command.reset is None:
+                command.reset = reset
+        self.retire_allowances.append([reset, self.peer_log[1]])
+        # A command written shortly before acts on clk within AXI_WINDOW of its trace line,
+        # so it too may meet the take: dropped without a count up to the abort, refused and
+        # counted from it on. Its decision and count are no longer certain.
+        recent = cycle - AXI_WINDOW
+        for command in self.retire_commands:
+            if command.cycle >= recent and command.decision == "send":
+                command.decision = None
+                command.error_event = self.counters[REG_RETIRE_ERRORS].add(
+                    command.cycle - AXI_WINDOW, command.cycle + AXI_WINDOW, certain=False)
+        for command_cycle, event in self.retire_refusals:
+            if command_cycle >= recent:
+                event[2] = False
         self.peer_log = [0, 0]
         self.peer_log_register.record(cycle, latest, (0, 0))
         self.peer_expected.clear()
@@ -986,6 +1071,10 @@ class Engine:
                 write.ack_drop_events.append(drops.add(write.ack_cycle, latest, certain=False))
 
     def _rx_ack(self, cycle, latest, message):
+        # An ACK carries the WRITE header's entry, epoch, sequence and volume (bits 123:77).
+        # It is accepted only when the entry is open and sent and all three fields match the
+        # write in it, so a repeated ACK of a freed write cannot release a write to another
+        # volume that took the same entry with the same sequence in the same epoch.
         fields = record_fields(message)
         write = self.entry_occupant.get(fields["entry"])
         drops = self.counters[REG_ACK_DROPS]
@@ -994,6 +1083,10 @@ class Engine:
             reason = "entry not open and sent"
         elif write.sequence != fields["sequence"] or write.epoch != fields["epoch"]:
             reason = "sequence or epoch mismatch"
+        elif write.desc.volume != fields["volume"]:
+            reason = "volume mismatch"
+            if not write.ended and write.volume_mismatch is None:
+                write.volume_mismatch = (cycle, fields["volume"])
         elif write.ended:
             reason = "entry released"
         elif write.abort == "must":
@@ -1065,7 +1158,10 @@ class Engine:
         if write.ended or not write.good or write.header_cycle is None:
             return None
         if write.abort == "must":
-            return write.abort_since
+            # an aborted entry waits for its older overlapping writes to leave
+            if self._earlier_open_overlaps(write):
+                return None
+            return max(write.abort_since, write.unblocked or write.abort_since)
         # An acked write is owed from its ACK's credit, since the ACK may wait in the queue
         if write.abort is None and write.ack_credit is not None \
                 and not self._earlier_open_overlaps(write):
@@ -1090,11 +1186,12 @@ class Engine:
                 if other.number < write.number and other.overlaps(write)]
 
     def _may_have_released(self, write, memo=None):
-        """True when the write's entry can already be free: acked (or aborted) with every
-        earlier overlapping write free as well."""
-        if write.ended or write.abort is not None:
+        """True when the write's entry can already be free: acked or aborted, with every
+        earlier overlapping write free as well. An aborted entry too leaves only once every
+        older overlapping write has left."""
+        if write.ended:
             return True
-        if write.ack_cycle is None:
+        if write.ack_cycle is None and write.abort is None:
             return False
         memo = {} if memo is None else memo
         if write.number in memo:
@@ -1112,15 +1209,27 @@ class Engine:
             memo = {}
             blocking = [other for other in self._earlier_open_overlaps(write)
                         if not self._may_have_released(other, memo)]
+            no_ack = "no accepted ACK"
+            if write.volume_mismatch is not None:
+                no_ack += (f"; the ACK of cycle {write.volume_mismatch[0]} matched entry, epoch "
+                           f"and sequence but carried volume {write.volume_mismatch[1]}")
             return [
                 ("host ack status", write.abort != "must", "write was aborted by LINK_RESET"),
-                ("host ack after own ACK", write.ack_cycle is not None, "no accepted ACK"),
+                ("host ack after own ACK", write.ack_cycle is not None, no_ack),
                 ("host ack after earlier overlapping writes", not blocking,
                  "waits for " + ", ".join(other.name() for other in blocking)),
             ]
         if status == STATUS_ABORTED:
-            return [("host ack status", write.abort is not None,
-                     "aborted with no LINK_RESET after its header")]
+            # An aborted entry leaves only once every older overlapping write has left the
+            # table, and a write's host ack follows its leaving in order, so every older
+            # overlapping write has had its host ack by now, whatever its status.
+            waiting = self._earlier_open_overlaps(write)
+            return [
+                ("host ack status", write.abort is not None,
+                 "aborted with no LINK_RESET after its header"),
+                ("abort host ack after earlier overlapping writes", not waiting,
+                 "waits for " + ", ".join(other.name() for other in waiting)),
+            ]
         return [("host ack status", False, "good write")]
 
     def _ack_problems(self, write, status):
@@ -1333,8 +1442,13 @@ class Engine:
         for write in self.writes:
             if write.last_cycle is None or write.ended:
                 continue
-            if not write.good or write.abort == "must":
+            if not write.good:
                 owed[write.number] = True
+                since = write.last_cycle
+            elif write.abort == "must":
+                # owed once every older overlapping write is owed: it leaves after them
+                blocking = self._earlier_open_overlaps(write)
+                owed[write.number] = all(owed.get(other.number, False) for other in blocking)
                 since = write.last_cycle
             elif write.ack_cycle is not None:
                 blocking = self._earlier_open_overlaps(write)
@@ -1361,8 +1475,10 @@ class Engine:
                        if self.pending_resets else "")
             self.check("our LINK_RESET again ahead of the HELD reply", self.resend_due is None,
                        None, "no second LINK_RESET after a new peer tag while the link was down")
+            self._retire_expire(cycle)
             self.check("RETIRE sent for an accepted command",
-                       not any(command.decision == "send" for command in self.retire_commands),
+                       not any(command.decision == "send" and command.reset is None
+                               for command in self.retire_commands),
                        None, "accepted RETIRE command never sent")
             write = self.link_write
             self.check("link beats of a write complete", write is None, None,

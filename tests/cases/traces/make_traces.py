@@ -19,6 +19,11 @@ VARIANTS = [
     "write_during_held_reply",
     "log_while_link_down",
     "lone_message_in_write",
+    "lone_message_data",
+    "ack_other_volume",
+    "abort_overlap_order",
+    "retire_after_peer_reset",
+    "retire_accepted_after_peer_reset",
 ]
 
 
@@ -45,8 +50,9 @@ def record(kind, entry, epoch, sequence, volume, lba, sectors, cache):
             | lba << 29 | (sectors - 1) << 26 | cache << 2)
 
 
-def ack(entry, epoch, sequence):
-    return 3 << 124 | entry << 118 | epoch << 110 | sequence << 86
+def ack(entry, epoch, sequence, volume):
+    """The switch returns the WRITE header's bits 123:77, the other bits zero."""
+    return 3 << 124 | entry << 118 | epoch << 110 | sequence << 86 | volume << 77
 
 
 def count_message(kind, count, tag=0):
@@ -54,6 +60,9 @@ def count_message(kind, count, tag=0):
 
 
 WRITE, LOG, RETIRE, LINK_RESET, HELD = 1, 2, 4, 5, 6
+EPOCH = 1
+RETIRE_REGISTER, ACK_DROPS, RETIRE_ERRORS, ABORTS = 0x014, 0x028, 0x030, 0x034
+PEER_LOG_COUNT = 0x040
 
 
 class Trace:
@@ -104,8 +113,8 @@ class Trace:
             self.add(cycle + index, f"CWR {write['cache'] + index:06x} {data:0128x}")
         return header
 
-    def link_message(self, cycle, message):
-        self.add(cycle, f"LTX {message:032x} {0:0128x}")
+    def link_message(self, cycle, message, data=0):
+        self.add(cycle, f"LTX {message:032x} {data:0128x}")
 
     def receive(self, cycle, message):
         self.add(cycle, f"LRX {message:032x}")
@@ -142,9 +151,102 @@ def power_up(trace, credits=64, held=0, tag=1):
         trace.receive(290, count_message(HELD, held, tag=tag))
 
 
-def scenario(variant):
+def ack_other_volume(bad=False):
+    """Write A (volume 100) takes entry 0 with sequence 0, is acked and freed. Write B
+    (volume 101, its volume's first write) takes entry 0 with sequence 0 in the same epoch.
+    A repeat of A's ACK is dropped and counted, and B waits for its own ACK. With bad set
+    the repeat releases B and is not counted, as when the ACK did not carry the volume."""
     trace = Trace()
-    epoch = 1
+    power_up(trace)
+    first = trace.host_write(310, 0x0031, 0, 1, 100, 0x200, 0x1000)
+    trace.send_write(320, first, 0, EPOCH, 0)
+    trace.receive(340, ack(0, EPOCH, 0, 100))
+    trace.host_ack(346, first, 0)
+    second = trace.host_write(350, 0x0032, 0, 1, 101, 0x200, 0x2000)
+    trace.send_write(362, second, 0, EPOCH, 0)
+    trace.receive(380, ack(0, EPOCH, 0, 100))
+    if bad:
+        trace.host_ack(386, second, 0)
+    trace.axi_read(440, ACK_DROPS, 0 if bad else 1)
+    trace.receive(450, ack(0, EPOCH, 0, 101))
+    if not bad:
+        trace.host_ack(456, second, 0)
+    trace.axi_read(500, ACK_DROPS, 1 if bad else 0)
+    trace.add(700, "LCRED")
+    return trace
+
+
+def abort_overlap_order(bad=False):
+    """Two overlapping writes on one volume are sent, the older into entry 5 and the younger
+    into entry 2, and neither is acked when the peer's LINK_RESET arrives. Both end with
+    status 3, the older first. With bad set they leave lowest entry first."""
+    trace = Trace()
+    power_up(trace)
+    older = trace.host_write(310, 0x0041, 0, 1, 3, 0x100, 0x1000)
+    younger = trace.host_write(318, 0x0042, 0, 1, 3, 0x100, 0x2000)
+    trace.send_write(330, older, 5, EPOCH, 0)
+    trace.send_write(340, younger, 2, EPOCH, 1)
+    trace.receive(350, count_message(LINK_RESET, 0, tag=7))
+    trace.link_message(360, count_message(HELD, 0, tag=7))
+    first, second = (younger, older) if bad else (older, younger)
+    trace.host_ack(362, first, 3)
+    trace.host_ack(363, second, 3)
+    trace.axi_read(420, ABORTS, 2)
+    trace.add(700, "LCRED")
+    return trace
+
+
+def retire_after_peer_reset(bad=False):
+    """A RETIRE(2) command is accepted with 5 of our records in the peer's log and waits for
+    a link credit when the peer's LINK_RESET arrives. The take drops it without a count, so
+    the HELD reply is the next link cycle and no RETIRE follows. With bad set the RETIRE
+    still leaves after the HELD reply, freeing records the peer did not get after its
+    reset."""
+    trace = Trace()
+    power_up(trace, credits=1, held=5)
+    trace.axi_write(340, RETIRE_REGISTER, 2)
+    trace.receive(366, count_message(LINK_RESET, 0, tag=7))
+    trace.credits(368, 4)
+    trace.link_message(374, count_message(HELD, 0, tag=7))
+    if bad:
+        trace.link_message(375, count_message(RETIRE, 2))
+    trace.axi_read(420, RETIRE_ERRORS, 0)
+    trace.axi_read(424, PEER_LOG_COUNT, 0)
+    trace.add(700, "LCRED")
+    return trace
+
+
+def retire_accepted_after_peer_reset(bad=False):
+    """The peer's LINK_RESET zeroes PEER_LOG_COUNT from 5, and a RETIRE(2) command written
+    just after the HELD reply finds it 0: it is refused and counted, and no RETIRE leaves.
+    With bad set the command is taken against the count from before the reset and its
+    RETIRE leaves."""
+    trace = Trace()
+    power_up(trace, held=5)
+    trace.receive(360, count_message(LINK_RESET, 0, tag=7))
+    trace.link_message(364, count_message(HELD, 0, tag=7))
+    trace.axi_write(366, RETIRE_REGISTER, 2)
+    if bad:
+        trace.link_message(372, count_message(RETIRE, 2))
+    trace.axi_read(420, RETIRE_ERRORS, 0 if bad else 1)
+    trace.axi_read(424, PEER_LOG_COUNT, 0)
+    trace.add(700, "LCRED")
+    return trace
+
+
+SCENARIOS = {
+    "ack_other_volume": ack_other_volume,
+    "abort_overlap_order": abort_overlap_order,
+    "retire_after_peer_reset": retire_after_peer_reset,
+    "retire_accepted_after_peer_reset": retire_accepted_after_peer_reset,
+}
+
+
+def scenario(variant):
+    if variant in SCENARIOS:
+        return SCENARIOS[variant](bad=True)
+    trace = Trace()
+    epoch = EPOCH
 
     # power-on
     power_up(trace, credits=20 if variant == "credit_overdraw" else 64)
@@ -164,11 +266,11 @@ def scenario(variant):
         trace.send_write(341, bad, 3, epoch, 0)
     trace.send_write(352, fourth, 2, epoch, 0, message=count_message(RETIRE, 1),
                      alone=variant == "lone_message_in_write")
-    trace.receive(345, ack(1, epoch, 1))
-    trace.receive(350, ack(0, epoch, 0))
+    trace.receive(345, ack(1, epoch, 1, 3))
+    trace.receive(350, ack(0, epoch, 0, 3))
     trace.host_ack(354, first, 0)
     trace.host_ack(348 if variant == "early_overlap_ack" else 355, second, 0)
-    trace.receive(372, ack(2, epoch, 0))
+    trace.receive(372, ack(2, epoch, 0, 5))
     if variant != "missing_host_ack":
         trace.host_ack(376, fourth, 0)
 
@@ -181,7 +283,9 @@ def scenario(variant):
 
     # firmware retires two of our records
     trace.axi_write(400, 0x014, 2)
-    trace.link_message(406, count_message(RETIRE, 2))
+    # a message alone carries zero data; lone_message_data puts a stale beat under it
+    stale = fourth["beats"][-1] if variant == "lone_message_data" else 0
+    trace.link_message(406, count_message(RETIRE, 2), data=stale)
     trace.axi_read(420, 0x020, 1)
     trace.axi_read(430, 0x020, 0)
     trace.axi_read(440, 0x02C, 1)
@@ -211,8 +315,8 @@ def scenario(variant):
     trace.axi_read(532, 0x034, 1)
     trace.axi_read(534, 0x00C, 3)
     trace.axi_write(538, 0x00C, 3)
-    trace.receive(540, ack(3, epoch - 1, 0))
-    trace.receive(545, ack(4, epoch, 0))
+    trace.receive(540, ack(3, epoch - 1, 0, 9))
+    trace.receive(545, ack(4, epoch, 0, 10))
     trace.host_ack(551, waiting, 0)
     trace.axi_read(570, 0x00C, 0)
     trace.axi_read(574, 0x028, 1)
@@ -235,9 +339,9 @@ def scenario(variant):
     trace.receive(held, count_message(HELD, 4, tag=epoch))
     seventh = trace.host_write(910, 0x0017, 0, 1, 3, 0x100, 0x6000)
     trace.send_write(922, seventh, 0, epoch, 0)
-    trace.receive(950, ack(0, epoch - 1, 2))
+    trace.receive(950, ack(0, epoch - 1, 2, 3))
     if variant != "stale_ack_release":
-        trace.receive(955, ack(0, epoch, 0))
+        trace.receive(955, ack(0, epoch, 0, 3))
     trace.host_ack(960, seventh, 0)
     trace.axi_read(980, 0x04C, epoch)
     trace.axi_read(984, 0x028, 1)
