@@ -1308,16 +1308,29 @@ class Engine:
         self._replay_at_tail(cycle)
 
     # AXI4-Lite
+    def _axi_cut_by_core_reset(self, cycle):
+        """An access taken before a core reset completes on the AXI side, so its trace line
+        (a read's response, a write's handover) can come in the reset, and its effect may
+        be lost with the reset. The slave takes no access from the second aclk edge after
+        rst_n falls, so such a line comes within AXI_WINDOW cycles of the fall."""
+        start = self.reset_assert_cycle
+        return (start is not None and not self.axi_in_reset
+                and start + RESET_GRACE < cycle <= start + AXI_WINDOW)
+
     def _axi_open(self, cycle, kind):
+        """False for an access that a core reset may have cut, whose effect is not checked."""
+        if self._axi_cut_by_core_reset(cycle):
+            return False
         self.check("AXI accepts nothing in reset", not self.axi_in_reset and not self._quiet(cycle),
                    cycle, f"{kind} during a reset or the clear after it")
+        return True
 
     def axi_write(self, cycle, address, data, response):
-        self._axi_open(cycle, "write")
+        checked = self._axi_open(cycle, "write")
         mapped = address in MAPPED_REGISTERS
         self.check("AXI response", response == (AXI_OKAY if mapped else AXI_SLVERR), cycle,
                    f"write 0x{address:03x} answered {response}")
-        if not mapped:
+        if not mapped or not checked:
             return
         if address == REG_CONTROL:
             self.control.record(cycle - AXI_WINDOW, cycle, data & 1)
@@ -1334,11 +1347,11 @@ class Engine:
             self.retire_command(cycle, data & 0x7FF)
 
     def axi_read(self, cycle, address, data, response):
-        self._axi_open(cycle, "read")
+        checked = self._axi_open(cycle, "read")
         mapped = address in MAPPED_REGISTERS
         self.check("AXI response", response == (AXI_OKAY if mapped else AXI_SLVERR), cycle,
                    f"read 0x{address:03x} answered {response}")
-        if not mapped or address in (REG_COMMAND, REG_RETIRE):
+        if not mapped or not checked or address in (REG_COMMAND, REG_RETIRE):
             return
         start = cycle - AXI_WINDOW
         if address in COUNTER_REGISTERS:

@@ -1011,3 +1011,16 @@ def test_retire_command_just_before_the_peer_reset_may_meet_the_take():
         clean(run(trace))
     trace.axi_read(490, 0x030, 1)
     assert failed(run(trace)) == {"counter value"}
+
+
+def test_axi_access_taken_before_a_core_reset_may_complete_in_it():
+    def read_in_reset(cycle):
+        trace = Trace()
+        power_up(trace)
+        trace.add(340, "RST core 0")
+        trace.axi_read(cycle, 0x008, 0)
+        trace.add(370, "RST core 1")
+        return run(trace)
+    # answered 8 cycles after rst_n fell, with the reset's STATUS
+    clean(read_in_reset(348))
+    assert "AXI accepts nothing in reset" in failed(read_in_reset(366))
