@@ -1,6 +1,16 @@
-# After detailed routing: repair of the last functional misses on the routed wires
+# After detailed routing: port buffers, then repair of the last functional misses on the routed wires
 
 source [file join [file dirname [info script]] routed_repair.tcl]
+
+# Port buffers
+set masters [cell_masters]
+global_route -start_incremental
+if {[put_back_port_buffers]} {
+    route_changed_cells $masters $::env(REPORTS_DIR)/5_route_ports_drc.rpt
+} else {
+    global_route -end_incremental
+}
+
 set routed_spef $::env(RESULTS_DIR)/5_2_route_repair.spef
 read_routed_parasitics $routed_spef
 lassign [routed_slack before] setup_slack hold_slack

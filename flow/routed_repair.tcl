@@ -70,3 +70,48 @@ proc route_changed_cells {masters drc_report} {
     global_route -end_incremental
     detailed_route -output_drc $drc_report -verbose 1
 }
+
+# Port buffers on the routed design
+# Timing repair at global route runs after the port buffers are put back, and
+# it can take a port's buffer out again or merge a removed buffer's loads onto
+# a port buffer sized for fewer. Each input that meets logic directly gets a
+# buffer ahead of those loads, and a port buffer that drives more than 8 loads
+# becomes a BUFx4, as before global route. A mode input such as scan_mode is
+# constant in every mode, so no repair sees the slew behind its buffer.
+proc put_back_port_buffers {} {
+    set clock_ports {clk aclk scan_clk}
+    set strong [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+    set inserted 0
+    set resized 0
+    foreach port [get_ports -filter "direction == input"] {
+        if {[get_full_name $port] in $clock_ports} continue
+        set net [get_nets -quiet -of_objects $port]
+        if {$net eq ""} continue
+        set loads {}
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            set db_cell [sta::sta_to_db_inst $cell]
+            if {[$db_cell isDoNotTouch]} continue
+            set master [get_property $cell ref_name]
+            if {![regexp {^(BUF|HB)} $master]} {
+                lappend loads $pin
+                continue
+            }
+            if {[regexp {^BUFx2_} $master]} {
+                set driven [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+                if {[llength [get_pins -quiet -of_objects $driven -filter "direction == input"]] > 8} {
+                    $db_cell swapMaster $strong
+                    incr resized
+                }
+            }
+        }
+        if {[llength $loads]} {
+            set buffer_cell [expr {[llength $loads] > 8 ? "BUFx4_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+            insert_buffer -buffer_cell $buffer_cell -buffer_name port_buffer -net_name port_buffer_net \
+                -load_pins $loads
+            incr inserted
+        }
+    }
+    puts "Routed port buffers: $inserted put back, $resized resized"
+    return [expr {$inserted + $resized}]
+}
