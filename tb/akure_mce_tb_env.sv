@@ -2740,13 +2740,13 @@ package akure_mce_tb_env;
       // the valids raised from two aclk edges before the fall to the first
       // aclk edge after it: none is taken from the second aclk edge after the
       // fall until READY, and one held across the reset acts after it
+      // One loop over both, since the sign-off command's simulator loses the
+      // outer index inside an inner loop that is not unrolled.
       /*verilator unroll_disable*/
-      for (int align = 0; align < 2; align++)
-        /*verilator unroll_disable*/
-        for (int lead = 0; lead < 3; lead++) begin
-          axi_meets_core_reset(1'b0, align, lead, 6'h0);
-          axi_meets_core_reset(1'b1, align, lead, 6'(1 + 3 * align + lead));
-        end
+      for (int k = 0; k < 6; k++) begin
+        axi_meets_core_reset(1'b0, k / 3, k % 3, 6'h0);
+        axi_meets_core_reset(1'b1, k / 3, k % 3, 6'(1 + k));
+      end
       wait_idle(4000, "after the AXI accesses at core resets");
       check_state("after the AXI accesses at core resets");
 
