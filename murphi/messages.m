@@ -8,6 +8,7 @@ const
   TX_POOL: 1;
   RX_DEPTH: 1;
   MAX_RESETS: 2;
+  ACK_REPEATS: true;
   EPOCH_TOP: 10;
   ENGINE_B_WRITES: false;
 
@@ -22,6 +23,7 @@ const
   DROP_BEFORE_HELD: true;
   HELD_BEFORE_WRITE: true;
   RESEND_RESET: true;
+  ACK_MATCHES_VOLUME: true;
 
 type
   Engine: 0..1;
@@ -45,6 +47,7 @@ type
     tag: Epoch;
     stale: boolean;
     latest: boolean;
+    repeat: boolean;
   end;
 
   EntryState: enum { FREE, OPEN, SENT, ACKED };
@@ -68,7 +71,9 @@ type
     valid: boolean;
     epoch: Epoch;
     sequence: Sequence;
+    volume: Volume;
     stale: boolean;
+    repeat: boolean;
   end;
 
   EngineState: record
@@ -178,6 +183,35 @@ begin
   end;
   if engine[x].acks[e].valid then
     engine[x].acks[e].stale := true;
+  end;
+end;
+
+-- A stale ACK with an epoch behind the engine's can match only a write of that epoch still in its entry,
+-- because later writes take a later epoch. Without such a write its fields are forgotten, which merges
+-- states. Epochs only grow while KEEP_EPOCH holds.
+function dead_ack(x: Engine; e: Entry; ep: Epoch): boolean;
+begin
+  return KEEP_EPOCH & ep < engine[x].epoch & !(engine[x].table[e].state != FREE & engine[x].table[e].epoch = ep);
+end;
+
+procedure forget_dead_acks(x: Engine);
+begin
+  for e: Entry do
+    if engine[x].acks[e].valid & engine[x].acks[e].stale & !isundefined(engine[x].acks[e].epoch)
+      & dead_ack(x, e, engine[x].acks[e].epoch) then
+      undefine engine[x].acks[e].epoch;
+      undefine engine[x].acks[e].sequence;
+      undefine engine[x].acks[e].volume;
+    end;
+  end;
+  for i: 0..RX_DEPTH-1 do
+    if i < engine[x].rx_count & engine[x].rx_queue[i].kind = ACK & engine[x].rx_queue[i].stale
+      & !isundefined(engine[x].rx_queue[i].epoch)
+      & dead_ack(x, engine[x].rx_queue[i].entry, engine[x].rx_queue[i].epoch) then
+      undefine engine[x].rx_queue[i].epoch;
+      undefine engine[x].rx_queue[i].sequence;
+      undefine engine[x].rx_queue[i].volume;
+    end;
   end;
 end;
 
@@ -310,6 +344,27 @@ begin
   return true;
 end;
 
+-- A repeat still owed when its volume's sequence comes round in the same epoch would match the new write
+-- of that volume. The RTL's sequence has 24 bits and the model's 2, so such an insert waits here.
+function repeat_owed(x: Engine; v: Volume; s: Sequence): boolean;
+begin
+  for e: Entry do
+    if engine[x].acks[e].valid & engine[x].acks[e].repeat & !isundefined(engine[x].acks[e].epoch)
+      & engine[x].acks[e].epoch = engine[x].epoch & engine[x].acks[e].volume = v
+      & engine[x].acks[e].sequence = s then
+      return true;
+    end;
+  end;
+  for i: 0..RX_DEPTH-1 do
+    if i < engine[x].rx_count & engine[x].rx_queue[i].kind = ACK & engine[x].rx_queue[i].repeat
+      & !isundefined(engine[x].rx_queue[i].epoch) & engine[x].rx_queue[i].epoch = engine[x].epoch
+      & engine[x].rx_queue[i].volume = v & engine[x].rx_queue[i].sequence = s then
+      return true;
+    end;
+  end;
+  return false;
+end;
+
 -- resets
 
 procedure core_reset(x: Engine);
@@ -414,6 +469,7 @@ ruleset x: Engine do
   ruleset v: Volume; e: Entry do
     rule "insert"
       !calm & (x = 0 | ENGINE_B_WRITES) & engine[x].table[e].state = FREE
+      & !repeat_owed(x, v, engine[x].next_sequence[v])
     ==>
     begin
       engine[x].table[e].state := OPEN;
@@ -442,6 +498,7 @@ ruleset x: Engine do
         | holds(y, engine[x].table[i].volume, engine[x].table[i].sequence, engine[x].table[i].epoch)
         "acknowledged write missing from the peer log";
       free_entry(x, i);
+      forget_dead_acks(x);
     end;
   end;
 
@@ -491,6 +548,7 @@ ruleset x: Engine do
   ==>
   begin
     core_reset(x);
+    forget_dead_acks(x);
   end;
 
   -- transmit
@@ -575,22 +633,35 @@ ruleset x: Engine do
     engine[x].tx_credits := engine[x].tx_credits + 1;
   end;
 
-  ruleset e: Entry do
+  -- The ACK returns the WRITE header's volume, epoch and sequence. The switch may deliver a live ACK twice,
+  -- with one repeat owed at a time, so every calm run stays finite.
+  ruleset e: Entry; again: boolean do
     rule "switch ack"
       engine[x].acks[e].valid & engine[x].rx_credits > 0
+      & (!again | (ACK_REPEATS & !engine[x].acks[e].stale & !engine[x].acks[e].repeat
+                   & forall f: Entry do !(engine[x].acks[f].valid & engine[x].acks[f].repeat) end))
     ==>
     var m: Message;
     begin
       undefine m;
       m.kind := ACK;
       m.entry := e;
-      m.epoch := engine[x].acks[e].epoch;
-      m.sequence := engine[x].acks[e].sequence;
+      if !isundefined(engine[x].acks[e].epoch) then
+        m.epoch := engine[x].acks[e].epoch;
+        m.sequence := engine[x].acks[e].sequence;
+        m.volume := engine[x].acks[e].volume;
+      end;
       m.stale := engine[x].acks[e].stale;
+      m.repeat := engine[x].acks[e].repeat;
       rx_push(x, m);
       engine[x].rx_credits := engine[x].rx_credits - 1;
-      undefine engine[x].acks[e];
-      engine[x].acks[e].valid := false;
+      -- repeat owed, delivered once more at any later time
+      if again then
+        engine[x].acks[e].repeat := true;
+      else
+        undefine engine[x].acks[e];
+        engine[x].acks[e].valid := false;
+      end;
     end;
   end;
 
@@ -611,9 +682,14 @@ ruleset x: Engine do
 
     case ACK:
       e := m.entry;
-      if engine[x].table[e].state = SENT & engine[x].table[e].sequence = m.sequence & engine[x].table[e].epoch = m.epoch then
-        assert !m.stale "ACK released a write it was not sent for";
-        engine[x].table[e].state := ACKED;
+      if (engine[x].table[e].state = SENT | engine[x].table[e].state = ACKED) & !isundefined(m.epoch)
+        & engine[x].table[e].sequence = m.sequence & engine[x].table[e].epoch = m.epoch
+        & (!ACK_MATCHES_VOLUME | engine[x].table[e].volume = m.volume) then
+        -- repeat for an acked entry accepted with no effect
+        if engine[x].table[e].state = SENT then
+          assert !m.stale "ACK released a write it was not sent for";
+          engine[x].table[e].state := ACKED;
+        end;
       else
         assert m.stale "ACK of a live write dropped";
       end;
@@ -624,7 +700,9 @@ ruleset x: Engine do
       engine[y].acks[m.entry].valid := true;
       engine[y].acks[m.entry].epoch := m.epoch;
       engine[y].acks[m.entry].sequence := m.sequence;
+      engine[y].acks[m.entry].volume := m.volume;
       engine[y].acks[m.entry].stale := m.stale;
+      engine[y].acks[m.entry].repeat := false;
       if DROP_BEFORE_HELD & !engine[x].link_up then
         -- dropped and counted: sent before the peer saw our LINK_RESET
       elsif engine[x].replaying & !LOG_IN_REPLAY then
@@ -693,6 +771,8 @@ ruleset x: Engine do
         end;
       end;
     end;
+    forget_dead_acks(x);
+    forget_dead_acks(y);
   end;
 
 end;

@@ -18,6 +18,7 @@ const
   SEARCH_SKIPS_PICKS: true;
   CANDIDATES_SKIP_LEAVING: true;
   ABORT_ENDS_PICK: true;
+  ABORT_WAITS_CLEAR: true;
 
 type
   Entry: 0..ENTRIES-1;
@@ -265,11 +266,13 @@ begin
   if release != ENTRIES then
     e := release;
     assert before[e].state = RELEASED "entry freed twice";
+    -- an entry that frees now had its host ack in the cycle before
+    for j: Entry do
+      assert !(before[j].state != FREE & before[j].state != FREEING & older[j][e]
+               & overlaps(before[j], before[e].volume))
+        "host ack ahead of an earlier overlapping write";
+    end;
     if !release_abort then
-      for j: Entry do
-        assert !(before[j].state != FREE & older[j][e] & overlaps(before[j], before[e].volume))
-          "host ack ahead of an earlier overlapping write";
-      end;
       assert !doomed[e] "write ended by LINK_RESET acknowledged OK";
     end;
     assert ring_used[before[e].queue] > 0 "ring slot freed twice";
@@ -463,7 +466,8 @@ begin
   end;
 
   -- Candidate lists, registered from this cycle's table and searched in the next cycle. The picks are
-  -- registered too, so a release is named two cycles after the state it was found in.
+  -- registered too, so a release is named two cycles after the state it was found in. An ended entry
+  -- joins the abort list only once its match vector is clear, so overlapping writes leave oldest first.
   for i: Entry do
     pending[i] := abort_pending[i]
                   | (aborting & before[i].state != FREE
@@ -486,7 +490,8 @@ begin
                           & forall j: Entry do !before[i].match[j] end
                           & !(CANDIDATES_SKIP_LEAVING
                               & (i = leaving | before[i].state = RELEASED | before[i].state = FREEING));
-    abort_candidates[i] := pending[i] & before[i].state != FREE;
+    abort_candidates[i] := pending[i] & before[i].state != FREE
+                           & !(ABORT_WAITS_CLEAR & exists j: Entry do before[i].match[j] end);
   end;
   abort_pending := pending;
 

@@ -115,11 +115,14 @@ case $mode in
     counterexample case3_log_dropped_in_replay "$here/messages.m" "peer log count matches the peer log" LOG_IN_REPLAY=false
     counterexample case4_no_abort "$here/messages.m" "deadlock" ABORT_ON_LINK_RESET=false
     counterexample case5_expected_zero "$here/messages.m" "LOG out of sequence" UNSET_EXPECTED=false
-    counterexample ack_after_abort "$here/messages.m" "ACK released a write it was not sent for" EPOCH_ON_LINK_RESET=false
+    # With the volume in the match, the late ACK finds only a write of its own volume after the sequence
+    # has come round, so the case keeps the volume out and repeats off to show the other-volume write.
+    counterexample ack_after_abort "$here/messages.m" "ACK released a write it was not sent for" EPOCH_ON_LINK_RESET=false ACK_MATCHES_VOLUME=false ACK_REPEATS=false
     counterexample stale_held "$here/messages.m" "peer log count matches the peer log" HELD_TAGGED=false
     counterexample write_before_link_reset "$here/messages.m" "peer log count matches the peer log" DROP_BEFORE_HELD=false
     counterexample write_before_held_reply "$here/messages.m" "peer log count matches the peer log" HELD_BEFORE_WRITE=false
     counterexample lost_link_reset "$here/messages.m" "deadlock" RESEND_RESET=false
+    counterexample ack_after_reuse "$here/messages.m" "ACK released a write it was not sent for" ACK_MATCHES_VOLUME=false
     # The drain check is off where a safety check is expected, which keeps the trace cycle by cycle.
     counterexample scoreboard_bypass "$here/pipeline.m" "sequence taken twice" DRAIN_CHECK=false SCOREBOARD_BYPASS=false
     counterexample write_back_port "$here/pipeline.m" "scoreboard read and write in one cycle" DRAIN_CHECK=false WRITE_BACK_STALL=false
@@ -129,6 +132,7 @@ case $mode in
     counterexample search_meets_pick "$here/pipeline.m" "release of an entry not open or already released" DRAIN_CHECK=false SEARCH_SKIPS_PICKS=false
     counterexample candidate_meets_release "$here/pipeline.m" "release of an entry not open or already released" DRAIN_CHECK=false CANDIDATES_SKIP_LEAVING=false
     counterexample abort_meets_slow_pick "$here/pipeline.m" "write ended by LINK_RESET acknowledged OK" DRAIN_CHECK=false ABORT_ENDS_PICK=false
+    counterexample abort_overtakes_older "$here/pipeline.m" "host ack ahead of an earlier overlapping write" DRAIN_CHECK=false ABORT_WAITS_CLEAR=false
     ;;
   *)
     echo "usage: run.sh [check|cases]"
