@@ -219,7 +219,9 @@ stream, and every other link cycle carries a message alone with zero data.
 The ACK for a write must carry bits 123:77 of its header (entry, epoch,
 sequence and volume) with the other bits zero. The volume is needed because
 sequences count per volume, so a repeated ACK of an earlier write in the same
-entry could otherwise match the write that holds the entry now. It must be
+entry could otherwise match the write that holds the entry now. The switch
+must not repeat an ACK once 2^24 more writes of its volume have been sent, when
+the volume's sequence comes round again. It must be
 returned only after the data is persistent in the peer's memory and
 the peer engine has taken the LOG from its receive queue, whether it appended
 or dropped it (the switch cannot tell which).

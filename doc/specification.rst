@@ -322,13 +322,15 @@ peer. A WRITE header carries the epoch at which it leaves, the switch returns
 it in the ACK, and an ACK is accepted only with the current epoch.
 
 The step at the end of a core reset keeps a late ACK from before the reset
-from matching a write after it that reuses the same entry and sequence. The
-step at a LINK_RESET does the same for a write that the LINK_RESET aborts. The
-peer may have taken that write's LOG and dropped it, so the switch can still
-return its ACK, and the freed entry may meanwhile hold a write to another
-volume with the same sequence. An ACK would have to be owed across 256 epoch
-steps to match wrongly, and the Akure-MCE integration notes (section Link)
-bound how long the switch may owe one.
+from matching a write after it that reuses the same entry, volume and
+sequence, since the sequences start again after the reset. The step at a
+LINK_RESET does the same for a write that the LINK_RESET aborts. The peer may
+have taken that write's LOG and dropped it, so the switch can still return
+its ACK, and the freed entry may meanwhile hold another write. Within one
+epoch the volume and sequence tell the writes apart (see Ack retire). An ACK
+would have to be owed across 256 epoch steps to match wrongly, and the
+Akure-MCE integration notes (section Link) bound how long the switch may owe
+one.
 
 Link start after our own reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1123,7 +1125,8 @@ The message model holds two engines and the switch between them at the level
 of link messages: LOG, ACK, RETIRE, LINK_RESET and HELD, core resets of
 either engine at any point, and failover replay. The switch keeps one buffer
 per transmitting port, acks a WRITE once the peer has taken its LOG (appended
-or dropped), and delivers acks in any order. Its checks are credit
+or dropped), and delivers acks in any order. It may deliver an ACK of a live
+write once more at any later time, one such repeat owed at a time. Its checks are credit
 conservation, entry ownership, a peer-log count that matches the peer's log,
 per-volume sequence order within a sender epoch, an ACK that releases only its
 own write and is never dropped for a live one, host acks in overlap order, no
@@ -1138,7 +1141,8 @@ table three cycles after its issue. An ACK is checked over two cycles and
 releases its entry at once when it can. Otherwise the entry is found by the
 slow search, whose candidate list is registered a cycle behind the table and
 whose pick is registered again, and aborted entries go through an abort list
-of the same timing. The ring read waits in the cycle after each insert, and a
+of the same timing, which an ended entry joins only once its match vector is
+clear. The ring read waits in the cycle after each insert, and a
 LINK_RESET is taken three cycles before its abort, with no ACK checked in
 between. A released entry leaves on the host ack port a cycle after the
 decision and frees in the table a cycle later. The model checks that no
@@ -1146,16 +1150,21 @@ entry, ring slot or sequence is taken twice, and that no entry is released
 twice or after it has left. It checks that a status 0 release is acked and a
 status 3 release was ended, that the scoreboard never reads and writes in one
 cycle, that match vectors and youngest fields are exact, that an ACK marks
-only its own write, that no status 0 host ack overtakes an older overlapping
-write, and that no write ended by LINK_RESET gets status 0. Deadlock is
+only its own write, that no host ack of either status overtakes an older
+overlapping write, and that no write ended by LINK_RESET gets status 0. Deadlock is
 checked from every state by a run with no more input, every header sent and
 every ACK delivered at once, which must drain within 60 cycles.
 
 Once it picked releases this way, the model found a fault in the RTL: a slow
 pick made in the abort cycle, from a list registered before the abort, left
 with status 0 although the abort had ended its entry
-(``abort_meets_slow_pick``). The slow search now leaves out the entries that
-the abort takes in its cycle.
+(``abort_meets_slow_pick``). The slow search leaves out the entries that the
+abort takes in its cycle. With the abort list of the RTL before its fix, which
+took ended entries whatever their match vectors, the model also finds
+a younger overlapping write's status-3 host ack leaving first
+(``abort_overtakes_older``), and the message model, once the switch repeats
+ACKs, finds a repeat releasing the next write of another volume in the same
+entry, sequence and epoch (``ack_after_reuse``).
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -1169,34 +1178,38 @@ the abort takes in its cycle.
    * - message model
      - 2 engines (only one takes host writes), 2 entries, 2 volumes, 2-bit
        sequence, 2-place log, credit pool and receive queue of 1, at most 2
-       core resets, epoch 0 to 10
-     - 10,135,594
-     - 95 to 105 s
+       core resets, epoch 0 to 10, one repeated ACK owed at a time
+     - 17,054,858
+     - 173 s
      - no error
    * - pipeline model
      - 3 entries, 2 volumes in one scoreboard word, 1-bit sequence, 1 host
        queue of 3 ring slots, 1 LINK_RESET
-     - 1,733,005
-     - 257 to 296 s (2 threads)
+     - 2,529,197
+     - 184 to 210 s
      - no error
-   * - 18 variants, one fix off each
+   * - 20 variants, one fix off each
      - as above, 1 thread
-     - 45 to 133,167 each
-     - about 6 min in all
-     - 18 counterexamples, as expected
+     - 45 to 132,626 each
+     - about 7.5 min in all
+     - 20 counterexamples, as expected
 
 The models leave some things out. In the message model only one engine takes
 host writes, the replay walk itself is not modelled (failover is exercised
 only in the variant that drops LOGs during replay), the scoreboard clears take
 no time, a write is one link cycle, the epoch never wraps and a run has at
-most two core resets. The pipeline model has no block ranges (writes overlap
+most two core resets. A LINK_RESET frees all ended writes at once, so the
+order of status-3 host acks is left to the pipeline model, and a repeat owed
+across a full turn of a volume's sequence is kept out (an insert waits
+instead), as the Akure-MCE integration notes (section Link) require of the
+switch. The pipeline model has no block ranges (writes overlap
 when their volumes are equal), one host queue, one LINK_RESET, no core
 reset, no HELD reply, no host ack buffer (with ``host_ack_ready`` high its
 room never stalls a release) and a 1-bit sequence. The testbench covers the
 range compare, the replay walk and the wrap.
 
 Each counterexample is summarized under its name in ``tests/cases/murphi/``.
-Thirteen of them are repeated as directed cases in the testbench runs below.
+Fifteen of them are repeated as directed cases in the testbench runs below.
 Three more (``insert_meets_free``, ``send_meets_link_reset`` and
 ``ack_meets_abort``) need two events in one exact cycle, which the ports
 cannot place, so the bench moves one event a cycle at a time across the
@@ -1267,6 +1280,14 @@ of its search and candidate lists, and have no directed case.
    * - ``candidate_meets_release``
      - the candidate lists leave out entries on their way out
      - none (as above)
+   * - ``ack_after_reuse``
+     - an ACK matches the write's volume as well
+     - ``test=ordering``, repeated ACK of another volume's write in the same
+       entry, epoch and sequence
+   * - ``abort_overtakes_older``
+     - an ended entry leaves only once its match vector is clear
+     - ``test=peer_reset``, overlapping writes ended by one LINK_RESET, the
+       older in the higher entry
    * - ``abort_meets_slow_pick``
      - the abort ends an entry the slow search picks in its cycle
      - ``test=abort_meets_pick`` (also run within ``test=peer_reset``), ACK,
