@@ -376,7 +376,7 @@ package akure_mce_tb_env;
     endfunction
 
     function automatic bit axi_closed();
-      return !vif.aresetn && axi_fall >= 0 && now - axi_fall > AXI_GRACE;
+      return (!vif.aresetn || !vif.por_n) && axi_fall >= 0 && now - axi_fall > AXI_GRACE;
     endfunction
 
     function automatic host_write new_write(int volume, longint lba, int sectors, int queue = -1,
@@ -1463,9 +1463,10 @@ package akure_mce_tb_env;
     task automatic axi_port();
       if (vif.scan_mode)
         axi_scan_data = 1'b1;
+      // por_n resets the AXI slave too, also while aresetn stays high
       if (!vif.aresetn)
         axi_scan_data = 1'b0;
-      if (!vif.aresetn || axi_scan_data) begin
+      if (!vif.aresetn || !vif.por_n || axi_scan_data) begin
         vif.s_axi_awvalid = 1'b0;
         vif.s_axi_wvalid = 1'b0;
         vif.s_axi_arvalid = 1'b0;
