@@ -40,3 +40,7 @@ run,record,rtl,stage reached,setup WNS ps (SS),setup TNS ps,hold worst ps (FF),o
 37,18-release.rst,42 entries (release-selection fix),sign-off (release),+15.2,0,+2.2 (shift),,0,111941,,make signoff from a clean checkout of a535371: rebuilt run 36's layout; akure_mce SIGNOFF OPEN (28 pass; constrained:held tool row); akure_mce_shift SIGNOFF OPEN (25 pass; four shift-audit tool rows)
 38,19-tool-rows-retried.rst,42 entries (release-selection fix),sign-off (retry),+15.2,0,+2.8 (capture),,0,111941,,make signoff from a clean clone of 74eaee5 on a new machine: same layout and akure_mce figures as run 37; akure_mce SIGNOFF OPEN (constrained:held tool row); shift audit put at about 5.5 h (a misreading: about 2.7 h there by run 39) and not awaited
 39,20-shift-audit-length.rst,42 entries (release-selection fix),sign-off (retry),+15.2,0,+2.2 (shift),,0,111941,,make signoff from a clean clone of 97c10a4 on another new machine: same layout and figures as run 37; akure_mce SIGNOFF OPEN (constrained:held tool row); akure_mce_shift SIGNOFF OPEN (shift audit out of time at 180 min); shift audit measured at about 5 h here and 2.7 h on run 38 machine
+40,21-functional-fixes.rst,42 entries (F1 to F7 mended),GDS,+7.6,0,+1.7 (func),,0,112522,,first layout of the corrected RTL; sign-off electrical failed (3 port buffers taken out at global route; scan_mode slew 0.397 ns); port buffers put back on the routed wires
+41,21-functional-fixes.rst,42 entries (F1 to F7 mended),sign-off (stopped),+18.2,,,,0,112522,,bench did not build in the sign-off simulator (nested loop index); stopped
+42,21-functional-fixes.rst,42 entries (F1 to F7 mended),sign-off (stopped),+18.2,,+4.0 (shift),,0,112522,,gatesim test=axi_reset failed from random starts (bench AXI model at power-on); stopped
+43,21-functional-fixes.rst,42 entries (F1 to F7 mended),sign-off,+18.2,0,+4.0 (shift),,0,112522,,clean clone of feb8945; akure_mce SIGNOFF OPEN (28 pass; constrained:held tool row); akure_mce_shift SIGNOFF PARTIAL (25 pass; four audit checks left out)
