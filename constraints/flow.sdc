@@ -85,10 +85,12 @@ set_max_delay -ignore_clock_latency -from $async_inputs -to $first_stages 600
 set_false_path -hold -from $async_inputs
 
 # rst_n and por_n also assert the resets at once, through the reset tree into
-# the D pin of every flop on clk and aclk. A reset is held low for 16 cycles
-# and is released only by its synchronizer, two edges after the pin, so these
-# paths get two core cycles: the pin has settled in the whole tree before the
-# synchronized release can end the reset.
+# the D pin of every flop that the core or power-on reset clears on clk, of
+# every flop that the AXI reset clears on aclk (por_n) and of the AXI slave's
+# two ready flops, which alone take the core reset on aclk. A reset is held
+# low for 16 cycles and is released only by its synchronizer, two edges after
+# the pin, so these paths get two core cycles: the pin has settled in the whole
+# tree before the synchronized release can end the reset.
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n por_n}] 1702
 
 # Scan outputs, timed at the core clock here

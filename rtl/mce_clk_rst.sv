@@ -174,21 +174,23 @@ module mce_clk_rst #(
   assign axi_rst = ~por_n | (scan_mode ? ~aresetn : axi_rst_reg);
 
   // Epoch, one step at the end of each core reset and one per LINK_RESET taken
-  // from the peer
+  // from the peer. The end is taken from the synchronized reset register, which
+  // alone releases the core reset, because the pins would reach the epoch's
+  // flops, which they do not reset, unsynchronized.
   logic core_rst_prev;
 
   always_ff @(posedge core_clk[0]) begin
     if (por_rst) begin
       core_rst_prev <= 1'b1;
     end else begin
-      core_rst_prev <= core_rst;
+      core_rst_prev <= core_rst_reg;
     end
   end
 
   always_ff @(posedge core_clk[0]) begin
     if (por_rst) begin
       epoch <= '0;
-    end else if ((core_rst_prev && !core_rst) || link_reset_taken) begin
+    end else if ((core_rst_prev && !core_rst_reg) || link_reset_taken) begin
       epoch <= epoch + 8'd1;
     end
   end

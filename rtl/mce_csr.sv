@@ -120,10 +120,8 @@ module mce_csr (
   end
 
   // Access sequence
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     AXI_IDLE,
-    AXI_WRITE_ACCEPT,
-    AXI_READ_ACCEPT,
     AXI_POST,
     AXI_ISSUE,
     AXI_RESPOND
@@ -131,7 +129,9 @@ module mce_csr (
 
   axi_state_t  axi_state;
   logic        core_open;
-  logic        accept_open;
+  logic        write_waits;
+  logic        read_waits;
+  logic        accept_idle;
   logic        handshake;
   logic        request;
   logic        request_write;
@@ -142,44 +142,43 @@ module mce_csr (
   logic [31:0] response_data;
   logic [1:0]  response_code;
 
-  // The core reset comes straight from the pins, so an access is refused from the clk edge that first
-  // samples rst_n low, also when that edge is an aclk edge and core_open still holds its old value.
-  assign accept_open = core_open & ~rst;
+  assign write_waits = aw_valid && w_valid && !s_axi_bvalid;
+  assign read_waits = ar_valid && !s_axi_rvalid;
 
-  // The valids as sampled at the edge that ended the accept state. A master drops them only in its own
+  // The valids as sampled at the edge that ended the accept cycle. A master drops them only in its own
   // reset, and then no transfer took place, so the access is dropped.
   assign handshake = request_write ? (aw_valid & w_valid) : ar_valid;
+
+  // Accept. The core reset comes straight from the pins, so an access is refused from the clk edge that
+  // first samples rst_n low, also when that edge is an aclk edge and core_open still holds its old value.
+  // The reset must reach the decision in one flop only: awready and wready share one, and the kind of
+  // access holds the other ready low, so the readies and the access sequence follow from one sample.
+  assign accept_idle = (axi_state == AXI_IDLE) && !s_axi_awready && !s_axi_arready;
+
+  always_ff @(posedge aclk) begin
+    if (axi_rst) begin
+      s_axi_awready <= 1'b0;
+      s_axi_arready <= 1'b0;
+    end else begin
+      s_axi_awready <= accept_idle && core_open && !rst && write_waits;
+      s_axi_arready <= accept_idle && core_open && !rst && read_waits && !write_waits;
+    end
+  end
+
+  assign s_axi_wready = s_axi_awready;
 
   always_ff @(posedge aclk) begin
     if (axi_rst) begin
       axi_state <= AXI_IDLE;
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
-      s_axi_arready <= 1'b0;
       request <= 1'b0;
       request_write <= 1'b0;
     end else begin
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
-      s_axi_arready <= 1'b0;
       case (axi_state)
         AXI_IDLE: begin
-          if (accept_open && aw_valid && w_valid && !s_axi_bvalid) begin
-            axi_state <= AXI_WRITE_ACCEPT;
-            s_axi_awready <= 1'b1;
-            s_axi_wready <= 1'b1;
-          end else if (accept_open && ar_valid && !s_axi_rvalid) begin
-            axi_state <= AXI_READ_ACCEPT;
-            s_axi_arready <= 1'b1;
+          if (s_axi_awready || s_axi_arready) begin
+            axi_state <= AXI_POST;
+            request_write <= s_axi_awready;
           end
-        end
-        AXI_WRITE_ACCEPT: begin
-          axi_state <= AXI_POST;
-          request_write <= 1'b1;
-        end
-        AXI_READ_ACCEPT: begin
-          axi_state <= AXI_POST;
-          request_write <= 1'b0;
         end
         AXI_POST: begin
           if (handshake) begin

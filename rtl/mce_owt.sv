@@ -154,7 +154,10 @@ module mce_owt #(
   assign issue = wq_valid & seq_req_ready & ~issue_q & room & ring_avail[head_queue] & ~rst;
 
   assign wq_pop = issue;
-  assign seq_req_valid = wq_valid & ~issue_q & room & ring_avail[head_queue] & ~rst;
+  // The request leaves the core reset out: the scoreboard's own reset clears every
+  // flop that a request in reset could start, and the pins would otherwise reach
+  // its request registers, which they do not reset.
+  assign seq_req_valid = wq_valid & ~issue_q & room & ring_avail[head_queue];
   assign seq_req_volume = wq_desc[30:22];
   assign seq_req_check = 1'b0;
   assign seq_req_seq = 24'd0;

@@ -108,11 +108,29 @@ to = ["u_clk_rst.u_*_sync.meta"]
 modes = ["func"]
 reason = "outside pins, each into its own two-flop synchronizer"
 
+# The pins also assert their resets at once. make reset-reach shows that they
+# reach no flop that they do not reset, and these entries list, clock by
+# clock, the flops that they may reach.
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "por_n"]
+to = ["u_intake.*", "u_owt.*", "u_desc_ring.*", "u_passthru.*", "u_retire.*", "u_rx.*", "u_tx.*", "u_seq_local.*", "u_seq_peer.*", "u_mlog.*", "u_replay.*", "u_csr.core_open", "u_csr.counter", "u_csr.counter_step", "u_csr.events", "u_csr.intake_enable", "u_csr.owt_select", "u_csr.replay_command", "u_csr.retire_cmd_valid", "u_clk_rst.core_ready", "u_clk_rst.failover_start"]
 modes = ["func"]
-reason = "the pins also assert their resets at once, as a synchronous reset at every flop that has one (por_n on aclk too); a reset is held low for at least 16 cycles, the SDC bounds these paths to two core cycles, and only the synchronizers release it"
+reason = "the core reset, which either pin asserts at once, is the synchronous reset of each of these flops on clk; a reset is held low for at least 16 cycles, the SDC bounds these paths to two core cycles, and only the synchronizers release it"
+
+[[crossing]]
+scheme = "other"
+from = ["por_n"]
+to = ["u_clk_rst.core_rst_prev", "u_clk_rst.epoch", "u_csr.aclk_toggle", "u_csr.aw_valid", "u_csr.w_valid", "u_csr.ar_valid", "u_csr.axi_state", "u_csr.request", "u_csr.request_write", "u_csr.s_axi_bvalid", "u_csr.s_axi_bresp", "u_csr.s_axi_rvalid", "u_csr.s_axi_rresp"]
+modes = ["func"]
+reason = "por_n asserts the power-on reset on clk and the AXI reset on aclk at once, as the synchronous reset of each of these flops; it is held low for at least 16 cycles of each clock, the SDC bounds these paths to two core cycles, and only the synchronizers release it"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "por_n"]
+to = ["u_csr.s_axi_awready", "u_csr.s_axi_arready"]
+modes = ["func"]
+reason = "the AXI slave's accept decision on aclk: the core reset holds both ready flops low, and the kind of access holds one of them low in every cycle, so one flop samples a fall and the access sequence follows from it"
 
 # Power
 # The SRAM settings are the functional ones. The shift clock is slower, so in

@@ -144,3 +144,19 @@ stagger-routed-sweep: $(STAGGER_ROUTED_DIR)/kit_vt_models.v
 		$(foreach corner,$(STAGGER_ROUTED_CORNERS),$(foreach delays,$(STAGGER_ROUTED_DELAYS), \
 		--run $(corner)_$(delays)=$(STAGGER_ROUTED_DIR)/$(corner)_$(delays))) || status=1; \
 	exit $$status
+
+# Reset reach of rst_n and por_n in the RTL
+# Each pin may reach a flop only as its synchronous reset, or as the first
+# stage of its synchronizer, in the functional mode.
+RESET_REACH_DIR ?= build/reset_reach
+RESET_REACH_RTL ?= $(sort $(wildcard rtl/*.sv))
+
+.PHONY: reset-reach
+reset-reach:
+	@mkdir -p $(RESET_REACH_DIR)
+	RTL_FILES="$(RESET_REACH_RTL)" TOP=akure_mce OUT=$(RESET_REACH_DIR)/rtl.json \
+		timeout $(CHECKS_TIMEOUT) yosys -q -l $(RESET_REACH_DIR)/yosys.log -c tools/reset_reach.tcl
+	python3 scripts/check_reset_reach.py --netlist $(RESET_REACH_DIR)/rtl.json --pin rst_n=0 --pin por_n=0 \
+		--hold scan_mode=0 --hold scan_en=0 --synchronizer 'u_clk_rst.u_*_sync.meta' \
+		--list > $(RESET_REACH_DIR)/points.tsv || { grep -v '	' $(RESET_REACH_DIR)/points.tsv; exit 1; }
+	@grep -v '	' $(RESET_REACH_DIR)/points.tsv
