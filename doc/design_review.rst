@@ -510,3 +510,21 @@ run (``test=...``), model run or sign-off run that checks each fix.
        constraints, the functional mode's scan outputs and the sign-off
        entries, and so in the hand-off constraints.
      - sign-off sdc and slack in shift and capture (run 40)
+   * - F9
+     - The F4 mend took the accept decision from the core reset, which comes
+       straight from ``rst_n`` and ``por_n``, in the AXI slave's state
+       register and its three ready flops, which that reset does not clear. A
+       fall of ``rst_n`` near an ``aclk`` edge could then leave the state in
+       the write accept with the readies low (a response to a write never
+       transferred) or the readies high with the state idle (a write never
+       answered). The pins also reached the epoch and the local scoreboard's
+       request registers and SRAM enable, which they do not reset.
+     - serious
+     - The ready flops are the accept states, ``awready`` and ``wready``
+       share one flop and the kind of access keeps one ready low, so one flop
+       samples a fall. The epoch's step is taken from the synchronized reset
+       register, and the scoreboard request leaves the core reset out. The
+       crossing entries for the pins list, clock by clock, the flops that
+       their reason is true of.
+     - ``make reset-reach`` (CI; fails on the RTL of the F4 mend, and on the
+       planted ``accept_split`` case in its tests), sign-off crossings (run 44)

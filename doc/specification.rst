@@ -1069,7 +1069,15 @@ The core and power-on resets assert straight from their pins, through the
 reset tree, so every flop with a reset is defined from the first edge after
 power-up while the synchronizers still hold unknown values. The pins are given
 two core cycles (1,702 ps) to reach every flop, and the synchronized release
-comes later. ``aresetn`` alone asserts through its synchronizer too, because
+comes later. Flops see a fall at different edges, so a pin reaches no flop
+that its reset does not clear: the epoch's step at the end of a core reset is
+taken from the synchronized reset register, and the scoreboard request leaves
+the core reset to the scoreboard's own reset. On ``aclk`` the core reset
+reaches only the AXI slave's accept decision, which two ready flops hold
+(``awready`` with ``wready``, and ``arready``). The kind of access keeps one
+of them low, so one flop samples the fall and the access sequence follows
+from it. ``make reset-reach`` checks this on the RTL, and the sign-off
+crossing entries list the flops that each pin reaches. ``aresetn`` alone asserts through its synchronizer too, because
 an access handed to the core just before it must still complete. In
 ``scan_mode`` the synchronizers are bypassed and the tester drives the resets
 directly: the core reset is ``rst_n`` or ``por_n`` low, the power-on reset
