@@ -44,3 +44,4 @@ run,record,rtl,stage reached,setup WNS ps (SS),setup TNS ps,hold worst ps (FF),o
 41,21-functional-fixes.rst,42 entries (F1 to F7 mended),sign-off (stopped),+18.2,,,,0,112522,,bench did not build in the sign-off simulator (nested loop index); stopped
 42,21-functional-fixes.rst,42 entries (F1 to F7 mended),sign-off (stopped),+18.2,,+4.0 (shift),,0,112522,,gatesim test=axi_reset failed from random starts (bench AXI model at power-on); stopped
 43,21-functional-fixes.rst,42 entries (F1 to F7 mended),sign-off,+18.2,0,+4.0 (shift),,0,112522,,clean clone of feb8945; akure_mce SIGNOFF OPEN (28 pass; constrained:held tool row); akure_mce_shift SIGNOFF PARTIAL (25 pass; four audit checks left out)
+44,22-reset-reach.rst,42 entries (F9 mended),sign-off,+41.4,0,+3.9 (shift),,0,113913,,clean clone of 9574971; akure_mce SIGNOFF OPEN (28 pass; constrained:held tool row); akure_mce_shift SIGNOFF PARTIAL (25 pass; four audit checks left out); make reset-reach fails on feb8945 and passes
