@@ -134,8 +134,9 @@ records list the rest.
 
 The outline is frozen with the RTL: die 192.456 x 305.370 um (58,770 um2),
 core 188.136 x 301.050 um (1.6:1), which the floorplan takes as given. The
-present netlist's cells, counted as their scan twins, and its SRAMs fill
-64.2% of the core. Three RTL changes followed the freeze, each with its reason:
+present netlist's cells, counted as their scan twins, and its SRAMs fill the
+share of the core given in the targets table's row "utilization at RTL freeze".
+Four RTL changes followed the freeze, each with its reason:
 ten-cell stagger steps (review L5, commit 3505f05), the slow search leaving
 out the entries that an abort takes (review M6, from the pipeline model,
 commit 306fef1), the mends of review F1 to F7 (commit 8a8dc78), which
